@@ -1,0 +1,123 @@
+# ----------------------------------------------------------------------
+# ime.limits.toml
+# Sign-off limits of the ime block
+# ----------------------------------------------------------------------
+
+kind  = "block"
+kit   = "asap7"
+cells = 100000
+
+[limits]
+ir_drop_pct = 3
+
+[routing]
+top_layer        = "M7"
+top_supply_layer = "M9"
+
+# Macro power for the drop analysis
+[power.macro_mw]
+fakeram7_128x64 = 1.5
+fakeram7_64x256 = 3.0
+fakeram_256x64  = 2.0
+
+# ----------------------------------------------------------------------
+# Clocks
+# ----------------------------------------------------------------------
+
+[[timing.clock]]
+name           = "clk"
+modes          = ["shift"]
+period_ns      = 10.0
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name           = "axi_clk"
+modes          = ["func"]
+period_ns      = 1.777778
+uncertainty_ns = [0.010, 0.030]
+
+[[timing.clock]]
+name           = "*"
+period_ns      = 0.888889
+uncertainty_ns = [0.010, 0.030]
+
+# ----------------------------------------------------------------------
+# Ports
+# ----------------------------------------------------------------------
+
+# Reference fetch
+[[timing.port]]
+name      = "ref_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.480]
+output_ns = [0.0, 0.480]
+
+# Current block
+[[timing.port]]
+name      = "cur_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.355]
+output_ns = [0.0, 0.355]
+
+# Crossing bus
+[[timing.port]]
+name      = "nbr_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.445]
+output_ns = [0.0, 0.445]
+
+# Results
+[[timing.port]]
+name      = "res_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# Register interface
+[[timing.port]]
+name      = "s_axi_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.710]
+output_ns = [0.0, 0.710]
+
+# Divided clock phase
+[[timing.port]]
+name      = "axi_phase"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+# Other ports in functional mode
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+output_ns = [0.0, 0.400]
+
+# Scan shift
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+
+# Drivers and loads
+[[timing.port]]
+name    = "*"
+driver  = "BUFx2_ASAP7_75t_L"
+load_ff = 4.0
+
+# ----------------------------------------------------------------------
+# Bench figures
+# ----------------------------------------------------------------------
+
+[[goal]]
+figure = "bench_mb_cycles"
+max    = 4296
+
+[[goal]]
+figure = "bench_search_latency_cycles"
+max    = 13
+
+[[goal]]
+figure = "bench_crossing_latency_cycles"
+max    = 3
