@@ -1,0 +1,189 @@
+=======================================
+Bandoneon-IME interface
+=======================================
+
+1 Overview
+==========
+
+This document gives what is seen at the ports and registers of the
+``ime`` block, completely enough to verify the block from. The function
+behind it (search order, costs, estimation and result beats) is in the
+block specification, section 2.
+
+2 Ports
+=======
+
+Every port has a prefix by interface. Budgets count from the mean clock
+arrival at the registers, and each port is driven by a BUFx2_ASAP7_75t_L
+and loaded with 4 fF. The ports are listed below.
+
+==================  =====  ======  =========  ============  ==================================
+Port                Dir.   Width   Clock      Budget (ps)   Function
+==================  =====  ======  =========  ============  ==================================
+``clk``             in     1       .          .             core clock
+``rst_n``           in     1       async      .             core reset, active low
+``axi_phase``       in     1       clk        400           high in every second ``clk`` cycle
+``ref_data``        in     128     clk        480           reference stripe beat
+``ref_valid``       in     1       clk        480
+``ref_ready``       out    1       clk        480
+``nbr_in_data``     in     64      clk        445           neighbour's result beat
+``nbr_in_valid``    in     1       clk        445
+``nbr_in_ready``    out    1       clk        445
+``cur_data``        in     128     clk        355           current block beat
+``cur_valid``       in     1       clk        355
+``cur_ready``       out    1       clk        355
+``res_data``        out    64      clk        400           result beat
+``res_valid``       out    1       clk        400
+``res_ready``       in     1       clk        400
+``nbr_out_data``    out    64      clk        445           neighbour's result beat, passed on
+``nbr_out_valid``   out    1       clk        445
+``nbr_out_ready``   in     1       clk        445
+``s_axi_aresetn``   in     1       async      .             AXI reset, active low
+``s_axi_aw*``       .      .       axi_clk    710           write address (13 bits)
+``s_axi_w*``        .      .       axi_clk    710           write data (32 bits, 4 strobes)
+``s_axi_b*``        .      .       axi_clk    710           write response
+``s_axi_ar*``       .      .       axi_clk    710           read address (13 bits)
+``s_axi_r*``        .      .       axi_clk    710           read data and response
+``scan_en``         in     1       clk        4,000 shift   scan shift enable
+``test_mode``       in     1       static     .             holds clock gates open
+``scan_in``         in     16      clk        4,000 shift   chain inputs
+``scan_out``        out    16      clk        4,000 shift   chain outputs
+==================  =====  ======  =========  ============  ==================================
+
+All streaming ports use valid/ready. A transfer happens at a rising edge
+of ``clk`` where both are high. A source keeps its valid high and its data
+stable until the transfer. Ready outputs never depend combinationally on
+the valid inputs.
+
+The AXI4-Lite slave has no ``awprot`` or ``arprot``. It is clocked by
+``axi_clk``, so its inputs are sampled, and its outputs change, only at
+rising edges of ``clk`` that follow a cycle in which ``axi_phase`` was
+high.
+
+3 Streams
+=========
+
+3.1 Reference stripes (west)
+----------------------------
+
+A row takes ``L + 4`` stripes of 96 beats each, in the order of the
+block specification, section 2.1. ``ref_ready`` is high while the slot
+that takes the next stripe is free, and low once the row's last stripe
+has been taken. The first beat of a row is accepted only after its row
+command.
+
+3.2 Current blocks (north)
+--------------------------
+
+A row takes ``L`` blocks of 16 beats. ``cur_ready`` is high while a bank
+is free for the next block of the row, and low once the row's last block
+has been taken. Block ``n + 1`` is taken while block ``n`` is searched.
+
+3.3 Results (east)
+------------------
+
+Each macroblock gives four beats (block specification, section 2.7). The
+result queue holds eight beats, and the engine does not start a
+macroblock until the queue can take its four beats. ``res_valid`` falls
+only after a transfer or at a core reset.
+
+3.4 Crossing bus
+----------------
+
+``nbr_in`` to ``nbr_out`` is a pipeline of three register slices. Beats
+keep their order and content, and a beat accepted at edge ``t`` leaves
+from edge ``t + 3`` when ``nbr_out_ready`` is high. The slices take a beat
+in every cycle while their output is taken, and hold up to six beats.
+
+4 Registers
+===========
+
+Registers are 32 bits wide at word-aligned byte addresses of the 13-bit
+AXI address. Write strobes select the bytes written. The map is given
+below.
+
+========  ===============  ======  =========  ===================================================
+Address   Name             Access  Reset      Fields
+========  ===============  ======  =========  ===================================================
+0x000     ``ID``           RO      0x494D4501 block identifier
+0x004     ``CONFIG``       RO      COLUMNS    bits 7:0 ``COLUMNS``
+0x008     ``STATUS``       RO      0          bit 0 row active, bit 1 command pending, bit 2 core
+                                              in reset, bits 15:8 index of the macroblock in search
+0x00C     ``ROW_CMD``      WO      .          bits 8:0 row length ``L`` (1 to 256), bit 16 frame start
+0x010     ``LAMBDA``       RW      4          bits 7:0 motion-vector cost weight
+0x014     ``GAIN_SEED0``   RW      64         bits 7:0 gain seed of reference 0
+0x018     ``OFFSET_SEED0`` RW      0          bits 8:0 offset seed of reference 0, two's complement
+0x01C     ``GAIN_SEED1``   RW      64         bits 7:0 gain seed of reference 1
+0x020     ``OFFSET_SEED1`` RW      0          bits 8:0 offset seed of reference 1, two's complement
+0x024     ``MB_COUNT``     RO      0          macroblocks completed since the core reset
+0x800     ``REF_STATS``    RO      .          256 entries of 8 bytes, reference statistics
+0x1000    ``MATCH_STATS``  RO      .          256 entries of 8 bytes, match statistics
+========  ===============  ======  =========  ===================================================
+
+Unused bits read as zero. Entry ``e`` of a statistics memory is read as
+two words: address ``base + 8e`` returns bits 31:0 and ``base + 8e + 4``
+bits 63:32 of the word whose fields are given in the block specification,
+section 4.2. ``ROW_CMD`` reads as zero.
+
+4.1 Responses
+-------------
+
+The responses are listed below. Every other access gets OKAY.
+
+==============================================================  ========
+Access                                                          Response
+==============================================================  ========
+Read or write of an address outside the map (0x028 to 0x7FF,    DECERR
+0x1800 to 0x1FFF)
+Write to a read-only register or a statistics memory            SLVERR,
+                                                                ignored
+Write to ``ROW_CMD`` with ``L`` of 0 or above 256                SLVERR,
+                                                                dropped
+Write to ``ROW_CMD`` while the command buffer is full            SLVERR,
+                                                                dropped
+Write to ``ROW_CMD`` while the core is in reset                  SLVERR,
+                                                                dropped
+Read of a statistics memory while the core is in reset           SLVERR,
+                                                                data 0
+==============================================================  ========
+
+4.2 Handshakes
+--------------
+
+The slave takes one write and one read at a time, independently.
+``s_axi_awready`` and ``s_axi_wready`` rise together, for one cycle,
+when both address and data are valid and no write response is waiting.
+``s_axi_bvalid`` follows in the next ``axi_clk`` cycle and stays high
+until ``s_axi_bready``. ``s_axi_arready`` is high while no read is in
+progress. A register read gives ``s_axi_rvalid`` in the next ``axi_clk``
+cycle. A statistics read waits for a free cycle of its memory and gives
+``s_axi_rvalid`` after at most 8 ``axi_clk`` cycles. While the AXI domain
+is in reset every AXI ready and valid output is low.
+
+5 Requests that meet
+====================
+
+The outcome where two requests meet on one address or resource is given
+below.
+
+=====================================================  ===========================================
+Case                                                   Outcome
+=====================================================  ===========================================
+AXI read and write of one register accepted in the     the read returns the value before the write
+same cycle
+Statistics read of an entry that the engine writes     the read returns the whole old or the whole
+around the same time                                   new word; the order is free
+Write of ``LAMBDA`` during a search                    acts from the next macroblock
+Write of a seed during a row                           acts from the next frame-start row
+Write of ``ROW_CMD`` while a row runs                  waits in the command buffer, then starts the
+                                                       next row
+Statistics read during a core reset                    SLVERR, data 0, never a hang
+``ref`` or ``cur`` beat offered during a core reset    not taken (ready low), and after the reset
+                                                       not taken until the next row command
+``ref`` or ``cur`` beat offered during an AXI reset    not taken from the first ``clk`` edge that
+                                                       sees the synchronized AXI reset, and not
+                                                       until the next row command
+``nbr_in`` beat offered during a core reset            not taken; taken again from the edge after
+                                                       the release
+``nbr_in`` beat offered during an AXI reset            taken as usual
+=====================================================  ===========================================

@@ -1,0 +1,547 @@
+=======================================
+Bandoneon-IME block specification
+=======================================
+
+1 Design
+========
+
+Bandoneon-IME is the integer motion search engine of a broadcast
+H.264/HEVC encoder. It searches each 16x16 luma macroblock against two
+references over horizontal offsets -32 to +31 and vertical offsets -16 to
++15, which is 2,048 candidates per reference. Every candidate gets a plain
+SAD and an illumination-compensated SAD, and the engine returns the best
+candidate of each kind for each reference, together with the weighted
+prediction parameters (gain and offset) that it used.
+
+The block is one flat ASAP7 level named ``ime`` with the top module ``ime``.
+It runs at 1.125 GHz (888.9 ps) at the SS corner, 0.63 V and 100 C. The
+encoder carries eight engines side by side, and each passes its
+neighbour's result bus from west to east.
+
+The sizing parameter is ``COLUMNS``, the number of candidate columns of
+the cost array. It is 16 or 8, the two values that divide the 64
+horizontal offsets into stripe-aligned groups. It is fixed at the first
+synthesis to the value whose cell count is nearest 50,000 (section 10).
+
+The reference documents *Memory Architecture for Data-Intensive Image
+Processing* (the column-banked line memory of its section on search
+windows) and *Speed-Area Optimized FPGA Implementation of Full Search
+Block Matching* (the systolic candidate columns and the running block sum)
+describe the two ideas that the window buffer and the cost array follow.
+
+2 Operation
+===========
+
+2.1 Rows and macroblocks
+------------------------
+
+Firmware starts every macroblock row with a row command (register
+``ROW_CMD``, see the interface document) that gives the row length ``L``
+(1 to 256 macroblocks) and whether the row starts a frame. The engine then
+takes, on the west port, exactly ``L + 4`` reference stripes, and on the
+north port exactly ``L`` current blocks, in order.
+
+A reference stripe is 16 pixels wide and 48 rows high, and holds both
+references. It arrives as 96 beats of 128 bits: rows 0 to 47 of reference
+0, then rows 0 to 47 of reference 1. Pixel ``i`` (0 to 15, west to east)
+of a beat is in bits ``8i+7`` to ``8i``. Stripe ``s`` (``s`` = -2 to
+``L + 1``) covers picture columns ``16s`` to ``16s + 15`` and rows
+``16y - 16`` to ``16y + 31`` of macroblock row ``y``. The fetch unit pads
+outside the picture, and the engine does not see the picture edges.
+
+A current block is 16 beats, rows 0 to 15 of the macroblock, with the same
+pixel order.
+
+The row proceeds as follows.
+
+1. Row start fill. Stripes -2 to 2 are loaded, the statistics of stripes
+   0 to 2 (those below ``L``) are computed, current block 0 is loaded and
+   compensated for both references. A frame-start row first loads the
+   firmware seeds (section 2.5).
+2. Macroblock ``n`` (0 to ``L - 1``) is searched over the live stripes
+   ``n - 2`` to ``n + 2``. Meanwhile stripe ``n + 3`` is loaded into the
+   spare slot and its statistics are computed, and current block ``n + 1``
+   is loaded and compensated. During the last macroblock (``n = L - 1``)
+   no stripe is accepted or awaited, and no current block.
+3. At each macroblock boundary the spare slot becomes live and the slot of
+   stripe ``n - 2`` becomes the spare.
+
+The row ends when the last macroblock's four result beats have entered
+the result queue. A row command that arrives while a row runs waits in a
+one-entry command buffer and starts the next row's fill after the row
+ends.
+
+2.2 Search order
+----------------
+
+A pass is one reference ``r``, one group ``g`` of ``COLUMNS`` adjacent
+horizontal offsets and one vertical offset ``dy``. It reads 16 reference
+rows, one a cycle, and every column accumulates one candidate over those
+rows. The candidate of column ``c`` (0 to ``COLUMNS - 1``) has the vector
+
+::
+
+    dx = -32 + COLUMNS * g + c
+    dy = -16 ... +15
+
+A macroblock takes 2 x (64 / ``COLUMNS``) x 32 passes, which is 65,536 /
+``COLUMNS`` read cycles (4,096 at 16 columns). Reference 0 is searched
+first, then reference 1. Within a reference the groups run from west to
+east (``g`` rising), and within a group ``dy`` runs from -16 to +15.
+Passes follow each other with no idle cycle, including the change from
+reference 0 to reference 1. The search order of candidates is therefore
+``r``, then ``g``, then ``dy``, then ``c``, each rising.
+
+Row ``j`` (0 to 15) of a pass reads window row ``w = 16 + dy + j`` of
+reference ``r``, that is word ``48r + w`` of two adjacent live stripes:
+stripe ``n - 2 + floor(COLUMNS * g / 16)`` and the one east of it. The
+32 pixels of this window row are numbered 0 to 31 from west to east.
+Column ``c`` uses pixels ``b + c`` to ``b + c + 15``, where ``b = (COLUMNS
+* g) mod 16``.
+
+2.3 Costs
+---------
+
+For a candidate with window pixels ``R(j, i)`` (row ``j``, pixel ``i`` of
+the candidate block), current pixels ``P(j, i)`` and compensated current
+pixels ``Q_r(j, i)`` of reference ``r``:
+
+::
+
+    SAD_plain = sum over j, i of |R(j, i) - P(j, i)|          (16 bits)
+    SAD_comp  = sum over j, i of |R(j, i) - Q_r(j, i)|        (16 bits)
+    block_sum = sum over j, i of R(j, i)                      (16 bits)
+
+The motion-vector cost uses the length of the signed Exp-Golomb code of
+the vector difference to the predictor ``(px, py)``:
+
+::
+
+    bits(v)   = 2 * floor(log2(k + 1)) + 1,  k = 2v - 1 for v > 0, k = -2v otherwise
+    mv_cost   = lambda * (bits(dx - px) + bits(dy - py))
+    cost_plain = SAD_plain + mv_cost
+    cost_comp  = ((SAD_comp * gain) >> 6) + mv_cost
+
+``lambda`` is the 8-bit shadow of register ``LAMBDA`` and ``gain`` is the
+gain that compensated the current block for reference ``r``. Both costs
+are 20-bit unsigned values and never saturate (the largest is 266,730).
+
+The predictor of reference ``r`` for macroblock ``n`` is the chosen vector
+(section 2.7) of macroblock ``n - 1`` of the same row for reference ``r``,
+and (0, 0) for ``n = 0``.
+
+The engine keeps, for each reference, the candidate of lowest
+``cost_plain`` and the candidate of lowest ``cost_comp``. Between equal
+costs the candidate earlier in search order is kept. The chosen kind of a
+reference is compensated only when the best ``cost_comp`` is strictly
+lower than the best ``cost_plain``.
+
+2.4 Statistics
+--------------
+
+The DC of a block is the sum of its 256 pixels (16 bits, the mean with 8
+fraction bits). Its MAD is the sum of the absolute differences to the
+rounded mean:
+
+::
+
+    DC   = sum of p
+    mean = (DC + 128) >> 8
+    MAD  = sum of |p - mean|                                  (16 bits)
+
+The reference macroblock of stripe ``s`` and reference ``r`` is the 16x16
+block in rows 16 to 31 of that reference of the stripe. Its DC is summed
+as the stripe loads and its MAD from a second read of its 32 rows (both
+references) once the stripe is in its slot. Both are written to entry
+``s`` of the reference statistics for ``0 <= s < L`` only.
+
+The current block's DC is summed as it arrives. Its MAD is summed while
+its rows are read back for the reference-0 compensation.
+
+The matched DC of reference ``r`` is the ``block_sum`` of the best
+compensated candidate of that reference.
+
+2.5 Gain and offset estimation
+------------------------------
+
+Each reference has a running gain and offset. The gain is unsigned with 6
+fraction bits and is held between 16 and 255 (0.25 to 3.98). The offset is
+a signed pixel value held between -256 and 255. A frame-start row loads
+both from the seed registers, clamped to the same ranges, before its
+first compensation. Otherwise the running values carry on from the
+previous macroblock, across row boundaries too.
+
+After the search of reference ``r`` on macroblock ``n``, the estimator
+refines that reference's values. Let ``dx`` be the horizontal offset of
+the best compensated candidate. All shifts of signed values are
+arithmetic (they round toward minus infinity).
+
+::
+
+    k         = (dx + 8) >> 4                                  (-2 to 2)
+    m         = min(max(n + k, 0), L - 1)
+    MAD_ref   = MAD of reference r in reference statistics entry m
+
+    if MAD_ref == 0:
+        gain_blk = gain_old
+    else:
+        gain_blk = min(max((MAD_cur * 64 + (MAD_ref >> 1)) / MAD_ref, 16), 255)
+
+    offset_blk = (DC_cur * 64 - gain_blk * DC_match + 8192) >> 14
+
+    gain_new   = min(max((gain_old + gain_blk + 1) >> 1, 16), 255)
+    offset_new = min(max((offset_old + offset_blk + 1) >> 1, -256), 255)
+
+The division truncates. ``gain_blk`` is clamped before the offset is
+derived from it, so a flat reference block cannot push the offset out of
+proportion. The new values compensate the next macroblock on that
+reference.
+
+2.6 Compensation
+----------------
+
+A current row is compensated for reference ``r`` with that reference's
+running gain and offset at the time:
+
+::
+
+    inverse = (16384 + (gain >> 1)) / gain                     (64 to 1024)
+    Q(p)    = min(max(((p - offset) * inverse + 128) >> 8, 0), 255)
+
+Macroblock ``n`` is compensated for reference 0 with the values refined
+on macroblock ``n - 1`` reference 0, and for reference 1 with those
+refined on macroblock ``n - 1`` reference 1. Macroblock 0 of a row uses
+the running values at the row start.
+
+2.7 Results
+-----------
+
+Each macroblock gives four 64-bit result beats on the east port, two for
+each reference, in the order beat 0 to beat 3. Beats 0 and 1 carry
+reference 0 and beats 2 and 3 reference 1. The first beat of a reference
+holds the plain result, as the table below shows. Vectors are two's
+complement and costs unsigned. Bits not listed are zero.
+
+=======  ====================================
+Bits     Beats 0 and 2
+=======  ====================================
+63       sequence bit
+62:61    beat index
+60:53    macroblock index ``n``
+52       chosen kind (1 = compensated)
+51:32    best plain cost
+31:26    best plain ``dx``
+25:21    best plain ``dy``
+=======  ====================================
+
+The second beat of a reference holds the compensated result and the
+weighted prediction parameters.
+
+=======  ====================================
+Bits     Beats 1 and 3
+=======  ====================================
+63       sequence bit
+62:61    beat index
+60:53    macroblock index ``n``
+52:44    offset (two's complement)
+43:36    gain
+35:16    best compensated cost
+15:10    best compensated ``dx``
+9:5      best compensated ``dy``
+=======  ====================================
+
+Gain and offset are the values that compensated this macroblock for the
+reference, which are the values before the estimator refines them on
+this macroblock.
+
+The sequence bit is bit 0 of the number of macroblocks that the engine
+has completed since the last core reset, so the first macroblock after a
+core reset carries 0. Mode decision drops a group whose beat indices are
+not 0 to 3 under one sequence bit.
+
+2.8 Crossing bus
+----------------
+
+The neighbour's result bus enters at ``nbr_in`` and leaves at ``nbr_out``
+unchanged and in order. It passes three register slices, each of which
+holds up to two beats and accepts a beat in every cycle while its output
+is taken. A beat accepted at edge ``t`` is valid at ``nbr_out`` from edge
+``t + 3`` when the bus is not stalled.
+
+3 Ports
+=======
+
+The ports are listed with their timing in the interface document,
+section 2. Every port belongs to one interface and carries its prefix.
+All interfaces use valid/ready handshakes (a transfer happens at a rising
+edge of ``clk`` where both are high), apart from the AXI4-Lite slave on
+``axi_clk``.
+
+4 Architecture
+==============
+
+4.1 Units
+---------
+
+The RTL has one module per file. The units and the macros that each owns
+are listed below.
+
+=====================  ======================  =====================================================
+Module                 Macros                  Function
+=====================  ======================  =====================================================
+``window_buffer``      12 x fakeram7_128x64    Six stripe slots of two macros (8 pixels each). Word
+                                               ``48r + w``. Writes the loading stripe, reads two
+                                               adjacent live stripes (256 bits) every search cycle,
+                                               reads the spare back for the MAD.
+``current_buffer``     2 x fakeram7_64x256     Two ping-pong banks. Word ``16r + j`` holds the plain
+                                               row in bits 127:0 and the compensated row of
+                                               reference ``r`` in bits 255:128. Compensates by
+                                               read-modify-write, one row every two cycles through
+                                               eight multipliers.
+``stats_estimator``    2 x fakeram_256x64      Reference and match statistics, divider, gain and
+                                               offset refinement, seed loading.
+``cost_array``,        none                    ``COLUMNS`` columns of 16 lanes. Each lane forms both
+``cost_column``                                absolute differences. Each column sums its lanes and
+                                               accumulates both SADs and the block sum over a pass.
+``cost_select``        none                    Motion-vector cost, gain product, minimum trees, best
+                                               registers of both kinds.
+``search_control``     none                    Row command, fill, pass sequence, addresses, bank
+                                               swap and stalls.
+``result_queue``       none                    Packs two beats per reference and drives the east
+                                               port. Holds eight beats.
+``crossing_slice``     none                    One 64-bit register slice, instantiated three times.
+``axi_regs``           none                    AXI4-Lite slave, registers, statistics read-back.
+``sram_128x64``,       one each                Wrappers of the macros, the clock gate and the reset
+``sram_64x256``,                               synchronizer. Every macro, clock gate and
+``sram_256x64``,                               synchronizer is instantiated through them.
+``clock_gate``,
+``reset_sync``
+=====================  ======================  =====================================================
+
+4.2 Memories
+------------
+
+Stripe ``s`` of a row is kept in slot ``(s + 2) mod 6``. The two macros of
+a slot hold pixels 0 to 7 (west macro) and 8 to 15 (east macro) of each
+row, so a 256-bit window row is the four macros of two adjacent slots. The
+statistics memories hold one 64-bit word for each macroblock position of
+the row.
+
+====================  ======================================================
+Memory                Word ``e`` (bits 15:0, 31:16, 47:32, 63:48)
+====================  ======================================================
+Reference statistics  DC ref. 0, MAD ref. 0, DC ref. 1, MAD ref. 1
+Match statistics      DC current, MAD current, matched DC ref. 0, matched
+                      DC ref. 1
+====================  ======================================================
+
+The match statistics word of macroblock ``n`` is written once, after the
+estimator has refined reference 1 on that macroblock.
+
+4.3 Pipeline and latency
+------------------------
+
+The bound is 13 cycles from the read address of a pass's last reference
+row to the best-candidate update. Cycle 0 is the edge that writes the
+read address register. The stations are listed below.
+
+=======  ====================  ==================================================
+Cycle    Place                 Work
+=======  ====================  ==================================================
+0        window logic column   read address and stripe selects registered
+1        window macros         macros capture the address
+2        window logic column   macro access and 6-to-2 stripe select, registered
+                               at the bank's east edge
+3        array west edge       distribution station, one copy per four columns
+4        each column           absolute differences and first adder level
+5        each column           rest of the 16-to-1 adder tree
+6        column east end       both SADs and the block sum accumulated
+7, 8     cost selection        motion-vector cost and gain product
+9, 10    cost selection        16-to-1 minimum trees of both kinds
+11       cost selection        compare with the best so far, best registers written
+12, 13   spare                 second distribution station if placement needs it
+=======  ====================  ==================================================
+
+The macro's own input register is a stage, so its read data is not
+registered before the stripe select. The current row follows its own
+address, one station ahead, and meets the reference row at cycle 4 after
+one station at the top of the array. An assertion in ``cost_select``
+checks the bound inside the RTL.
+
+4.4 Throughput
+--------------
+
+The bound is 65,536 / ``COLUMNS`` + 200 cycles per macroblock, excluding
+the row start fill, which is 4,296 at 16 columns. All overhead falls at
+the macroblock boundary, planned as follows.
+
+=================================================  ======
+Step at the boundary                               Cycles
+=================================================  ======
+Last pass of reference 1, read address to update   13
+Estimator for reference 1                          40
+Compensated rows of reference 1 for the next block 40
+Bank swap and first read address                   8
+Total, against 200                                 101
+=================================================  ======
+
+The compensated rows of reference 0 for the next macroblock are written
+while reference 1 is searched, because that bank is then idle. Reference 1
+cannot be done early, since its refined gain exists only after the last
+pass. The result queue stalls the engine only when it cannot take a
+macroblock's four beats at a boundary.
+
+4.5 Port timing constants
+-------------------------
+
+The testbench measures the search latency at the ports. When the engine
+waits only for the last beat of a current block, the intervals below are
+fixed, and the search latency is the measured interval from that beat to
+the first result beat of reference 0, less these constants and the 2,047
+read cycles between the first and the last read address of reference 0.
+
+===========================================================  =========
+Interval                                                     Cycles
+===========================================================  =========
+Last current beat (handshake edge) to first search read      ``A`` = 84
+address (edge writing it)
+Best update of reference 0 (edge) to result beat 0 valid     ``B`` = 2
+(edge raising ``res_valid``), with an empty queue
+===========================================================  =========
+
+5 Clocks, resets and modes
+==========================
+
+5.1 Clocks
+----------
+
+``clk`` enters at the south centre and clocks the core. ``axi_clk`` is
+``clk`` through a clock gate whose enable is the input ``axi_phase``,
+which the clock controller drives high in every second cycle. It is
+therefore a divide-by-2 clock, synchronous to ``clk`` (SDC edges 1, 2,
+5), and ``axi_phase`` is its phase at the boundary. ``test_mode`` holds
+the gate open. Paths between the two clocks are timed as synchronous
+paths, so no crossing needs a synchronizer.
+
+=========  ==============  =============  ===========
+Clock      Frequency       Source         Modes
+=========  ==============  =============  ===========
+clk        1.125 GHz       port ``clk``   func
+clk        100 MHz         port ``clk``   shift
+axi_clk    562.5 MHz       clock gate     func
+=========  ==============  =============  ===========
+
+5.2 Resets
+----------
+
+``rst_n`` resets the core domain and ``s_axi_aresetn`` the AXI domain.
+Each is asserted asynchronously and released through a ``reset_sync`` on
+its own clock, two edges after the input rises. Every other register
+resets synchronously, because no ASAP7 scan flop has an asynchronous
+reset. Ready and valid outputs are gated by the synchronized reset, so
+they fall as soon as the reset input falls and no port accepts a
+transfer while the logic behind it is in reset.
+
+A core reset alone:
+
+- ends the running row, discards every partly loaded stripe and current
+  block and the beat counts, and empties the engine, the result queue and
+  the crossing slices (up to 8 result beats and 6 crossing beats are lost);
+- drops ``ref_ready``, ``cur_ready``, ``nbr_in_ready``, ``res_valid`` and
+  ``nbr_out_valid``;
+- clears ``MB_COUNT``, the sequence bit and the command buffer, and sets
+  the running gain and offset of both references to 64 and 0 and both
+  predictors to (0, 0);
+- leaves the register file, the statistics memories and ``axi_clk``
+  running. While the core is in reset, a read of the statistics or a
+  write of ``ROW_CMD`` is answered with SLVERR.
+
+After the release, ``nbr_in_ready`` rises at the next edge and
+``ref_ready`` and ``cur_ready`` stay low until the next row command, from
+which both sources start at beat 0 of the row start fill.
+
+An AXI reset alone:
+
+- returns the registers to their defaults, clears the command buffer and
+  holds the AXI ready outputs low;
+- ends the row at the next macroblock boundary. A macroblock whose search
+  has started finishes on its shadowed parameters and sends its four
+  result beats. Partly loaded stripes and current blocks are discarded,
+  and ``ref_ready`` and ``cur_ready`` stay low until the next row command;
+- leaves the crossing bus, the result queue and the core clock running.
+
+5.3 Parameter shadows
+---------------------
+
+``LAMBDA`` is copied to its core-side shadow at the start of every
+macroblock's search, so a write during a search acts from the next
+macroblock on. The seeds are copied when a frame-start row begins. An
+AXI reset therefore never changes the parameters of a running macroblock.
+
+5.4 Modes
+---------
+
+The functional mode (``func``) runs both clocks with ``scan_en`` and
+``test_mode`` low. The scan shift mode (``shift``) runs ``clk`` at 100
+MHz with ``scan_en`` and ``test_mode`` high. Full scan uses 16 chains
+stitched by location after global placement, from ``scan_in[k]`` to
+``scan_out[k]``. The reset synchronizers stay off the chains. In the RTL
+``scan_out`` is tied low and the chains are added in the layout.
+
+Clock gates (``clock_gate``, an ICGx1 with its test enable on
+``test_mode``) stop the cost array and cost selection outside searches
+and the estimator between refinements. The window macros idle through
+their chip enables, not a clock gate, so that their clock pins hang on the
+register tree.
+
+6 Floorplan
+===========
+
+The outline is a rectangle of about 1.6 to 1, long side west to east, at
+48% starting utilization (cells and macros over the core). The macros
+take 8,851 um2 (12 x 361.2, 2 x 1,556.1, 2 x 702.2). The core area is the
+synthesized area divided by 0.48, and is fixed at RTL freeze.
+
+==============  =============================  =================================================
+Region          Place                          Contents
+==============  =============================  =================================================
+Window bank     west edge, full height         six slot pairs stacked north to south, each two
+                                               macros facing a shared logic column about 12 um wide
+Current bank    north edge over the array      two macros facing a channel about 28 um wide, with
+                                               the compensation multipliers in a strip below
+Statistics      south-east corner              two macros facing a 10 um channel
+Cost array      centre                         columns stacked north to south, lanes west to east
+Cost selection  east of the array              column outputs at their own heights
+Control         south centre                   search control, registers, clock gate, reset
+                                               synchronizers, scan ports
+Crossing        west column, centre, east      one slice each
+==============  =============================  =================================================
+
+Macro pins sit on one long edge on M4, so every macro faces a channel.
+Signals route on M1 to M7 and over the macros on M5 to M7. The power grid
+has rails on M1 and M2 and a mesh on M8 and M9 joined by via stacks, and
+the supply pins are the M9 straps. The static drop is within 3% per rail,
+counting 1.5 mW per 128x64, 3 mW per 64x256 and 2 mW per 256x64 macro.
+The clock tree runs from the south centre to a trunk over the array and
+branches to the three macro groups, with insertion delay at most 350 ps
+(420 ps for ``axi_clk``) and skew at most 80 ps over every flop and macro
+clock pin. SLVT cells are at most 32% of the cells.
+
+The buses wider than 64 bits have their stations, layers and repeater
+places in the bus plan document.
+
+7 Verification figures
+======================
+
+The testbench prints the figures below, which the sign-off limits bound.
+
+=============================  =====================================================  =======
+Figure                         Measured as                                            Limit
+=============================  =====================================================  =======
+``mb_cycles``                  cycles between the first result beats of consecutive   4,296
+                               macroblocks in a sustained row, sources and sink
+                               always ready
+``search_latency_cycles``      section 4.5                                            13
+``crossing_latency_cycles``    edges from an ``nbr_in`` handshake to ``nbr_out_valid``  3
+                               of that beat, sink ready
+=============================  =====================================================  =======
