@@ -1,0 +1,65 @@
+# ----------------------------------------------------------------------
+# synth.tcl
+# Flat synthesis of the ime block
+# ----------------------------------------------------------------------
+
+# Usage: gatesyn tools/synth.tcl OUT_DIR COLUMNS SDC
+# Liberty and RTL lists come from the environment (LIB_SLOW, RTL_FILES).
+
+lassign $argv out_dir columns sdc_file
+set report_dir $out_dir/reports
+
+set_thread_count $::env(SYNTH_THREADS)
+
+# ----------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------
+
+# DFFHQx4 has no scan twin, so every flop must map to DFFHQN and be swapped
+# for SDFH later. The platform's fractional sizes and scan flops stay out.
+set barred_cells {
+    DFFHQx4_ASAP7_75t_*
+    DFFLQx4_ASAP7_75t_*
+    SDF*_ASAP7_75t_*
+    DFF*_ASAP7_75t_SL
+    DHL*_ASAP7_75t_SL
+    DLL*_ASAP7_75t_SL
+    ICG*_ASAP7_75t_SL
+    *x1p*_ASAP7_75t_*
+    *xp*_ASAP7_75t_*
+}
+
+read_liberty -dont_use $barred_cells $::env(LIB_SLOW)
+
+# ----------------------------------------------------------------------
+# Design rules
+# ----------------------------------------------------------------------
+
+# Registers keep their names and polarity, so that equivalence and the
+# sign-off register check can pair them with the RTL.
+set_flatten_separator /
+set_design_rules -same_polarity
+set_register_policy keep
+set_keep_registers
+
+read_rtl -top ime -parameter COLUMNS=$columns $::env(RTL_FILES)
+
+read_sdc -read_dir /opt/signoff $sdc_file
+
+# ----------------------------------------------------------------------
+# Build
+# ----------------------------------------------------------------------
+
+file mkdir $report_dir
+synthesize -stages $out_dir/stages
+
+write_netlist $out_dir/ime.v
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+report_results            > $report_dir/results.rpt
+report_cell_usage -flat   > $report_dir/cell_usage.rpt
+report_design_area        > $report_dir/area.rpt
+report_checks -path_count 20 > $report_dir/checks.rpt

@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------
+# tools.mk
+# Tool commands of the synthesis, layout and equivalence steps
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Commands
+# ----------------------------------------------------------------------
+
+GATESYN  = gatesyn
+EQCHECK  = eqcheck
+PNR      = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
+
+TOOL_VERSIONS = $(shell $(GATESYN) --version | head -1) $(shell $(EQCHECK) --version | head -1)
+
+# ----------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------
+
+# One rule serves the main build and the column count comparison
+# (build/synth-columns8 and so on), which differ only in COLUMNS.
+define synth_rules
+$(1)/inputs.sha: FORCE
+	@$$(STAMP) $$@ -v "columns $(2)" -v "$$(TOOL_VERSIONS)" \
+	    tools/synth.tcl scripts/cell_mix.tcl $$(SYNTH_SDC) /opt/signoff/sdc.tcl $$(RTL_FILES) $$(LIB_SLOW)
+
+$(1)/$$(DESIGN).v: $(1)/inputs.sha
+	rm -rf $(1)/stages $(1)/reports
+	LIB_SLOW="$$(LIB_SLOW)" RTL_FILES="$$(RTL_FILES)" SYNTH_THREADS=$$(SYNTH_THREADS) \
+	    $$(GATESYN) tools/synth.tcl $(1) $(2) $$(SYNTH_SDC) > $(1)/synth.log 2>&1 \
+	    || { tail -20 $(1)/synth.log; exit 1; }
+	$$(GATESYN) ref --top $$(DESIGN) -G COLUMNS=$(2) $$(foreach lib,$$(LIB_SLOW),--lib $$(lib)) \
+	    --findings $(1)/ref.findings -o $(1)/ref.v $$(RTL_FILES) > $(1)/ref.log 2>&1 \
+	    || { tail -20 $(1)/ref.log; exit 1; }
+	$$(GATESYN) ref --top $$(DESIGN) -G COLUMNS=$(2) $$(foreach lib,$$(LIB_SLOW),--lib $$(lib)) \
+	    --remove-port scan_out -o $(1)/ref_noscan.v $$(RTL_FILES) > $(1)/ref_noscan.log 2>&1 \
+	    || { tail -20 $(1)/ref_noscan.log; exit 1; }
+	tclsh scripts/cell_mix.tcl $$@ $(1)/reports/results.rpt > $(1)/reports/summary.rpt
+	cat $(1)/reports/summary.rpt
+endef
+
+$(eval $(call synth_rules,$(SYNTH_DIR),$(COLUMNS)))
+$(eval $(call synth_rules,$(BUILD)/synth-columns8,8))
+$(eval $(call synth_rules,$(BUILD)/synth-columns16,16))
+
+# ----------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------
+
+# The checker refuses paths through links and inputs in its own folder,
+# so each job runs in the real build folder with its inputs one below.
+EQ_BUDGET_S     = 3600
+PLACED_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+
+# eq_rules NAME NETLIST_VARIABLE REFERENCE DROPPED_PORTS
+# The netlist is named by its variable, so that flow/flow.mk may set it
+# after this file is read.
+define eq_rules
+$(BUILD)/eqcheck/$(1)/inputs.sha: FORCE $$$$($(2)) $(3)
+	@$$(STAMP) $$@ -v "$$(TOOL_VERSIONS)" -v "dropped $(4)" \
+	    tools/eqcheck.yaml scripts/drop_port.tcl $$($(2)) $(3) $(3).boxes
+
+$(BUILD)/eqcheck/$(1)/pass: $(BUILD)/eqcheck/$(1)/inputs.sha
+	rm -rf $(BUILD)/eqcheck/$(1)/in $$@
+	mkdir -p $(BUILD)/eqcheck/$(1)/in
+	cp $(3) $(3).boxes $(BUILD)/eqcheck/$(1)/in/
+	cp $$($(2)) $(BUILD)/eqcheck/$(1)/in/netlist.v
+	for port in $(4); do \
+	    tclsh scripts/drop_port.tcl $(BUILD)/eqcheck/$(1)/in/netlist.v \
+	        $(BUILD)/eqcheck/$(1)/in/netlist.v $$$$port; \
+	done
+	cp -r $$(SYNTH_DIR)/stages $(BUILD)/eqcheck/$(1)/in/stages
+	sed -e 's|@REFERENCE@|in/$$(notdir $(3))|g' \
+	    -e 's|@NETLIST@|in/netlist.v|g' \
+	    -e 's|@TOP@|$$(DESIGN)|g' \
+	    -e "s|@LIBERTY@|$$(subst $$(space),$$(comma) ,$$(strip $$(LIB_SLOW)))|" \
+	    -e 's|@BUDGET@|$$(EQ_BUDGET_S)|' \
+	    -e 's|@THREADS@|$$(SYNTH_THREADS)|' \
+	    tools/eqcheck.yaml > $(BUILD)/eqcheck/$(1)/job.yaml
+	cd $$$$(realpath $(BUILD)/eqcheck/$(1)) && $$(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
+	    status=$$$$?; tail -5 eqcheck.log; \
+	    if [ $$$$status -ne 0 ]; then echo "equivalence of $(1) failed with exit $$$$status"; exit 1; fi
+	touch $$@
+endef
+
+space := $(subst ,, )
+comma := ,
+
+.SECONDEXPANSION:
+$(eval $(call eq_rules,synth,SYNTH_NETLIST,$(SYNTH_DIR)/ref.v,))
+$(eval $(call eq_rules,placed,PLACED_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out))
+
+.PHONY: eqcheck eqcheck-synth eqcheck-placed
+eqcheck-synth:  $(BUILD)/eqcheck/synth/pass
+eqcheck-placed: $(BUILD)/eqcheck/placed/pass
+eqcheck: eqcheck-synth eqcheck-placed
