@@ -1,0 +1,82 @@
+# ----------------------------------------------------------------------
+# Makefile
+# Build of the ime block from RTL to layout
+# ----------------------------------------------------------------------
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -eo pipefail -c
+.DEFAULT_GOAL := synth
+.DELETE_ON_ERROR:
+
+# ----------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------
+
+DESIGN       = ime
+COLUMNS     ?= 16
+BUILD        = build
+
+RTL_FILES    = $(sort $(wildcard rtl/*.v))
+
+SYNTH_DIR     = $(BUILD)/synth
+SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
+SYNTH_SDC     = constraints/func.sdc
+SHIFT_SDC     = constraints/shift.sdc
+
+# ----------------------------------------------------------------------
+# Kit
+# ----------------------------------------------------------------------
+
+FLOW_HOME    ?= /opt/orfs/flow
+PLATFORM_DIR  = $(FLOW_HOME)/platforms/asap7
+LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
+LEF_DIR       = $(PLATFORM_DIR)/lef
+
+# LVT comes first, so it sets the units and gives the flops and clock buffers.
+VT_FLAVOURS   = LVT SLVT
+CELL_GROUPS   = AO INVBUF OA SEQ SIMPLE
+MACROS        = fakeram7_128x64 fakeram7_64x256 fakeram_256x64
+
+cell_libs = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
+              $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
+
+TECH_LEF      = $(LEF_DIR)/asap7_tech_1x_201209.lef
+SC_LEF        = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
+                $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+MACRO_LEF     = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
+MACRO_LIB     = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
+
+# The macros have a single corner, so their views go into every list.
+LIB_SLOW      = $(call cell_libs,SS) $(MACRO_LIB)
+LIB_FAST      = $(call cell_libs,FF) $(MACRO_LIB)
+LIB_TYPICAL   = $(call cell_libs,TT) $(MACRO_LIB)
+
+ifeq ($(words $(call cell_libs,SS)),0)
+  $(error no ASAP7 Liberty found under $(LIB_DIR))
+endif
+
+# ----------------------------------------------------------------------
+# Resources
+# ----------------------------------------------------------------------
+
+SYNTH_THREADS = 4
+PNR_THREADS   = 4
+
+# ----------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------
+
+STAMP = scripts/stamp.sh
+
+.PHONY: FORCE
+FORCE:
+
+include tools/tools.mk
+-include flow/flow.mk
+
+.PHONY: synth
+synth: $(SYNTH_NETLIST)
+
+.PHONY: clean-synth
+clean-synth:
+	rm -rf $(SYNTH_DIR) $(BUILD)/synth-columns*
