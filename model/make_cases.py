@@ -88,6 +88,8 @@ class Case:
         self.true_gain = (0, 0)
         self.gain_tolerance = 0
         self.expect_events = []
+        self.ref_entries = 0
+        self.match_entries = 0
 
     def add_row(self, picture, references, current, y, frame_start, lambda_value=4, seeds=None,
                 late_lambda=None, cut_after=None, core_reset_before=False, program=True):
@@ -234,6 +236,9 @@ def case_core_reset(rng):
     refs = [frame[:, :small.width] for frame in refs]
     case.add_row(small, refs, cur[:, :small.width], 1, False, lambda_value=6, program=False,
                  core_reset_before=True)
+
+    # The reset lands in macroblock 1 of the first row, whose entry 3 is written by then
+    case.ref_entries, case.match_entries = 4, 3
     return case
 
 
@@ -337,7 +342,11 @@ def write_case(case, folder):
 
     last = case.rows[-1]
     engine16 = variants[16][0]
-    header = [len(case.rows), engine16.completed, *case.true_gain, case.gain_tolerance, last.length, 0, 0]
+    ref_entries = case.ref_entries or max(row.length for row in case.rows)
+    match_entries = case.match_entries or max(row.length if row.cut_after is None else row.cut_after + 1
+                                              for row in case.rows)
+    header = [len(case.rows), engine16.completed, *case.true_gain, case.gain_tolerance, ref_entries,
+              match_entries, 0]
     params = header + [value for entry in table for value in entry]
     write_hex(folder / "case.hex", params, 8, case.note)
     write_hex(folder / "ref.hex", ref_beats, 32)
@@ -347,9 +356,11 @@ def write_case(case, folder):
     for columns, (engine, results) in variants.items():
         beats = [word for row_results in results for result in row_results for word in result.beats()]
         write_hex(folder / f"expect_c{columns}.hex", beats, 16)
-        stats = [pack_stats(engine.ref_stats[e]) for e in range(last.length)]
-        stats += [pack_stats(engine.match_stats[e]) for e in range(last.length)]
-        write_hex(folder / f"stats_c{columns}.hex", stats, 16)
+        with open(folder / f"stats_c{columns}.hex", "w") as handle:
+            handle.write(HEADER + "\n@0\n")
+            handle.writelines(f"{pack_stats(engine.ref_stats[e]):016x}\n" for e in range(ref_entries))
+            handle.write("@100\n")
+            handle.writelines(f"{pack_stats(engine.match_stats[e]):016x}\n" for e in range(match_entries))
         lines += [f"columns {columns}"] + describe(results)
     (folder / "summary.txt").write_text("\n".join(lines) + "\n")
     return variants
