@@ -33,7 +33,9 @@
     "data": ["tests/cases"],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": ["+test=workload", "+test=backpressure", "+test=two_rows", "+test=core_reset",
+                 "+test=axi_reset", "+test=registers", "+test=lambda", "+test=fade", "+test=pan_fade",
+                 "+test=gain_clamp", "+test=row_length"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ime_model.py",
