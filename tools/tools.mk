@@ -22,7 +22,7 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version | head -1) $(shell $(EQCHECK) --ver
 define synth_rules
 $(1)/inputs.sha: FORCE
 	@$$(STAMP) $$@ -v "columns $(2)" -v "$$(TOOL_VERSIONS)" \
-	    tools/synth.tcl scripts/cell_mix.tcl $$(SYNTH_SDC) /opt/signoff/sdc.tcl $$(RTL_FILES) $$(LIB_SLOW)
+	    tools/tools.mk tools/synth.tcl scripts/cell_mix.tcl $$(SYNTH_SDC) /opt/signoff/sdc.tcl $$(RTL_FILES) $$(LIB_SLOW)
 
 $(1)/$$(DESIGN).v: $(1)/inputs.sha
 	rm -rf $(1)/stages $(1)/reports
@@ -33,7 +33,7 @@ $(1)/$$(DESIGN).v: $(1)/inputs.sha
 	    --findings $(1)/ref.findings -o $(1)/ref.v $$(RTL_FILES) > $(1)/ref.log 2>&1 \
 	    || { tail -20 $(1)/ref.log; exit 1; }
 	$$(GATESYN) ref --top $$(DESIGN) -G COLUMNS=$(2) $$(foreach lib,$$(LIB_SLOW),--lib $$(lib)) \
-	    --remove-port scan_out -o $(1)/ref_noscan.v $$(RTL_FILES) > $(1)/ref_noscan.log 2>&1 \
+	    --remove-port scan_out --findings $(1)/ref_noscan.findings -o $(1)/ref_noscan.v $$(RTL_FILES) > $(1)/ref_noscan.log 2>&1 \
 	    || { tail -20 $(1)/ref_noscan.log; exit 1; }
 	tclsh scripts/cell_mix.tcl $$@ $(1)/reports/results.rpt > $(1)/reports/summary.rpt
 	cat $(1)/reports/summary.rpt
@@ -58,7 +58,7 @@ PLACED_NETLIST ?= $(BUILD)/place/$(DESIGN).v
 define eq_rules
 $(BUILD)/eqcheck/$(1)/inputs.sha: FORCE $$$$($(2)) $(3)
 	@$$(STAMP) $$@ -v "$$(TOOL_VERSIONS)" -v "dropped $(4)" \
-	    tools/eqcheck.yaml scripts/drop_port.tcl $$($(2)) $(3) $(3).boxes
+	    tools/eqcheck.yaml scripts/drop_port.tcl $$($(2)) $(3) $(3).boxes $(3:.v=.findings)
 
 $(BUILD)/eqcheck/$(1)/pass: $(BUILD)/eqcheck/$(1)/inputs.sha
 	rm -rf $(BUILD)/eqcheck/$(1)/in $$@
@@ -76,6 +76,8 @@ $(BUILD)/eqcheck/$(1)/pass: $(BUILD)/eqcheck/$(1)/inputs.sha
 	    -e "s|@LIBERTY@|$$(subst $$(space),$$(comma) ,$$(strip $$(LIB_SLOW)))|" \
 	    -e 's|@BUDGET@|$$(EQ_BUDGET_S)|' \
 	    -e 's|@THREADS@|$$(SYNTH_THREADS)|' \
+	    -e "s|@GOLDEN_X@|$$$$(grep -q -E '^(x|undriven|full_case|parallel_case) ' $(3:.v=.findings) \
+	                          && echo dont_care || echo free)|" \
 	    tools/eqcheck.yaml > $(BUILD)/eqcheck/$(1)/job.yaml
 	cd $$$$(realpath $(BUILD)/eqcheck/$(1)) && $$(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
 	    status=$$$$?; tail -5 eqcheck.log; \
