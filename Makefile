@@ -77,6 +77,13 @@ include tools/tools.mk
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
 
+# Both column counts side by side, for the choice of COLUMNS
+.PHONY: synth-columns
+synth-columns: $(BUILD)/synth-columns8/$(DESIGN).v $(BUILD)/synth-columns16/$(DESIGN).v
+	@printf '%-22s %16s %16s\n' "" "8 columns" "16 columns"
+	@paste $(BUILD)/synth-columns8/reports/summary.rpt $(BUILD)/synth-columns16/reports/summary.rpt \
+	    | awk -F'\t' '{ printf "%-22s %16s %16s\n", substr($$1, 1, 22), substr($$1, 23), substr($$2, 23) }'
+
 .PHONY: clean-synth
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(BUILD)/synth-columns*
