@@ -474,17 +474,38 @@ module ime #(
     // Results
     // ------------------------------------------------------------------
 
+    // The result goes to the queue one cycle after the done pulse, from the
+    // best registers, which hold until the next pass ends. The sequence bit
+    // is taken with the pulse because MB_COUNT moves at the same edge.
+    reg  result_valid;
+    reg  result_reference;
+    reg  result_sequence;
     wire queue_res_valid;
+
+    always @(posedge clk) begin
+        if (reset) begin
+            result_valid <= 1'b0;
+        end else begin
+            result_valid <= reference_done;
+        end
+    end
+
+    always @(posedge clk) begin
+        if (reference_done) begin
+            result_reference <= done_reference;
+            result_sequence  <= mb_count[0];
+        end
+    end
 
     result_queue u_result_queue (
         .clk                (clk),
         .reset              (reset),
         .reserve            (reserve),
         .can_reserve        (can_reserve),
-        .result_valid       (reference_done),
-        .result_reference   (done_reference),
+        .result_valid       (result_valid),
+        .result_reference   (result_reference),
         .result_mb_index    (mb_index),
-        .result_sequence    (mb_count[0]),
+        .result_sequence    (result_sequence),
         .result_chosen_kind (chosen_compensated),
         .result_plain_cost  (best_plain_cost),
         .result_plain_dx    (best_plain_dx),
@@ -492,8 +513,8 @@ module ime #(
         .result_comp_cost   (best_comp_cost),
         .result_comp_dx     (best_comp_dx),
         .result_comp_dy     (best_comp_dy),
-        .result_gain        (done_reference ? block_gain_1 : block_gain_0),
-        .result_offset      (done_reference ? block_offset_1 : block_offset_0),
+        .result_gain        (result_reference ? block_gain_1 : block_gain_0),
+        .result_offset      (result_reference ? block_offset_1 : block_offset_0),
         .res_data           (res_data),
         .res_valid          (queue_res_valid),
         .res_ready          (res_ready)
