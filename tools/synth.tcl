@@ -46,6 +46,11 @@ read_rtl -top ime -parameter COLUMNS=$columns $::env(RTL_FILES)
 
 read_sdc -read_dir /opt/signoff $sdc_file
 
+# Port budgets count from the mean clock arrival at the registers, which
+# is the ideal edge here. A zero latency keeps the tree depth that the
+# estimate would add from being charged to the ports.
+set_clock_latency 0 [all_clocks]
+
 # ----------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------
@@ -63,3 +68,4 @@ report_results            > $report_dir/results.rpt
 report_cell_usage -flat   > $report_dir/cell_usage.rpt
 report_design_area        > $report_dir/area.rpt
 report_checks -path_count 20 > $report_dir/checks.rpt
+report_estimate -path_count 20 > $report_dir/estimate.rpt
