@@ -63,77 +63,85 @@ module result_queue (
     // ------------------------------------------------------------------
 
     // The head register is the port register, and the store behind it
-    // holds the other seven beats.
-    reg [BEAT_BITS-1:0] head_beat;
-    reg                 head_valid;
-    reg [BEAT_BITS-1:0] store [0:STORE_DEPTH-1];
-    reg [2:0]           read_pointer;
-    reg [2:0]           write_pointer;
-    reg [2:0]           stored;
-    reg [3:0]           committed;
-
-    function [2:0] next_slot;
-        input [2:0] slot;
-        begin
-            if (slot == STORE_DEPTH - 1)
-                next_slot = 3'd0;
-            else
-                next_slot = slot + 3'd1;
-        end
-    endfunction
+    // holds the other seven beats. Store pointers are one-hot.
+    reg [BEAT_BITS-1:0]   head_beat;
+    reg                   head_valid;
+    reg [BEAT_BITS-1:0]   store [0:STORE_DEPTH-1];
+    reg [STORE_DEPTH-1:0] read_slot;
+    reg [STORE_DEPTH-1:0] write_slot;
+    reg [2:0]             stored;
+    reg [3:0]             committed;
 
     // ------------------------------------------------------------------
     // Moves of this cycle
     // ------------------------------------------------------------------
 
+    // Only an empty head takes beat 0 directly. A beat that arrives as the
+    // head leaves goes through the store, which costs one idle cycle on the
+    // port but keeps res_ready off the store's write enables.
+
     wire pop         = head_valid & res_ready;
     wire head_free   = ~head_valid | pop;
     wire store_empty = (stored == 3'd0);
     wire head_load   = head_free & ~store_empty;
-    wire bypass      = head_free & store_empty & result_valid;
+    wire bypass      = ~head_valid & store_empty & result_valid;
     wire store_one   = bypass;
     wire store_two   = result_valid & ~bypass;
 
-    wire [2:0] write_second = next_slot(write_pointer);
+    wire [STORE_DEPTH-1:0] next_read   = {read_slot[STORE_DEPTH-2:0], read_slot[STORE_DEPTH-1]};
+    wire [STORE_DEPTH-1:0] second_slot = {write_slot[STORE_DEPTH-2:0], write_slot[STORE_DEPTH-1]};
+    wire [STORE_DEPTH-1:0] third_slot  = {second_slot[STORE_DEPTH-2:0], second_slot[STORE_DEPTH-1]};
+
+    // Oldest stored beat
+    reg [BEAT_BITS-1:0] store_head;
+    integer             slot;
+    integer             entry;
+
+    always @(*) begin
+        store_head = {BEAT_BITS{1'b0}};
+        for (slot = 0; slot < STORE_DEPTH; slot = slot + 1)
+            store_head = store_head | (store[slot] & {BEAT_BITS{read_slot[slot]}});
+    end
 
     // Head register
     always @(posedge clk) begin
         if (head_load)
-            head_beat <= store[read_pointer];
+            head_beat <= store_head;
         else if (bypass)
             head_beat <= plain_beat;
     end
 
     // Store
     always @(posedge clk) begin
-        if (store_one)
-            store[write_pointer] <= comp_beat;
-
-        if (store_two) begin
-            store[write_pointer] <= plain_beat;
-            store[write_second]  <= comp_beat;
+        for (entry = 0; entry < STORE_DEPTH; entry = entry + 1) begin
+            if (store_one & write_slot[entry])
+                store[entry] <= comp_beat;
+            if (store_two & write_slot[entry])
+                store[entry] <= plain_beat;
+            if (store_two & second_slot[entry])
+                store[entry] <= comp_beat;
         end
     end
 
     // Pointers and counts
     always @(posedge clk) begin
         if (reset) begin
-            head_valid    <= 1'b0;
-            read_pointer  <= 3'd0;
-            write_pointer <= 3'd0;
-            stored        <= 3'd0;
-            committed     <= 4'd0;
+            head_valid <= 1'b0;
+            read_slot  <= {{(STORE_DEPTH-1){1'b0}}, 1'b1};
+            write_slot <= {{(STORE_DEPTH-1){1'b0}}, 1'b1};
+            stored     <= 3'd0;
+            committed  <= 4'd0;
         end else begin
             if (head_free)
                 head_valid <= head_load | bypass;
 
             if (head_load)
-                read_pointer <= next_slot(read_pointer);
+                read_slot <= next_read;
 
             if (store_one)
-                write_pointer <= write_second;
+                write_slot <= second_slot;
             else if (store_two)
-                write_pointer <= next_slot(write_second);
+                write_slot <= third_slot;
 
             stored    <= stored + {1'b0, store_two, store_one} - {2'b0, head_load};
             committed <= committed + {reserve, 2'b0} - {3'b0, pop};
