@@ -1,0 +1,198 @@
+# ----------------------------------------------------------------------
+# macros.tcl
+# SRAM banks, keep-outs and tap cells
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+
+read_stage 1_floorplan
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+set core  [$block getCoreArea]
+
+set core_left   [expr {double([$core xMin]) / $dbu}]
+set core_bottom [expr {double([$core yMin]) / $dbu}]
+set core_right  [expr {double([$core xMax]) / $dbu}]
+set core_top    [expr {double([$core yMax]) / $dbu}]
+
+set row        [lindex [$block getRows] 0]
+set site_width [expr {double([[$row getSite] getWidth]) / $dbu}]
+set row_height [expr {double([[$row getSite] getHeight]) / $dbu}]
+
+# ----------------------------------------------------------------------
+# Queries
+# ----------------------------------------------------------------------
+
+# Instances of one master, sorted by the first generate index in their
+# name, then west before east, then by name, whatever the separator.
+proc macros_of {master_name} {
+    set found {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $master_name} {
+            continue
+        }
+        set name [string map {\\ {}} [$inst getName]]
+        set index 0
+        regexp {\[([0-9]+)\]} $name -> index
+        set side 1
+        if {[regexp -nocase {west} $name]} {
+            set side 0
+        } elseif {[regexp -nocase {east} $name]} {
+            set side 2
+        }
+        lappend found [list $index $side $name $inst]
+    }
+    set sorted [lsort -index 2 -dictionary $found]
+    set sorted [lsort -index 1 -integer $sorted]
+    set sorted [lsort -index 0 -integer $sorted]
+    set result {}
+    foreach entry $sorted {
+        lappend result [lindex $entry 3]
+    }
+    return $result
+}
+
+# Pins of every macro sit on its left edge, so R0 faces west and MY east.
+proc place_on_grid {inst x y orientation} {
+    set x [expr {$::core_left + $::site_width * round(($x - $::core_left) / $::site_width)}]
+    set y [expr {$::core_bottom + 2 * $::row_height * round(($y - $::core_bottom) / (2 * $::row_height))}]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    $inst setPlacementStatus FIXED
+}
+
+proc macro_size {inst} {
+    set master [$inst getMaster]
+    list [expr {double([$master getWidth]) / $::dbu}] [expr {double([$master getHeight]) / $::dbu}]
+}
+
+
+# ----------------------------------------------------------------------
+# Window bank
+# ----------------------------------------------------------------------
+
+set window_macros [macros_of $window_master]
+if {[llength $window_macros] != 12} {
+    error "expected 12 $window_master, found [llength $window_macros]"
+}
+lassign [macro_size [lindex $window_macros 0]] window_width window_height
+
+set window_pitch [expr {($core_top - $core_bottom - $window_height) / 5}]
+set window_east  [expr {$core_left + 2 * $window_width + $window_channel}]
+
+for {set stripe 0} {$stripe < 6} {incr stripe} {
+    set y [expr {$core_top - $window_height - $stripe * $window_pitch}]
+    place_on_grid [lindex $window_macros [expr {2 * $stripe}]] $core_left $y MY
+    place_on_grid [lindex $window_macros [expr {2 * $stripe + 1}]] \
+        [expr {$core_left + $window_width + $window_channel}] $y R0
+}
+
+# ----------------------------------------------------------------------
+# Current bank
+# ----------------------------------------------------------------------
+
+set current_macros [macros_of $current_master]
+if {[llength $current_macros] != 2} {
+    error "expected 2 $current_master, found [llength $current_macros]"
+}
+lassign [macro_size [lindex $current_macros 0]] current_width current_height
+
+set current_centre [expr {$window_east + $array_centre * ($core_right - $window_east)}]
+set current_bottom [expr {$core_top - $current_height}]
+
+place_on_grid [lindex $current_macros 0] \
+    [expr {$current_centre - $current_channel / 2 - $current_width}] $current_bottom MY
+place_on_grid [lindex $current_macros 1] \
+    [expr {$current_centre + $current_channel / 2}] $current_bottom R0
+
+# ----------------------------------------------------------------------
+# Statistics
+# ----------------------------------------------------------------------
+
+set stats_macros [macros_of $stats_master]
+if {[llength $stats_macros] != 2} {
+    error "expected 2 $stats_master, found [llength $stats_macros]"
+}
+lassign [macro_size [lindex $stats_macros 0]] stats_width stats_height
+
+# Rows in a channel are cut off from the others, so every channel must
+# hold a VDD and a VSS strap. The window channel sets the strap phase in
+# the power grid, and this channel moves west onto the same phase.
+set window_centre [expr {$core_left + $window_width + $window_channel / 2}]
+set stats_centre  [expr {$core_right - $stats_width - $stats_channel / 2}]
+set stats_centre  [expr {$stats_centre - fmod($stats_centre - $window_centre, $strap_pitch)}]
+
+place_on_grid [lindex $stats_macros 0] \
+    [expr {$stats_centre - $stats_channel / 2 - $stats_width}] $core_bottom MY
+place_on_grid [lindex $stats_macros 1] [expr {$stats_centre + $stats_channel / 2}] $core_bottom R0
+
+foreach inst [concat $window_macros $current_macros $stats_macros] {
+    $inst setPlacementStatus FIXED
+    puts [format "macro %-60s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
+              [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}]]
+}
+
+# ----------------------------------------------------------------------
+# Rows and taps
+# ----------------------------------------------------------------------
+
+# The rows in the gaps between stripe pairs are kept. They are the only
+# way from the window channel's rails to the rest of the grid.
+set halo_y $macro_halo
+
+cut_rows -endcap_master $tap_master -halo_width_x $macro_halo -halo_width_y $halo_y
+
+# The strip left east of the statistics bank is narrower than a strap
+# pitch and could miss one of the supplies, so it holds no rows.
+set stats_box [[lindex $stats_macros 1] getBBox]
+foreach row [$block getRows] {
+    set box [$row getBBox]
+    if {[$box xMin] >= [$stats_box xMax] && [$box yMin] < [$stats_box yMax] + $halo_y * $dbu} {
+        odb::dbRow_destroy $row
+    }
+}
+
+tapcell \
+    -distance       $tap_distance \
+    -tapcell_master $tap_master \
+    -endcap_master  $tap_master \
+    -halo_width_x   $macro_halo \
+    -halo_width_y   $halo_y
+
+# ----------------------------------------------------------------------
+# Channels
+# ----------------------------------------------------------------------
+
+# Every macro pin lands in a channel, so the channels are held at a
+# lower density to leave room for the pin escapes. The blockages leave
+# out the taps, because a fixed cell under one fails the placement check
+# and DEF allows no blockage that is both soft and partial.
+proc channel_blockage {x1 y1 x2 y2} {
+    set gaps {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        set box [$inst getBBox]
+        if {[[$inst getMaster] getName] eq $::tap_master
+            && [$box xMax] > $x1 && [$box xMin] < $x2 && [$box yMax] > $y1 && [$box yMin] < $y2} {
+            lappend gaps [list [$box xMin] [$box xMax]]
+        }
+    }
+    set gaps [lsort -unique [lsort -integer -index 0 $gaps]]
+    set left $x1
+    foreach gap [concat $gaps [list [list $x2 $x2]]] {
+        lassign $gap gap_left gap_right
+        if {$gap_left - $left > $::dbu} {
+            set blockage [odb::dbBlockage_create [ord::get_db_block] $left $y1 $gap_left $y2]
+            $blockage setMaxDensity $::channel_density
+        }
+        set left [expr {max($left, $gap_right)}]
+    }
+}
+
+foreach {west east} [concat $window_macros $current_macros $stats_macros] {
+    set west_box [$west getBBox]
+    set east_box [$east getBBox]
+    channel_blockage [$west_box xMax] [$west_box yMin] [$east_box xMin] [$east_box yMax]
+}
+
+write_stage 2_macros

@@ -1,0 +1,103 @@
+# ----------------------------------------------------------------------
+# settings.tcl
+# Floorplan, placement and scan settings of the ime block
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------
+
+set start_utilization   0.48
+set aspect_ratio        1.6
+set core_margin         2.16
+set site_name           asap7sc7p5t
+
+# ----------------------------------------------------------------------
+# Macros and channels
+# ----------------------------------------------------------------------
+
+set window_master       fakeram7_128x64
+set current_master      fakeram7_64x256
+set stats_master        fakeram_256x64
+
+set window_channel      12.0
+set current_channel     28.0
+set stats_channel       10.0
+set multiplier_strip    8.1
+
+# Centre of the current bank as a share of the width east of the window bank
+set array_centre        0.45
+
+set macro_halo          1.08
+set channel_density     60
+
+# ----------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------
+
+set tap_master          TAPCELL_ASAP7_75t_L
+set tap_distance        25
+set tap_reach           30
+
+# ----------------------------------------------------------------------
+# Layers
+# ----------------------------------------------------------------------
+
+set signal_bottom       M2
+set signal_top          M7
+set clock_bottom        M4
+set pin_layer_across    M6
+set pin_layer_down      M5
+set supply_layers       {M1 M2 M8 M9}
+
+set pin_sides {
+    west  {ref_* nbr_in_*}
+    north {cur_*}
+    east  {res_* nbr_out_*}
+    south {s_axi_* clk rst_n axi_phase scan_* test_mode}
+}
+
+# ----------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------
+
+set scan_chains         16
+set scan_master_from    DFFHQN
+set scan_master_to      SDFH
+set scan_excluded       {u_core_reset_sync u_axi_reset_sync}
+
+# ----------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------
+
+set place_density       0.62
+set timing_derate       0.05
+
+# ----------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------
+
+set rail_width          0.018
+set strap_width         1.2
+set strap_pitch         10.8
+set band_width          1.2
+set band_pitch          8.0
+set cut_pitch           0.114
+set stack_columns       4
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
+# ----------------------------------------------------------------------
+# Cells
+# ----------------------------------------------------------------------
+
+# Scan flops are placed by the swap alone, and DFFHQx4 has no scan twin.
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
+
+# ----------------------------------------------------------------------
+# Static IR drop
+# ----------------------------------------------------------------------
+
+set window_power        1.5e-3
+set current_power       3.0e-3
+set stats_power         2.0e-3
