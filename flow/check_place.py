@@ -1,0 +1,350 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------
+# check_place.py
+# Placed design against the floorplan and scan targets
+# ----------------------------------------------------------------------
+
+import argparse
+import fnmatch
+import os
+import re
+import sys
+
+
+def read_settings(path):
+    settings = {}
+    text = open(path).read()
+    for match in re.finditer(r"^set\s+(\w+)\s+(\{[^}]*(?:\}[^}\n]*\})?\s*\}|\S+)", text, re.M):
+        settings[match.group(1)] = match.group(2)
+    block = re.search(r"^set pin_sides \{(.*?)^\}", text, re.M | re.S)
+    sides = {}
+    for side, patterns in re.findall(r"(\w+)\s+\{([^}]*)\}", block.group(1)):
+        sides[side] = patterns.split()
+    settings["pin_sides"] = sides
+    return settings
+
+
+def words(value):
+    return value.strip("{}").split()
+
+
+def read_lef_macros(paths):
+    macros = {}
+    for path in paths:
+        name = None
+        pin = None
+        for line in open(path):
+            fields = line.split()
+            if not fields:
+                continue
+            if fields[0] == "MACRO":
+                name = fields[1]
+                macros[name] = {"size": (0.0, 0.0), "pin_x": []}
+            elif name and fields[0] == "SIZE":
+                macros[name]["size"] = (float(fields[1]), float(fields[3]))
+            elif name and fields[0] == "PIN":
+                pin = fields[1]
+            elif name and fields[0] == "USE" and fields[1].startswith(("POWER", "GROUND")):
+                pin = None
+            elif name and pin and fields[0] == "RECT":
+                macros[name]["pin_x"].append((float(fields[1]) + float(fields[3])) / 2)
+            elif name and fields[0] == "END" and len(fields) > 1 and fields[1] == pin:
+                pin = None
+    return macros
+
+
+def unescape(name):
+    return name.replace("\\", "")
+
+
+def read_def(path):
+    design = {"components": {}, "pins": {}, "nets": {}, "special": [], "blockages": [], "rows": []}
+    section = None
+    text = open(path).read()
+    design["units"] = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    die = re.search(r"DIEAREA \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", text)
+    design["die"] = tuple(int(value) for value in die.groups())
+    for row in re.finditer(r"^ROW \S+ \S+ (-?\d+) (-?\d+) \S+ DO (\d+) BY (\d+) STEP (\d+) (\d+)", text, re.M):
+        x, y, count, _, step, _ = (int(value) for value in row.groups())
+        design["rows"].append((x, y, x + count * step))
+    text = re.sub(r"^(END \w+)\s*$", r"\1 ;", text, flags=re.M)
+    for statement in re.split(r";\s*\n", text):
+        statement = statement.strip()
+        head = statement.split(None, 2)[:2]
+        if not head:
+            continue
+        if head[0] in ("COMPONENTS", "PINS", "NETS", "SPECIALNETS", "BLOCKAGES"):
+            section = head[0]
+            statement = statement.split("\n", 1)[1].strip() if "\n" in statement else ""
+            if not statement:
+                continue
+        if statement.startswith("END "):
+            section = None
+            continue
+        if section == "COMPONENTS" and statement.startswith("-"):
+            fields = statement.split()
+            place = re.search(r"\+ (PLACED|FIXED|FIRM|COVER) \( (-?\d+) (-?\d+) \) (\w+)", statement)
+            entry = {"master": fields[2], "status": None}
+            if place:
+                entry.update(status=place.group(1), x=int(place.group(2)),
+                             y=int(place.group(3)), orient=place.group(4))
+            design["components"][unescape(fields[1])] = entry
+        elif section == "PINS" and statement.startswith("-"):
+            name = unescape(statement.split()[1])
+            layer = re.search(r"\+ LAYER (\w+)", statement)
+            place = re.search(r"\+ (PLACED|FIXED|COVER) \( (-?\d+) (-?\d+) \)", statement)
+            net = re.search(r"\+ NET (\S+)", statement)
+            design["pins"][name] = {
+                "layer": layer.group(1) if layer else None,
+                "at": (int(place.group(2)), int(place.group(3))) if place else None,
+                "net": unescape(net.group(1)) if net else None,
+                "special": "+ SPECIAL" in statement or "+ USE POWER" in statement
+                           or "+ USE GROUND" in statement,
+            }
+        elif section == "NETS" and statement.startswith("-"):
+            name = unescape(statement.split()[1])
+            connections = [(unescape(inst), pin) for inst, pin in
+                           re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", statement.split("+")[0])]
+            layers = set(re.findall(r"(?:ROUTED|NEW)\s+(\w+)", statement))
+            design["nets"][name] = {"connections": connections, "layers": layers}
+        elif section == "SPECIALNETS" and statement.startswith("-"):
+            for layer, width, points in re.findall(
+                    r"(?:ROUTED|NEW)\s+(\w+)\s+(\d+)\s+(?:\+ SHAPE \w+\s+)?((?:\(\s*[-\d*]+\s+[-\d*]+(?:\s+[-\d*]+)?\s*\)\s*)+)",
+                    statement):
+                coordinates = re.findall(r"\(\s*([-\d*]+)\s+([-\d*]+)", points)
+                length = 0
+                if len(coordinates) >= 2:
+                    (x1, y1), (x2, y2) = coordinates[0], coordinates[1]
+                    x2 = x1 if x2 == "*" else x2
+                    y2 = y1 if y2 == "*" else y2
+                    length = abs(int(x2) - int(x1)) + abs(int(y2) - int(y1))
+                design["special"].append((layer, int(width), length))
+        elif section == "BLOCKAGES" and statement.startswith("- PLACEMENT"):
+            box = re.search(r"RECT \( (-?\d+) (-?\d+) \) \( (-?\d+) (-?\d+) \)", statement)
+            density = re.search(r"\+ PARTIAL ([\d.]+)", statement)
+            design["blockages"].append({
+                "box": tuple(int(value) for value in box.groups()),
+                "soft": "+ SOFT" in statement,
+                "density": float(density.group(1)) if density else None,
+            })
+    return design
+
+
+class Checker:
+    def __init__(self):
+        self.passes = 0
+        self.misses = 0
+
+    def check(self, name, passed, detail):
+        print("%-5s %-24s %s" % ("ok" if passed else "MISS", name, detail))
+        if passed:
+            self.passes += 1
+        else:
+            self.misses += 1
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="placed_def", required=True)
+    parser.add_argument("--floorplan-def", required=True)
+    parser.add_argument("--settings", required=True)
+    parser.add_argument("--chains", required=True)
+    arguments = parser.parse_args()
+
+    for path in (arguments.placed_def, arguments.floorplan_def, arguments.settings, arguments.chains):
+        if not os.path.isfile(path):
+            print("MISS  input                    %s is missing" % path)
+            return 1
+
+    settings = read_settings(arguments.settings)
+    lef_paths = (os.environ.get("SC_LEF", "") + " " + os.environ.get("MACRO_LEF", "")).split()
+    if not lef_paths:
+        print("MISS  input                    SC_LEF and MACRO_LEF are not set")
+        return 1
+    masters = read_lef_macros(lef_paths)
+    placed = read_def(arguments.placed_def)
+    floorplan = read_def(arguments.floorplan_def)
+    units = placed["units"]
+    checker = Checker()
+
+    # Utilization
+    def utilization(design):
+        rows = design["rows"]
+        core = (min(r[0] for r in rows), min(r[1] for r in rows),
+                max(r[2] for r in rows), max(r[1] for r in rows))
+        row_height = masters[settings["tap_master"]]["size"][1] * units
+        core_area = (core[2] - core[0]) * (core[3] + row_height - core[1]) / units ** 2
+        used = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
+                   for c in design["components"].values())
+        return 100.0 * used / core_area
+
+    target = 100.0 * float(settings["start_utilization"])
+    start = utilization(floorplan)
+    checker.check("start utilization", abs(start - target) <= 1.0,
+                  "%.1f %% against %.1f %%" % (start, target))
+    checker.check("placed utilization", utilization(placed) < target + 12.0,
+                  "%.1f %%" % utilization(placed))
+
+    die_width, die_height = placed["die"][2], placed["die"][3]
+    checker.check("outline", abs(die_width / die_height - float(settings["aspect_ratio"])) < 0.1,
+                  "%.1f x %.1f um" % (die_width / units, die_height / units))
+
+    # Macros
+    macro_names = [settings[key] for key in ("window_master", "current_master", "stats_master")]
+    macros = {name: c for name, c in placed["components"].items() if c["master"] in macro_names}
+
+    def box(component):
+        width, height = masters[component["master"]]["size"]
+        if component["orient"] in ("E", "W", "FE", "FW"):
+            width, height = height, width
+        return (component["x"], component["y"],
+                component["x"] + round(width * units), component["y"] + round(height * units))
+
+    checker.check("macro count", len(macros) == 16, "%d macros" % len(macros))
+    loose = [name for name, c in macros.items() if c["status"] not in ("FIXED", "FIRM")]
+    checker.check("macros fixed", not loose, ", ".join(loose) or "all fixed")
+
+    facing = []
+    for name, component in macros.items():
+        master = masters[component["master"]]
+        pins_left = sum(master["pin_x"]) / len(master["pin_x"]) < master["size"][0] / 2
+        if component["orient"] in ("FN", "S"):
+            pins_left = not pins_left
+        left, bottom, right, top = box(component)
+        partners = [box(other) for other_name, other in macros.items()
+                    if other_name != name and other["master"] == component["master"]
+                    and box(other)[1] < top and box(other)[3] > bottom]
+        if not partners:
+            facing.append(name + " has no partner")
+            continue
+        partner = min(partners, key=lambda b: abs((b[0] + b[2]) / 2 - (left + right) / 2))
+        partner_left = (partner[0] + partner[2]) / 2 < (left + right) / 2
+        if partner_left != pins_left:
+            facing.append("%s (%s)" % (name, component["orient"]))
+    checker.check("macro orientation", not facing,
+                  "pins face away: " + ", ".join(facing) if facing else "every macro faces its channel")
+
+    # Keep-outs
+    halo = round(float(settings["macro_halo"]) * units) - 1
+    intruders = []
+    for name, component in placed["components"].items():
+        if name in macros or component.get("x") is None:
+            continue
+        width, height = masters[component["master"]]["size"]
+        cell = (component["x"], component["y"],
+                component["x"] + round(width * units), component["y"] + round(height * units))
+        for macro_name, macro in macros.items():
+            left, bottom, right, top = box(macro)
+            if (cell[0] < right + halo and cell[2] > left - halo
+                    and cell[1] < top + halo and cell[3] > bottom - halo):
+                intruders.append(name)
+                break
+    checker.check("macro halos", not intruders,
+                  "%d cells inside, first %s" % (len(intruders), intruders[:3]) if intruders
+                  else "no cell within %s um of a macro" % settings["macro_halo"])
+    channels = [b for b in placed["blockages"] if b["density"] is not None]
+    checker.check("channel blockages", len(channels) >= 8,
+                  "%d partial blockages over the macro channels" % len(channels))
+
+    # Pin sides
+    wrong = []
+    for name, pin in placed["pins"].items():
+        if pin["special"]:
+            continue
+        side = [s for s, patterns in settings["pin_sides"].items()
+                if any(fnmatch.fnmatchcase(name, p) for p in patterns)]
+        if pin["at"] is None or not side:
+            wrong.append(name)
+            continue
+        x, y = pin["at"]
+        distances = {"west": x, "east": die_width - x, "south": y, "north": die_height - y}
+        if min(distances, key=distances.get) != side[0]:
+            wrong.append(name)
+    checker.check("pin sides", not wrong,
+                  "%d pins off their side, first %s" % (len(wrong), wrong[:3]) if wrong
+                  else "%d pins on their sides" % len(placed["pins"]))
+    clock = placed["pins"].get("clk", {}).get("at")
+    checker.check("clock pin", clock is not None and abs(clock[0] - die_width / 2) < units,
+                  "clk at x = %.2f um of %.2f" % (clock[0] / units if clock else -1, die_width / units / 2))
+
+    # Layers
+    layer_number = lambda layer: int(layer[1:]) if re.fullmatch(r"M\d+", layer) else 0
+    top_signal = layer_number(settings["signal_top"])
+    high = [n for n, net in placed["nets"].items() if any(layer_number(l) > top_signal for l in net["layers"])]
+    high += [n for n, pin in placed["pins"].items() if not pin["special"] and pin["layer"]
+             and layer_number(pin["layer"]) > top_signal]
+    checker.check("signal layers", top_signal <= 7 and not high,
+                  "signals up to %s, %d above it" % (settings["signal_top"], len(high)))
+    supply = set(words(settings["supply_layers"]))
+    straps = [(layer, length) for layer, width, length in placed["special"]
+              if layer not in supply and length > 2 * units]
+    checker.check("supply layers", supply == {"M1", "M2", "M8", "M9"} and not straps,
+                  "rails and straps on %s, %d elsewhere" % (" ".join(sorted(supply)), len(straps)))
+
+    # Scan chains
+    chains = {}
+    for line in open(arguments.chains):
+        if line.startswith("#") or not line.strip():
+            continue
+        chain, position, instance = line.split(None, 2)
+        chains.setdefault(int(chain), []).append(instance.strip())
+    count = int(settings["scan_chains"])
+    lengths = [len(chains.get(k, [])) for k in range(count)]
+    checker.check("chain count", sorted(chains) == list(range(count)), "%d chains" % len(chains))
+    checker.check("chain balance", lengths and max(lengths) - min(lengths) <= 1,
+                  "%d to %d flops" % (min(lengths or [0]), max(lengths or [0])))
+
+    scan_flops = {n for n, c in placed["components"].items()
+                  if c["master"].startswith(settings["scan_master_to"] + "x")}
+    listed = [i for chain in chains.values() for i in chain]
+    checker.check("chain cover", set(listed) == scan_flops and len(listed) == len(scan_flops),
+                  "%d of %d scan flops, each once" % (len(set(listed) & scan_flops), len(scan_flops)))
+    excluded = [i for i in listed if any(i.startswith(prefix + "/") or i.startswith(prefix + ".")
+                                         for prefix in words(settings["scan_excluded"]))]
+    checker.check("synchronizers", not excluded, "%d synchronizer flops on chains" % len(excluded))
+
+    net_of = {}
+    driver_of = {}
+    for name, net in placed["nets"].items():
+        for inst, pin in net["connections"]:
+            net_of[(inst, pin)] = name
+            if pin in ("Y", "QN", "Q", "GCLK", "CON", "SN") and inst != "PIN":
+                driver_of[name] = inst
+
+    # Repair may buffer a scan net, so every net is traced back through
+    # buffers to the one that a flop or a port drives.
+    def source(net):
+        for _ in range(64):
+            driver = driver_of.get(net)
+            master = placed["components"].get(driver, {}).get("master", "")
+            if not master.startswith(("BUF", "HB")):
+                return net
+            net = net_of.get((driver, "A"))
+        return None
+
+    broken = []
+    for k in range(count):
+        order = chains.get(k, [])
+        if not order:
+            continue
+        if placed["pins"].get("scan_in[%d]" % k, {}).get("net") != source(net_of.get((order[0], "SI"))):
+            broken.append("scan_in[%d]" % k)
+        for previous, current in zip(order, order[1:]):
+            if net_of.get((previous, "QN")) != source(net_of.get((current, "SI"))):
+                broken.append(current)
+        if source(placed["pins"].get("scan_out[%d]" % k, {}).get("net")) != net_of.get((order[-1], "QN")):
+            broken.append("scan_out[%d]" % k)
+    checker.check("chain wiring", not broken,
+                  "%d breaks, first %s" % (len(broken), broken[:3]) if broken else "every link in the netlist")
+
+    enable_net = placed["pins"].get("scan_en", {}).get("net")
+    unreached = sum(1 for flop in scan_flops if source(net_of.get((flop, "SE"))) != enable_net)
+    checker.check("scan enable", enable_net is not None and unreached == 0,
+                  "%d SE pins not reached from scan_en through buffers" % unreached)
+
+    print("%d passed, %d failed" % (checker.passes, checker.misses))
+    return 1 if checker.misses else 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

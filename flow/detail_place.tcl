@@ -1,0 +1,133 @@
+# ----------------------------------------------------------------------
+# detail_place.tcl
+# Repair, legalization and placed-design reports
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+
+read_stage 7_scan_stitch
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$signal_top
+
+# ----------------------------------------------------------------------
+# Repair and legalization
+# ----------------------------------------------------------------------
+
+# The scan enable reaches every flop and gets its buffer tree here.
+estimate_parasitics -placement
+repair_design
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_stage 8_detail_place
+write_verilog [file join $place_dir ime.v]
+
+# ----------------------------------------------------------------------
+# Timing at SS
+# ----------------------------------------------------------------------
+
+set report_dir [file join $place_dir reports]
+file mkdir $report_dir
+
+set_timing_derate -early [expr {1.0 - $timing_derate}]
+set_timing_derate -late  [expr {1.0 + $timing_derate}]
+estimate_parasitics -placement
+
+set timing_file [open [file join $report_dir timing.txt] w]
+puts $timing_file [format "%-24s %10.1f ps" "worst slack" [sta::worst_slack -max]]
+puts $timing_file [format "%-24s %10.1f ps" "total negative slack" [sta::total_negative_slack -max]]
+puts $timing_file ""
+
+# Worst setup path per unit, by the first level of the endpoint's name
+set units {}
+foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
+                      -endpoint_path_count 1 -slack_max 0] {
+    set pin   [get_full_name [$path_end endpoint]]
+    set unit  [lindex [split [string map {\\ {}} $pin] /.] 0]
+    set slack [sta::time_sta_ui [$path_end slack]]
+    if {![dict exists $units $unit]} {
+        dict set units $unit [list $slack 0 0.0 [get_full_name [[$path_end path] pin]] $pin]
+    }
+    lassign [dict get $units $unit] worst count total start end
+    dict set units $unit [list [expr {min($worst, $slack)}] [incr count] \
+                              [expr {$total + $slack}] $start $end]
+}
+puts $timing_file [format "%-24s %10s %8s %12s  %s" unit "wns ps" failing "tns ps" "worst endpoint"]
+foreach unit [lsort [dict keys $units]] {
+    lassign [dict get $units $unit] worst count total start end
+    puts $timing_file [format "%-24s %10.1f %8d %12.1f  %s" $unit $worst $count $total $end]
+}
+close $timing_file
+
+report_checks -path_delay max -group_path_count 10 -format full_clock_expanded \
+    > [file join $report_dir worst_paths.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $report_dir electrical.txt]
+
+# ----------------------------------------------------------------------
+# Channel use
+# ----------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc cell_area_in {x1 y1 x2 y2} {
+    set area 0.0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] isBlock]} {
+            continue
+        }
+        set box [$inst getBBox]
+        set width  [expr {min($x2, [$box xMax]) - max($x1, [$box xMin])}]
+        set height [expr {min($y2, [$box yMax]) - max($y1, [$box yMin])}]
+        if {$width > 0 && $height > 0} {
+            set area [expr {$area + double($width) * $height}]
+        }
+    }
+    expr {$area / (double($x2 - $x1) * ($y2 - $y1))}
+}
+
+set current_boxes {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $current_master} {
+        lappend current_boxes [$inst getBBox]
+    }
+}
+set current_boxes [lsort -command {apply {{a b} {expr {[$a xMin] - [$b xMin]}}}} $current_boxes]
+lassign $current_boxes west_box east_box
+set strip_bottom [expr {[$west_box yMin] - round($multiplier_strip * $dbu)}]
+
+set use_file [open [file join $report_dir channels.txt] w]
+puts $use_file [format "%-28s %6.1f %%" "current bank channel" \
+    [expr {100 * [cell_area_in [$west_box xMax] [$west_box yMin] [$east_box xMin] [$west_box yMax]]}]]
+puts $use_file [format "%-28s %6.1f %%" "multiplier strip" \
+    [expr {100 * [cell_area_in [$west_box xMin] $strip_bottom [$east_box xMax] [$west_box yMin]]}]]
+close $use_file
+
+# ----------------------------------------------------------------------
+# Static IR drop
+# ----------------------------------------------------------------------
+
+# The platform leaves M8 and M9 without resistance, which stops the
+# analysis, and the SRAM views carry no power of their own.
+set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
+set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
+
+foreach inst [$block getInsts] {
+    switch -- [[$inst getMaster] getName] \
+        $window_master  { set_pdnsim_inst_power -inst [$inst getName] -power $window_power } \
+        $current_master { set_pdnsim_inst_power -inst [$inst getName] -power $current_power } \
+        $stats_master   { set_pdnsim_inst_power -inst [$inst getName] -power $stats_power }
+}
+
+foreach net {VDD VSS} {
+    analyze_power_grid -net $net -source_type STRAPS
+}
+
+foreach name {timing.txt channels.txt} {
+    puts [read [open [file join $report_dir $name]]]
+}
