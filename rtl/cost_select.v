@@ -277,6 +277,7 @@ module cost_select #(
     reg [18:0] best_comp_value;
 
     wire       restart = tag_pass[9];
+    wire       last_pass = valid_pass & tag_pass[10];
     wire [5:0] pass_offset = {3'd0, tag_pass[3:1]} << INDEX_BITS;
     wire [5:0] plain_pass_dx = (pass_offset | {{(6-INDEX_BITS){1'b0}}, plain_pass_index}) ^ 6'b100000;
     wire [5:0] comp_pass_dx = (pass_offset | {{(6-INDEX_BITS){1'b0}}, comp_pass_index}) ^ 6'b100000;
@@ -286,6 +287,7 @@ module cost_select #(
     wire        comp_wins = restart | (comp_pass_cost < best_comp_value);
     wire [16:0] plain_next = plain_wins ? plain_pass_cost : best_plain_value;
     wire [18:0] comp_next = comp_wins ? comp_pass_cost : best_comp_value;
+    wire        chosen_next = comp_next < {2'd0, plain_next};
 
     always @(posedge clk) begin
         if (valid_pass && plain_wins) begin
@@ -300,7 +302,7 @@ module cost_select #(
             best_comp_block_sum <= block_hold[16*comp_pass_index +: 16];
         end
         if (valid_pass) begin
-            chosen_compensated <= {2'd0, plain_next} > comp_next;
+            chosen_compensated <= chosen_next;
             done_reference <= tag_pass[0];
         end
     end
@@ -328,12 +330,19 @@ module cost_select #(
             valid_group <= valid_cost;
             valid_pass <= valid_group;
             best_update <= valid_pass;
-            reference_done <= valid_pass & tag_pass[10];
+            reference_done <= last_pass;
         end
     end
 
-    wire [5:0] chosen_dx = chosen_compensated ? best_comp_dx : best_plain_dx;
-    wire [4:0] chosen_dy = chosen_compensated ? best_comp_dy : best_plain_dy;
+    // The chosen vector is taken from the next-state values, so the
+    // predictor is written with the last best update and the array clock
+    // may stop right after it.
+    wire [5:0] plain_dx_next = plain_wins ? plain_pass_dx : best_plain_dx;
+    wire [4:0] plain_dy_next = plain_wins ? pass_dy : best_plain_dy;
+    wire [5:0] comp_dx_next = comp_wins ? comp_pass_dx : best_comp_dx;
+    wire [4:0] comp_dy_next = comp_wins ? pass_dy : best_comp_dy;
+    wire [5:0] chosen_dx = chosen_next ? comp_dx_next : plain_dx_next;
+    wire [4:0] chosen_dy = chosen_next ? comp_dy_next : plain_dy_next;
 
     always @(posedge clk) begin
         if (reset) begin
@@ -341,10 +350,10 @@ module cost_select #(
             predictor0_y <= 5'd0;
             predictor1_x <= 6'd0;
             predictor1_y <= 5'd0;
-        end else if (reference_done && !done_reference) begin
+        end else if (last_pass && !tag_pass[0]) begin
             predictor0_x <= chosen_dx;
             predictor0_y <= chosen_dy;
-        end else if (reference_done && done_reference) begin
+        end else if (last_pass && tag_pass[0]) begin
             predictor1_x <= chosen_dx;
             predictor1_y <= chosen_dy;
         end
