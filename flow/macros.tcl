@@ -55,11 +55,12 @@ proc macros_of {master_name} {
 }
 
 # Pins of every macro sit on its left edge, so R0 faces west and MY east.
+# FIRM is what DEF writes as FIXED.
 proc place_on_grid {inst x y orientation} {
     set x [expr {$::core_left + $::site_width * round(($x - $::core_left) / $::site_width)}]
     set y [expr {$::core_bottom + 2 * $::row_height * round(($y - $::core_bottom) / (2 * $::row_height))}]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
 }
 
 proc macro_size {inst} {
@@ -128,7 +129,7 @@ place_on_grid [lindex $stats_macros 0] \
 place_on_grid [lindex $stats_macros 1] [expr {$stats_centre + $stats_channel / 2}] $core_bottom R0
 
 foreach inst [concat $window_macros $current_macros $stats_macros] {
-    $inst setPlacementStatus FIXED
+    $inst setPlacementStatus FIRM
     puts [format "macro %-60s %-4s %8.3f %8.3f" [$inst getName] [$inst getOrient] \
               [expr {double([[$inst getBBox] xMin]) / $dbu}] [expr {double([[$inst getBBox] yMin]) / $dbu}]]
 }
