@@ -22,9 +22,9 @@ module cost_column (
     // Lane differences
     // ------------------------------------------------------------------
 
-    // Each absolute difference leaves the lane as its ones' complement and
-    // a carry bit. The carries enter the adder tree as carry inputs, which
-    // saves an incrementer in every lane.
+    // Each lane gives its absolute difference less a carry bit, and the
+    // carry apart. The carries enter the adder tree and the accumulators as
+    // carry inputs, which saves an incrementer in every lane.
     wire [127:0] plain_ones;
     wire [15:0]  plain_carry;
     wire [127:0] comp_ones;

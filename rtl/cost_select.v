@@ -62,8 +62,8 @@ module cost_select #(
         end
     endfunction
 
-    // Entries are {cost, index}; the first argument is earlier in search
-    // order and wins ties
+    // Entries are {cost, index}. The first argument is earlier in search
+    // order and wins ties.
     function [22:0] lower_entry;
         input [22:0] first;
         input [22:0] second;
