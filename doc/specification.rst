@@ -124,7 +124,7 @@ the vector difference to the predictor ``(px, py)``:
 
 ``lambda`` is the 8-bit shadow of register ``LAMBDA`` and ``gain`` is the
 gain that compensated the current block for reference ``r``. Both costs
-are 20-bit unsigned values and never saturate (the largest is 266,730).
+are 20-bit unsigned values and never saturate (the largest is 266,220).
 
 The predictor of reference ``r`` for macroblock ``n`` is the chosen vector
 (section 2.7) of macroblock ``n - 1`` of the same row for reference ``r``,
@@ -365,7 +365,7 @@ Cycle    Place                 Work
 The macro's own input register is a stage, so its read data is not
 registered before the stripe select. The current row follows its own
 address, one station ahead, and meets the reference row at cycle 4 after
-one station at the top of the array. An assertion in ``cost_select``
+one station at the top of the array. An assertion in ``ime``
 checks the bound inside the RTL.
 
 4.4 Throughput
