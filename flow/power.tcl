@@ -48,8 +48,8 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width \
     -offset $strap_offset
 
 add_pdn_connect -grid core -layers {M1 M2}
-# Narrow stacks keep their pads under the wide-metal spacing, so they
-# pass beside the M8 bands and leave most tracks under a strap free.
+# The 18 nm rails set the drop, so the straps stand close. Stacks of four
+# cut columns leave most of the vertical tracks under a strap free.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch [list $cut_pitch $cut_pitch] \
     -max_columns $stack_columns
 
