@@ -271,7 +271,14 @@ module current_buffer (
     // Block MAD during the reference 0 read-back
     // ------------------------------------------------------------------
 
-    wire [7:0] idle_mean = idle_dc[15:8] + {7'd0, idle_dc[7]};
+    // The mean is registered to keep its adder off the deviation path. It
+    // is ready one edge after the block's DC, well before the first row
+    // comes back from the bank.
+    reg [7:0] idle_mean;
+
+    always @(posedge clk) begin
+        idle_mean <= idle_dc[15:8] + {7'd0, idle_dc[7]};
+    end
 
     reg [11:0] deviation_sum;
     reg [11:0] row_deviation;

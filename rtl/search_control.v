@@ -148,14 +148,34 @@ module search_control #(
     // ------------------------------------------------------------------
 
     // A stripe may load once the macroblock three before it has started,
-    // because its slot holds a live stripe until then.
-    wire [9:0] stripe_total = {1'b0, row_length} + 10'd4;
-    wire       stripe_room  = {1'b0, stripes_taken} <= {1'b0, mb_next} + 10'd4;
+    // because its slot holds a live stripe until then. The credit counts
+    // the stripes that may start, so ref_ready comes from flags alone.
+    reg        stripes_open;
+    reg [2:0]  stripe_credit;
 
-    assign ref_ready   = row_active & ~aborting & ({1'b0, stripes_taken} != stripe_total) & stripe_room;
+    assign ref_ready   = row_active & ~aborting & stripes_open & (stripe_credit != 3'd0);
     assign window_load = ref_valid & ref_ready;
 
     wire stripe_end    = window_load & (window_load_word == 7'd95);
+
+    always @(posedge clk) begin
+        if (reset) begin
+            stripes_open  <= 1'b0;
+            stripe_credit <= 3'd0;
+        end else if (take) begin
+            stripes_open  <= 1'b1;
+            stripe_credit <= 3'd5;
+        end else begin
+            if (stripe_end) begin
+                stripes_open <= stripes_taken != row_length + 9'd3;
+            end
+            if (stripe_end & ~swap) begin
+                stripe_credit <= stripe_credit - 3'd1;
+            end else if (swap & ~stripe_end) begin
+                stripe_credit <= stripe_credit + 3'd1;
+            end
+        end
+    end
     wire stripe_counted = (stripes_taken >= 9'd2) & (stripes_taken < row_length + 9'd2);
 
     assign readback_start = stripe_end & stripe_counted;

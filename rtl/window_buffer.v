@@ -230,14 +230,16 @@ module window_buffer (
     reg [11:0]  row_deviation;
     reg [15:0]  block_mad [0:1];
 
-    wire [7:0]  mean_0   = block_dc[0][15:8] + {7'd0, block_dc[0][7]};
-    wire [7:0]  mean_1   = block_dc[1][15:8] + {7'd0, block_dc[1][7]};
+    reg [7:0]   mean_0;
+    reg [7:0]   mean_1;
     wire [7:0]  row_mean = readback_reference[2] ? mean_1 : mean_0;
 
     always @(posedge clk) begin
         if (readback_start) begin
             block_dc[0] <= load_dc[0];
             block_dc[1] <= load_dc[1];
+            mean_0      <= load_dc[0][15:8] + {7'd0, load_dc[0][7]};
+            mean_1      <= load_dc[1][15:8] + {7'd0, load_dc[1][7]};
         end
     end
 
