@@ -165,7 +165,7 @@ module current_buffer (
     reg [127:0]       plain_row;
     reg [127:0]       plain_held;
     reg [127:0]       plain_write;
-    reg               difference_reference;
+    reg [10:0]        difference_inverse;
     reg signed [9:0]  difference [0:7];
     reg signed [21:0] product [0:7];
     reg [63:0]        rounded;
@@ -187,15 +187,15 @@ module current_buffer (
     wire [63:0] plain_half = stage_valid[2] ? plain_row[63:0] : plain_row[127:64];
     wire        half_reference = stage_valid[2] ? stage_row[2][4] : stage_row[3][4];
     wire [8:0]  half_offset = half_reference ? offset_1 : offset_0;
-    wire [10:0] product_inverse = difference_reference ? inverse_1 : inverse_0;
+    wire [10:0] half_inverse = half_reference ? inverse_1 : inverse_0;
 
     reg signed [21:0] rounding [0:7];
 
     always @(posedge clk) begin
-        difference_reference <= half_reference;
+        difference_inverse <= half_inverse;
         for (lane = 0; lane < 8; lane = lane + 1) begin
             difference[lane] <= $signed({2'b00, plain_half[8 * lane +: 8]}) - $signed({half_offset[8], half_offset});
-            product[lane]    <= difference[lane] * $signed({1'b0, product_inverse});
+            product[lane]    <= difference[lane] * $signed({1'b0, difference_inverse});
         end
     end
 
@@ -280,19 +280,21 @@ module current_buffer (
         idle_mean <= idle_dc[15:8] + {7'd0, idle_dc[7]};
     end
 
-    reg [11:0] deviation_sum;
-    reg [11:0] row_deviation;
+    reg [10:0] deviation_sum;
+    reg [10:0] half_deviation;
     reg        deviation_valid;
     reg        deviation_first;
     reg [15:0] idle_mad;
 
+    // The row's deviation is summed in halves over the two cycles that the
+    // row register holds it, which halves the adder tree.
     always @(*) begin
-        deviation_sum = 12'd0;
-        for (mad_lane = 0; mad_lane < 16; mad_lane = mad_lane + 1) begin
-            if (plain_row[8 * mad_lane +: 8] > idle_mean) begin
-                deviation_sum = deviation_sum + {4'd0, plain_row[8 * mad_lane +: 8] - idle_mean};
+        deviation_sum = 11'd0;
+        for (mad_lane = 0; mad_lane < 8; mad_lane = mad_lane + 1) begin
+            if (plain_half[8 * mad_lane +: 8] > idle_mean) begin
+                deviation_sum = deviation_sum + {3'd0, plain_half[8 * mad_lane +: 8] - idle_mean};
             end else begin
-                deviation_sum = deviation_sum + {4'd0, idle_mean - plain_row[8 * mad_lane +: 8]};
+                deviation_sum = deviation_sum + {3'd0, idle_mean - plain_half[8 * mad_lane +: 8]};
             end
         end
     end
@@ -301,20 +303,18 @@ module current_buffer (
         if (reset) begin
             deviation_valid <= 1'b0;
         end else begin
-            deviation_valid <= stage_valid[2] & ~stage_row[2][4];
+            deviation_valid <= (stage_valid[2] | stage_valid[3]) & ~half_reference;
         end
     end
 
     always @(posedge clk) begin
-        if (stage_valid[2]) begin
-            row_deviation   <= deviation_sum;
-            deviation_first <= stage_row[2][3:0] == 4'd0;
-        end
+        half_deviation  <= deviation_sum;
+        deviation_first <= stage_valid[2] & (stage_row[2][3:0] == 4'd0);
     end
 
     always @(posedge clk) begin
         if (deviation_valid) begin
-            idle_mad <= deviation_first ? {4'd0, row_deviation} : idle_mad + {4'd0, row_deviation};
+            idle_mad <= deviation_first ? {5'd0, half_deviation} : idle_mad + {5'd0, half_deviation};
         end
     end
 

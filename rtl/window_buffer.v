@@ -73,9 +73,7 @@ module window_buffer (
     reg [6:0]   slot_address [0:5];
     reg [127:0] write_data;
     reg [5:0]   first_select;
-    reg [5:0]   second_select;
     reg [5:0]   first_select_late;
-    reg [5:0]   second_select_late;
 
     wire [63:0] west_read_data [0:5];
     wire [63:0] east_read_data [0:5];
@@ -98,16 +96,12 @@ module window_buffer (
                     slot_enable[slot]        <= 1'b0;
                     slot_write[slot]         <= 1'b0;
                     first_select[slot]       <= 1'b0;
-                    second_select[slot]      <= 1'b0;
                     first_select_late[slot]  <= 1'b0;
-                    second_select_late[slot] <= 1'b0;
                 end else begin
                     slot_enable[slot]        <= loading | reading | first_hit | second_hit;
                     slot_write[slot]         <= loading;
                     first_select[slot]       <= first_hit;
-                    second_select[slot]      <= second_hit;
                     first_select_late[slot]  <= first_select[slot];
-                    second_select_late[slot] <= second_select[slot];
                 end
             end
 
@@ -145,6 +139,8 @@ module window_buffer (
     // Stripe select
     // ------------------------------------------------------------------
 
+    // The east stripe of the pair is the slot after the west one.
+    wire [5:0]  second_select_late = {first_select_late[4:0], first_select_late[5]};
     reg [127:0] first_row;
     reg [127:0] second_row;
 
