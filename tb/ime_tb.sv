@@ -43,87 +43,122 @@ module ime_tb;
     // ------------------------------------------------------------------
 
     logic         clk = 1'b0;
-    logic         rst_n;
+    logic         rst_n = 1'b1;
     logic         axi_phase;
     logic [127:0] ref_data;
     logic         ref_valid;
-    wire          ref_ready;
+    logic         ref_ready;
     logic [63:0]  nbr_in_data;
     logic         nbr_in_valid;
-    wire          nbr_in_ready;
+    logic         nbr_in_ready;
     logic [127:0] cur_data;
     logic         cur_valid;
-    wire          cur_ready;
-    wire  [63:0]  res_data;
-    wire          res_valid;
+    logic         cur_ready;
+    logic [63:0]  res_data;
+    logic         res_valid;
     logic         res_ready;
-    wire  [63:0]  nbr_out_data;
-    wire          nbr_out_valid;
+    logic [63:0]  nbr_out_data;
+    logic         nbr_out_valid;
     logic         nbr_out_ready;
-    logic         s_axi_aresetn;
+    logic         s_axi_aresetn = 1'b1;
     logic [12:0]  s_axi_awaddr;
     logic         s_axi_awvalid;
-    wire          s_axi_awready;
+    logic         s_axi_awready;
     logic [31:0]  s_axi_wdata;
     logic [3:0]   s_axi_wstrb;
     logic         s_axi_wvalid;
-    wire          s_axi_wready;
-    wire  [1:0]   s_axi_bresp;
-    wire          s_axi_bvalid;
+    logic         s_axi_wready;
+    logic [1:0]   s_axi_bresp;
+    logic         s_axi_bvalid;
     logic         s_axi_bready;
     logic [12:0]  s_axi_araddr;
     logic         s_axi_arvalid;
-    wire          s_axi_arready;
-    wire  [31:0]  s_axi_rdata;
-    wire  [1:0]   s_axi_rresp;
-    wire          s_axi_rvalid;
+    logic         s_axi_arready;
+    logic [31:0]  s_axi_rdata;
+    logic [1:0]   s_axi_rresp;
+    logic         s_axi_rvalid;
     logic         s_axi_rready;
     logic         scan_en;
     logic         test_mode;
     logic [15:0]  scan_in;
-    wire  [15:0]  scan_out;
+    logic [15:0]  scan_out;
+
+    // Copies at the block's pins
+    logic [127:0]   dut_ref_data;
+    logic           dut_ref_valid;
+    logic [63:0]    dut_nbr_in_data;
+    logic           dut_nbr_in_valid;
+    logic [127:0]   dut_cur_data;
+    logic           dut_cur_valid;
+    logic           dut_res_ready;
+    logic           dut_nbr_out_ready;
+    logic [12:0]    dut_s_axi_awaddr;
+    logic           dut_s_axi_awvalid;
+    logic [31:0]    dut_s_axi_wdata;
+    logic [3:0]     dut_s_axi_wstrb;
+    logic           dut_s_axi_wvalid;
+    logic           dut_s_axi_bready;
+    logic [12:0]    dut_s_axi_araddr;
+    logic           dut_s_axi_arvalid;
+    logic           dut_s_axi_rready;
+    wire            dut_ref_ready;
+    wire            dut_nbr_in_ready;
+    wire            dut_cur_ready;
+    wire  [63:0]    dut_res_data;
+    wire            dut_res_valid;
+    wire  [63:0]    dut_nbr_out_data;
+    wire            dut_nbr_out_valid;
+    wire            dut_s_axi_awready;
+    wire            dut_s_axi_wready;
+    wire  [1:0]     dut_s_axi_bresp;
+    wire            dut_s_axi_bvalid;
+    wire            dut_s_axi_arready;
+    wire  [31:0]    dut_s_axi_rdata;
+    wire  [1:0]     dut_s_axi_rresp;
+    wire            dut_s_axi_rvalid;
+    wire  [15:0]    dut_scan_out;
 
     ime dut (
         .clk           (clk),
         .rst_n         (rst_n),
         .axi_phase     (axi_phase),
-        .ref_data      (ref_data),
-        .ref_valid     (ref_valid),
-        .ref_ready     (ref_ready),
-        .nbr_in_data   (nbr_in_data),
-        .nbr_in_valid  (nbr_in_valid),
-        .nbr_in_ready  (nbr_in_ready),
-        .cur_data      (cur_data),
-        .cur_valid     (cur_valid),
-        .cur_ready     (cur_ready),
-        .res_data      (res_data),
-        .res_valid     (res_valid),
-        .res_ready     (res_ready),
-        .nbr_out_data  (nbr_out_data),
-        .nbr_out_valid (nbr_out_valid),
-        .nbr_out_ready (nbr_out_ready),
+        .ref_data      (dut_ref_data),
+        .ref_valid     (dut_ref_valid),
+        .ref_ready     (dut_ref_ready),
+        .nbr_in_data   (dut_nbr_in_data),
+        .nbr_in_valid  (dut_nbr_in_valid),
+        .nbr_in_ready  (dut_nbr_in_ready),
+        .cur_data      (dut_cur_data),
+        .cur_valid     (dut_cur_valid),
+        .cur_ready     (dut_cur_ready),
+        .res_data      (dut_res_data),
+        .res_valid     (dut_res_valid),
+        .res_ready     (dut_res_ready),
+        .nbr_out_data  (dut_nbr_out_data),
+        .nbr_out_valid (dut_nbr_out_valid),
+        .nbr_out_ready (dut_nbr_out_ready),
         .s_axi_aresetn (s_axi_aresetn),
-        .s_axi_awaddr  (s_axi_awaddr),
-        .s_axi_awvalid (s_axi_awvalid),
-        .s_axi_awready (s_axi_awready),
-        .s_axi_wdata   (s_axi_wdata),
-        .s_axi_wstrb   (s_axi_wstrb),
-        .s_axi_wvalid  (s_axi_wvalid),
-        .s_axi_wready  (s_axi_wready),
-        .s_axi_bresp   (s_axi_bresp),
-        .s_axi_bvalid  (s_axi_bvalid),
-        .s_axi_bready  (s_axi_bready),
-        .s_axi_araddr  (s_axi_araddr),
-        .s_axi_arvalid (s_axi_arvalid),
-        .s_axi_arready (s_axi_arready),
-        .s_axi_rdata   (s_axi_rdata),
-        .s_axi_rresp   (s_axi_rresp),
-        .s_axi_rvalid  (s_axi_rvalid),
-        .s_axi_rready  (s_axi_rready),
+        .s_axi_awaddr  (dut_s_axi_awaddr),
+        .s_axi_awvalid (dut_s_axi_awvalid),
+        .s_axi_awready (dut_s_axi_awready),
+        .s_axi_wdata   (dut_s_axi_wdata),
+        .s_axi_wstrb   (dut_s_axi_wstrb),
+        .s_axi_wvalid  (dut_s_axi_wvalid),
+        .s_axi_wready  (dut_s_axi_wready),
+        .s_axi_bresp   (dut_s_axi_bresp),
+        .s_axi_bvalid  (dut_s_axi_bvalid),
+        .s_axi_bready  (dut_s_axi_bready),
+        .s_axi_araddr  (dut_s_axi_araddr),
+        .s_axi_arvalid (dut_s_axi_arvalid),
+        .s_axi_arready (dut_s_axi_arready),
+        .s_axi_rdata   (dut_s_axi_rdata),
+        .s_axi_rresp   (dut_s_axi_rresp),
+        .s_axi_rvalid  (dut_s_axi_rvalid),
+        .s_axi_rready  (dut_s_axi_rready),
         .scan_en       (scan_en),
         .test_mode     (test_mode),
         .scan_in       (scan_in),
-        .scan_out      (scan_out)
+        .scan_out      (dut_scan_out)
     );
 
     // ------------------------------------------------------------------
@@ -183,6 +218,48 @@ module ime_tb;
         axi_phase <= ~axi_phase;
     end
 
+    // Inputs change at the falling edge and outputs are read late in the cycle, so
+    // the testbench never races a rising edge of a gated or buffered clock.
+    logic axi_tick;
+
+    always @(negedge clk) begin
+        dut_ref_data       = ref_data;
+        dut_ref_valid      = ref_valid;
+        dut_nbr_in_data    = nbr_in_data;
+        dut_nbr_in_valid   = nbr_in_valid;
+        dut_cur_data       = cur_data;
+        dut_cur_valid      = cur_valid;
+        dut_res_ready      = res_ready;
+        dut_nbr_out_ready  = nbr_out_ready;
+        dut_s_axi_awaddr   = s_axi_awaddr;
+        dut_s_axi_awvalid  = s_axi_awvalid;
+        dut_s_axi_wdata    = s_axi_wdata;
+        dut_s_axi_wstrb    = s_axi_wstrb;
+        dut_s_axi_wvalid   = s_axi_wvalid;
+        dut_s_axi_bready   = s_axi_bready;
+        dut_s_axi_araddr   = s_axi_araddr;
+        dut_s_axi_arvalid  = s_axi_arvalid;
+        dut_s_axi_rready   = s_axi_rready;
+        #(period_ns / 4.0);
+        ref_ready          = dut_ref_ready;
+        nbr_in_ready       = dut_nbr_in_ready;
+        cur_ready          = dut_cur_ready;
+        res_data           = dut_res_data;
+        res_valid          = dut_res_valid;
+        nbr_out_data       = dut_nbr_out_data;
+        nbr_out_valid      = dut_nbr_out_valid;
+        s_axi_awready      = dut_s_axi_awready;
+        s_axi_wready       = dut_s_axi_wready;
+        s_axi_bresp        = dut_s_axi_bresp;
+        s_axi_bvalid       = dut_s_axi_bvalid;
+        s_axi_arready      = dut_s_axi_arready;
+        s_axi_rdata        = dut_s_axi_rdata;
+        s_axi_rresp        = dut_s_axi_rresp;
+        s_axi_rvalid       = dut_s_axi_rvalid;
+        scan_out           = dut_scan_out;
+        axi_tick           = axi_phase;
+    end
+
     // ------------------------------------------------------------------
     // Error reporting
     // ------------------------------------------------------------------
@@ -234,7 +311,7 @@ module ime_tb;
 
     // Result sink
     int  result_next, result_limit, res_stall;
-    bit  res_hold;
+    int  result_stop = 1 << 30;
     bit  result_pending;
     logic [63:0] result_shown;
     longint result_rise [0:511];
@@ -243,7 +320,7 @@ module ime_tb;
 
     // Crossing traffic
     int  nbr_gap, nbr_out_stall;
-    bit  nbr_enable;
+    bit  nbr_enable, nbr_out_hold;
     logic [63:0] crossing_queue [$];
     longint      crossing_edges [$];
     bit  crossing_pending;
@@ -321,14 +398,17 @@ module ime_tb;
         in_reset = !rst_n || core_release_edges < 2;
 
         // Reset behaviour of the core-side ports
-        if (!rst_n) begin
+        if (!rst_n && cycle > 1) begin
             if (ref_ready || cur_ready || nbr_in_ready || res_valid || nbr_out_valid) begin
                 fail("a core-side ready or valid is high during the core reset");
             end
         end
-        if (in_reset && ((ref_valid && ref_ready) || (cur_valid && cur_ready) || (nbr_in_valid && nbr_in_ready)
+        if (in_reset && cycle > 1 && ((ref_valid && ref_ready) || (cur_valid && cur_ready) || (nbr_in_valid && nbr_in_ready)
                          || (res_valid && res_ready) || (nbr_out_valid && nbr_out_ready))) begin
             fail("handshake while the core is in reset");
+        end
+        if (cycle > 1 && scan_out !== 16'd0) begin
+            fail("scan_out is not tied low");
         end
         if (!in_reset && ($isunknown(ref_ready) || $isunknown(cur_ready) || $isunknown(nbr_in_ready)
                           || $isunknown(res_valid) || $isunknown(nbr_out_valid))) begin
@@ -407,7 +487,7 @@ module ime_tb;
                 result_pending = 0;
             end
         end
-        res_ready <= !res_hold && !chance(res_stall);
+        res_ready <= result_next < result_stop && !chance(res_stall);
 
         // Crossing source
         if (nbr_in_valid && nbr_in_ready) begin
@@ -464,7 +544,7 @@ module ime_tb;
                 crossing_pending = 0;
             end
         end
-        nbr_out_ready <= !chance(nbr_out_stall);
+        nbr_out_ready <= !nbr_out_hold && !chance(nbr_out_stall);
 
         if (!rst_n) begin
             core_release_edges = 0;
@@ -480,7 +560,7 @@ module ime_tb;
     int axi_response_edges;
 
     always @(posedge clk) begin
-        if (axi_phase) begin
+        if (axi_tick && cycle > 1) begin
             if (!s_axi_aresetn && (s_axi_awready || s_axi_wready || s_axi_bvalid || s_axi_arready || s_axi_rvalid)) begin
                 fail("an AXI ready or valid is high during the AXI reset");
             end
@@ -490,13 +570,14 @@ module ime_tb;
         end
     end
 
-    // Returns at an axi_clk edge; outputs read here are those of the cycle before it
+    // Returns at an axi_clk edge
     task automatic axi_edge();
-        do @(posedge clk); while (!axi_phase);
+        do @(posedge clk); while (!axi_tick);
     endtask
 
     task automatic axi_write(input logic [12:0] address, input logic [31:0] data, input logic [3:0] strobe,
-                             output logic [1:0] response, input bit aligned = 0);
+                             output logic [1:0] response, input bit aligned = 0, input int data_delay = 0,
+                             input int bready_delay = 0);
         bit address_done = 0;
         bit data_done = 0;
         int waited = 0;
@@ -505,10 +586,14 @@ module ime_tb;
         s_axi_awvalid <= 1'b1;
         s_axi_wdata   <= data;
         s_axi_wstrb   <= strobe;
-        s_axi_wvalid  <= 1'b1;
-        s_axi_bready  <= 1'b1;
+        s_axi_wvalid  <= data_delay == 0;
+        s_axi_bready  <= bready_delay == 0;
         while (!(address_done && data_done)) begin
             axi_edge();
+            if (waited < data_delay) begin
+                if (s_axi_awready) fail("s_axi_awready high before the write data was valid");
+                if (waited == data_delay - 1) s_axi_wvalid <= 1'b1;
+            end
             if (s_axi_awvalid && s_axi_awready) begin
                 address_done = 1;
                 s_axi_awvalid <= 1'b0;
@@ -526,17 +611,25 @@ module ime_tb;
             if (waited > 200) abort($sformatf("AXI write of %03h got no response", address));
         end while (!s_axi_bvalid);
         axi_response_edges = waited;
+        if (bready_delay > 0) begin
+            repeat (bready_delay) begin
+                axi_edge();
+                if (!s_axi_bvalid) fail("s_axi_bvalid fell before s_axi_bready");
+            end
+            s_axi_bready <= 1'b1;
+            axi_edge();
+        end
         response = s_axi_bresp;
         s_axi_bready <= 1'b0;
     endtask
 
     task automatic axi_read(input logic [12:0] address, output logic [31:0] data, output logic [1:0] response,
-                            input bit aligned = 0, input bit expect_ready = 0);
+                            input bit aligned = 0, input bit expect_ready = 0, input int rready_delay = 0);
         int waited = 0;
         if (!aligned) axi_edge();
         s_axi_araddr  <= address;
         s_axi_arvalid <= 1'b1;
-        s_axi_rready  <= 1'b1;
+        s_axi_rready  <= rready_delay == 0;
         do begin
             axi_edge();
             if (expect_ready && waited == 0 && !s_axi_arready) begin
@@ -554,6 +647,16 @@ module ime_tb;
         axi_response_edges = waited;
         data = s_axi_rdata;
         response = s_axi_rresp;
+        if (rready_delay > 0) begin
+            repeat (rready_delay) begin
+                axi_edge();
+                if (!s_axi_rvalid || s_axi_rdata !== data || s_axi_arready) begin
+                    fail("read data did not wait for s_axi_rready");
+                end
+            end
+            s_axi_rready <= 1'b1;
+            axi_edge();
+        end
         s_axi_rready <= 1'b0;
     endtask
 
@@ -564,6 +667,12 @@ module ime_tb;
         if (response !== expected) begin
             fail($sformatf("write of %08h to %03h answered %0d, expected %0d", data, address, response, expected));
         end
+    endtask
+
+    task automatic write_expect_aligned(input logic [12:0] address, input logic [31:0] data);
+        logic [1:0] response;
+        axi_write(address, data, 4'hF, response, 1);
+        if (response !== OKAY) fail($sformatf("write of %08h to %03h answered %0d", data, address, response));
     endtask
 
     task automatic read_expect(input logic [12:0] address, input logic [31:0] expected,
@@ -711,8 +820,8 @@ module ime_tb;
 
     task automatic start_block();
         logic [31:0] config_word;
-        rst_n         = 1'b0;
-        s_axi_aresetn = 1'b0;
+
+        // Both resets fall after time 0, so that their synchronizers see an edge
         axi_phase     = 1'b0;
         ref_valid     = 1'b0;
         ref_data      = '0;
@@ -736,6 +845,9 @@ module ime_tb;
         scan_in       = '0;
         first_nbr_after_release = -1;
         core_release_edges = 0;
+        #(period_ns / 8.0);
+        rst_n         = 1'b0;
+        s_axi_aresetn = 1'b0;
         wait_cycles(8);
         @(negedge clk);
         rst_n         = 1'b1;
@@ -797,6 +909,13 @@ module ime_tb;
         nbr_gap = 30;
         nbr_enable = 1;
         run_rows();
+
+        // A long stop of the sink fills the result queue and must stall the engine
+        result_stop = 6;
+        wait_results(6);
+        wait_cycles(12000);
+        if (!res_valid) fail("no result waiting after a long sink stop");
+        result_stop = 1 << 30;
         finish_case();
         if (crossing_count < 1000) fail($sformatf("only %0d crossing beats", crossing_count));
     endtask
@@ -902,9 +1021,10 @@ module ime_tb;
         res_stall = 30;
         command_row(0);
 
-        // Stop the sink inside a result group, so beats wait in the queue
+        // Stop both sinks inside a result group, so beats wait in the queue and the slices
+        result_stop = 5;
         wait_results(5);
-        res_hold = 1;
+        nbr_out_hold = 1;
         wait_cycles(60);
         if (!res_valid) fail("no result beat waiting before the core reset");
         if (!nbr_out_valid) fail("no crossing beat waiting before the core reset");
@@ -917,7 +1037,8 @@ module ime_tb;
         read_expect(ADDR_REF_STATS, 32'd0, SLVERR);
         write_expect(ADDR_ROW_CMD, row_command(1), SLVERR);
         read_expect(ADDR_MB_COUNT, 32'd0);
-        res_hold = 0;
+        result_stop = 1 << 30;
+        nbr_out_hold = 0;
         restart_sources(1);
         result_next = row1_base;
         wait_cycles(10);
@@ -927,7 +1048,6 @@ module ime_tb;
         core_reset_release();
         @(posedge clk);
         @(posedge clk);
-        if (!axi_phase) axi_edge();
         fork
             begin
                 axi_read(ADDR_REF_STATS + 13'd24, data, response, 1, 1);
@@ -967,6 +1087,26 @@ module ime_tb;
         if (axi_response_edges != 1) fail($sformatf("register read data after %0d cycles", axi_response_edges));
         axi_write(ADDR_LAMBDA, 32'd4, 4'hF, response);
         if (axi_response_edges != 1) fail($sformatf("write response after %0d cycles", axi_response_edges));
+
+        // Handshake order and held responses
+        axi_write(ADDR_GAIN_SEED0, 32'd99, 4'hF, response, 0, 3, 0);
+        if (response !== OKAY) fail("write with late data refused");
+        axi_write(ADDR_GAIN_SEED1, 32'd77, 4'hF, response, 0, 0, 4);
+        if (response !== OKAY) fail("write with a late response ready refused");
+        axi_read(ADDR_GAIN_SEED0, data, response, 0, 0, 5);
+        if (response !== OKAY || data !== 32'd99) fail($sformatf("GAIN_SEED0 read %08h", data));
+        read_expect(ADDR_GAIN_SEED1, 32'd77);
+
+        // Read and write of one register in the same cycle
+        axi_edge();
+        fork
+            begin
+                axi_read(ADDR_GAIN_SEED1, data, response, 1);
+                if (data !== 32'd77) fail($sformatf("read beside a write gave %08h, expected the old value", data));
+            end
+            write_expect_aligned(ADDR_GAIN_SEED1, 32'd55);
+        join
+        read_expect(ADDR_GAIN_SEED1, 32'd55);
 
         // Widths and strobes
         write_expect(ADDR_LAMBDA, 32'hFFFF_FFFF);
@@ -1038,7 +1178,6 @@ module ime_tb;
         core_reset_release();
         @(posedge clk);
         @(posedge clk);
-        if (!axi_phase) axi_edge();
         axi_read(ADDR_MATCH_STATS, data, response, 1, 1);
         if (response !== OKAY || data !== stats_words[256][31:0]) begin
             fail($sformatf("statistics read after the core reset gave %08h, answer %0d", data, response));
