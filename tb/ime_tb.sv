@@ -928,6 +928,11 @@ module ime_tb;
         command_row(1);
         read_register(ADDR_STATUS, status);
         if (status[1:0] != 2'b11) fail($sformatf("STATUS %08h while a row runs and one waits", status));
+
+        // Seeds written during a row wait for the next frame-start row
+        write_expect(ADDR_GAIN_SEED0, 32'd200);
+        write_expect(ADDR_OFFSET_SEED0, 32'h050);
+        write_expect(ADDR_GAIN_SEED1, 32'd20);
         finish_case();
     endtask
 
@@ -989,8 +994,10 @@ module ime_tb;
         read_expect(ADDR_GAIN_SEED1, 32'd64);
         read_expect(ADDR_OFFSET_SEED0, 32'd0);
 
-        // AXI reset during the search of macroblock cut
+        // AXI reset during the search of macroblock cut, with a command waiting that it must clear
         command_row(0);
+        wait_cycles(50);
+        write_expect(ADDR_ROW_CMD, row_command(1));
         wait_results(4 * cut + 1);
         @(negedge clk);
         s_axi_aresetn = 1'b0;
@@ -1020,6 +1027,8 @@ module ime_tb;
         nbr_out_stall = 50;
         res_stall = 30;
         command_row(0);
+        wait_cycles(50);
+        write_expect(ADDR_ROW_CMD, row_command(1));
 
         // Stop both sinks inside a result group, so beats wait in the queue and the slices
         result_stop = 5;
