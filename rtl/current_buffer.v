@@ -166,8 +166,10 @@ module current_buffer (
     reg [127:0]       plain_held;
     reg [127:0]       plain_write;
     reg [10:0]        difference_inverse;
-    reg signed [9:0]  difference [0:7];
-    reg signed [21:0] product [0:7];
+    reg [7:0]         below_offset;
+    reg [8:0]         difference [0:7];
+    reg [7:0]         product_below;
+    reg [19:0]        product [0:7];
     reg [63:0]        rounded;
     reg [63:0]        rounded_low;
 
@@ -189,30 +191,41 @@ module current_buffer (
     wire [8:0]  half_offset = half_reference ? offset_1 : offset_0;
     wire [10:0] half_inverse = half_reference ? inverse_1 : inverse_0;
 
-    reg signed [21:0] rounding [0:7];
+    // A pixel below the offset always rounds to 0, because the product
+    // is then at most -64. Only the non-negative difference is multiplied.
+    reg [9:0]  signed_difference [0:7];
+    reg [19:0] rounding [0:7];
+
+    always @(*) begin
+        for (lane = 0; lane < 8; lane = lane + 1) begin
+            signed_difference[lane] = {2'b00, plain_half[8 * lane +: 8]} - {half_offset[8], half_offset};
+        end
+    end
 
     always @(posedge clk) begin
         difference_inverse <= half_inverse;
+        product_below      <= below_offset;
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            difference[lane] <= $signed({2'b00, plain_half[8 * lane +: 8]}) - $signed({half_offset[8], half_offset});
-            product[lane]    <= difference[lane] * $signed({1'b0, difference_inverse});
+            below_offset[lane] <= signed_difference[lane][9];
+            difference[lane]   <= signed_difference[lane][8:0];
+            product[lane]      <= difference[lane] * difference_inverse;
         end
     end
 
     always @(*) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            rounding[lane] = (product[lane] + 22'sd128) >>> 8;
+            rounding[lane] = product[lane] + 20'd128;
         end
     end
 
     always @(posedge clk) begin
         for (lane = 0; lane < 8; lane = lane + 1) begin
-            if (rounding[lane] < 22'sd0) begin
+            if (product_below[lane]) begin
                 rounded[8 * lane +: 8] <= 8'd0;
-            end else if (rounding[lane] > 22'sd255) begin
+            end else if (rounding[lane][19:16] != 4'd0) begin
                 rounded[8 * lane +: 8] <= 8'd255;
             end else begin
-                rounded[8 * lane +: 8] <= rounding[lane][7:0];
+                rounded[8 * lane +: 8] <= rounding[lane][15:8];
             end
         end
     end

@@ -26,7 +26,7 @@ module search_control #(
     output wire        readback_start,
     input  wire        readback_busy,
     input  wire        stripe_stats_valid,
-    output reg  [7:0]  stripe_entry,
+    output wire [7:0]  stripe_entry,
 
     // Current blocks
     input  wire        cur_valid,
@@ -196,11 +196,9 @@ module search_control #(
         end
     end
 
-    always @(posedge clk) begin
-        if (readback_start) begin
-            stripe_entry <= stripes_taken[7:0] - 8'd2;
-        end
-    end
+    // The count has moved past the stripe when its statistics come, and
+    // stays there until the next stripe ends well after them.
+    assign stripe_entry = stripes_taken[7:0] - 8'd3;
 
     wire stripe_plain_ready = stripe_end & ~stripe_counted;
 

@@ -78,10 +78,10 @@ module window_buffer (
     wire [63:0] west_read_data [0:5];
     wire [63:0] east_read_data [0:5];
 
+    // The beat is captured in every cycle, so ref_valid reaches only the
+    // enables. Nothing reads the register after a cycle without a beat.
     always @(posedge clk) begin
-        if (load_valid) begin
-            write_data <= load_data;
-        end
+        write_data <= load_data;
     end
 
     generate
@@ -105,13 +105,15 @@ module window_buffer (
                 end
             end
 
+            // The loading slot is never read, so the load address needs no
+            // priority and the late ref_valid stays off the address mux.
             always @(posedge clk) begin
-                if (loading) begin
-                    slot_address[slot] <= load_word;
-                end else if (reading) begin
+                if (reading) begin
                     slot_address[slot] <= readback_word;
                 end else if (first_hit | second_hit) begin
                     slot_address[slot] <= search_word;
+                end else begin
+                    slot_address[slot] <= load_word;
                 end
             end
 
@@ -180,9 +182,7 @@ module window_buffer (
     end
 
     always @(posedge clk) begin
-        if (load_valid) begin
-            loaded_word <= load_word;
-        end
+        loaded_word <= load_word;
     end
 
     always @(*) begin
@@ -221,14 +221,16 @@ module window_buffer (
     reg [3:0]   readback_reference;
     reg         readback_final;
     reg [127:0] readback_row;
+    reg [7:0]   readback_mean;
     reg [127:0] readback_pick;
-    reg [11:0]  deviation_sum;
-    reg [11:0]  row_deviation;
+    reg [10:0]  deviation_low;
+    reg [10:0]  deviation_high;
+    reg [10:0]  row_deviation_low;
+    reg [10:0]  row_deviation_high;
     reg [15:0]  block_mad [0:1];
 
     reg [7:0]   mean_0;
     reg [7:0]   mean_1;
-    wire [7:0]  row_mean = readback_reference[2] ? mean_1 : mean_0;
 
     always @(posedge clk) begin
         if (readback_start) begin
@@ -263,17 +265,26 @@ module window_buffer (
 
     always @(posedge clk) begin
         if (readback_valid[1]) begin
-            readback_row <= readback_pick;
+            readback_row  <= readback_pick;
+            readback_mean <= readback_reference[1] ? mean_1 : mean_0;
         end
     end
 
+    // Each half of the row is summed on its own and the halves meet in
+    // the accumulator, to keep the tree inside one cycle.
     always @(*) begin
-        deviation_sum = 12'd0;
-        for (mad_lane = 0; mad_lane < 16; mad_lane = mad_lane + 1) begin
-            if (readback_row[8 * mad_lane +: 8] > row_mean) begin
-                deviation_sum = deviation_sum + {4'd0, readback_row[8 * mad_lane +: 8] - row_mean};
+        deviation_low  = 11'd0;
+        deviation_high = 11'd0;
+        for (mad_lane = 0; mad_lane < 8; mad_lane = mad_lane + 1) begin
+            if (readback_row[8 * mad_lane +: 8] > readback_mean) begin
+                deviation_low = deviation_low + {3'd0, readback_row[8 * mad_lane +: 8] - readback_mean};
             end else begin
-                deviation_sum = deviation_sum + {4'd0, row_mean - readback_row[8 * mad_lane +: 8]};
+                deviation_low = deviation_low + {3'd0, readback_mean - readback_row[8 * mad_lane +: 8]};
+            end
+            if (readback_row[64 + 8 * mad_lane +: 8] > readback_mean) begin
+                deviation_high = deviation_high + {3'd0, readback_row[64 + 8 * mad_lane +: 8] - readback_mean};
+            end else begin
+                deviation_high = deviation_high + {3'd0, readback_mean - readback_row[64 + 8 * mad_lane +: 8]};
             end
         end
     end
@@ -282,7 +293,8 @@ module window_buffer (
 
     always @(posedge clk) begin
         if (readback_valid[2]) begin
-            row_deviation  <= deviation_sum;
+            row_deviation_low  <= deviation_low;
+            row_deviation_high <= deviation_high;
             deviation_row  <= deviation_row + 4'd1;
             readback_final <= readback_reference[2] & (deviation_row == 4'd15);
         end else if (readback_start) begin
@@ -304,9 +316,10 @@ module window_buffer (
     always @(posedge clk) begin
         if (readback_valid[3]) begin
             if (accumulate_first) begin
-                block_mad[readback_reference[3]] <= {4'd0, row_deviation};
+                block_mad[readback_reference[3]] <= {5'd0, row_deviation_low} + {5'd0, row_deviation_high};
             end else begin
-                block_mad[readback_reference[3]] <= block_mad[readback_reference[3]] + {4'd0, row_deviation};
+                block_mad[readback_reference[3]] <= block_mad[readback_reference[3]]
+                                                  + {5'd0, row_deviation_low} + {5'd0, row_deviation_high};
             end
         end
     end
