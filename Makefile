@@ -84,6 +84,11 @@ synth-columns: $(BUILD)/synth-columns8/$(DESIGN).v $(BUILD)/synth-columns16/$(DE
 	@paste $(BUILD)/synth-columns8/reports/summary.rpt $(BUILD)/synth-columns16/reports/summary.rpt \
 	    | awk -F'\t' '{ printf "%-22s %16s %16s\n", substr($$1, 1, 22), substr($$1, 23), substr($$2, 23) }'
 
+# Constraints and exceptions against the synthesized netlist
+.PHONY: early-synth
+early-synth: $(SYNTH_NETLIST)
+	signoff run signoff/$(DESIGN).toml --early $(SYNTH_NETLIST) -j $(SYNTH_THREADS)
+
 .PHONY: clean-synth
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(BUILD)/synth-columns*
