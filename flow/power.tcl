@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # power.tcl
-# Rails, M8 and M9 mesh, macro hookup
+# Rails, M9 straps and macro hookup
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -57,17 +57,15 @@ add_pdn_connect -grid core -layers {M2 M9} -cut_pitch [list $cut_pitch $cut_pitc
 # Macros
 # ----------------------------------------------------------------------
 
-# M8 runs parallel to the rails and would cut the via stacks of every
-# rail under it, so its straps lie over the macros only. The SRAM
-# supplies are M4 stripes across each macro and take stacks from M9.
+# The SRAM supplies are M4 stripes across each macro, reached by stacks
+# from the M9 straps. M8 carries no straps: it runs parallel to both the
+# rails and these stripes, so a strap of one net there cuts every stack
+# of the other net beneath it. The grid has no halo, so the row next to
+# a macro keeps its stacks.
 define_pdn_grid -name macros -macro -voltage_domains Core \
-    -cells [list $window_master $current_master $stats_master] \
-    -halo [lrepeat 4 $macro_halo]
-add_pdn_stripe -grid macros -layer M8 -width $band_width \
-    -spacing [expr {$band_pitch / 2 - $band_width}] -pitch $band_pitch -offset $band_pitch
+    -cells [list $window_master $current_master $stats_master]
 add_pdn_connect -grid macros -layers {M4 M9} -cut_pitch [list $cut_pitch $cut_pitch] \
     -max_columns $stack_columns
-add_pdn_connect -grid macros -layers {M8 M9} -cut_pitch [list $cut_pitch $cut_pitch]
 
 pdngen
 

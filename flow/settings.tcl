@@ -80,8 +80,6 @@ set timing_derate       0.05
 set rail_width          0.018
 set strap_width         1.2
 set strap_pitch         5.4
-set band_width          1.2
-set band_pitch          8.0
 set cut_pitch           0.114
 set stack_columns       4
 set m8_resistance       8.4e-3
