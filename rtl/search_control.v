@@ -286,8 +286,10 @@ module search_control #(
     reg [2:0] base_slot;
     reg [2:0] next_base_slot;
 
-    assign swap = row_active & ~aborting & ~searching & compensate_done & can_reserve
-                & (mb_next != row_length) & (stripes_ready >= mb_next + 9'd5);
+    // The idle block is compensated for reference 1 only after the last
+    // pass of the running macroblock, so the search has always ended here.
+    assign swap = row_active & ~aborting & compensate_done & can_reserve
+                & (stripes_ready >= mb_next + 9'd5);
     assign reserve = swap;
 
     always @(posedge clk) begin
