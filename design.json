@@ -35,7 +35,7 @@
     "timescale": "1ns/1ps",
     "plusargs": ["+test=workload", "+test=backpressure", "+test=two_rows", "+test=core_reset",
                  "+test=axi_reset", "+test=registers", "+test=lambda", "+test=fade", "+test=pan_fade",
-                 "+test=gain_clamp", "+test=row_length"]
+                 "+test=gain_clamp", "+test=row_length", "+test=vectors"]
   },
   "spec": "doc/specification.rst",
   "model": "model/ime_model.py",

@@ -263,8 +263,33 @@ def case_row_length(rng):
     return case
 
 
+def case_vectors(rng):
+    case = Case("vectors", "a different motion for every macroblock, winners in every column")
+    picture = Picture(1, 8)
+    shape = picture.source_shape()
+    cur = picture.view(scene(rng, *shape, detail=1.6))
+    ref0 = picture.view(scene(rng, *shape, detail=1.6))
+    ref1 = picture.view(scene(rng, *shape, detail=1.6))
+
+    # Rising dx keeps the pasted blocks apart, and dx + 32 takes every value mod 16
+    motions = [
+        [(-32, -16), (-15, 15), (-14, -9), (-13, 3), (4, 11), (5, -2), (6, 7), (23, -13)],
+        [(-24, 0), (-7, -16), (-6, 14), (-5, -6), (12, 9), (13, -11), (14, 2), (31, 15)],
+    ]
+    for block in range(picture.length):
+        patch = cur[16:32, 32 + 16 * block:48 + 16 * block]
+        for frame, fade, vectors in ((ref0, (1.0, 0.0), motions[0]), (ref1, (1.05, 3.0), motions[1])):
+            dx, dy = vectors[block]
+            paste(frame, patch * fade[0] + fade[1], 16 * block + dx, dy)
+    cur += 1.0 * rng.normal(size=cur.shape)
+    case.add_row(picture, pixels_of([ref0, ref1]), to_pixels(cur), 0, True, lambda_value=1,
+                 seeds=(64, 0, 61, 0x1FD))
+    case.motions = motions
+    return case
+
+
 CASES = [case_workload, case_two_rows, case_fade, case_pan_fade, case_gain_clamp, case_lambda,
-         case_axi_reset, case_core_reset, case_registers, case_row_length]
+         case_axi_reset, case_core_reset, case_registers, case_row_length, case_vectors]
 
 
 # ----------------------------------------------------------------------
@@ -378,6 +403,12 @@ def check_case(case, variants):
                 if case.true_gain[ref] and abs(result.gain[ref] - case.true_gain[ref]) > case.gain_tolerance:
                     raise SystemExit(f"{case.name}: gain {result.gain[ref]} of reference {ref} "
                                      f"at macroblock {result.index} is not near {case.true_gain[ref]}")
+        motions = getattr(case, "motions", None)
+        if motions:
+            for kind in ("plain_vector", "comp_vector"):
+                found = [[getattr(r, kind)[ref] for r in results[0]] for ref in range(2)]
+                if found != [[tuple(v) for v in m] for m in motions]:
+                    raise SystemExit(f"{case.name}: {kind} {found} are not the pasted motions")
         if getattr(case, "check_clamp_rule", False):
             _, other = simulate(case, columns, clamp_before_offset=False)
             same = [a.beats() == b.beats() for rows_a, rows_b in zip(results, other)

@@ -321,6 +321,7 @@ module ime_tb;
     // Crossing traffic
     int  nbr_gap, nbr_out_stall;
     bit  nbr_enable, nbr_out_hold;
+    int  nbr_credit = -1;
     logic [63:0] crossing_queue [$];
     longint      crossing_edges [$];
     bit  crossing_pending;
@@ -491,6 +492,7 @@ module ime_tb;
 
         // Crossing source
         if (nbr_in_valid && nbr_in_ready) begin
+            if (nbr_credit > 0) nbr_credit--;
             crossing_queue.push_back(nbr_in_data);
             crossing_edges.push_back(cycle);
             if (first_nbr_after_release < 0) begin
@@ -499,7 +501,7 @@ module ime_tb;
             end
         end
         if (!(nbr_in_valid && !nbr_in_ready)) begin
-            if (nbr_enable && !chance(nbr_gap)) begin
+            if (nbr_enable && nbr_credit != 0 && !chance(nbr_gap)) begin
                 nbr_in_valid <= 1'b1;
                 nbr_in_data  <= {$urandom, $urandom};
             end else begin
@@ -899,6 +901,30 @@ module ime_tb;
             fail($sformatf("crossing latency %0d to %0d", crossing_latency_min, crossing_latency_max));
         end
         if (crossing_count < 10000) fail($sformatf("only %0d crossing beats", crossing_count));
+
+        // A lone beat reaches nbr_out in three edges even while the sink is not ready
+        nbr_enable = 0;
+        wait_cycles(20);
+        nbr_out_hold = 1;
+        crossing_latency_max = -1;
+        crossing_latency_min = 1000;
+        nbr_credit = 1;
+        nbr_enable = 1;
+        wait_cycles(20);
+        if (crossing_latency_min != CROSSING_LATENCY || crossing_latency_max != CROSSING_LATENCY) begin
+            fail($sformatf("lone crossing beat valid after %0d edges with the sink stalled", crossing_latency_max));
+        end
+
+        // The stalled slices hold exactly six beats
+        nbr_credit = 20;
+        wait_cycles(40);
+        if (crossing_queue.size() != 6 || nbr_in_ready) begin
+            fail($sformatf("stalled crossing bus holds %0d beats", crossing_queue.size()));
+        end
+        crossing_measure = 0;
+        nbr_out_hold = 0;
+        wait_cycles(40);
+        if (crossing_queue.size() != 0) fail("crossing bus did not drain");
     endtask
 
     task automatic test_backpressure();
@@ -1236,6 +1262,7 @@ module ime_tb;
             "two_rows":     test_two_rows();
             "fade":         test_plain_case();
             "gain_clamp":   test_plain_case();
+            "vectors":      test_plain_case();
             "pan_fade":     test_pan_fade();
             "lambda":       test_lambda();
             "axi_reset":    test_axi_reset();
