@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 
 # Usage: gatesyn tools/synth.tcl OUT_DIR COLUMNS SDC
-# Liberty and RTL lists come from the environment (LIB_SLOW, RTL_FILES).
+# File lists come from the environment (LIB_SLOW, TECH_LEF, SC_LEF,
+# RTL_FILES).
 
 lassign $argv out_dir columns sdc_file
 set report_dir $out_dir/reports
@@ -31,13 +32,19 @@ set barred_cells {
 
 read_liberty -dont_use $barred_cells $::env(LIB_SLOW)
 
+# Wire estimates from the kit's layers and cell pins
+read_lef -tech $::env(TECH_LEF)
+read_lef -library $::env(SC_LEF)
+
 # ----------------------------------------------------------------------
 # Design rules
 # ----------------------------------------------------------------------
 
+# Flattened names keep the slash, so the SDC finds the clock gate pin
+set_flatten_separator /
+
 # Registers keep their names and polarity, so that equivalence and the
 # sign-off register check can pair them with the RTL.
-set_flatten_separator /
 set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
@@ -51,12 +58,16 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # estimate would add from being charged to the ports.
 set_clock_latency 0 [all_clocks]
 
+# Paths between registers get 5% beyond the derate of the constraints,
+# which leaves room for what placement and repair lose.
+set_layout_estimate -figures {derate 0.05}
+
 # ----------------------------------------------------------------------
 # Build
 # ----------------------------------------------------------------------
 
 file mkdir $report_dir
-synthesize -stages $out_dir/stages
+synthesize -effort high -stages $out_dir/stages
 
 write_netlist $out_dir/ime.v
 
@@ -64,8 +75,8 @@ write_netlist $out_dir/ime.v
 # Reports
 # ----------------------------------------------------------------------
 
-report_results            > $report_dir/results.rpt
-report_cell_usage -flat   > $report_dir/cell_usage.rpt
-report_design_area        > $report_dir/area.rpt
-report_checks -path_count 20 > $report_dir/checks.rpt
+report_results                 > $report_dir/results.rpt
+report_cell_usage -flat        > $report_dir/cell_usage.rpt
+report_design_area             > $report_dir/area.rpt
+report_checks -path_count 20   > $report_dir/checks.rpt
 report_estimate -path_count 20 > $report_dir/estimate.rpt

@@ -22,11 +22,12 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version | head -1) $(shell $(EQCHECK) --ver
 define synth_rules
 $(1)/inputs.sha: FORCE
 	@$$(STAMP) $$@ -v "columns $(2)" -v "$$(TOOL_VERSIONS)" \
-	    tools/tools.mk tools/synth.tcl scripts/cell_mix.tcl $$(SYNTH_SDC) /opt/signoff/sdc.tcl $$(RTL_FILES) $$(LIB_SLOW)
+	    tools/tools.mk tools/synth.tcl scripts/cell_mix.tcl $$(SYNTH_SDC) /opt/signoff/sdc.tcl $$(RTL_FILES) $$(LIB_SLOW) $$(TECH_LEF) $$(SC_LEF)
 
 $(1)/$$(DESIGN).v: $(1)/inputs.sha
 	rm -rf $(1)/stages $(1)/reports
-	LIB_SLOW="$$(LIB_SLOW)" RTL_FILES="$$(RTL_FILES)" SYNTH_THREADS=$$(SYNTH_THREADS) \
+	LIB_SLOW="$$(LIB_SLOW)" TECH_LEF="$$(TECH_LEF)" SC_LEF="$$(SC_LEF)" \
+	    RTL_FILES="$$(RTL_FILES)" SYNTH_THREADS=$$(SYNTH_THREADS) \
 	    $$(GATESYN) tools/synth.tcl $(1) $(2) $$(SYNTH_SDC) > $(1)/synth.log 2>&1 \
 	    || { tail -20 $(1)/synth.log; exit 1; }
 	$$(GATESYN) ref --top $$(DESIGN) -G COLUMNS=$(2) $$(foreach lib,$$(LIB_SLOW),--lib $$(lib)) \
