@@ -80,8 +80,9 @@ $(BUILD)/eqcheck/$(1)/pass: $(BUILD)/eqcheck/$(1)/inputs.sha
 	    -e "s|@GOLDEN_X@|$$$$(grep -q -E '^(x|undriven|full_case|parallel_case) ' $(3:.v=.findings) \
 	                          && echo dont_care || echo free)|" \
 	    tools/eqcheck.yaml > $(BUILD)/eqcheck/$(1)/job.yaml
-	cd $$$$(realpath $(BUILD)/eqcheck/$(1)) && $$(EQCHECK) --config job.yaml > eqcheck.log 2>&1; \
-	    status=$$$$?; tail -5 eqcheck.log; \
+	status=0; cd $$$$(realpath $(BUILD)/eqcheck/$(1)) \
+	    && $$(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$$$?; \
+	    grep -h Verdict eqcheck.log | cut -c1-400 || true; \
 	    if [ $$$$status -ne 0 ]; then echo "equivalence of $(1) failed with exit $$$$status"; exit 1; fi
 	touch $$@
 endef
