@@ -12,11 +12,12 @@ SHELL        := /bin/bash
 # Design
 # ----------------------------------------------------------------------
 
-DESIGN       = ime
-COLUMNS     ?= 16
-BUILD        = build
+DESIGN        = ime
+BUILD         = build
+RTL_FILES     = $(sort $(wildcard rtl/*.v))
 
-RTL_FILES    = $(sort $(wildcard rtl/*.v))
+# A plain assignment, because terminals export COLUMNS as their width
+COLUMNS       = 16
 
 SYNTH_DIR     = $(BUILD)/synth
 SYNTH_NETLIST = $(SYNTH_DIR)/$(DESIGN).v
