@@ -239,10 +239,6 @@ module ime #(
     wire [7:0]  gain_1;
     wire [8:0]  offset_1;
     wire [10:0] inverse_1;
-    wire [7:0]  block_gain_0;
-    wire [8:0]  block_offset_0;
-    wire [7:0]  block_gain_1;
-    wire [8:0]  block_offset_1;
 
     search_control #(
         .COLUMNS (COLUMNS)
@@ -296,15 +292,7 @@ module ime #(
         .mb_index           (mb_index),
         .mb_count           (mb_count),
         .lambda             (lambda),
-        .lambda_shadow      (lambda_shadow),
-        .gain_0             (gain_0),
-        .offset_0           (offset_0),
-        .gain_1             (gain_1),
-        .offset_1           (offset_1),
-        .block_gain_0       (block_gain_0),
-        .block_offset_0     (block_offset_0),
-        .block_gain_1       (block_gain_1),
-        .block_offset_1     (block_offset_1)
+        .lambda_shadow      (lambda_shadow)
     );
 
     // A beat is refused from the moment either reset input asserts.
@@ -416,8 +404,8 @@ module ime #(
         .column_block_sum    (column_block_sum),
         .column_tag          (column_tag),
         .lambda              (lambda_shadow),
-        .gain_reference0     (block_gain_0),
-        .gain_reference1     (block_gain_1),
+        .gain_reference0     (gain_0),
+        .gain_reference1     (gain_1),
         .best_update         (best_update),
         .reference_done      (reference_done),
         .done_reference      (done_reference),
@@ -476,7 +464,10 @@ module ime #(
 
     // The result goes to the queue one cycle after the done pulse, from the
     // best registers, which hold until the next pass ends. The sequence bit
-    // is taken with the pulse because MB_COUNT moves at the same edge.
+    // is taken with the pulse because MB_COUNT moves at the same edge. The
+    // running gain and offset are still those that compensated the block,
+    // because the refinement that the pulse starts writes them only
+    // several cycles later.
     reg  result_valid;
     reg  result_reference;
     reg  result_sequence;
@@ -513,8 +504,8 @@ module ime #(
         .result_comp_cost   (best_comp_cost),
         .result_comp_dx     (best_comp_dx),
         .result_comp_dy     (best_comp_dy),
-        .result_gain        (result_reference ? block_gain_1 : block_gain_0),
-        .result_offset      (result_reference ? block_offset_1 : block_offset_0),
+        .result_gain        (result_reference ? gain_1 : gain_0),
+        .result_offset      (result_reference ? offset_1 : offset_0),
         .res_data           (res_data),
         .res_valid          (queue_res_valid),
         .res_ready          (res_ready)

@@ -69,15 +69,7 @@ module search_control #(
     output reg  [7:0]  mb_index,
     output reg  [31:0] mb_count,
     input  wire [7:0]  lambda,
-    output reg  [7:0]  lambda_shadow,
-    input  wire [7:0]  gain_0,
-    input  wire [8:0]  offset_0,
-    input  wire [7:0]  gain_1,
-    input  wire [8:0]  offset_1,
-    output reg  [7:0]  block_gain_0,
-    output reg  [8:0]  block_offset_0,
-    output reg  [7:0]  block_gain_1,
-    output reg  [8:0]  block_offset_1
+    output reg  [7:0]  lambda_shadow
 );
 
     localparam integer GROUPS     = 64 / COLUMNS;
@@ -312,12 +304,8 @@ module search_control #(
 
     always @(posedge clk) begin
         if (swap) begin
-            base_slot      <= next_base_slot;
-            lambda_shadow  <= lambda;
-            block_gain_0   <= gain_0;
-            block_offset_0 <= offset_0;
-            block_gain_1   <= gain_1;
-            block_offset_1 <= offset_1;
+            base_slot     <= next_base_slot;
+            lambda_shadow <= lambda;
         end
     end
 
@@ -341,18 +329,22 @@ module search_control #(
 
     always @(posedge clk) begin
         if (reset) begin
-            searching        <= 1'b0;
-            search_reference <= 1'b0;
-            group            <= 3'd0;
-            vertical         <= 5'd0;
-            search_row       <= 4'd0;
+            searching <= 1'b0;
         end else if (swap) begin
-            searching        <= 1'b1;
+            searching <= 1'b1;
+        end else if (pass_last & row_end & search_reference) begin
+            searching <= 1'b0;
+        end
+    end
+
+    // The counters rest at zero between searches.
+    always @(posedge clk) begin
+        if (reset | ~searching) begin
             search_reference <= 1'b0;
             group            <= 3'd0;
             vertical         <= 5'd0;
             search_row       <= 4'd0;
-        end else if (searching) begin
+        end else begin
             search_row <= search_row + 4'd1;
             if (row_end) begin
                 vertical <= vertical + 5'd1;
@@ -360,7 +352,6 @@ module search_control #(
                     group <= group_last ? 3'd0 : group + 3'd1;
                     if (group_last) begin
                         search_reference <= 1'b1;
-                        searching        <= ~search_reference;
                     end
                 end
             end

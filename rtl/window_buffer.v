@@ -219,7 +219,8 @@ module window_buffer (
     reg [15:0]  block_dc [0:1];
     reg [3:0]   readback_valid;
     reg [3:0]   readback_reference;
-    reg         readback_final;
+    reg [3:0]   readback_first;
+    reg [3:0]   readback_end;
     reg [127:0] readback_row;
     reg [7:0]   readback_mean;
     reg [127:0] readback_pick;
@@ -247,12 +248,14 @@ module window_buffer (
             stats_valid    <= 1'b0;
         end else begin
             readback_valid <= {readback_valid[2:0], readback_active};
-            stats_valid    <= readback_valid[3] & readback_final;
+            stats_valid    <= readback_valid[3] & readback_end[3];
         end
     end
 
     always @(posedge clk) begin
         readback_reference <= {readback_reference[2:0], readback_count[4]};
+        readback_first     <= {readback_first[2:0], readback_count[3:0] == 4'd0};
+        readback_end       <= {readback_end[2:0], readback_last};
     end
 
     always @(*) begin
@@ -289,33 +292,16 @@ module window_buffer (
         end
     end
 
-    reg [3:0] deviation_row;
-
     always @(posedge clk) begin
         if (readback_valid[2]) begin
             row_deviation_low  <= deviation_low;
             row_deviation_high <= deviation_high;
-            deviation_row  <= deviation_row + 4'd1;
-            readback_final <= readback_reference[2] & (deviation_row == 4'd15);
-        end else if (readback_start) begin
-            deviation_row  <= 4'd0;
-            readback_final <= 1'b0;
-        end
-    end
-
-    // The first row of each reference is marked by the row count of the
-    // stage before, which has wrapped to zero when the reference changes.
-    reg accumulate_first;
-
-    always @(posedge clk) begin
-        if (readback_valid[2]) begin
-            accumulate_first <= deviation_row == 4'd0;
         end
     end
 
     always @(posedge clk) begin
         if (readback_valid[3]) begin
-            if (accumulate_first) begin
+            if (readback_first[3]) begin
                 block_mad[readback_reference[3]] <= {5'd0, row_deviation_low} + {5'd0, row_deviation_high};
             end else begin
                 block_mad[readback_reference[3]] <= block_mad[readback_reference[3]]
