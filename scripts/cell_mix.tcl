@@ -3,8 +3,10 @@
 # Cell count, flops and threshold mix of a netlist
 # ----------------------------------------------------------------------
 
-# Usage: tclsh cell_mix.tcl NETLIST.v RESULTS.rpt [SLVT_LIMIT_PCT]
-# Exits 1 when the SLVT share of standard cells is over the limit.
+# Usage: tclsh cell_mix.tcl NETLIST.v RESULTS.rpt|- [SLVT_LIMIT_PCT]
+# Exits 1 when the SLVT share of standard cells is over the limit. Tap
+# and fill cells are left out of the count. With - for the synthesis
+# results, no area is given.
 
 lassign $argv netlist results limit
 if {$limit eq ""} {
@@ -29,6 +31,9 @@ foreach {line master} [regexp -all -inline -line {^\s*(\w+)\s+\\?\S+\s*\(} $text
     if {![regexp {_ASAP7_75t_(L|SL|R)$} $master -> vt]} {
         continue
     }
+    if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+        continue
+    }
     incr cells
     incr flavour($vt)
     if {[regexp {^(DFF|SDF|ASYNC_DFF)} $master]} {
@@ -45,16 +50,18 @@ if {$cells == 0} {
 }
 
 set area ""
-set channel [open $results]
-foreach line [split [read $channel] \n] {
-    if {[regexp {^area\s+(\S+)} $line -> value]} {
-        set area $value
+if {$results ne "-"} {
+    set channel [open $results]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^area\s+(\S+)} $line -> value]} {
+            set area $value
+        }
     }
-}
-close $channel
-if {$area eq ""} {
-    puts stderr "no area in $results"
-    exit 1
+    close $channel
+    if {$area eq ""} {
+        puts stderr "no area in $results"
+        exit 1
+    }
 }
 
 set share [expr {100.0 * $flavour(SL) / $cells}]
@@ -67,7 +74,9 @@ puts [format "%-22s %10d" "LVT cells" $flavour(L)]
 puts [format "%-22s %10d" "SLVT cells" $flavour(SL)]
 puts [format "%-22s %10d" "RVT cells" $flavour(R)]
 puts [format "%-22s %10.1f %%" "SLVT share" $share]
-puts [format "%-22s %10.1f um2" "cell and macro area" $area]
+if {$area ne ""} {
+    puts [format "%-22s %10.1f um2" "cell and macro area" $area]
+}
 
 if {$share > $limit} {
     puts stderr [format "SLVT share %.1f%% is over the limit of %s%%" $share $limit]
