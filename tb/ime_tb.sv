@@ -689,6 +689,14 @@ module ime_tb;
         end
     endtask
 
+    // A statistics read that meets a core reset may finish or be refused, but never hang
+    task automatic check_stats_answer(input logic [12:0] address, input logic [31:0] data,
+                                      input logic [1:0] response, input logic [31:0] expected);
+        if (!((response === OKAY && data === expected) || (response === SLVERR && data === 32'd0))) begin
+            fail($sformatf("statistics read of %03h beside a core reset gave %08h, answer %0d", address, data, response));
+        end
+    endtask
+
     task automatic read_register(input logic [12:0] address, output logic [31:0] data);
         logic [1:0] response;
         axi_read(address, data, response);
@@ -1200,6 +1208,25 @@ module ime_tb;
         wait_results(9);
         read_expect(ADDR_STATUS, 32'h0000_0001, OKAY, 32'h0000_FF07);
         finish_case();
+
+        // Back-to-back statistics reads with a core reset landing at different points
+        for (int delay = 4; delay <= 26; delay += 2) begin
+            fork
+                begin
+                    axi_read(ADDR_REF_STATS, data, response);
+                    check_stats_answer(ADDR_REF_STATS, data, response, stats_words[0][31:0]);
+                    axi_read(ADDR_REF_STATS + 13'd4, data, response, 1);
+                    check_stats_answer(ADDR_REF_STATS + 13'd4, data, response, stats_words[0][63:32]);
+                end
+                begin
+                    wait_cycles(delay);
+                    core_reset_assert();
+                end
+            join
+            wait_cycles(4);
+            core_reset_release();
+            wait_cycles(6);
+        end
 
         // Statistics across a core reset
         core_reset_assert();
