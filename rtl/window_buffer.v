@@ -32,6 +32,7 @@ module window_buffer (
     integer sum_lane;
     integer pick_lane;
     integer mad_lane;
+    integer half_lane;
 
     // ------------------------------------------------------------------
     // Read-back sequence
@@ -221,9 +222,9 @@ module window_buffer (
     reg [3:0]   readback_reference;
     reg [3:0]   readback_first;
     reg [3:0]   readback_end;
-    reg [127:0] readback_row;
-    reg [7:0]   readback_mean;
     reg [127:0] readback_pick;
+    reg [127:0] pick_deviation;
+    reg [127:0] row_deviation;
     reg [10:0]  deviation_low;
     reg [10:0]  deviation_high;
     reg [10:0]  row_deviation_low;
@@ -266,29 +267,33 @@ module window_buffer (
         end
     end
 
-    always @(posedge clk) begin
-        if (readback_valid[1]) begin
-            readback_row  <= readback_pick;
-            readback_mean <= readback_reference[1] ? mean_1 : mean_0;
+    // The absolute differences are taken straight after the stripe select
+    // and registered, and each half of the row is then summed on its own.
+    // The halves meet in the accumulator.
+    wire [7:0] pick_mean = readback_reference[1] ? mean_1 : mean_0;
+
+    always @(*) begin
+        for (mad_lane = 0; mad_lane < 16; mad_lane = mad_lane + 1) begin
+            if (readback_pick[8 * mad_lane +: 8] > pick_mean) begin
+                pick_deviation[8 * mad_lane +: 8] = readback_pick[8 * mad_lane +: 8] - pick_mean;
+            end else begin
+                pick_deviation[8 * mad_lane +: 8] = pick_mean - readback_pick[8 * mad_lane +: 8];
+            end
         end
     end
 
-    // Each half of the row is summed on its own and the halves meet in
-    // the accumulator, to keep the tree inside one cycle.
+    always @(posedge clk) begin
+        if (readback_valid[1]) begin
+            row_deviation <= pick_deviation;
+        end
+    end
+
     always @(*) begin
         deviation_low  = 11'd0;
         deviation_high = 11'd0;
-        for (mad_lane = 0; mad_lane < 8; mad_lane = mad_lane + 1) begin
-            if (readback_row[8 * mad_lane +: 8] > readback_mean) begin
-                deviation_low = deviation_low + {3'd0, readback_row[8 * mad_lane +: 8] - readback_mean};
-            end else begin
-                deviation_low = deviation_low + {3'd0, readback_mean - readback_row[8 * mad_lane +: 8]};
-            end
-            if (readback_row[64 + 8 * mad_lane +: 8] > readback_mean) begin
-                deviation_high = deviation_high + {3'd0, readback_row[64 + 8 * mad_lane +: 8] - readback_mean};
-            end else begin
-                deviation_high = deviation_high + {3'd0, readback_mean - readback_row[64 + 8 * mad_lane +: 8]};
-            end
+        for (half_lane = 0; half_lane < 8; half_lane = half_lane + 1) begin
+            deviation_low  = deviation_low + {3'd0, row_deviation[8 * half_lane +: 8]};
+            deviation_high = deviation_high + {3'd0, row_deviation[64 + 8 * half_lane +: 8]};
         end
     end
 
