@@ -55,11 +55,49 @@ proc macros_of {master_name} {
 }
 
 # Pins of every macro sit on its left edge, so R0 faces west and MY east.
-# FIRM is what DEF writes as FIXED.
+# The macro goes to the nearest row pair at which its pins lie on the
+# tracks of their layer, since the router has no way into a pin between
+# two tracks. FIRM is what DEF writes as FIXED.
+proc pin_track_offset {master} {
+    foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ne "SIGNAL"} {
+            continue
+        }
+        foreach mpin [$mterm getMPins] {
+            foreach box [$mpin getGeometry] {
+                return [list [$box getTechLayer] [expr {([$box yMin] + [$box yMax]) / 2}]]
+            }
+        }
+    }
+    error "no signal pin on [$master getName]"
+}
+
 proc place_on_grid {inst x y orientation} {
-    set x [expr {$::core_left + $::site_width * round(($x - $::core_left) / $::site_width)}]
-    set y [expr {$::core_bottom + 2 * $::row_height * round(($y - $::core_bottom) / (2 * $::row_height))}]
-    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orientation -exact
+    set dbu   $::dbu
+    set pair  [expr {round(2 * $::row_height * $dbu)}]
+    set x     [expr {$::core_left + $::site_width * round(($x - $::core_left) / $::site_width)}]
+    set base  [expr {round($::core_bottom * $dbu) + $pair * round(($y - $::core_bottom) / (2 * $::row_height))}]
+    set height [[$inst getMaster] getHeight]
+
+    lassign [pin_track_offset [$inst getMaster]] layer offset
+    set tracks [[[ord::get_db_block] findTrackGrid $layer] getGridY]
+    set chosen ""
+    foreach step {0 -1 1 -2 2 -3 3} {
+        set bottom [expr {$base + $step * $pair}]
+        if {$bottom < round($::core_bottom * $dbu) || $bottom + $height > round($::core_top * $dbu)} {
+            continue
+        }
+        if {[lsearch -exact -integer $tracks [expr {$bottom + $offset}]] >= 0} {
+            set chosen $bottom
+            break
+        }
+    }
+    if {$chosen eq ""} {
+        error "no row pair near $y puts the pins of [$inst getName] on tracks"
+    }
+
+    place_macro -macro_name [$inst getName] -location [list $x [expr {double($chosen) / $dbu}]] \
+        -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
 
