@@ -11,6 +11,7 @@
     "rtl/cost_select.v",
     "rtl/window_buffer.v",
     "rtl/current_buffer.v",
+    "rtl/divider.v",
     "rtl/stats_estimator.v",
     "rtl/search_control.v",
     "rtl/result_queue.v",
@@ -20,31 +21,73 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 0.888889, "target_ns": 0.888889}
+    {
+      "port": "clk",
+      "period_ns": 0.888889,
+      "target_ns": 0.888889
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "s_axi_aresetn", "active": "low", "sync": false}
+    {
+      "port": "s_axi_aresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "ime_tb",
-    "files": ["tb/ime_tb.sv"],
+    "files": [
+      "tb/ime_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload", "+test=backpressure", "+test=two_rows", "+test=core_reset",
-                 "+test=axi_reset", "+test=registers", "+test=lambda", "+test=fade", "+test=pan_fade",
-                 "+test=gain_clamp", "+test=row_length", "+test=vectors"]
+    "plusargs": [
+      "+test=workload",
+      "+test=backpressure",
+      "+test=two_rows",
+      "+test=core_reset",
+      "+test=axi_reset",
+      "+test=registers",
+      "+test=lambda",
+      "+test=fade",
+      "+test=pan_fade",
+      "+test=gain_clamp",
+      "+test=row_length",
+      "+test=vectors"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/ime_model.py",
-  "macros": ["fakeram7_128x64", "fakeram7_64x256", "fakeram_256x64"],
+  "macros": [
+    "fakeram7_128x64",
+    "fakeram7_64x256",
+    "fakeram_256x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "Makefile", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_mb_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": [
-    "Memory Architecture for Data-Intensive Image Processing",
-    "Speed-Area Optimized FPGA Implementation of Full Search Block Matching"
-  ]}
+  "flow": {
+    "config": "Makefile",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_mb_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "Memory Architecture for Data-Intensive Image Processing",
+      "Speed-Area Optimized FPGA Implementation of Full Search Block Matching"
+    ]
+  }
 }
