@@ -98,3 +98,19 @@ $(eval $(call eq_rules,placed,PLACED_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out)
 eqcheck-synth:  $(BUILD)/eqcheck/synth/pass
 eqcheck-placed: $(BUILD)/eqcheck/placed/pass
 eqcheck: eqcheck-synth eqcheck-placed
+
+# ----------------------------------------------------------------------
+# Four-state simulation
+# ----------------------------------------------------------------------
+
+SIM4        = poppy sim
+SIM_MODELS  = $(sort $(wildcard tb/models/*.v))
+
+# No control output may be unknown once the resets are released.
+.PHONY: reset-x
+reset-x:
+	mkdir -p $(BUILD)/reset_x
+	$(SIM4) $(RTL_FILES) $(SIM_MODELS) tb/reset_x_tb.sv --top reset_x_tb > $(BUILD)/reset_x/sim.log 2>&1 \
+	    || { grep -v warning $(BUILD)/reset_x/sim.log | tail -20; exit 1; }
+	grep -q '^BENCH PASS' $(BUILD)/reset_x/sim.log
+	@echo "reset-x: no control output unknown after reset"
