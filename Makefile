@@ -93,3 +93,28 @@ early-synth: $(SYNTH_NETLIST)
 .PHONY: clean-synth
 clean-synth:
 	rm -rf $(SYNTH_DIR) $(BUILD)/synth-columns*
+
+# ----------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------
+
+SIGNOFF_CONFIG  = signoff/$(DESIGN).toml
+SIGNOFF_THREADS = 8
+CI_DIR          = $(BUILD)/ci
+
+# Specification, bench and mutants on the RTL
+.PHONY: function
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	    --out $(CI_DIR)/function -j $(SIGNOFF_THREADS)
+
+# Constraints and taps on the placed design
+.PHONY: early-place
+early-place: $(PLACE_DIR)/8_detail_place.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACE_DIR)/8_detail_place.def \
+	    --out $(CI_DIR)/early -j $(SIGNOFF_THREADS)
+
+# The test command of the project
+.PHONY: ci
+ci: function reset-x place check-place early-place eqcheck
+	@echo "ci: all checks passed"
