@@ -74,6 +74,7 @@ module search_control #(
 
     localparam integer GROUPS     = 64 / COLUMNS;
     localparam [2:0]   LAST_GROUP = GROUPS[2:0] - 3'd1;
+    localparam [6:0]   COLUMN_COUNT = COLUMNS[6:0];
 
     // ------------------------------------------------------------------
     // Row command
@@ -316,7 +317,7 @@ module search_control #(
     reg [2:0] group;
     reg [4:0] vertical;
 
-    wire [6:0] group_offset = COLUMNS * group;
+    wire [6:0] group_offset = COLUMN_COUNT * {4'd0, group};
     wire [2:0] stripe_step  = group_offset[6:4];
     wire [3:0] slot_sum     = {1'b0, base_slot} + {1'b0, stripe_step};
     wire       group_last   = group == LAST_GROUP;
