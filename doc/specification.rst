@@ -348,24 +348,25 @@ read address register. The stations are listed below.
 =======  ====================  ==================================================
 Cycle    Place                 Work
 =======  ====================  ==================================================
-0        window logic column   read address and stripe selects registered
+0        window logic column   read address and slot selects registered
 1        window macros         macros capture the address
-2        window logic column   macro access and 6-to-2 stripe select, registered
-                               at the bank's east edge
-3        array west edge       distribution station, one copy per four columns
-4        each column           absolute differences and first adder level
-5        each column           rest of the 16-to-1 adder tree
-6        column east end       both SADs and the block sum accumulated
-7, 8     cost selection        motion-vector cost and gain product
-9, 10    cost selection        16-to-1 minimum trees of both kinds
-11       cost selection        compare with the best so far, best registers written
-12, 13   spare                 second distribution station if placement needs it
+2        array west edge       macro access, 6-to-2 stripe select and the
+                               distribution register, one copy per four columns
+3        each column           absolute differences and first adder level
+4        each column           rest of the 16-to-1 adder tree
+5        column east end       both SADs and the block sum accumulated
+6, 7     cost selection        motion-vector cost and gain product
+8, 9     cost selection        16-to-1 minimum trees of both kinds
+10       cost selection        compare with the best so far, best registers written
+11-13    spare                 a station on the window read bus if placement needs it
 =======  ====================  ==================================================
 
 The macro's own input register is a stage, so its read data is not
-registered before the stripe select. The current row follows its own
-address, one station ahead, and meets the reference row at cycle 4 after
-one station at the top of the array. An assertion in ``ime``
+registered before the stripe select. The stripe select and the
+distribution register share cycle 2, which leaves three spare stations
+for the window read bus. The current row follows its own address, one
+station ahead, and meets the reference row at cycle 3 after one station
+at the top of the array. An assertion in ``ime``
 checks the bound inside the RTL.
 
 4.4 Throughput
@@ -378,12 +379,16 @@ the macroblock boundary, planned as follows.
 =================================================  ======
 Step at the boundary                               Cycles
 =================================================  ======
-Last pass of reference 1, read address to update   13
+Last pass of reference 1, read address to update   10
 Estimator for reference 1                          40
 Compensated rows of reference 1 for the next block 40
 Bank swap and first read address                   8
-Total, against 200                                 101
+Total, against 200                                 98
 =================================================  ======
+
+The RTL takes 86 cycles at the boundary, so a macroblock takes 4,182
+cycles in a sustained row (testbench run ``test=workload``, figure
+``mb_cycles``).
 
 The compensated rows of reference 0 for the next macroblock are written
 while reference 1 is searched, because that bank is then idle. Reference 1
@@ -403,7 +408,7 @@ read cycles between the first and the last read address of reference 0.
 ===========================================================  =========
 Interval                                                     Cycles
 ===========================================================  =========
-Last current beat (handshake edge) to first search read      ``A`` = 84
+Last current beat (handshake edge) to first search read      ``A`` = 72
 address (edge writing it)
 Best update of reference 0 (edge) to result beat 0 valid     ``B`` = 2
 (edge raising ``res_valid``), with an empty queue

@@ -12,7 +12,7 @@ module ime_tb;
     // ------------------------------------------------------------------
 
     // Port timing constants A and B and the read cycles of reference 0
-    localparam int PORT_TO_SEARCH    = 84;
+    localparam int PORT_TO_SEARCH    = 72;
     localparam int UPDATE_TO_RESULT  = 2;
     localparam int REFERENCE_READS   = 2047;
     localparam int SEARCH_LATENCY_MAX = 13;
