@@ -57,7 +57,11 @@ proc macros_of {master_name} {
 # Pins of every macro sit on its left edge, so R0 faces west and MY east.
 # The macro goes to the nearest row pair at which its pins lie on the
 # tracks of their layer, since the router has no way into a pin between
-# two tracks. FIRM is what DEF writes as FIXED.
+# two tracks. Across, it keeps the vertical tracks above its pins at
+# least 10 nm off their centres: with a track through the centres, the
+# 48 nm pin column of the current bank kept 10 to 20 shorts after
+# fourteen passes of the router, and 12 nm off them it routed clean.
+# FIRM is what DEF writes as FIXED.
 proc pin_track_offset {master} {
     foreach mterm [$master getMTerms] {
         if {[$mterm getSigType] ne "SIGNAL"} {
@@ -65,7 +69,8 @@ proc pin_track_offset {master} {
         }
         foreach mpin [$mterm getMPins] {
             foreach box [$mpin getGeometry] {
-                return [list [$box getTechLayer] [expr {([$box yMin] + [$box yMax]) / 2}]]
+                return [list [$box getTechLayer] [expr {([$box xMin] + [$box xMax]) / 2}] \
+                            [expr {([$box yMin] + [$box yMax]) / 2}]]
             }
         }
     }
@@ -73,30 +78,54 @@ proc pin_track_offset {master} {
 }
 
 proc place_on_grid {inst x y orientation} {
-    set dbu   $::dbu
-    set pair  [expr {round(2 * $::row_height * $dbu)}]
-    set x     [expr {$::core_left + $::site_width * round(($x - $::core_left) / $::site_width)}]
-    set base  [expr {round($::core_bottom * $dbu) + $pair * round(($y - $::core_bottom) / (2 * $::row_height))}]
-    set height [[$inst getMaster] getHeight]
+    set dbu    $::dbu
+    set pair   [expr {round(2 * $::row_height * $dbu)}]
+    set site   [expr {round($::site_width * $dbu)}]
+    set left   [expr {round($::core_left * $dbu) + $site * round(($x - $::core_left) / $::site_width)}]
+    set base   [expr {round($::core_bottom * $dbu) + $pair * round(($y - $::core_bottom) / (2 * $::row_height))}]
+    set master [$inst getMaster]
+    set width  [$master getWidth]
+    set height [$master getHeight]
 
-    lassign [pin_track_offset [$inst getMaster]] layer offset
-    set tracks [[[ord::get_db_block] findTrackGrid $layer] getGridY]
-    set chosen ""
+    lassign [pin_track_offset $master] layer offset_x offset_y
+    set block [ord::get_db_block]
+    set rows  [[$block findTrackGrid $layer] getGridY]
+    set above [[$block getTech] findRoutingLayer [expr {[$layer getRoutingLevel] + 1}]]
+    set columns [[$block findTrackGrid $above] getGridX]
+    if {$orientation in {MY R180}} {
+        set offset_x [expr {$width - $offset_x}]
+    }
+
+    set bottom ""
     foreach step {0 -1 1 -2 2 -3 3} {
-        set bottom [expr {$base + $step * $pair}]
-        if {$bottom < round($::core_bottom * $dbu) || $bottom + $height > round($::core_top * $dbu)} {
+        set candidate [expr {$base + $step * $pair}]
+        if {$candidate < round($::core_bottom * $dbu) || $candidate + $height > round($::core_top * $dbu)} {
             continue
         }
-        if {[lsearch -exact -integer $tracks [expr {$bottom + $offset}]] >= 0} {
-            set chosen $bottom
+        if {[lsearch -exact -integer $rows [expr {$candidate + $offset_y}]] >= 0} {
+            set bottom $candidate
             break
         }
     }
-    if {$chosen eq ""} {
-        error "no row pair near $y puts the pins of [$inst getName] on tracks"
+    set edge ""
+    foreach step {0 -1 1 -2 2 -3 3 -4 4} {
+        set candidate [expr {$left + $step * $site}]
+        if {$candidate < round($::core_left * $dbu) || $candidate + $width > round($::core_right * $dbu)} {
+            continue
+        }
+        set centre [expr {$candidate + $offset_x}]
+        set nearest [lindex [lsort -integer [lmap track $columns {expr {abs($track - $centre)}}]] 0]
+        if {$nearest >= 10} {
+            set edge $candidate
+            break
+        }
+    }
+    if {$bottom eq "" || $edge eq ""} {
+        error "no place near $x $y puts the pins of [$inst getName] on tracks"
     }
 
-    place_macro -macro_name [$inst getName] -location [list $x [expr {double($chosen) / $dbu}]] \
+    place_macro -macro_name [$inst getName] \
+        -location [list [expr {double($edge) / $dbu}] [expr {double($bottom) / $dbu}]] \
         -orientation $orientation -exact
     $inst setPlacementStatus FIRM
 }
