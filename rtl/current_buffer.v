@@ -238,8 +238,8 @@ module current_buffer (
 
     reg         loaded_valid;
     reg         loaded_first;
-    reg [11:0]  loaded_sum;
-    reg [11:0]  row_sum;
+    reg [9:0]   loaded_sum [0:3];
+    reg [9:0]   row_sum [0:3];
     reg         sum_valid;
     reg         sum_first;
     reg [15:0]  idle_dc;
@@ -260,23 +260,33 @@ module current_buffer (
         end
     end
 
+    // A 16-pixel sum misses the clock at SS, so the row is summed in
+    // quarters and the quarters join the running DC in the next cycle.
     always @(*) begin
-        loaded_sum = 12'd0;
-        for (sum_lane = 0; sum_lane < 16; sum_lane = sum_lane + 1) begin
-            loaded_sum = loaded_sum + {4'd0, write_data[8 * sum_lane +: 8]};
+        for (sum_lane = 0; sum_lane < 4; sum_lane = sum_lane + 1) begin
+            loaded_sum[sum_lane] = {2'd0, write_data[32 * sum_lane +: 8]}
+                                 + {2'd0, write_data[32 * sum_lane + 8 +: 8]}
+                                 + {2'd0, write_data[32 * sum_lane + 16 +: 8]}
+                                 + {2'd0, write_data[32 * sum_lane + 24 +: 8]};
         end
     end
 
     always @(posedge clk) begin
         if (loaded_valid) begin
-            row_sum   <= loaded_sum;
-            sum_first <= loaded_first;
+            row_sum[0] <= loaded_sum[0];
+            row_sum[1] <= loaded_sum[1];
+            row_sum[2] <= loaded_sum[2];
+            row_sum[3] <= loaded_sum[3];
+            sum_first  <= loaded_first;
         end
     end
 
+    wire [15:0] dc_base = sum_first ? 16'd0 : idle_dc;
+
     always @(posedge clk) begin
         if (sum_valid) begin
-            idle_dc <= sum_first ? {4'd0, row_sum} : idle_dc + {4'd0, row_sum};
+            idle_dc <= dc_base + {6'd0, row_sum[0]} + {6'd0, row_sum[1]}
+                               + {6'd0, row_sum[2]} + {6'd0, row_sum[3]};
         end
     end
 
