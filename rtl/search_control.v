@@ -281,16 +281,23 @@ module search_control #(
 
     // The idle block is compensated for reference 1 only after the last
     // pass of the running macroblock, so the search has always ended here.
+    // The stripe count that the next macroblock needs is kept in its own
+    // register, because swap fans out widely and an adder ahead of its
+    // compare missed the clock after placement.
+    reg [8:0] stripes_needed;
+
     assign swap = row_active & ~aborting & compensate_done & can_reserve
-                & (stripes_ready >= mb_next + 9'd5);
+                & (stripes_ready >= stripes_needed);
     assign reserve = swap;
 
     always @(posedge clk) begin
         if (reset | take) begin
             mb_next        <= 9'd0;
+            stripes_needed <= 9'd5;
             next_base_slot <= 3'd0;
         end else if (swap) begin
             mb_next        <= mb_next + 9'd1;
+            stripes_needed <= stripes_needed + 9'd1;
             next_base_slot <= next_base_slot == 3'd5 ? 3'd0 : next_base_slot + 3'd1;
         end
     end
