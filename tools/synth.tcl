@@ -18,7 +18,11 @@ set_thread_count $::env(SYNTH_THREADS)
 
 # DFFHQx4 has no scan twin, so every flop must map to DFFHQN and be swapped
 # for SDFH later. The platform's fractional sizes and scan flops stay out.
+# The full adder cell drives its inverted sums with slews of 300 ps at SS,
+# and its chains missed the clock by 1.7 ns after placement, so adders
+# are built from plain gates.
 set barred_cells {
+    FAx1_ASAP7_75t_*
     DFFHQx4_ASAP7_75t_*
     DFFLQx4_ASAP7_75t_*
     SDF*_ASAP7_75t_*
@@ -58,9 +62,9 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # estimate would add from being charged to the ports.
 set_clock_latency 0 [all_clocks]
 
-# Paths between registers get 5% beyond the derate of the constraints,
+# Paths between registers get 15% beyond the derate of the constraints,
 # which leaves room for what placement and repair lose.
-set_layout_estimate -figures {derate 0.05}
+set_layout_estimate -figures {derate 0.15}
 
 # ----------------------------------------------------------------------
 # Build
