@@ -242,9 +242,12 @@ def main():
     checker.check("macro halos", not intruders,
                   "%d cells inside, first %s" % (len(intruders), intruders[:3]) if intruders
                   else "no cell within %s um of a macro" % settings["macro_halo"])
-    channels = [b for b in placed["blockages"] if b["density"] is not None]
-    checker.check("channel blockages", len(channels) >= 8,
-                  "%d partial blockages over the macro channels" % len(channels))
+    # The channels hold the banks' registers and selects, so nothing may
+    # block placement there.
+    blocked = placed["blockages"]
+    checker.check("open channels", not blocked,
+                  "%d placement blockages" % len(blocked) if blocked
+                  else "no placement blockage over the macro channels")
 
     # Pin sides
     wrong = []

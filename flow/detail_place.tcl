@@ -19,6 +19,10 @@ set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$sign
 estimate_parasitics -placement
 repair_design
 
+set_timing_derate -early [expr {1.0 - $timing_derate}]
+set_timing_derate -late  [expr {1.0 + $timing_derate}]
+repair_timing -setup -setup_margin $placed_setup_margin
+
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -1,16 +1,18 @@
 # ----------------------------------------------------------------------
 # flow.mk
-# Layout stages from floorplan to detailed placement
+# Layout stages from floorplan to the final database
 # ----------------------------------------------------------------------
 
 PLACE_DIR      ?= $(BUILD)/place
+ROUTE_DIR      ?= $(BUILD)/route
+FINAL_DIR      ?= $(BUILD)/final
 PLACED_NETLIST  = $(PLACE_DIR)/ime.v
 OPENROAD       ?= openroad
 PYTHON         ?= python3
 STAMP          ?= scripts/stamp.sh
 
 export TECH_LEF SC_LEF MACRO_LEF LIB_SLOW SYNTH_NETLIST SYNTH_SDC
-export PLATFORM_DIR PNR_THREADS PLACE_DIR
+export PLATFORM_DIR PNR_THREADS PLACE_DIR LIB_FAST
 
 # ----------------------------------------------------------------------
 # Stages
@@ -72,3 +74,98 @@ check-place: $(PLACE_DIR)/8_detail_place.odb
 	$(PYTHON) flow/check_place.py --def $(PLACE_DIR)/8_detail_place.def \
 	    --floorplan-def $(PLACE_DIR)/1_floorplan.def \
 	    --settings flow/settings.tcl --chains $(PLACE_DIR)/scan_chains.txt
+
+# ----------------------------------------------------------------------
+# Clock tree and routing
+# ----------------------------------------------------------------------
+
+script_9_cts           := flow/cts.tcl
+script_10_global_route := flow/global_route.tcl
+script_11_detail_route := flow/detail_route.tcl
+script_12_finish       := flow/finish.tcl
+
+define route_stage
+$(ROUTE_DIR)/$(2).stamp: $(1) FORCE
+	@$(STAMP) $$@ -v "$(LIB_SLOW) $(LIB_FAST)" $(script_$(2)) $(FLOW_COMMON) $(SYNTH_SDC) $$<
+endef
+
+$(eval $(call route_stage,$(PLACE_DIR)/8_detail_place.odb,9_cts))
+$(eval $(call route_stage,$(ROUTE_DIR)/9_cts.odb,10_global_route))
+$(eval $(call route_stage,$(ROUTE_DIR)/10_global_route.odb,11_detail_route))
+$(eval $(call route_stage,$(ROUTE_DIR)/11_detail_route.odb,12_finish))
+
+$(ROUTE_DIR)/%.odb: $(ROUTE_DIR)/%.stamp
+	@echo "route: $*"
+	@STAGE_DIR=$(ROUTE_DIR) $(PNR) $(script_$*) > $(ROUTE_DIR)/$*.log 2>&1 || \
+	    { tail -n 30 $(ROUTE_DIR)/$*.log; exit 1; }
+
+# ----------------------------------------------------------------------
+# Final database, GDS and picture
+# ----------------------------------------------------------------------
+
+FINAL_FILES := $(FINAL_DIR)/ime.odb $(FINAL_DIR)/ime.def $(FINAL_DIR)/ime.v $(FINAL_DIR)/ime.spef
+CELL_GDS    := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+KLAYOUT     ?= klayout
+PYTHON_EXE  ?= python3
+
+export FINAL_DIR
+
+$(FINAL_FILES): $(ROUTE_DIR)/12_finish.odb
+
+# The technology file names its LEFs relative to the DEF's folder, so it
+# is written beside the DEF.
+$(FINAL_DIR)/ime.lyt: $(FINAL_DIR)/ime.def
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
+	    --template $(PLATFORM_DIR)/KLayout/asap7.lyt --output $@ \
+	    --lef-files $(TECH_LEF) $(SC_LEF) $(MACRO_LEF) --reference-dir $(FINAL_DIR)
+
+# The SRAMs have no layout of their own and stay empty cells.
+$(FINAL_DIR)/ime.gds: $(FINAL_DIR)/ime.def $(FINAL_DIR)/ime.lyt
+	GDS_ALLOW_EMPTY='fakeram.*' $(KLAYOUT) -zz -rd design_name=ime \
+	    -rd in_def=$(FINAL_DIR)/ime.def -rd in_files="$(CELL_GDS)" -rd seal_file="" \
+	    -rd out_file=$@ -rd tech_file=$(FINAL_DIR)/ime.lyt -rd layer_map="" \
+	    -r $(FLOW_HOME)/util/def2stream.py > $(FINAL_DIR)/gds.log 2>&1 || \
+	    { tail -n 30 $(FINAL_DIR)/gds.log; exit 1; }
+
+$(FINAL_DIR)/ime_routed.png: $(FINAL_DIR)/ime.def flow/picture.tcl
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/ime.def PICTURE_FILE=$@ \
+	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || \
+	    { tail -n 30 $(FINAL_DIR)/picture.log; exit 1; }
+
+.PHONY: final
+final: $(FINAL_FILES) $(FINAL_DIR)/ime.gds $(FINAL_DIR)/ime_routed.png
+
+# ----------------------------------------------------------------------
+# Clock check
+# ----------------------------------------------------------------------
+
+CLOCK_LATENCY_PS         ?= 350
+CLOCK_DIVIDED_LATENCY_PS ?= 420
+CLOCK_SKEW_PS            ?= 80
+
+# check_clock STAGE WIRES CORNER LIBS
+define check_clock
+	CLOCK_DB=$(ROUTE_DIR)/$(1).odb CLOCK_WIRES=$(2) CLOCK_CORNER=$(3) CLOCK_LIBS="$(4)" \
+	CLOCK_SDC=$(SYNTH_SDC) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) \
+	CLOCK_LIMITS="clk $(CLOCK_LATENCY_PS) axi_clk $(CLOCK_DIVIDED_LATENCY_PS)" \
+	CLOCK_REPORT=$(ROUTE_DIR)/reports/clock_$(1)_$(3).txt \
+	    $(PNR) scripts/clock_check.tcl > $(ROUTE_DIR)/clock_$(1)_$(3).log 2>&1 || \
+	    { tail -n 12 $(ROUTE_DIR)/clock_$(1)_$(3).log; exit 1; }
+	@grep -E "^[a-z_]+ +$(3) " $(ROUTE_DIR)/reports/clock_$(1)_$(3).txt
+endef
+
+.PHONY: cts global-route route check-cts check-clock
+
+cts: $(ROUTE_DIR)/9_cts.odb
+global-route: $(ROUTE_DIR)/10_global_route.odb
+route: $(ROUTE_DIR)/11_detail_route.odb
+
+check-cts: $(ROUTE_DIR)/9_cts.odb
+	@mkdir -p $(ROUTE_DIR)/reports
+	$(call check_clock,9_cts,placement,slow,$(LIB_SLOW))
+	$(call check_clock,9_cts,placement,fast,$(LIB_FAST))
+
+check-clock: $(ROUTE_DIR)/12_finish.odb
+	@mkdir -p $(ROUTE_DIR)/reports
+	$(call check_clock,12_finish,extraction,slow,$(LIB_SLOW))
+	$(call check_clock,12_finish,extraction,fast,$(LIB_FAST))

@@ -29,7 +29,6 @@ set multiplier_strip    8.1
 set array_centre        0.45
 
 set macro_halo          1.08
-set channel_density     60
 
 # ----------------------------------------------------------------------
 # Taps
@@ -72,6 +71,7 @@ set scan_excluded       {u_core_reset_sync u_axi_reset_sync}
 
 set place_density       0.62
 set timing_derate       0.05
+set placed_setup_margin 10
 
 # ----------------------------------------------------------------------
 # Power grid
@@ -99,3 +99,26 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 set window_power        1.5e-3
 set current_power       3.0e-3
 set stats_power         2.0e-3
+
+# ----------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------
+
+set clock_wire_layer    M5
+set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
+set clock_root_buffer   BUFx16f_ASAP7_75t_L
+set clock_max_skew      50
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+set setup_margin        0
+set hold_margin         10
+
+# ----------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------
+
+set route_time_limit    5400
+set repair_rounds       3

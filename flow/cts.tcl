@@ -1,0 +1,121 @@
+# ----------------------------------------------------------------------
+# cts.tcl
+# Clock tree, SRAM clock hookup and timing repair
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+
+read_stage_corners 8_detail_place 0
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$signal_top
+set_wire_rc -clock -layer $clock_wire_layer
+
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------
+# SRAM clock pins off the tree
+# ----------------------------------------------------------------------
+
+# The tree builder would give the SRAMs a macro tree of their own, which
+# clocks them well ahead of the flops and costs hold buffers at every
+# SRAM input. They are taken off here and hung on the register tree once
+# it stands.
+set clock_net [[$block findBTerm clk] getNet]
+set sram_pins {}
+set free_flops {}
+foreach iterm [$clock_net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock]} {
+        lappend sram_pins $iterm
+    } elseif {[$master isSequential] && ![string match ICG* [$master getName]]} {
+        lappend free_flops $iterm
+    }
+}
+foreach iterm $sram_pins {
+    $iterm disconnect
+}
+puts "cts: [llength $sram_pins] SRAM clock pins off, [llength $free_flops] flops on clk directly"
+
+# ----------------------------------------------------------------------
+# Tree
+# ----------------------------------------------------------------------
+
+clock_tree_synthesis \
+    -buf_list  $clock_buffers \
+    -root_buf  $clock_root_buffer \
+    -max_skew  $clock_max_skew
+
+# ----------------------------------------------------------------------
+# SRAM clock pins on the register tree
+# ----------------------------------------------------------------------
+
+# Each SRAM gets a copy of the leaf buffer nearest to its clock pin, fed
+# from the same net, so it is clocked at the level of the flops. Hanging
+# it on the leaf net itself stretches that net up to 50 um to the far
+# window macros and clocked them 150 ps late.
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
+
+set leaves {}
+foreach flop $free_flops {
+    lappend leaves [[[$flop getNet] getFirstOutput] getInst]
+}
+set leaves [lsort -unique $leaves]
+
+set count 0
+foreach iterm $sram_pins {
+    lassign [pin_centre $iterm] x y
+    set nearest NULL
+    foreach leaf $leaves {
+        lassign [$leaf getLocation] leaf_x leaf_y
+        set dist [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+        if {$nearest eq "NULL" || $dist < $nearest_dist} {
+            set nearest      $leaf
+            set nearest_dist $dist
+        }
+    }
+
+    set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$count"]
+    set net    [odb::dbNet_create $block "clknet_sram_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setPlacementStatus PLACED
+
+    puts [format "cts: %s/%s from a copy of %s, %.1f um away" \
+              [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] \
+              [expr {double($nearest_dist) / $dbu}]]
+    incr count
+}
+detailed_placement
+
+# ----------------------------------------------------------------------
+# Constraints with the tree
+# ----------------------------------------------------------------------
+
+set ::clock_tree_built 1
+read_sdc $::env(SYNTH_SDC)
+estimate_parasitics -placement
+
+report_clock_latency
+report_clock_skew
+
+# ----------------------------------------------------------------------
+# Timing repair
+# ----------------------------------------------------------------------
+
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold  -hold_margin  $hold_margin
+
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+
+write_stage 9_cts

@@ -1,0 +1,46 @@
+# ----------------------------------------------------------------------
+# detail_route.tcl
+# Detailed routing on the global routing guides
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+
+read_stage_corners 10_global_route 1
+
+set_dont_use $dont_use_cells
+set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$signal_top
+
+set report_dir [file join $stage_dir reports]
+file mkdir $report_dir
+
+# The guides are made afresh from the placement of the last stage, in a
+# quarter of a minute. Guides read back from a file left 200 shorts at
+# the pins of the current bank after nine passes.
+global_route -allow_congestion
+
+detailed_route \
+    -bottom_routing_layer $signal_bottom \
+    -top_routing_layer    $signal_top \
+    -output_drc           [file join $report_dir route_drc.rpt] \
+    -droute_time_limit    $route_time_limit \
+    -verbose 1
+
+# ----------------------------------------------------------------------
+# Repair on extracted wires
+# ----------------------------------------------------------------------
+
+extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+report_corners [file join $report_dir timing_routed.txt]
+
+repair_routed_timing \
+    -rounds       $repair_rounds \
+    -setup_margin $setup_margin \
+    -hold_margin  $hold_margin \
+    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
+    -route_args   [list -droute_time_limit $route_time_limit]
+
+report_corners [file join $report_dir timing_detail_route.txt]
+report_design_area
+
+write_stage 11_detail_route
