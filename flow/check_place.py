@@ -314,14 +314,18 @@ def main():
             if pin in ("Y", "QN", "Q", "GCLK", "CON", "SN") and inst != "PIN":
                 driver_of[name] = inst
 
-    # Repair may buffer a scan net, so every net is traced back through
-    # buffers to the one that a flop or a port drives.
+    # Repair may buffer a scan net, with buffers or inverter pairs, so
+    # every net is traced back to the one that a flop or a port drives.
+    # An odd count of inverters on the way is a break.
     def source(net):
+        inverted = False
         for _ in range(64):
             driver = driver_of.get(net)
             master = placed["components"].get(driver, {}).get("master", "")
-            if not master.startswith(("BUF", "HB")):
-                return net
+            if master.startswith("INV"):
+                inverted = not inverted
+            elif not master.startswith(("BUF", "HB")):
+                return None if inverted else net
             net = net_of.get((driver, "A"))
         return None
 
