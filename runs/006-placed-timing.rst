@@ -1,10 +1,10 @@
 .. ----------------------------------------------------------------------
-.. 005-placed-timing.rst
+.. 006-placed-timing.rst
 .. Placed timing brought within the period
 .. ----------------------------------------------------------------------
 
 ======================================
-005 Placed timing
+006 Placed timing
 ======================================
 
 1. Run
