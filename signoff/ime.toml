@@ -6,10 +6,14 @@
 include = "signoff/ime.limits.toml"
 design  = "design.json"
 
+# The finished layout; a trial layout elsewhere is judged with -D final=DIR
+[vars]
+final = "build/final"
+
 [files]
 synth = "build/synth/ime.v"
-def   = "build/final/ime.def"
-gds   = "build/final/ime.gds"
+def   = "$final/ime.def"
+gds   = "$final/ime.gds"
 
 # ----------------------------------------------------------------------
 # Macros
