@@ -118,3 +118,30 @@ early-place: $(PLACE_DIR)/8_detail_place.odb
 .PHONY: ci
 ci: function reset-x place check-place early-place eqcheck
 	@echo "ci: all checks passed"
+
+# ----------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------
+
+# The README's layout picture, the routed picture of make final scaled down
+doc/images/ime_routed.png: $(FINAL_DIR)/ime_routed.png
+	mkdir -p $(dir $@)
+	convert $< -resize 640x -strip -colors 64 $@
+
+# SLVT share of the finished netlist against 32% of the cells
+.PHONY: check-vt
+check-vt: $(FINAL_DIR)/ime.v
+	tclsh scripts/cell_mix.tcl $< - 32
+
+# Every level from a clean checkout to GDS, the project's own checks and
+# the sign-off command. Each part runs even when an earlier one fails, and
+# the target fails if any did.
+.PHONY: signoff
+signoff: final
+	status=0; \
+	$(MAKE) check-place  || status=1; \
+	$(MAKE) check-clock  || status=1; \
+	$(MAKE) check-vt     || status=1; \
+	$(MAKE) reset-x      || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	exit $$status
