@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # tools.mk
-# Tool commands of the synthesis, layout and equivalence steps
+# Tool commands of synthesis, layout, simulation and equivalence
 # ----------------------------------------------------------------------
 
 # ----------------------------------------------------------------------
@@ -114,3 +114,33 @@ reset-x:
 	    || { grep -v warning $(BUILD)/reset_x/sim.log | tail -20; exit 1; }
 	grep -q '^BENCH PASS' $(BUILD)/reset_x/sim.log
 	@echo "reset-x: no control output unknown after reset"
+
+# ----------------------------------------------------------------------
+# Scan shift on the finished netlist
+# ----------------------------------------------------------------------
+
+SCAN_DIR      = $(BUILD)/scan_shift
+SCAN_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
+SCAN_CHAINS  ?= $(PLACE_DIR)/scan_chains.txt
+SCAN_THREADS  = 4
+
+# The netlist and chain file are not prerequisites, so that the check
+# never starts a layout run. The kit ships RVT models only, and the LVT
+# and SLVT ones are renamed copies made for each run.
+.PHONY: scan-shift
+scan-shift:
+	@for file in $(SCAN_NETLIST) $(SCAN_CHAINS); do \
+	    test -f $$file || { echo "scan-shift: no $$file"; exit 1; }; \
+	done
+	rm -rf $(SCAN_DIR)
+	mkdir -p $(SCAN_DIR)
+	python3 scripts/cell_models.py --models $(PLATFORM_DIR)/verilog/stdcell \
+	    --skip $(SIM_MODELS) --output $(SCAN_DIR)/cells.v
+	python3 scripts/scan_chains.py $(SCAN_CHAINS) $(SCAN_DIR)
+	$(SIM4) $(SCAN_NETLIST) $(SCAN_DIR)/cells.v $(SIM_MODELS) tb/scan_shift_tb.sv \
+	    --top scan_shift_tb -nospecify +incdir+$(SCAN_DIR) +chain_dir=$(SCAN_DIR) \
+	    --threads $(SCAN_THREADS) --build-threads $(SCAN_THREADS) > $(SCAN_DIR)/sim.log 2>&1 \
+	    || { grep -v warning $(SCAN_DIR)/sim.log | tail -20; exit 1; }
+	grep -q '^BENCH PASS' $(SCAN_DIR)/sim.log
+	@grep -E '^[0-9]+ (shifts|of)' $(SCAN_DIR)/sim.log
+	@echo "scan-shift: every chain shifts in order"
