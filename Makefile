@@ -143,5 +143,6 @@ signoff: final
 	$(MAKE) check-clock  || status=1; \
 	$(MAKE) check-vt     || status=1; \
 	$(MAKE) reset-x      || status=1; \
+	$(MAKE) scan-shift   || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	exit $$status
