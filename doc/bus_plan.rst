@@ -70,25 +70,25 @@ below. A station is a register, including the macro's own input
 register. The cycle numbers of B3, B4, B7 and B8 are those of the
 pipeline table in the specification, section 4.3.
 
-=====  ============================  ============================  ==========  ============================
-Bus    Launching station             Capturing station             Layers      Repeaters
-=====  ============================  ============================  ==========  ============================
-B1     input port (480 ps budget)    beat register in the window   M6, M5      none; the port budget leaves
-                                     column                                    about 330 ps for 40 um
-B2     beat register                 macro input register          M5, M4      one fan-out buffer per half
-                                                                               of the column (north, south)
-B3     macro output (cycle 1)        distribution register at the  M4, M5, M7  none inside the column; the
-                                     array west edge (cycle 2)                 select tree is placed along it
-B4     distribution register, one    lane registers (cycle 3)      M6, M4      one per copy at mid-array,
-       copy per four columns                                                   about 50 um east
-B5     input port (355 ps budget)    beat register in the current  M5          none
-                                     channel
-B6     beat register                 macro input register          M4          none
-B7     macro output                  row register at the top of    M5, M7      one at mid-height of the
-                                     the array, then lane                      array for the second stage
-                                     registers (cycle 3)
-B8     column accumulators (cycle 5) cost selection (cycle 6)      M4, M6      none
-=====  ============================  ============================  ==========  ============================
+=====  =============================  ============================  ==========  ==============================
+Bus    Launching station              Capturing station             Layers      Repeaters
+=====  =============================  ============================  ==========  ==============================
+B1     input port (480 ps budget)     beat register in the window   M6, M5      none; the port budget leaves
+                                      column                                    about 330 ps for 40 um
+B2     beat register                  macro input register          M5, M4      one fan-out buffer per half
+                                                                                of the column (north, south)
+B3     macro output (cycle 1)         distribution register at the  M4, M5, M7  none inside the column; the
+                                      array west edge (cycle 2)                 select tree is placed along it
+B4     distribution register, one     lane registers (cycle 3)      M6, M4      one per copy at mid-array,
+       copy per four columns                                                    about 50 um east
+B5     input port (355 ps budget)     beat register in the current  M5          none
+                                      channel
+B6     beat register                  macro input register          M4          none
+B7     macro output                   row register at the top of    M5, M7      one at mid-height of the
+                                      the array, then lane                      array for the second stage
+                                      registers (cycle 3)
+B8     column accumulators (cycle 5)  cost selection (cycle 6)      M4, M6      none
+=====  =============================  ============================  ==========  ==============================
 
 B3 is the tightest stage. The macro's access time (218 ps in its timing
 view, which has a typical corner only and gets a 10% derate) leaves
@@ -100,8 +100,134 @@ bank's east edge becomes a second station of B3.
 4 Conformance
 =============
 
-The placed design is to be held to this plan by the position of each
-station's registers (inside the region that the table names) and by the
-worst setup slack of each bus stage against the 888.9 ps period, on the
-routed design. That check is not written yet, so the plan has not been
-compared with a placed or routed design.
+4.1 Check
+---------
+
+``make check-bus`` holds the finished layout to this plan. It reads the
+final database with its extracted parasitics, the SS libraries and the
+functional constraints, so the 5% derate, the 10% SRAM derate and the
+setup uncertainty of those constraints apply. Each station is the set of
+registers whose names match its pattern, and it conforms when the
+outline of every one of them lies wholly inside its region. Each stage
+conforms when its worst setup slack against the 888.9 ps period is zero
+or more. The check prints both tables and exits non-zero on a miss. It
+also fails on a missing input, on a station that matches no register and
+on a stage that has no path. ``BUS_SHRINK_UM`` shrinks every region by
+that many microns on each side, and ``BUS_FINAL_DIR`` and ``BUS_SDC``
+name another layout or constraints file.
+
+4.2 Regions
+-----------
+
+The regions are derived from the macro places of the layout, as listed
+below. The array is taken as centred under the current bank, so its east
+edge lies as far east of the current channel's centre as the window bank
+lies west of it. The bounds are those of the layout in section 4.4.
+
+===============  ======================================  ================  ================
+Region           Bounds                                  x (um)            y (um)
+===============  ======================================  ================  ================
+Window column    east edges of the west window macros    19.04 to 30.89    2.16 to 162.00
+                 to west edges of the east ones, over
+                 the height of the bank
+Current channel  between the two current macros, from    128.99 to 156.98  116.64 to 163.62
+                 their south edge to the core top
+Array            window bank east edge to the mirrored   47.61 to 238.36   2.16 to 116.64
+                 line, core bottom to the current
+                 bank's south edge
+Cost selection   east of the array, full core height     238.36 to 259.52  2.16 to 163.62
+===============  ======================================  ================  ================
+
+4.3 Stations
+------------
+
+The stations and the registers that stand for them are listed below. A
+macro station needs no region, because the floorplan places the macros.
+The slot and bank port registers are timed with the write bus that
+shares their macro pins.
+
+=============  ===================================================  =================  =======
+Station        Registers                                            Region             Buses
+=============  ===================================================  =================  =======
+window_beat    ``u_window_buffer/write_data``                       window column      B1, B2
+window_ports   ``u_window_buffer/slot_address``, ``slot_enable``,    window column      B2
+               ``slot_write``
+distribution   ``u_cost_array/window_copy``                         array              B3, B4
+lanes          ``plain_pair``, ``comp_pair`` and their carries       array              B4, B7
+               in every ``u_column``
+current_beat   ``u_current_buffer/write_data``                      current channel    B5, B6
+current_ports  ``u_current_buffer/bank_address``, ``bank_enable``,    current channel    B6
+               ``bank_write``
+current_rows   ``u_cost_array/current_plain_row``,                   array              B7
+               ``current_comp_row``
+accumulators   ``sad_plain``, ``sad_comp``, ``block_sum`` in         array              B8
+               every ``u_column``
+select_inputs  ``u_cost_select/comp_scaled``, ``plain_sad``,         cost selection     B8
+               ``block_hold``
+=============  ===================================================  =================  =======
+
+4.4 Result
+----------
+
+The check was run on the finished layout of 2026-12-21, built from the
+flow and constraints of commit aca368a. Its stations are listed below.
+The distance is that of the register farthest outside its region.
+
+=============  ===============  =========  ======  ===========  ======
+Station        Region           Registers  Inside  Distance um  Result
+=============  ===============  =========  ======  ===========  ======
+window_beat    window column    128        61      16.02        miss
+window_ports   window column    54         54      0            pass
+distribution   array            608        608     0            pass
+lanes          array            2,560      2,389   15.39        miss
+current_beat   current channel  256        246     4.21         miss
+current_ports  current channel  16         7       35.86        miss
+current_rows   array            256        250     4.59         miss
+accumulators   array            768        768     0            pass
+select_inputs  cost selection   800        0       104.50       miss
+=============  ===============  =========  ======  ===========  ======
+
+Every stage meets the period, as the table below shows. The two tightest
+are the stages into the lane registers, and the B7 one sets the block's
+worst slack. B3, which section 3 expected to be the tightest, has
+253.5 ps to spare.
+
+=====  ================================  ========
+Bus    Stage                             Slack ps
+=====  ================================  ========
+B1     ``ref_data`` to window_beat       119.2
+B2     window_beat to window macros      364.6
+B2     window_ports to window macros     492.1
+B3     window macros to distribution     253.5
+B4     distribution to lanes             33.2
+B5     ``cur_data`` to current_beat      247.0
+B6     current_beat to current macros    442.5
+B6     current_ports to current macros   554.1
+B7     current macros to current_rows    362.6
+B7     current_rows to lanes             23.6
+B8     accumulators to select_inputs     45.5
+=====  ================================  ========
+
+The layout therefore misses the plan on position, not on timing, and the
+check fails. Nothing holds the registers to their regions, so the placer
+puts them where their loads pull. Half of the window beat register lies
+in the row gap between the two southernmost west macros. Of the current
+bank's port registers, 10 beat registers sit up to 4.2 um south of the
+channel and 9 address registers stand beside the far edge of the east
+macro. Lane and row registers spill up to 15 um north of the
+array into the open corner west of the current bank. Cost selection is
+mixed into the eastern half of the array (``select_inputs`` lie between
+x = 134 and 221 um), and no register of it reaches the strip east of the
+array. Either regions are set for these stations at placement, or the
+plan takes the regions that the layout shows.
+
+The check was seen to fail on bad inputs. With every region shrunk by
+2 um, the three stations that pass miss as well (window_ports by 0.81,
+distribution and accumulators by 0.38 um). With the period cut to
+838.9 ps in a copy of the constraints and the regions grown by 120 um,
+B4, B7 (into the lanes) and B8 come out at -16.8, -26.4 and -4.5 ps and
+fail, and with the regions grown alone every entry passes and the check
+exits 0.
+
+The check leaves the layers and repeaters of section 3 unchecked, and
+also the port places and hold.
