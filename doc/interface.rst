@@ -102,23 +102,23 @@ Registers are 32 bits wide at word-aligned byte addresses of the 13-bit
 AXI address. Write strobes select the bytes written. The map is given
 below.
 
-========  ===============  ======  =========  ===================================================
-Address   Name             Access  Reset      Fields
-========  ===============  ======  =========  ===================================================
-0x000     ``ID``           RO      0x494D4501 block identifier
-0x004     ``CONFIG``       RO      COLUMNS    bits 7:0 ``COLUMNS``
-0x008     ``STATUS``       RO      0          bit 0 row active, bit 1 command pending, bit 2 core
-                                              in reset, bits 15:8 index of the macroblock in search
-0x00C     ``ROW_CMD``      WO      .          bits 8:0 row length ``L`` (1 to 256), bit 16 frame start
-0x010     ``LAMBDA``       RW      4          bits 7:0 motion-vector cost weight
-0x014     ``GAIN_SEED0``   RW      64         bits 7:0 gain seed of reference 0
-0x018     ``OFFSET_SEED0`` RW      0          bits 8:0 offset seed of reference 0, two's complement
-0x01C     ``GAIN_SEED1``   RW      64         bits 7:0 gain seed of reference 1
-0x020     ``OFFSET_SEED1`` RW      0          bits 8:0 offset seed of reference 1, two's complement
-0x024     ``MB_COUNT``     RO      0          macroblocks completed since the core reset
-0x800     ``REF_STATS``    RO      .          256 entries of 8 bytes, reference statistics
-0x1000    ``MATCH_STATS``  RO      .          256 entries of 8 bytes, match statistics
-========  ===============  ======  =========  ===================================================
+========  ================  ======  ==========  ========================================================
+Address   Name              Access  Reset       Fields
+========  ================  ======  ==========  ========================================================
+0x000     ``ID``            RO      0x494D4501  block identifier
+0x004     ``CONFIG``        RO      COLUMNS     bits 7:0 ``COLUMNS``
+0x008     ``STATUS``        RO      0           bit 0 row active, bit 1 command pending, bit 2 core
+                                                in reset, bits 15:8 index of the macroblock in search
+0x00C     ``ROW_CMD``       WO      .           bits 8:0 row length ``L`` (1 to 256), bit 16 frame start
+0x010     ``LAMBDA``        RW      4           bits 7:0 motion-vector cost weight
+0x014     ``GAIN_SEED0``    RW      64          bits 7:0 gain seed of reference 0
+0x018     ``OFFSET_SEED0``  RW      0           bits 8:0 offset seed of reference 0, two's complement
+0x01C     ``GAIN_SEED1``    RW      64          bits 7:0 gain seed of reference 1
+0x020     ``OFFSET_SEED1``  RW      0           bits 8:0 offset seed of reference 1, two's complement
+0x024     ``MB_COUNT``      RO      0           macroblocks completed since the core reset
+0x800     ``REF_STATS``     RO      .           256 entries of 8 bytes, reference statistics
+0x1000    ``MATCH_STATS``   RO      .           256 entries of 8 bytes, match statistics
+========  ================  ======  ==========  ========================================================
 
 Unused bits read as zero. Entry ``e`` of a statistics memory is read as
 two words: address ``base + 8e`` returns bits 31:0 and ``base + 8e + 4``
@@ -130,22 +130,17 @@ section 4.2. ``ROW_CMD`` reads as zero.
 
 The responses are listed below. Every other access gets OKAY.
 
-==============================================================  ========
-Access                                                          Response
-==============================================================  ========
-Read or write of an address outside the map (0x028 to 0x7FF,    DECERR
-0x1800 to 0x1FFF)
-Write to a read-only register or a statistics memory            SLVERR,
-                                                                ignored
-Write to ``ROW_CMD`` with ``L`` of 0 or above 256                SLVERR,
-                                                                dropped
-Write to ``ROW_CMD`` while the command buffer is full            SLVERR,
-                                                                dropped
-Write to ``ROW_CMD`` while the core is in reset                  SLVERR,
-                                                                dropped
-Read of a statistics memory while the core is in reset           SLVERR,
-                                                                data 0
-==============================================================  ========
+=========================================================  ==========================
+Access                                                     Response
+=========================================================  ==========================
+Read or write outside the map (0x028 to 0x7FF, 0x1800 to   DECERR
+0x1FFF)
+Write to a read-only register or a statistics memory       SLVERR, ignored
+Write to ``ROW_CMD`` with ``L`` of 0 or above 256          SLVERR, dropped
+Write to ``ROW_CMD`` while the command buffer is full      SLVERR, dropped
+Write to ``ROW_CMD`` while the core is in reset            SLVERR, dropped
+Read of a statistics memory while the core is in reset     SLVERR, data 0
+=========================================================  ==========================
 
 4.2 Handshakes
 --------------
@@ -166,9 +161,9 @@ is in reset every AXI ready and valid output is low.
 The outcome where two requests meet on one address or resource is given
 below.
 
-=====================================================  ===========================================
+=====================================================  ============================================
 Case                                                   Outcome
-=====================================================  ===========================================
+=====================================================  ============================================
 AXI read and write of one register accepted in the     the read returns the value before the write
 same cycle
 Statistics read of an entry that the engine writes     the read returns the whole old or the whole
@@ -186,4 +181,4 @@ Statistics read during a core reset                    SLVERR, data 0, never a h
 ``nbr_in`` beat offered during a core reset            not taken; taken again from the edge after
                                                        the release
 ``nbr_in`` beat offered during an AXI reset            taken as usual
-=====================================================  ===========================================
+=====================================================  ============================================

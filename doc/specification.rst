@@ -345,9 +345,9 @@ The bound is 13 cycles from the read address of a pass's last reference
 row to the best-candidate update. Cycle 0 is the edge that writes the
 read address register. The stations are listed below.
 
-=======  ====================  ==================================================
+=======  ====================  ======================================================
 Cycle    Place                 Work
-=======  ====================  ==================================================
+=======  ====================  ======================================================
 0        window logic column   read address and slot selects registered
 1        window macros         macros capture the address
 2        array west edge       macro access, 6-to-2 stripe select and the
@@ -359,7 +359,7 @@ Cycle    Place                 Work
 8, 9     cost selection        16-to-1 minimum trees of both kinds
 10       cost selection        compare with the best so far, best registers written
 11-13    spare                 a station on the window read bus if placement needs it
-=======  ====================  ==================================================
+=======  ====================  ======================================================
 
 The macro's own input register is a stage, so its read data is not
 registered before the stripe select. The stripe select and the
@@ -376,15 +376,15 @@ The bound is 65,536 / ``COLUMNS`` + 200 cycles per macroblock, excluding
 the row start fill, which is 4,296 at 16 columns. All overhead falls at
 the macroblock boundary, planned as follows.
 
-=================================================  ======
-Step at the boundary                               Cycles
-=================================================  ======
-Last pass of reference 1, read address to update   10
-Estimator for reference 1                          40
-Compensated rows of reference 1 for the next block 40
-Bank swap and first read address                   8
-Total, against 200                                 98
-=================================================  ======
+==================================================  ======
+Step at the boundary                                Cycles
+==================================================  ======
+Last pass of reference 1, read address to update    10
+Estimator for reference 1                           40
+Compensated rows of reference 1 for the next block  40
+Bank swap and first read address                    8
+Total, against 200                                  98
+==================================================  ======
 
 The RTL takes 86 cycles at the boundary, so a macroblock takes 4,182
 cycles in a sustained row (testbench run ``test=workload``, figure
@@ -405,14 +405,14 @@ fixed, and the search latency is the measured interval from that beat to
 the first result beat of reference 0, less these constants and the 2,047
 read cycles between the first and the last read address of reference 0.
 
-===========================================================  =========
+===========================================================  ==========
 Interval                                                     Cycles
-===========================================================  =========
+===========================================================  ==========
 Last current beat (handshake edge) to first search read      ``A`` = 72
 address (edge writing it)
 Best update of reference 0 (edge) to result beat 0 valid     ``B`` = 2
 (edge raising ``res_valid``), with an empty queue
-===========================================================  =========
+===========================================================  ==========
 
 5 Clocks, resets and modes
 ==========================
@@ -514,9 +514,9 @@ rows and sites as 257.4 x 161.5 um (41,554 um2). The core sits 2.16 um
 inside the die, which is 261.7 x 165.8 um (runs/006-placed-timing.rst).
 The outline is not frozen yet.
 
-==============  =============================  =================================================
+==============  =============================  ====================================================
 Region          Place                          Contents
-==============  =============================  =================================================
+==============  =============================  ====================================================
 Window bank     west edge, full height         six slot pairs stacked north to south, each two
                                                macros facing a shared logic column about 12 um wide
 Current bank    north edge over the array      two macros facing a channel about 28 um wide, with
@@ -527,7 +527,7 @@ Cost selection  east of the array              column outputs at their own heigh
 Control         south centre                   search control, registers, clock gate, reset
                                                synchronizers, scan ports
 Crossing        west column, centre, east      one slice each
-==============  =============================  =================================================
+==============  =============================  ====================================================
 
 Macro pins sit on one long edge on M4, so every macro faces a channel.
 Signals route on M1 to M7 and over the macros on M5 to M7. The power grid
@@ -547,13 +547,13 @@ places in the bus plan document.
 
 The testbench prints the figures below, which the sign-off limits bound.
 
-=============================  =====================================================  =======
-Figure                         Measured as                                            Limit
-=============================  =====================================================  =======
-``mb_cycles``                  cycles between the first result beats of consecutive   4,296
+=============================  =======================================================  =======
+Figure                         Measured as                                              Limit
+=============================  =======================================================  =======
+``mb_cycles``                  cycles between the first result beats of consecutive     4,296
                                macroblocks in a sustained row, sources and sink
                                always ready
-``search_latency_cycles``      section 4.5                                            13
-``crossing_latency_cycles``    edges from an ``nbr_in`` handshake to ``nbr_out_valid``  3
+``search_latency_cycles``      section 4.5                                              13
+``crossing_latency_cycles``    edges from an ``nbr_in`` handshake to ``nbr_out_valid``    3
                                of that beat, sink ready
-=============================  =====================================================  =======
+=============================  =======================================================  =======
