@@ -60,7 +60,6 @@ if {[llength $window_macros] != 12 || [llength $current_macros] != 2} {
     exit 2
 }
 
-# Each window macro belongs to the west or east side by its centre.
 set bank_west   1e9
 set bank_east  -1e9
 set bank_south  1e9
@@ -72,6 +71,7 @@ foreach inst $window_macros {
     set bank_south [expr {min($bank_south, [microns [$box yMin]])}]
     set bank_north [expr {max($bank_north, [microns [$box yMax]])}]
 }
+# Each window macro belongs to the west or east side by its centre.
 set bank_middle  [expr {($bank_west + $bank_east) / 2}]
 set column_west  $bank_west
 set column_east  $bank_east
@@ -88,8 +88,9 @@ set current_boxes [lsort -real -index 0 [lmap inst $current_macros {
     set box [$inst getBBox]
     list [microns [$box xMin]] [microns [$box yMin]] [microns [$box xMax]] [microns [$box yMax]]
 }]]
-lassign [lindex $current_boxes 0] - current_south channel_west
-lassign [lindex $current_boxes 1] channel_east - current_east
+set current_south [lindex $current_boxes 0 1]
+set channel_west  [lindex $current_boxes 0 2]
+set channel_east  [lindex $current_boxes 1 0]
 set channel_centre [expr {($channel_west + $channel_east) / 2}]
 
 set core_west  [microns [$core xMin]]
@@ -201,41 +202,30 @@ foreach {station region pattern} $stations {
 # Stage slack
 # ----------------------------------------------------------------------
 
-proc station_cells {station} {
-    lmap inst [dict get $::members $station] {
-        sta::find_instance [string map {\\ {}} [$inst getName]]
-    }
-}
-
-proc macro_inputs {insts} {
-    set pins {}
-    foreach inst $insts {
-        set cell [sta::find_instance [string map {\\ {}} [$inst getName]]]
-        foreach pin [get_pins -of_objects $cell -filter "direction == input"] {
-            if {![get_property $pin is_clock]} {
-                lappend pins $pin
-            }
-        }
-    }
-    return $pins
-}
-
-proc macro_cells {insts} {
+proc sta_cells {insts} {
     lmap inst $insts {
         sta::find_instance [string map {\\ {}} [$inst getName]]
     }
+}
+
+proc station_cells {station} {
+    sta_cells [dict get $::members $station]
+}
+
+proc macro_inputs {insts} {
+    get_pins -of_objects [sta_cells $insts] -filter "direction == input"
 }
 
 set stages [list \
     B1 "ref_data -> window_beat"           [get_ports {ref_data[*]}]       [station_cells window_beat] \
     B2 "window_beat -> window macros"      [station_cells window_beat]     [macro_inputs $window_macros] \
     B2 "window_ports -> window macros"     [station_cells window_ports]    [macro_inputs $window_macros] \
-    B3 "window macros -> distribution"     [macro_cells $window_macros]    [station_cells distribution] \
+    B3 "window macros -> distribution"     [sta_cells $window_macros]    [station_cells distribution] \
     B4 "distribution -> lanes"             [station_cells distribution]    [station_cells lanes] \
     B5 "cur_data -> current_beat"          [get_ports {cur_data[*]}]       [station_cells current_beat] \
     B6 "current_beat -> current macros"    [station_cells current_beat]    [macro_inputs $current_macros] \
     B6 "current_ports -> current macros"   [station_cells current_ports]   [macro_inputs $current_macros] \
-    B7 "current macros -> current_rows"    [macro_cells $current_macros]   [station_cells current_rows] \
+    B7 "current macros -> current_rows"    [sta_cells $current_macros]   [station_cells current_rows] \
     B7 "current_rows -> lanes"             [station_cells current_rows]    [station_cells lanes] \
     B8 "accumulators -> select_inputs"     [station_cells accumulators]    [station_cells select_inputs]]
 
