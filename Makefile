@@ -74,6 +74,8 @@ FORCE:
 
 include tools/tools.mk
 -include flow/flow.mk
+-include flow/bus.mk
+-include flow/handoff.mk
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -144,5 +146,7 @@ signoff: final
 	$(MAKE) check-vt     || status=1; \
 	$(MAKE) reset-x      || status=1; \
 	$(MAKE) scan-shift   || status=1; \
+	$(MAKE) check-bus    || status=1; \
+	$(MAKE) handoff      || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
 	exit $$status
