@@ -15,6 +15,29 @@ set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$sign
 # Repair and legalization
 # ----------------------------------------------------------------------
 
+# Every switching port meets a buffer of its own before any logic. The
+# port buffers are kept as they are, because timing repair would
+# otherwise trade some of them for inverters.
+buffer_ports -inputs -outputs
+
+foreach port {scan_en test_mode} {
+    insert_buffer -buffer_cell $port_buffer_cell -net $port \
+        -buffer_name ${port}_port -net_name ${port}_buffered
+}
+
+foreach bterm [[ord::get_db_block] getBTerms] {
+    set net [$bterm getNet]
+    if {[$net getSigType] ne "SIGNAL" || [$bterm getName] eq "clk"} {
+        continue
+    }
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[string match BUF* [[$inst getMaster] getName]]} {
+            set_dont_touch [$inst getName]
+        }
+    }
+}
+
 # The scan enable reaches every flop and gets its buffer tree here.
 estimate_parasitics -placement
 repair_design

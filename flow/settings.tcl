@@ -70,6 +70,7 @@ set scan_excluded       {u_core_reset_sync u_axi_reset_sync}
 # ----------------------------------------------------------------------
 
 set place_density       0.62
+set port_buffer_cell    BUFx4_ASAP7_75t_L
 set timing_derate       0.05
 set placed_setup_margin 10
 

@@ -81,7 +81,6 @@ module ime_tb;
     logic         scan_en;
     logic         test_mode;
     logic [15:0]  scan_in;
-    logic [15:0]  scan_out;
 
     // Copies at the block's pins
     logic [127:0]   dut_ref_data;
@@ -256,7 +255,6 @@ module ime_tb;
         s_axi_rdata        = dut_s_axi_rdata;
         s_axi_rresp        = dut_s_axi_rresp;
         s_axi_rvalid       = dut_s_axi_rvalid;
-        scan_out           = dut_scan_out;
         axi_tick           = axi_phase;
     end
 
@@ -408,9 +406,8 @@ module ime_tb;
                          || (res_valid && res_ready) || (nbr_out_valid && nbr_out_ready))) begin
             fail("handshake while the core is in reset");
         end
-        if (cycle > 1 && scan_out !== 16'd0) begin
-            fail("scan_out is not tied low");
-        end
+        // scan_out is tied low in the RTL but carries the chains in the
+        // finished netlist, so it is not checked here.
         if (!in_reset && ($isunknown(ref_ready) || $isunknown(cur_ready) || $isunknown(nbr_in_ready)
                           || $isunknown(res_valid) || $isunknown(nbr_out_valid))) begin
             fail("a core-side ready or valid is unknown");
