@@ -530,14 +530,21 @@ Crossing        west column, centre, east      one slice each
 ==============  =============================  ====================================================
 
 Macro pins sit on one long edge on M4, so every macro faces a channel.
-Signals route on M1 to M7 and over the macros on M5 to M7. The power grid
-has rails on M1 and M2 and a mesh on M8 and M9 joined by via stacks, and
-the supply pins are the M9 straps. The static drop is within 3% per rail,
+Signals route on M2 to M7 (M1 holds only cell pins and rails) and over
+the macros on M5 to M7. The power grid has rails on M1 and M2 and straps
+on M9 joined to the rails and the macro supply stripes by via stacks, and
+the supply pins are the M9 straps. M8 carries no supply, because any M8
+strap runs parallel to the rails and the macro stripes and cut the via
+stacks of the other net along its whole length (runs/001-power-grid.rst). The static drop is within 3% per rail,
 counting 1.5 mW per 128x64, 3 mW per 64x256 and 2 mW per 256x64 macro.
-The clock tree runs from the south centre to a trunk over the array and
-branches to the three macro groups, with insertion delay at most 350 ps
-(420 ps for ``axi_clk``) and skew at most 80 ps over every flop and macro
-clock pin. SLVT cells are at most 32% of the cells.
+The clock tree is planned from the south centre to a trunk over the
+array, with branches to the three macro groups, and must keep insertion
+delay at most 350 ps (420 ps for ``axi_clk``) and skew at most 80 ps over
+every flop and macro clock pin. The flow so far lets the tree builder
+grow the tree from the ``clk`` pin with a skew bound of 50 ps, and hangs
+each macro clock pin on a copy of its nearest leaf buffer
+(runs/002-clock-tree.rst). The trunk is not built as a structure of its
+own yet. SLVT cells are at most 32% of the cells.
 
 The buses wider than 64 bits have their stations, layers and repeater
 places in the bus plan document.
