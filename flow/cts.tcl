@@ -107,6 +107,66 @@ report_clock_latency
 report_clock_skew
 
 # ----------------------------------------------------------------------
+# Port registers near their mean arrival
+# ----------------------------------------------------------------------
+
+# Sign-off holds the core registers on port paths within 5% of the period
+# of their mean clock arrival. The window write enables sit beside the far
+# window macros and came 47 ps after the mean, so each register later
+# than the bound moves up to the input net of its leaf buffer, which
+# takes that buffer's delay off its clock.
+set port_endpoints [concat \
+    [get_fanout -from [get_ports $port_register_inputs] -endpoints_only -flat] \
+    [get_fanin -to [get_ports $port_register_outputs] -startpoints_only -flat]]
+
+set port_clock_pins {}
+foreach pin $port_endpoints {
+    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
+        continue
+    }
+    if {[string match u_axi_* [$inst getName]]} {
+        continue
+    }
+    set clock_pin [$inst findITerm CLK]
+    if {$clock_pin ne "NULL"} {
+        dict set port_clock_pins [$inst getName] $clock_pin
+    }
+}
+
+proc clock_arrival {iterm} {
+    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    get_property $pin arrival_max_rise
+}
+
+set arrivals {}
+dict for {name iterm} $port_clock_pins {
+    dict set arrivals $name [clock_arrival $iterm]
+}
+set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
+set late_bound [expr {$mean + $port_register_skew}]
+
+set moved 0
+dict for {name arrival} $arrivals {
+    if {$arrival <= $late_bound} {
+        continue
+    }
+    set iterm [dict get $port_clock_pins $name]
+    set leaf  [[[$iterm getNet] getFirstOutput] getInst]
+    set upper [[$leaf findITerm A] getNet]
+    if {$upper eq "NULL" || [$upper getBTerms] ne ""} {
+        continue
+    }
+    $iterm disconnect
+    $iterm connect $upper
+    puts [format "cts: %s clocked from %s, %.1f ps against a mean of %.1f ps" \
+              $name [$upper getName] $arrival $mean]
+    incr moved
+}
+puts "cts: $moved of [dict size $arrivals] port registers moved up one clock level"
+estimate_parasitics -placement
+
+# ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
 
