@@ -112,9 +112,10 @@ report_clock_skew
 
 # Sign-off holds the core registers on port paths within 5% of the period
 # of their mean clock arrival. The window write enables sit beside the far
-# window macros and came 47 ps after the mean, so each register later
-# than the bound moves up to the input net of its leaf buffer, which
-# takes that buffer's delay off its clock.
+# window macros and came 47 ps after the mean, because their leaf net ran
+# 50 um from its buffer. The late registers of each leaf get a copy of
+# that buffer beside them, fed from the same net, as the SRAMs do. Hanging
+# them one level up instead made them 85 ps early and broke the skew.
 set port_endpoints [concat \
     [get_fanout -from [get_ports $port_register_inputs] -endpoints_only -flat] \
     [get_fanin -to [get_ports $port_register_outputs] -startpoints_only -flat]]
@@ -146,24 +147,44 @@ dict for {name iterm} $port_clock_pins {
 set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
 set late_bound [expr {$mean + $port_register_skew}]
 
-set moved 0
+# Late registers by their leaf buffer
+set late_by_leaf {}
 dict for {name arrival} $arrivals {
-    if {$arrival <= $late_bound} {
-        continue
+    if {$arrival > $late_bound} {
+        set iterm [dict get $port_clock_pins $name]
+        set leaf  [[[$iterm getNet] getFirstOutput] getInst]
+        dict lappend late_by_leaf [$leaf getName] $iterm
+        puts [format "cts: %s late at %.1f ps against a mean of %.1f ps" $name $arrival $mean]
     }
-    set iterm [dict get $port_clock_pins $name]
-    set leaf  [[[$iterm getNet] getFirstOutput] getInst]
-    set upper [[$leaf findITerm A] getNet]
-    if {$upper eq "NULL" || [$upper getBTerms] ne ""} {
-        continue
-    }
-    $iterm disconnect
-    $iterm connect $upper
-    puts [format "cts: %s clocked from %s, %.1f ps against a mean of %.1f ps" \
-              $name [$upper getName] $arrival $mean]
-    incr moved
 }
-puts "cts: $moved of [dict size $arrivals] port registers moved up one clock level"
+
+set copies 0
+dict for {leaf_name iterms} $late_by_leaf {
+    set leaf [$block findInst $leaf_name]
+    set sum_x 0
+    set sum_y 0
+    foreach iterm $iterms {
+        lassign [pin_centre $iterm] x y
+        set sum_x [expr {$sum_x + $x}]
+        set sum_y [expr {$sum_y + $y}]
+    }
+    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_port_$copies"]
+    set net    [odb::dbNet_create $block "clknet_port_$copies"]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
+    [$buffer findITerm Y] connect $net
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $net
+    }
+    $buffer setLocation [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]
+    $buffer setPlacementStatus PLACED
+    puts "cts: [llength $iterms] late port registers of $leaf_name on a copy of it"
+    incr copies
+}
+if {$copies > 0} {
+    detailed_placement
+}
 estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
