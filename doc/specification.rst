@@ -507,12 +507,13 @@ The outline is a rectangle of about 1.6 to 1, long side west to east, at
 take 8,851 um2 (12 x 361.2, 2 x 1,556.1, 2 x 702.2). The core area is the
 synthesized area divided by 0.48, and is fixed at RTL freeze.
 
-The synthesized netlist of commit e2ab474 holds 11,092 um2 of standard
+The synthesized netlist of the frozen RTL (commit 25cd675, built at
+commit e2ab474) holds 11,092 um2 of standard
 cells, so cells and macros take 19,943 um2 and the core needs 41,547 um2.
 At 1.6 to 1 this is 257.8 x 161.1 um, which the floorplan rounds to whole
 rows and sites as 257.4 x 161.5 um (41,554 um2). The core sits 2.16 um
 inside the die, which is 261.7 x 165.8 um (runs/006-placed-timing.rst).
-The outline is not frozen yet.
+The outline is frozen with the RTL at commit 25cd675.
 
 ==============  =============================  ====================================================
 Region          Place                          Contents
