@@ -169,14 +169,14 @@ select_inputs  ``u_cost_select/comp_scaled``, ``plain_sad``,         cost select
 4.4 Result
 ----------
 
-The check was run on the finished layout of 2026-12-21, built from the
-flow and constraints of commit aca368a. Its stations are listed below.
-The distance is that of the register farthest outside its region.
+The check was run on the finished layout of commit f744042 (run 009 of
+runs/). Its stations are listed below. The distance is that of the
+register farthest outside its region.
 
 =============  ===============  =========  ======  ===========  ======
 Station        Region           Registers  Inside  Distance um  Result
 =============  ===============  =========  ======  ===========  ======
-window_beat    window column    128        61      16.02        miss
+window_beat    window column    128        60      14.83        miss
 window_ports   window column    54         54      0            pass
 distribution   array            608        608     0            pass
 lanes          array            2,560      2,389   15.39        miss
@@ -190,27 +190,28 @@ select_inputs  cost selection   800        0       104.50       miss
 Every stage meets the period, as the table below shows. The two tightest
 are the stages into the lane registers, and the B7 one sets the block's
 worst slack. B3, which section 3 expected to be the tightest, has
-253.5 ps to spare.
+229.1 ps to spare.
 
 =====  ================================  ========
 Bus    Stage                             Slack ps
 =====  ================================  ========
-B1     ``ref_data`` to window_beat       119.2
-B2     window_beat to window macros      364.6
-B2     window_ports to window macros     492.1
-B3     window macros to distribution     253.5
-B4     distribution to lanes             33.2
-B5     ``cur_data`` to current_beat      247.0
-B6     current_beat to current macros    442.5
-B6     current_ports to current macros   554.1
-B7     current macros to current_rows    362.6
-B7     current_rows to lanes             23.6
-B8     accumulators to select_inputs     45.5
+B1     ``ref_data`` to window_beat       149.8
+B2     window_beat to window macros      364.1
+B2     window_ports to window macros     460.8
+B3     window macros to distribution     229.1
+B4     distribution to lanes             29.3
+B5     ``cur_data`` to current_beat      250.7
+B6     current_beat to current macros    414.6
+B6     current_ports to current macros   536.4
+B7     current macros to current_rows    365.1
+B7     current_rows to lanes             27.1
+B8     accumulators to select_inputs     54.7
 =====  ================================  ========
 
 The layout therefore misses the plan on position, not on timing, and the
-check fails. Nothing holds the registers to their regions, so the placer
-puts them where their loads pull. Half of the window beat register lies
+check fails. The first finished layout (commit aca368a) gave the same
+positions within 1.2 um. Nothing holds the registers to their regions,
+so the placer puts them where their loads pull. Half of the window beat register lies
 in the row gap between the two southernmost west macros. Of the current
 bank's port registers, 10 beat registers sit up to 4.2 um south of the
 channel and 9 address registers stand beside the far edge of the east

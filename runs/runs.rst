@@ -14,7 +14,7 @@ Each layout run that decided something is listed below, with the stage
 it reached and its figures at that stage. Slacks are in ps at SS for
 setup and at FF for hold, on the wires of the stage reached. Overflow is
 that of the last global route, in tracks. The DRC count is that of the
-router's own check (run 003 counts the SRAM pins that it could not reach).
+router's own check, and for run 009 the sign-off routing and DRC checks (run 003 counts the SRAM pins that it could not reach).
 Area is that of the cells and SRAMs without fill, in um2. Runs 001 to
 004 used the 57,648-cell netlist, run 005 the 75,015-cell one and run
 007 and 008 the 75,295-cell one, and run 000 is the first
@@ -33,4 +33,5 @@ Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC 
 006  2026-12-21  e2ab474  placement     +46.4    0.0       n/a    n/a       n/a   21,263
 007  2026-12-21  de4d27b  final         +23.6    0.0       +10.1  0         0     22,025
 008  2026-12-21  f744042  final         +27.1    0.0       +10.8  0         0     21,836
+009  2026-12-21  f744042  sign-off      +30.4    0.0       +10.5  0         0     21,834
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
