@@ -94,10 +94,13 @@ comma := ,
 $(eval $(call eq_rules,synth,SYNTH_NETLIST,$(SYNTH_DIR)/ref.v,))
 $(eval $(call eq_rules,placed,PLACED_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out))
 
-.PHONY: eqcheck eqcheck-synth eqcheck-placed
+.PHONY: eqcheck eqcheck-synth eqcheck-placed equivalence
 eqcheck-synth:  $(BUILD)/eqcheck/synth/pass
 eqcheck-placed: $(BUILD)/eqcheck/placed/pass
 eqcheck: eqcheck-synth eqcheck-placed
+
+# The name that the rest of the build uses
+equivalence: eqcheck
 
 # ----------------------------------------------------------------------
 # Four-state simulation
