@@ -121,3 +121,9 @@ max    = 13
 [[goal]]
 figure = "bench_crossing_latency_cycles"
 max    = 3
+
+# Outline frozen with the RTL: 48% starting utilization at 1.6 to 1
+# (core 257.4 x 161.5 um, die 261.7 x 165.8 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 43390
