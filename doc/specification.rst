@@ -21,7 +21,7 @@ neighbour's result bus from west to east.
 The sizing parameter is ``COLUMNS``, the number of candidate columns of
 the cost array. It is 16 or 8, the two values that divide the 64
 horizontal offsets into stripe-aligned groups. It is fixed at the first
-synthesis to the value whose cell count is nearest 50,000 (section 10).
+synthesis to the value whose cell count is nearest 50,000 (section 8).
 
 The reference documents *Memory Architecture for Data-Intensive Image
 Processing* (the column-banked line memory of its section on search
@@ -565,3 +565,25 @@ Figure                         Measured as                                      
 ``crossing_latency_cycles``    edges from an ``nbr_in`` handshake to ``nbr_out_valid``    3
                                of that beat, sink ready
 =============================  =======================================================  =======
+
+8 Size
+======
+
+The requirements estimate about 50,000 cells, and the sign-off limits
+set a ceiling of 100,000, twice that estimate, because synthesis settings
+alone move the count by half. The planned size is the size as built,
+which the table below gives at 16 columns.
+
+==========================================  ===========  ===========================
+Netlist                                     Cells        Run
+==========================================  ===========  ===========================
+First synthesis, full adder cell allowed    56,685       runs/000-first-synthesis.rst
+Frozen RTL, full adder cell barred          75,295       runs/006-placed-timing.rst
+==========================================  ===========  ===========================
+
+Synthesis bars the kit's full adder cell (FAx1). Its inverted sum output
+drove long adder chains with a slew of over 400 ps once placed, and the
+first placed path through such a chain missed the clock by 1.7 ns
+(runs/006-placed-timing.rst). The gates that replace it cost 18,600
+cells, about a third more, at the same macros and column count. The
+column count stays at 16, the value that the first synthesis fixed.
