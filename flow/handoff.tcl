@@ -64,7 +64,6 @@ switch -- $::env(HANDOFF_VIEW) {
                 exit 2
             }
         }
-        set ::clock_tree_built 1
         read_sdc $::env(HANDOFF_SDC)
         read_spef $::env(HANDOFF_SPEF)
 
