@@ -109,3 +109,49 @@ handoff: $(HANDOFF_FILES)
 	    { grep '^handoff:' $(HANDOFF_LOG_DIR)/ports.log; tail -n 5 $(HANDOFF_LOG_DIR)/ports.log; exit 1; }
 	@grep '^handoff:' $(HANDOFF_LOG_DIR)/ports.log
 	@stat -c '%12s  %n' $^
+
+# ----------------------------------------------------------------------
+# Read-back
+# ----------------------------------------------------------------------
+
+# The views are read as the top will read them, each mode and corner in
+# a fresh session. The slacks are held to the last whole sign-off of the
+# same layout, the abstract to the finished DEF, and each timing view to
+# the routed netlist under the same constraints.
+HANDOFF_READ_DIR      = $(HANDOFF_DIR)/read
+HANDOFF_SIGNOFF      ?= runs/signoff.csv
+HANDOFF_SLACK_PS      = 5
+HANDOFF_VIEW_PS       = 2
+HANDOFF_PIN_NM        = 1
+
+# handoff_read KIND MODE CORNER LIBS SDC REPORT
+define handoff_read
+	READ_KIND=$(1) READ_MODE=$(2) READ_CORNER=$(3) READ_LIBS="$(strip $(4))" READ_SDC=$(strip $(5)) \
+	READ_REPORT=$(HANDOFF_READ_DIR)/$(6).txt READ_TOP=$(DESIGN) \
+	READ_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" READ_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	READ_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef READ_WRAPPER=$(HANDOFF_READ_DIR)/wrapper.v \
+	READ_FLAT=$(HANDOFF_READ_DIR)/ports_$(3).txt READ_TOLERANCE_PS=$(HANDOFF_VIEW_PS) \
+	    $(PNR) scripts/handoff_read.tcl > $(HANDOFF_READ_DIR)/$(6).log 2>&1 || \
+	    { echo "handoff read: $(6) failed"; grep -E '^(over|missing|Error)' $(HANDOFF_READ_DIR)/$(6).log | head -5 || true; status=1; }
+endef
+
+.PHONY: check-handoff
+check-handoff: $(HANDOFF_FILES)
+	@rm -rf $(HANDOFF_READ_DIR)
+	@mkdir -p $(HANDOFF_READ_DIR)
+	@status=0; \
+	python3 scripts/handoff_pins.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(HANDOFF_FINAL_DIR)/$(DESIGN).def \
+	    --macro $(DESIGN) --tolerance-nm $(HANDOFF_PIN_NM) | tee $(HANDOFF_READ_DIR)/pins.txt || status=1; \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_read,slack,$(mode),$(corner),$(handoff_libs_$(corner)),\
+	        $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc,slack_$(mode)_$(corner)); )) \
+	$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_read,ports,func,$(corner),$(handoff_libs_$(corner)),\
+	        $(HANDOFF_LOG_DIR)/views_func_$(corner).sdc,ports_$(corner)); \
+	    $(call handoff_read,model,func,$(corner),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib,\
+	        $(HANDOFF_LOG_DIR)/views_func_$(corner).sdc,model_$(corner)); ) \
+	python3 scripts/handoff_summary.py --signoff $(HANDOFF_SIGNOFF) --design $(DESIGN) \
+	    --tolerance-ps $(HANDOFF_SLACK_PS) --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" \
+	    $(HANDOFF_READ_DIR)/slack_*.txt $(HANDOFF_READ_DIR)/model_*.txt \
+	    | tee $(HANDOFF_READ_DIR)/summary.txt || status=1; \
+	exit $$status
