@@ -91,38 +91,18 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_LOG_DIR)
 	    { tail -n 20 $(HANDOFF_LOG_DIR)/timing_$*.log; exit 1; }
 
 # ----------------------------------------------------------------------
-# Hand-off
-# ----------------------------------------------------------------------
-
-.PHONY: handoff
-handoff: $(HANDOFF_FILES)
-	@for file in $^; do \
-	    if [ ! -s $$file ]; then echo "handoff: $$file is empty"; exit 1; fi; \
-	done
-	@for corner in $(HANDOFF_CORNERS); do \
-	    grep -q -E "cell *\( *\"?$(DESIGN)\"? *\)" $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib || \
-	        { echo "handoff: no cell $(DESIGN) in $(HANDOFF_DIR)/$(DESIGN)_$$corner.lib"; exit 1; }; \
-	done
-	@HANDOFF_VIEW=ports HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LIBS="$(LIB_SLOW)" \
-	HANDOFF_FILE=$(HANDOFF_DIR)/$(DESIGN).lef \
-	    $(PNR) flow/handoff.tcl > $(HANDOFF_LOG_DIR)/ports.log 2>&1 || \
-	    { grep '^handoff:' $(HANDOFF_LOG_DIR)/ports.log; tail -n 5 $(HANDOFF_LOG_DIR)/ports.log; exit 1; }
-	@grep '^handoff:' $(HANDOFF_LOG_DIR)/ports.log
-	@stat -c '%12s  %n' $^
-
-# ----------------------------------------------------------------------
 # Read-back
 # ----------------------------------------------------------------------
 
-# The views are read as the top will read them, each mode and corner in
-# a fresh session. The slacks are held to the last whole sign-off of the
-# same layout, the abstract to the finished DEF, and each timing view to
-# the routed netlist under the same constraints.
-HANDOFF_READ_DIR      = $(HANDOFF_DIR)/read
-HANDOFF_SIGNOFF      ?= runs/signoff.csv
-HANDOFF_SLACK_PS      = 5
-HANDOFF_VIEW_PS       = 2
-HANDOFF_PIN_NM        = 1
+# The views are read as the top will read them, each corner and mode in
+# a fresh session: the abstract against the finished DEF, each timing
+# view against the routed netlist under the same constraints, and the
+# slacks against the last whole sign-off of the same layout.
+HANDOFF_READ_DIR  = $(HANDOFF_DIR)/read
+HANDOFF_SIGNOFF  ?= runs/signoff.csv
+HANDOFF_SLACK_PS  = 5
+HANDOFF_VIEW_PS   = 2
+HANDOFF_PIN_NM    = 1
 
 # handoff_read KIND MODE CORNER LIBS SDC REPORT
 define handoff_read
@@ -135,21 +115,37 @@ define handoff_read
 	    { echo "handoff read: $(6) failed"; grep -E '^(over|missing|Error)' $(HANDOFF_READ_DIR)/$(6).log | head -5 || true; status=1; }
 endef
 
-.PHONY: check-handoff
-check-handoff: $(HANDOFF_FILES)
+# ----------------------------------------------------------------------
+# Hand-off
+# ----------------------------------------------------------------------
+
+.PHONY: handoff check-handoff
+
+handoff: $(HANDOFF_FILES)
+	@for file in $^; do \
+	    if [ ! -s $$file ]; then echo "handoff: $$file is empty"; exit 1; fi; \
+	done
 	@rm -rf $(HANDOFF_READ_DIR)
 	@mkdir -p $(HANDOFF_READ_DIR)
 	@status=0; \
 	python3 scripts/handoff_pins.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(HANDOFF_FINAL_DIR)/$(DESIGN).def \
 	    --macro $(DESIGN) --tolerance-nm $(HANDOFF_PIN_NM) | tee $(HANDOFF_READ_DIR)/pins.txt || status=1; \
-	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
-	    $(call handoff_read,slack,$(mode),$(corner),$(handoff_libs_$(corner)),\
-	        $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc,slack_$(mode)_$(corner)); )) \
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_read,ports,func,$(corner),$(handoff_libs_$(corner)),\
 	        $(HANDOFF_LOG_DIR)/views_func_$(corner).sdc,ports_$(corner)); \
 	    $(call handoff_read,model,func,$(corner),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib,\
-	        $(HANDOFF_LOG_DIR)/views_func_$(corner).sdc,model_$(corner)); ) \
+	        $(HANDOFF_LOG_DIR)/views_func_$(corner).sdc,model_$(corner)); \
+	    grep -h -E '^(worst|ports)' $(HANDOFF_READ_DIR)/model_$(corner).txt || status=1; ) \
+	exit $$status
+	@stat -c '%12s  %n' $^
+
+# Run after a whole sign-off of the layout in build/final, whose figures
+# stand in HANDOFF_SIGNOFF.
+check-handoff: handoff
+	@status=0; \
+	$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
+	    $(call handoff_read,slack,$(mode),$(corner),$(handoff_libs_$(corner)),\
+	        $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc,slack_$(mode)_$(corner)); )) \
 	python3 scripts/handoff_summary.py --signoff $(HANDOFF_SIGNOFF) --design $(DESIGN) \
 	    --tolerance-ps $(HANDOFF_SLACK_PS) --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)" \
 	    $(HANDOFF_READ_DIR)/slack_*.txt $(HANDOFF_READ_DIR)/model_*.txt \

@@ -72,12 +72,14 @@ def main():
     print()
 
     print("%-6s %-6s %-8s %7s %9s %9s %9s" % ("mode", "corner", "clock", "sinks", "early ps", "mean ps", "late ps"))
+    order = {key: index for index, key in enumerate(expected)}
+    latencies.sort(key=lambda row: order.get((row[0], row[1]), len(order)))
     for mode, corner, clock, count, early, mean, late in latencies:
         print("%-6s %-6s %-8s %7s %9s %9s %9s" % (mode, corner, clock, count, early, mean, late))
     print()
 
     for corner, ports, over, tolerance in views:
-        print("view %s: %s ports, %s beyond %s ps" % (corner, ports, over, tolerance))
+        print("view %s: %s ports, %s figures beyond %s ps" % (corner, ports, over, tolerance))
         if int(over) > 0:
             failed = True
     if len(views) != len(arguments.corners.split()):
