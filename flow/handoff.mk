@@ -20,7 +20,7 @@ handoff_sdc_shift  = $(SHIFT_SDC)
 handoff_upper      = $(shell echo $(1) | tr a-z A-Z)
 
 HANDOFF_COPIES     = $(DESIGN).gds $(DESIGN).v $(DESIGN).spef
-HANDOFF_DOCS       = bus_plan.rst
+HANDOFF_DOCS       = bus_plan.rst integration.rst
 HANDOFF_SDC_FILES  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                        $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_FILES      = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(HANDOFF_DOCS) $(DESIGN).lef \
