@@ -112,7 +112,7 @@ define handoff_read
 	READ_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef READ_WRAPPER=$(HANDOFF_READ_DIR)/wrapper.v \
 	READ_FLAT=$(HANDOFF_READ_DIR)/ports_$(3).txt READ_TOLERANCE_PS=$(HANDOFF_VIEW_PS) \
 	    $(PNR) scripts/handoff_read.tcl > $(HANDOFF_READ_DIR)/$(6).log 2>&1 || \
-	    { echo "handoff read: $(6) failed"; grep -E '^(over|missing|Error)' $(HANDOFF_READ_DIR)/$(6).log | head -5 || true; status=1; }
+	    { echo "handoff read: $(6) failed"; grep -E '^(over|missing|unmatched|Error)' $(HANDOFF_READ_DIR)/$(6).log | head -5 || true; status=1; }
 endef
 
 # ----------------------------------------------------------------------

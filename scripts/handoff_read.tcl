@@ -208,19 +208,33 @@ switch -- $kind {
 
 # An input is judged by its setup and hold slack, which under the same
 # constraints differ only by the view's check times. An output is judged
-# by its clock-to-output times, early and late.
-set clock_ports {}
+# by its clock-to-output times, early and late. A side that is not timed
+# must be untimed in both sessions.
+set skipped_ports {}
 foreach clock [all_clocks] {
     foreach source [get_property $clock sources] {
-        lappend clock_ports [get_full_name $source]
+        lappend skipped_ports [get_full_name $source]
     }
 }
+
+# A port bounded only by a delay that ignores clock latency (the resets)
+# stands in the view as a setup arc to the clock, which holds the
+# latency, so the two sessions cannot be held to one figure.
+set file [open $::env(READ_SDC)]
+foreach line [split [read $file] \n] {
+    if {[string match "set_max_delay*-ignore_clock_latency*" $line]} {
+        foreach {- name} [regexp -all -inline {\[get_ports \{([^\}]*)\}\]} $line] {
+            lappend skipped_ports {*}$name
+        }
+    }
+}
+close $file
 
 proc port_figures {} {
     set figures {}
     foreach port [concat [all_inputs] [all_outputs]] {
         set name [get_full_name $port]
-        if {$name in $::clock_ports} {
+        if {$name in $::skipped_ports} {
             continue
         }
         if {[get_property $port direction] eq "input"} {
@@ -232,10 +246,13 @@ proc port_figures {} {
             set early [tcl::mathfunc::min [get_property $port arrival_min_rise] [get_property $port arrival_min_fall]]
             set kind  arrival
         }
-        if {$late eq "" || $early eq "" || abs($late) > 1e6 || abs($early) > 1e6} {
-            continue
+        set values {}
+        foreach value [list $late $early] {
+            lappend values [expr {$value eq "" || abs($value) > 1e6 ? "none" : $value}]
         }
-        dict set figures $name [list $kind $late $early]
+        if {$values ne {none none}} {
+            dict set figures $name [concat $kind $values]
+        }
     }
     return $figures
 }
@@ -312,6 +329,14 @@ switch -- $kind {
             }
             lassign [dict get $model $name] - model_late model_early
             foreach side {late early} model_value [list $model_late $model_early] flat_value [list $late $early] {
+                if {$model_value eq "none" && $flat_value eq "none"} {
+                    continue
+                }
+                if {$model_value eq "none" || $flat_value eq "none"} {
+                    puts $report "unmatched\t$name\t$figure_kind\t$side\t$flat_value\t$model_value"
+                    incr over
+                    continue
+                }
                 set difference [expr {$model_value - $flat_value}]
                 if {abs($difference) > abs([lindex [dict get $worst $figure_kind] 0])} {
                     dict set worst $figure_kind [list $difference "$name $side"]
