@@ -54,7 +54,7 @@ file delete $held_file
 # own edge instead, so an input adds the arrival and an output takes it
 # off. The outside shares no clock path with the block, so no number may
 # earn reconvergence credit. A generated clock brings the latency up to
-# its source pin to its ports, and the timer credits that shared part
+# its source pin to its ports, and the timer credits that common part
 # back, so the number takes off the source latency of the other side.
 proc clock_arrival {pin_name side} {
     set pin [get_pins $pin_name]
