@@ -95,9 +95,10 @@ $(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_LOG_DIR)
 # ----------------------------------------------------------------------
 
 # The views are read as the top will read them, each corner and mode in
-# a fresh session: the abstract against the finished DEF, each timing
-# view against the routed netlist under the same constraints, and the
-# slacks against the last whole sign-off of the same layout.
+# a fresh session: the abstract and the GDS labels against the finished
+# DEF, each timing view against the routed netlist under the same
+# constraints, and the slacks against the last whole sign-off of the
+# same layout.
 HANDOFF_READ_DIR  = $(HANDOFF_DIR)/read
 HANDOFF_SIGNOFF  ?= runs/signoff.csv
 HANDOFF_SLACK_PS  = 5
@@ -129,7 +130,8 @@ handoff: $(HANDOFF_FILES)
 	@mkdir -p $(HANDOFF_READ_DIR)
 	@status=0; \
 	python3 scripts/handoff_pins.py --lef $(HANDOFF_DIR)/$(DESIGN).lef --def $(HANDOFF_FINAL_DIR)/$(DESIGN).def \
-	    --macro $(DESIGN) --tolerance-nm $(HANDOFF_PIN_NM) | tee $(HANDOFF_READ_DIR)/pins.txt || status=1; \
+	    --gds $(HANDOFF_DIR)/$(DESIGN).gds --macro $(DESIGN) --tolerance-nm $(HANDOFF_PIN_NM) \
+	    | tee $(HANDOFF_READ_DIR)/pins.txt || status=1; \
 	$(foreach corner,$(HANDOFF_CORNERS),\
 	    $(call handoff_read,ports,func,$(corner),$(handoff_libs_$(corner)),\
 	        $(HANDOFF_LOG_DIR)/views_func_$(corner).sdc,ports_$(corner)); \

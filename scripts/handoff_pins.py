@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # handoff_pins.py
-# Abstract pins against the finished DEF
+# Abstract and GDS pins against the finished DEF
 # ----------------------------------------------------------------------
 
 import argparse
@@ -149,6 +149,28 @@ def read_lef(path, macro):
 # Comparison
 # ----------------------------------------------------------------------
 
+# ----------------------------------------------------------------------
+# GDS
+# ----------------------------------------------------------------------
+
+def read_gds(path, macro):
+    import klayout.db
+
+    layout = klayout.db.Layout()
+    layout.read(path)
+    tops = [cell.name for cell in layout.top_cells()]
+    if tops != [macro]:
+        raise ReadError("GDS top cells are %s, not %s alone" % (tops, macro))
+    top = layout.top_cell()
+    box_um = top.dbbox()
+    labels = collections.defaultdict(list)
+    for index in layout.layer_indexes():
+        for shape in top.shapes(index).each(klayout.db.Shapes.STexts):
+            point = shape.text_dtrans.disp
+            labels[shape.text_string].append((point.x, point.y))
+    return (box_um.left, box_um.bottom, box_um.right, box_um.top), labels
+
+
 def side(shapes, outline):
     x0, y0, x1, y1 = outline
     sides = set()
@@ -169,13 +191,16 @@ def main():
     parser.add_argument("--lef", required=True)
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--macro", required=True)
+    parser.add_argument("--gds")
     parser.add_argument("--tolerance-nm", type=float, default=1.0)
     arguments = parser.parse_args()
 
     try:
         lef_units, lef_outline, lef_pins = read_lef(arguments.lef, arguments.macro)
         def_units, def_die, def_pins = read_def(arguments.def_file)
-    except (OSError, ReadError, ValueError, KeyError) as error:
+        if arguments.gds:
+            gds_box, gds_labels = read_gds(arguments.gds, arguments.macro)
+    except (OSError, ReadError, ValueError, KeyError, ImportError, RuntimeError) as error:
         print("handoff pins: cannot read the views: %s" % error)
         return 1
 
@@ -227,6 +252,25 @@ def main():
         sides[def_side] += 1
         layers[def_shapes[0][0]] += 1
 
+    # The layout carries one label for each pin, placed on one of its shapes.
+    if arguments.gds:
+        box_dbu = tuple(round(value * lef_units) for value in gds_box)
+        if any(abs(a - b) > tolerance for a, b in zip(box_dbu, def_outline)):
+            faults.append("GDS extent %s, DEF die %s" % (box_dbu, def_outline))
+        for name in sorted(set(def_pins) - set(gds_labels)):
+            faults.append("%s: no label in the GDS" % name)
+        for name in sorted(set(gds_labels) - set(def_pins)):
+            faults.append("%s: a GDS label of no pin" % name)
+        for name in sorted(set(def_pins) & set(gds_labels)):
+            shapes = moved(def_pins[name][1])
+            for x, y in gds_labels[name]:
+                x, y = round(x * lef_units), round(y * lef_units)
+                if not any(a - tolerance <= x <= c + tolerance and b - tolerance <= y <= d + tolerance
+                           for _, a, b, c, d in shapes):
+                    faults.append("%s: GDS label at (%d, %d) off its DEF shapes" % (name, x, y))
+                    break
+        print("handoff pins: %d pin labels in the GDS" % len(gds_labels))
+
     print("handoff pins: %d pins in the DEF, %d in the abstract, outline %.3f x %.3f um"
           % (len(def_pins), len(lef_pins), lef_outline[2] / lef_units, lef_outline[3] / lef_units))
     print("handoff pins: sides " + ", ".join("%s %d" % item for item in sorted(sides.items())))
@@ -236,8 +280,8 @@ def main():
     if faults:
         print("handoff pins: FAIL, %d differences beyond %.1f nm" % (len(faults), arguments.tolerance_nm))
         return 1
-    print("handoff pins: pass, names, directions, layers, sides and boxes agree within %.1f nm"
-          % arguments.tolerance_nm)
+    print("handoff pins: pass, names, directions, layers, sides and boxes agree within %.1f nm%s"
+          % (arguments.tolerance_nm, ", GDS labels on their pins" if arguments.gds else ""))
     return 0
 
 
