@@ -90,11 +90,14 @@ kit's via resistances set on the cut layers gave the same +27.1 ps, so
 via resistance is not the cause. The layout tool's SPEF is handed off,
 and it is the more pessimistic one.
 
-The abstract agrees with the finished DEF in all 606 pins::
+The abstract agrees with the finished DEF in all 606 pins. The GDS check,
+added at commit 635a92c and run on the same views, finds the die as the
+extent of the GDS and one label on a shape of every pin::
 
+    handoff pins: 606 pin labels in the GDS
     handoff pins: sides east 132, inside 2, north 130, south 146, west 196
     handoff pins: layers M5 276, M6 328, M9 2
-    handoff pins: pass, names, directions, layers, sides and boxes agree within 1.0 nm
+    handoff pins: pass, names, directions, layers, sides and boxes agree within 1.0 nm, GDS labels on their pins
 
 Each timing view was put in a top of the block's ports and timed under
 the same constraints as the routed netlist. The clock-to-output times and
@@ -126,6 +129,8 @@ the abstract                                        30608) in the abstract again
                                                     and hold -191.8 ps against sign-off
 SPEF cut short at 20 MB                             ``make handoff`` fails, every netlist session
                                                     stops on the SPEF syntax error
+GDS with the ``clk`` label moved 2 um east          ``make handoff`` fails, label at (132860, 42)
+                                                    off its DEF shapes
 ==================================================  ===============================================
 
 Two known traps of timing views did not show here. With two corners
@@ -148,8 +153,9 @@ session of its own from constraints without port drivers.
   analysis, and both resets, whose views hold the reset as a setup arc to
   ``clk`` with the clock latency in it.
 - The shift mode has standalone constraints but no timing view.
-- The abstract is compared with the DEF in its pins only. Its
-  obstructions and the GDS were not read back.
+- The abstract is compared with the DEF in its pins only, and the GDS in
+  its extent and pin labels. The obstructions and the GDS shapes were
+  not compared.
 - The standalone constraints were read only by the layout tool's timer.
   They name the clock gate pin with an escaped separator
   (``u_axi_clock_gate\/u_icg/GCLK``), as the flat netlist does.
