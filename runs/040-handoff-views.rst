@@ -108,6 +108,9 @@ clock-to-output arcs of the views are nominal, so the wrapper keeps the
 with their input delays moved by the gate latency as the netlist session
 counts it.
 
+For a sharp edge at ``clk`` the views give a clock tree path of 217.7
+to 306.7 ps at SS, 160.0 to 226.9 ps at TT and 127.0 to 182.8 ps at FF.
+
 The scan chains of this layout hold 670 flops each, and chains 3, 6, 9,
 12 and 15 hold 671 (10,725 in all, from ``build/place/scan_chains.txt``).
 
