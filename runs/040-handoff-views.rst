@@ -159,8 +159,14 @@ session of its own from constraints without port drivers.
 - The abstract is compared with the DEF in its pins only, and the GDS in
   its extent and pin labels. The obstructions and the GDS shapes were
   not compared.
-- The standalone constraints were read only by the layout tool's timer.
-  They name the clock gate pin with an escaped separator
-  (``u_axi_clock_gate\/u_icg/GCLK``), as the flat netlist does.
+- The make targets read the views with the layout tool's timer only.
+  OpenSTA (``sta``) read the netlist, the SPEF and ``ime_func_ss.sdc``
+  once, outside the targets. It took the constraints without a warning,
+  including the clock gate pin with its escaped separator
+  (``u_axi_clock_gate\/u_icg/GCLK``), and gave +27.08 ps setup and
+  +34.66 ps hold, as the layout tool did. On the SS view with a
+  propagated clock it gave ``cur_ready`` 612.3 ps late and 470.7 ps
+  early, which with the 5% derates are the routed netlist's 642.2 and
+  447.3 ps. The other ports and corners were not read in OpenSTA.
 - The SRAM views exist at one corner, so every path through a macro is
   an estimate in the views and in the read-back.
