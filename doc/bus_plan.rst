@@ -41,8 +41,9 @@ the write register, the read address registers and the 6-to-2 stripe
 select, and the macro pins on M4 open straight into it. The current bank
 stands at the north edge over the array with a 28 um channel between its
 two macros, and the multiplier strip lies below them. The cost array
-fills the centre, columns stacked north to south and lanes west to east,
-with cost selection along its east side.
+fills the centre, columns stacked north to south and lanes west to east.
+Cost selection shares the east half of the array with the column
+accumulators that feed it (section 4.2).
 
 The wire figures below are the platform's per-micron estimates for
 placement. They set the repeater spacing.
@@ -108,13 +109,15 @@ final database with its extracted parasitics, the SS libraries and the
 functional constraints, so the 5% derate, the 10% SRAM derate and the
 setup uncertainty of those constraints apply. Each station is the set of
 registers whose names match its pattern, and it conforms when the
-outline of every one of them lies wholly inside its region. Each stage
+outline of every one of them lies wholly inside its region. The station
+patterns and the derivation of the regions are kept once, in
+``flow/bus_regions.tcl``, which placement reads as well. Each stage
 conforms when its worst setup slack against the 888.9 ps period is zero
 or more. The check prints both tables and exits non-zero on a miss. It
 also fails on a missing input, on a station that matches no register and
 on a stage that has no path. ``BUS_SHRINK_UM`` shrinks every region by
-that many microns on each side, and ``BUS_FINAL_DIR`` and ``BUS_SDC``
-name another layout or constraints file.
+that many microns on each side, and ``BUS_FINAL_DIR``, ``BUS_SDC`` and
+``BUS_REGIONS`` name another layout, constraints file or region file.
 
 4.2 Regions
 -----------
@@ -135,8 +138,24 @@ Current channel  between the two current macros, from    128.99 to 156.98  116.6
 Array            window bank east edge to the mirrored   47.61 to 238.36   2.16 to 116.64
                  line, core bottom to the current
                  bank's south edge
-Cost selection   east of the array, full core height     238.36 to 259.52  2.16 to 163.62
+Cost selection   east half of the array, from the        142.99 to 238.36  2.16 to 116.64
+                 current channel's centre to the
+                 mirrored line
 ===============  ======================================  ================  ================
+
+The first plan placed cost selection in a strip east of the array over
+the full core height (x = 238.36 to 259.52 um). The finished layout of
+commit f744042 (run 009) shows that strip to be the wrong place. It is
+21.2 um wide, the statistics bank fills its south 42 um, and at
+placement it held 266 um2 of cells, half of them the result queue. The
+column accumulators end between x = 140.4 and 201.7 um (5% and 95% of
+the 768 registers), and the 800 select inputs lie just east of them,
+between x = 134.5 and 221.3 um, with 762 of them east of the current
+channel's centre. Held in the old strip, every select input would be 20
+to 100 um farther from its accumulator, on the stage that also holds the
+16 by 8 bit gain product and had 54.7 ps to spare. Cost selection
+therefore takes the east half of the array, where the column outputs
+are, and the accumulators keep the whole array as their region.
 
 4.3 Stations
 ------------
@@ -170,7 +189,8 @@ select_inputs  ``u_cost_select/comp_scaled``, ``plain_sad``,         cost select
 ----------
 
 The check was run on the finished layout of commit f744042 (run 009 of
-runs/). Its stations are listed below. The distance is that of the
+runs/). Its stations are listed below, with the select inputs judged
+against the revised region of section 4.2. The distance is that of the
 register farthest outside its region.
 
 =============  ===============  =========  ======  ===========  ======
@@ -184,7 +204,7 @@ current_beat   current channel  256        246     4.21         miss
 current_ports  current channel  16         7       35.86        miss
 current_rows   array            256        250     4.59         miss
 accumulators   array            768        768     0            pass
-select_inputs  cost selection   800        0       104.50       miss
+select_inputs  cost selection   800        762     9.12         miss
 =============  ===============  =========  ======  ===========  ======
 
 Every stage meets the period, as the table below shows. The two tightest
@@ -216,11 +236,10 @@ in the row gap between the two southernmost west macros. Of the current
 bank's port registers, 10 beat registers sit up to 4.2 um south of the
 channel and 9 address registers stand beside the far edge of the east
 macro. Lane and row registers spill up to 15 um north of the
-array into the open corner west of the current bank. Cost selection is
-mixed into the eastern half of the array (``select_inputs`` lie between
-x = 134 and 221 um), and no register of it reaches the strip east of the
-array. Either regions are set for these stations at placement, or the
-plan takes the regions that the layout shows.
+array into the open corner west of the current bank. Of the select
+inputs, 38 stand up to 9.1 um west of the channel centre. Either regions
+are set for these stations at placement, or the plan takes the regions
+that the layout shows.
 
 The check was seen to fail on bad inputs. With every region shrunk by
 2 um, the three stations that pass miss as well (window_ports by 0.81,

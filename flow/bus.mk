@@ -7,6 +7,7 @@ BUS_DIR       ?= $(BUILD)/bus
 BUS_FINAL_DIR ?= $(FINAL_DIR)
 BUS_SDC       ?= $(SYNTH_SDC)
 BUS_SHRINK_UM ?= 0
+BUS_REGIONS   ?= flow/bus_regions.tcl
 
 # The check reads the finished database as it stands and never rebuilds
 # it, so that a layout in another build folder can be judged. A missing
@@ -14,9 +15,9 @@ BUS_SHRINK_UM ?= 0
 .PHONY: check-bus
 check-bus:
 	@mkdir -p $(BUS_DIR)
-	@echo "check-bus: $(BUS_FINAL_DIR)/$(DESIGN).odb with $(BUS_SDC), regions shrunk by $(BUS_SHRINK_UM) um"
+	@echo "check-bus: $(BUS_FINAL_DIR)/$(DESIGN).odb with $(BUS_SDC) and $(BUS_REGIONS), regions shrunk by $(BUS_SHRINK_UM) um"
 	@status=0; BUS_DB=$(BUS_FINAL_DIR)/$(DESIGN).odb BUS_SPEF=$(BUS_FINAL_DIR)/$(DESIGN).spef \
-	BUS_LIBS="$(LIB_SLOW)" BUS_SDC=$(BUS_SDC) BUS_SETTINGS=flow/settings.tcl \
+	BUS_LIBS="$(LIB_SLOW)" BUS_SDC=$(BUS_SDC) BUS_SETTINGS=flow/settings.tcl BUS_REGIONS=$(BUS_REGIONS) \
 	BUS_SHRINK_UM=$(BUS_SHRINK_UM) BUS_REPORT=$(BUS_DIR)/bus_check.txt \
 	    $(PNR) scripts/bus_check.tcl > $(BUS_DIR)/bus_check.log 2>&1 || status=$$?; \
 	    sed -n '/^bus check: regions/,$$p' $(BUS_DIR)/bus_check.log; \

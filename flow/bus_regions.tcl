@@ -1,0 +1,155 @@
+# ----------------------------------------------------------------------
+# bus_regions.tcl
+# Bus plan stations and their regions
+# ----------------------------------------------------------------------
+
+# ----------------------------------------------------------------------
+# Stations
+# ----------------------------------------------------------------------
+
+# Station, plan region and register pattern. Patterns are matched
+# against the flat names with the escapes of the database removed.
+set bus_stations {
+    window_beat    window_column   {^u_window_buffer/write_data\[}
+    window_ports   window_column   {^u_window_buffer/slot_(address|enable|write)\[}
+    distribution   array           {^u_cost_array/window_copy\[}
+    lanes          array           {^u_cost_array/columns\[[0-9]+\]\.u_column/(plain|comp)_pair(_carry)?\[}
+    current_beat   current_channel {^u_current_buffer/write_data\[}
+    current_ports  current_channel {^u_current_buffer/bank_(address|enable|write)\[}
+    current_rows   array           {^u_cost_array/current_(plain|comp)_row\[}
+    accumulators   array           {^u_cost_array/columns\[[0-9]+\]\.u_column/(sad_plain|sad_comp|block_sum)\[}
+    select_inputs  cost_selection  {^u_cost_select/(comp_scaled|plain_sad|block_hold)\[}
+}
+
+# ----------------------------------------------------------------------
+# Plan regions
+# ----------------------------------------------------------------------
+
+proc bus_microns {block value} {
+    expr {double($value) / [$block getDbUnitsPerMicron]}
+}
+
+proc bus_box {block box} {
+    lmap value [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] {
+        bus_microns $block $value
+    }
+}
+
+proc bus_macros {block master_name} {
+    set found {}
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] getName] eq $master_name} {
+            lappend found $inst
+        }
+    }
+    return $found
+}
+
+# Boxes {west south east north} in microns by region, from the macros
+proc bus_plan_boxes {block} {
+    set window_macros  [bus_macros $block $::window_master]
+    set current_macros [bus_macros $block $::current_master]
+    if {[llength $window_macros] != 12 || [llength $current_macros] != 2} {
+        error "expected 12 $::window_master and 2 $::current_master,\
+               found [llength $window_macros] and [llength $current_macros]"
+    }
+    lassign [bus_box $block [$block getCoreArea]] core_west core_south core_east core_north
+
+    # Window bank and its logic column
+    set window_boxes [lmap inst $window_macros { bus_box $block [$inst getBBox] }]
+    set bank_west  [tcl::mathfunc::min {*}[lmap box $window_boxes { lindex $box 0 }]]
+    set bank_south [tcl::mathfunc::min {*}[lmap box $window_boxes { lindex $box 1 }]]
+    set bank_east  [tcl::mathfunc::max {*}[lmap box $window_boxes { lindex $box 2 }]]
+    set bank_north [tcl::mathfunc::max {*}[lmap box $window_boxes { lindex $box 3 }]]
+
+    set bank_middle [expr {($bank_west + $bank_east) / 2}]
+    set column_west $bank_west
+    set column_east $bank_east
+    foreach box $window_boxes {
+        lassign $box west south east north
+        if {($west + $east) / 2 < $bank_middle} {
+            set column_west [expr {max($column_west, $east)}]
+        } else {
+            set column_east [expr {min($column_east, $west)}]
+        }
+    }
+
+    # Current bank and its channel
+    set current_boxes [lsort -real -index 0 [lmap inst $current_macros {
+        bus_box $block [$inst getBBox]
+    }]]
+    set current_south  [lindex $current_boxes 0 1]
+    set channel_west   [lindex $current_boxes 0 2]
+    set channel_east   [lindex $current_boxes 1 0]
+    set channel_centre [expr {($channel_west + $channel_east) / 2}]
+
+    # The array is centred under the current bank, so its east edge lies
+    # as far east of the channel centre as the window bank lies west of it.
+    set array_east [expr {2 * $channel_centre - $bank_east}]
+
+    dict create \
+        window_column   [list $column_west $bank_south $column_east $bank_north] \
+        current_channel [list $channel_west $current_south $channel_east $core_north] \
+        array           [list $bank_east $core_south $array_east $current_south] \
+        cost_selection  [list $channel_centre $core_south $array_east $current_south]
+}
+
+# ----------------------------------------------------------------------
+# Station registers
+# ----------------------------------------------------------------------
+
+# Instances of each station, among the registers that the timer knows
+proc bus_station_members {block stations} {
+    set registers [dict create]
+    foreach cell [all_registers -cells] {
+        dict set registers [get_full_name $cell] 1
+    }
+    set members [dict create]
+    foreach {station region pattern} $stations {
+        dict set members $station {}
+    }
+    foreach inst [$block getInsts] {
+        set name [string map {\\ {}} [$inst getName]]
+        if {![dict exists $registers $name]} {
+            continue
+        }
+        foreach {station region pattern} $stations {
+            if {[regexp $pattern $name]} {
+                dict lappend members $station $inst
+            }
+        }
+    }
+    return $members
+}
+
+# Distance of an instance outside a box, 0 when it lies wholly inside
+proc bus_outside {block inst box} {
+    lassign $box west south east north
+    lassign [bus_box $block [$inst getBBox]] x_min y_min x_max y_max
+    set dx [expr {max(0.0, max($west - $x_min, $x_max - $east))}]
+    set dy [expr {max(0.0, max($south - $y_min, $y_max - $north))}]
+    expr {$dx + $dy}
+}
+
+# One row a station: station, region, registers, inside, worst distance
+# and the name of the farthest register
+proc bus_station_rows {block stations members boxes} {
+    set rows {}
+    foreach {station region pattern} $stations {
+        set insts  [dict get $members $station]
+        set inside 0
+        set worst  0.0
+        set worst_name ""
+        foreach inst $insts {
+            set distance [bus_outside $block $inst [dict get $boxes $region]]
+            if {$distance == 0.0} {
+                incr inside
+            } elseif {$distance > $worst} {
+                set worst $distance
+                set worst_name [string map {\\ {}} [$inst getName]]
+            }
+        }
+        lappend rows [list $station $region [llength $insts] $inside $worst $worst_name]
+    }
+    return $rows
+}
