@@ -125,7 +125,7 @@ that many microns on each side, and ``BUS_FINAL_DIR``, ``BUS_SDC`` and
 The regions are derived from the macro places of the layout, as listed
 below. The array is taken as centred under the current bank, so its east
 edge lies as far east of the current channel's centre as the window bank
-lies west of it. The bounds are those of the layout in section 4.4.
+lies west of it. The bounds are those of the layout in section 4.5.
 
 ===============  ======================================  ================  ================
 Region           Bounds                                  x (um)            y (um)
@@ -157,7 +157,41 @@ to 100 um farther from its accumulator, on the stage that also holds the
 therefore takes the east half of the array, where the column outputs
 are, and the accumulators keep the whole array as their region.
 
-4.3 Stations
+4.3 Placement
+-------------
+
+Placement holds every station to its region. The layout tool closes
+every region that holds cells to all cells outside its group, whatever
+the region type, so a region cannot hold the station registers alone.
+Holding only those, the four regions left 9,850 um2 of other cells for
+7,720 um2 of rows outside them, and global placement stopped at 127.6%
+utilization (GPL-0301). The regions are therefore set after the free global
+placement, and each takes, besides its station registers, every other
+cell that stands inside its box. Legalization then moves the station
+registers that lie outside into their boxes. After timing repair, every
+cell that is not a station register joins the region that it stands in,
+or none. The clock tree and the later repairs add cells that join no
+group, so the regions are removed at the end of detailed placement,
+which writes the stations against their regions to
+``build/place/reports/bus_stations.txt``.
+
+The placement boxes lie 4 um inside the regions of section 4.2, because
+after placement the clock tree stage moved station registers by up to
+3.6 um in the layout of run 009. Since cost selection takes the east half of the array, the
+array's own box ends at the channel centre, and a station of the array
+may stand in either box. The boxes of the layout in section 4.5 are
+listed below with the cells that they took from global placement.
+
+===============  ================  ================  ======
+Box              x (um)            y (um)            Cells
+===============  ================  ================  ======
+Window column    23.04 to 26.89    6.16 to 158.00    1,333
+Current channel  132.99 to 152.98  120.64 to 159.62  2,514
+Array            51.61 to 142.99   6.16 to 112.64    34,856
+Cost selection   146.99 to 234.36  6.16 to 112.64    26,546
+===============  ================  ================  ======
+
+4.4 Stations
 ------------
 
 The stations and the registers that stand for them are listed below. A
@@ -185,7 +219,7 @@ select_inputs  ``u_cost_select/comp_scaled``, ``plain_sad``,         cost select
                ``block_hold``
 =============  ===================================================  =================  =======
 
-4.4 Result
+4.5 Result
 ----------
 
 The check was run on the finished layout of commit f744042 (run 009 of

@@ -9,6 +9,21 @@ BUS_SDC       ?= $(SYNTH_SDC)
 BUS_SHRINK_UM ?= 0
 BUS_REGIONS   ?= flow/bus_regions.tcl
 
+# ----------------------------------------------------------------------
+# Placement stages
+# ----------------------------------------------------------------------
+
+# Global and detailed placement read the stations and regions from
+# flow/bus_regions.tcl, which the stage stamps of flow.mk do not list.
+$(PLACE_DIR)/bus_regions.stamp: FORCE
+	@$(STAMP) $@ flow/bus_regions.tcl
+
+$(PLACE_DIR)/6_global_place.odb $(PLACE_DIR)/8_detail_place.odb: $(PLACE_DIR)/bus_regions.stamp
+
+# ----------------------------------------------------------------------
+# Check
+# ----------------------------------------------------------------------
+
 # The check reads the finished database as it stands and never rebuilds
 # it, so that a layout in another build folder can be judged. A missing
 # file fails the check.

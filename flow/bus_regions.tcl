@@ -153,3 +153,131 @@ proc bus_station_rows {block stations members boxes} {
     }
     return $rows
 }
+
+# ----------------------------------------------------------------------
+# Placement regions
+# ----------------------------------------------------------------------
+
+# Each plan region shrunk by the margin. Cost selection is the east half
+# of the array, so the array's own box stops at its west edge.
+proc bus_place_boxes {plan_boxes margin} {
+    set boxes [dict create]
+    dict for {name box} $plan_boxes {
+        lassign $box west south east north
+        dict set boxes $name [list [expr {$west + $margin}] [expr {$south + $margin}] \
+                                   [expr {$east - $margin}] [expr {$north - $margin}]]
+    }
+    dict set boxes array [lreplace [dict get $boxes array] 2 2 \
+                              [lindex [dict get $plan_boxes cost_selection] 0]]
+    return $boxes
+}
+
+proc bus_contains {outer inner} {
+    lassign $outer west south east north
+    lassign $inner inner_west inner_south inner_east inner_north
+    expr {$inner_west >= $west && $inner_south >= $south &&
+          $inner_east <= $east && $inner_north <= $north}
+}
+
+proc bus_centre {block inst} {
+    lassign [bus_box $block [$inst getBBox]] x_min y_min x_max y_max
+    list [expr {($x_min + $x_max) / 2}] [expr {($y_min + $y_max) / 2}]
+}
+
+proc bus_movable {inst} {
+    set master [$inst getMaster]
+    expr {![$master isBlock] && [$master getType] eq "CORE" &&
+          [$inst getPlacementStatus] ni {FIRM LOCKED COVER}}
+}
+
+# The layout tool closes every region that holds cells to all cells
+# outside its group, whatever the region type. Each region therefore
+# takes, besides its station registers, every other cell that stands
+# inside its box, so that only the station registers are held.
+proc create_bus_regions {block stations margin} {
+    set dbu   [$block getDbUnitsPerMicron]
+    set boxes [bus_place_boxes [bus_plan_boxes $block] $margin]
+    dict for {name box} $boxes {
+        set region [odb::dbRegion_create $block $name]
+        $region setRegionType INCLUSIVE
+        lassign [lmap value $box { expr {round($value * $dbu)} }] west south east north
+        odb::dbBox_create $region $west $south $east $north
+        odb::dbGroup_create $region $name
+    }
+    group_bus_cells $block $stations
+}
+
+# A station register joins the region that holds it, or else the nearest
+# one that lies inside its plan region, and keeps it. Every other cell
+# joins the region that it stands in, or none, so that cells added or
+# moved by repair are not pulled back.
+proc group_bus_cells {block stations} {
+    set plan_boxes [bus_plan_boxes $block]
+    set boxes  [dict create]
+    set groups [dict create]
+    foreach region [$block getRegions] {
+        dict set boxes  [$region getName] [bus_box $block [lindex [$region getBoundaries] 0]]
+        dict set groups [$region getName] [lindex [$region getGroups] 0]
+    }
+
+    set held [dict create]
+    set members [bus_station_members $block $stations]
+    foreach {station plan pattern} $stations {
+        set choices [dict filter $boxes script {name box} {
+            bus_contains [dict get $plan_boxes $plan] $box
+        }]
+        foreach inst [dict get $members $station] {
+            dict set held $inst 1
+            if {[$inst getGroup] ne "NULL"} {
+                continue
+            }
+            set best ""
+            dict for {name box} $choices {
+                set distance [bus_outside $block $inst $box]
+                if {$best eq "" || $distance < $best_distance} {
+                    set best $name
+                    set best_distance $distance
+                }
+            }
+            [dict get $groups $best] addInst $inst
+        }
+    }
+
+    foreach inst [$block getInsts] {
+        if {[dict exists $held $inst] || ![bus_movable $inst]} {
+            continue
+        }
+        set group [$inst getGroup]
+        if {$group ne "NULL"} {
+            $group removeInst $inst
+        }
+        lassign [bus_centre $block $inst] x y
+        dict for {name box} $boxes {
+            lassign $box west south east north
+            if {$x > $west && $x < $east && $y > $south && $y < $north} {
+                [dict get $groups $name] addInst $inst
+                break
+            }
+        }
+    }
+
+    dict for {name group} $groups {
+        puts [format "bus regions: %-16s x %7.2f to %7.2f  y %7.2f to %7.2f  %6d cells" $name \
+                  {*}[lmap i {0 2 1 3} {lindex [dict get $boxes $name] $i}] [llength [$group getInsts]]]
+    }
+}
+
+# The tree and the later repairs add cells that join no group, and the
+# layout tool would legalize them outside every region, so the regions
+# end with placement.
+proc drop_bus_regions {block} {
+    foreach region [$block getRegions] {
+        foreach group [$region getGroups] {
+            foreach inst [$group getInsts] {
+                $group removeInst $inst
+            }
+            odb::dbGroup_destroy $group
+        }
+        odb::dbRegion_destroy $region
+    }
+}

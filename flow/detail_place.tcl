@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] bus_regions.tcl]
 
 read_stage 7_scan_stitch
 
@@ -46,9 +47,31 @@ set_timing_derate -early [expr {1.0 - $timing_derate}]
 set_timing_derate -late  [expr {1.0 + $timing_derate}]
 repair_timing -setup -setup_margin $placed_setup_margin
 
+# Repaired cells join the regions they stand in
+group_bus_cells [ord::get_db_block] $bus_stations
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+# ----------------------------------------------------------------------
+# Bus stations
+# ----------------------------------------------------------------------
+
+set report_dir [file join $place_dir reports]
+file mkdir $report_dir
+
+set block       [ord::get_db_block]
+set plan_boxes  [bus_plan_boxes $block]
+set bus_members [bus_station_members $block $bus_stations]
+
+set station_file [open [file join $report_dir bus_stations.txt] w]
+puts $station_file [format "%-14s %-16s %9s %9s %11s" station region registers inside "worst um"]
+foreach row [bus_station_rows $block $bus_stations $bus_members $plan_boxes] {
+    puts $station_file [format "%-14s %-16s %9d %9d %11.2f" {*}[lrange $row 0 4]]
+}
+close $station_file
+
+drop_bus_regions $block
 
 write_stage 8_detail_place
 write_verilog [file join $place_dir ime.v]
@@ -56,9 +79,6 @@ write_verilog [file join $place_dir ime.v]
 # ----------------------------------------------------------------------
 # Timing at SS
 # ----------------------------------------------------------------------
-
-set report_dir [file join $place_dir reports]
-file mkdir $report_dir
 
 set_timing_derate -early [expr {1.0 - $timing_derate}]
 set_timing_derate -late  [expr {1.0 + $timing_derate}]
@@ -155,6 +175,6 @@ foreach net {VDD VSS} {
     analyze_power_grid -net $net -source_type STRAPS
 }
 
-foreach name {timing.txt channels.txt} {
+foreach name {timing.txt channels.txt bus_stations.txt} {
     puts [read [open [file join $report_dir $name]]]
 }

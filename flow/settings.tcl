@@ -74,6 +74,11 @@ set port_buffer_cell    BUFx4_ASAP7_75t_L
 set timing_derate       0.05
 set placed_setup_margin 10
 
+# Bus station regions lie this far inside the regions of the bus plan.
+# After placement the tree stage moved window beat registers by up to
+# 3.6 um, and the regions end with placement.
+set bus_region_margin   4.0
+
 # ----------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------
