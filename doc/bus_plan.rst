@@ -222,66 +222,58 @@ select_inputs  ``u_cost_select/comp_scaled``, ``plain_sad``,         cost select
 4.5 Result
 ----------
 
-The check was run on the finished layout of commit f744042 (run 009 of
-runs/). Its stations are listed below, with the select inputs judged
-against the revised region of section 4.2. The distance is that of the
-register farthest outside its region.
+The check was run on the finished layout of commit 2e0108c
+(runs/020-bus-regions.rst). Every station lies in its region, as listed
+below.
 
 =============  ===============  =========  ======  ===========  ======
 Station        Region           Registers  Inside  Distance um  Result
 =============  ===============  =========  ======  ===========  ======
-window_beat    window column    128        60      14.83        miss
+window_beat    window column    128        128     0            pass
 window_ports   window column    54         54      0            pass
 distribution   array            608        608     0            pass
-lanes          array            2,560      2,389   15.39        miss
-current_beat   current channel  256        246     4.21         miss
-current_ports  current channel  16         7       35.86        miss
-current_rows   array            256        250     4.59         miss
+lanes          array            2,560      2,560   0            pass
+current_beat   current channel  256        256     0            pass
+current_ports  current channel  16         16      0            pass
+current_rows   array            256        256     0            pass
 accumulators   array            768        768     0            pass
-select_inputs  cost selection   800        762     9.12         miss
+select_inputs  cost selection   800        800     0            pass
 =============  ===============  =========  ======  ===========  ======
 
-Every stage meets the period, as the table below shows. The two tightest
-are the stages into the lane registers, and the B7 one sets the block's
-worst slack. B3, which section 3 expected to be the tightest, has
-229.1 ps to spare.
+After the clock tree and routing, the farthest register (of
+current_beat) stands 1.7 um outside its placement box, which leaves
+2.3 um of the margin.
 
-=====  ================================  ========
-Bus    Stage                             Slack ps
-=====  ================================  ========
-B1     ``ref_data`` to window_beat       149.8
-B2     window_beat to window macros      364.1
-B2     window_ports to window macros     460.8
-B3     window macros to distribution     229.1
-B4     distribution to lanes             29.3
-B5     ``cur_data`` to current_beat      250.7
-B6     current_beat to current macros    414.6
-B6     current_ports to current macros   536.4
-B7     current macros to current_rows    365.1
-B7     current_rows to lanes             27.1
-B8     accumulators to select_inputs     54.7
-=====  ================================  ========
+Every bus meets the period of 888.9 ps. The worst routed stage of each
+bus is listed below, with the figure of the layout of run 009 (commit
+f744042), on which every station but three missed its region.
 
-The layout therefore misses the plan on position, not on timing, and the
-check fails. The first finished layout (commit aca368a) gave the same
-positions within 1.2 um. Nothing holds the registers to their regions,
-so the placer puts them where their loads pull. Half of the window beat register lies
-in the row gap between the two southernmost west macros. Of the current
-bank's port registers, 10 beat registers sit up to 4.2 um south of the
-channel and 9 address registers stand beside the far edge of the east
-macro. Lane and row registers spill up to 15 um north of the
-array into the open corner west of the current bank. Of the select
-inputs, 38 stand up to 9.1 um west of the channel centre. Either regions
-are set for these stations at placement, or the plan takes the regions
-that the layout shows.
+=====  ================================  ========  =========  ===========
+Bus    Worst stage                       Slack ps  Of period  Run 009 ps
+=====  ================================  ========  =========  ===========
+B1     ``ref_data`` to window_beat       157.5     17.7%      149.8
+B2     window_beat to window macros      319.1     35.9%      364.1
+B3     window macros to distribution     216.0     24.3%      229.1
+B4     distribution to lanes             29.0      3.3%       29.3
+B5     ``cur_data`` to current_beat      242.2     27.2%      250.7
+B6     current_beat to current macros    376.5     42.4%      414.6
+B7     current_rows to lanes             25.0      2.8%       27.1
+B8     accumulators to select_inputs     39.7      4.5%       54.7
+=====  ================================  ========  =========  ===========
 
-The check was seen to fail on bad inputs. With every region shrunk by
-2 um, the three stations that pass miss as well (window_ports by 0.81,
-distribution and accumulators by 0.38 um). With the period cut to
-838.9 ps in a copy of the constraints and the regions grown by 120 um,
-B4, B7 (into the lanes) and B8 come out at -16.8, -26.4 and -4.5 ps and
-fail, and with the regions grown alone every entry passes and the check
-exits 0.
+The stages into the lane registers remain the tightest, and B3, which
+section 3 expected to be the tightest, has 216.0 ps to spare. B8 lost
+15.0 ps, because the select inputs that stood west of the channel centre
+were moved east of it. No bus stage sets the block's worst setup slack
+at SS, which is +21.8 ps in the multiplier strip by the finish stage's
+report and +28.2 ps by the sign-off slack check.
+
+The check was seen to fail on bad inputs. On this layout, a copy of the
+region file with the cost selection region moved 10 um east leaves 87
+select inputs outside (6.32 um), and with every region shrunk by 4.5 um
+all nine stations miss. On the layout of run 009, a copy of the
+constraints with the period cut to 838.9 ps failed B4, B7 (into the
+lanes) and B8 at -16.8, -26.4 and -4.5 ps.
 
 The check leaves the layers and repeaters of section 3 unchecked, and
 also the port places and hold.
