@@ -165,9 +165,9 @@ every region that holds cells to all cells outside its group, whatever
 the region type, so a region cannot hold the station registers alone.
 Holding only those, the four regions left 9,850 um2 of other cells for
 7,720 um2 of rows outside them, and global placement stopped at 127.6%
-utilization (GPL-0301). The regions are therefore set after the free global
-placement, and each takes, besides its station registers, every other
-cell that stands inside its box. Legalization then moves the station
+utilization (GPL-0301). The regions are therefore set after the free
+global placement, and each takes, besides its station registers, every
+other cell that stands inside its box. Legalization then moves the station
 registers that lie outside into their boxes. After timing repair, every
 cell that is not a station register joins the region that it stands in,
 or none. The clock tree and the later repairs add cells that join no
@@ -177,9 +177,9 @@ which writes the stations against their regions to
 
 The placement boxes lie 4 um inside the regions of section 4.2, because
 after placement the clock tree stage moved station registers by up to
-3.6 um in the layout of run 009. Since cost selection takes the east half of the array, the
-array's own box ends at the channel centre, and a station of the array
-may stand in either box. The boxes of the layout in section 4.5 are
+3.6 um in the layout of run 009. Since cost selection takes the east
+half of the array, the array's own box ends at the channel centre, and a
+station of the array may stand in either box. The boxes of the layout in section 4.5 are
 listed below with the cells that they took from global placement.
 
 ===============  ================  ================  ======
@@ -262,11 +262,14 @@ B8     accumulators to select_inputs     39.7      4.5%       54.7
 =====  ================================  ========  =========  ===========
 
 The stages into the lane registers remain the tightest, and B3, which
-section 3 expected to be the tightest, has 216.0 ps to spare. B8 lost
-15.0 ps, because the select inputs that stood west of the channel centre
-were moved east of it. No bus stage sets the block's worst setup slack
-at SS, which is +21.8 ps in the multiplier strip by the finish stage's
-report and +28.2 ps by the sign-off slack check.
+section 3 expected to be the tightest, has 216.0 ps to spare. The worst
+B8 path now ends at ``comp_scaled[250]``, whose registers at both ends
+stand where they stood in run 009. It went from +62.6 to +39.7 ps,
+because the gain product between them took 17.5 ps longer and the
+launch clock came 7.7 ps later, against 2.2 ps at capture. No bus stage
+sets the block's worst setup slack at SS, which is +21.8 ps in the
+multiplier strip by the finish stage's report and +28.2 ps by the
+sign-off slack check.
 
 The check was seen to fail on bad inputs. On this layout, a copy of the
 region file with the cost selection region moved 10 um east leaves 87
