@@ -69,7 +69,8 @@ finished layout::
 The figures of the finished layout before and after are compared below.
 Setup is at SS and hold at FF on extracted wires, from the finish stage
 and from the sign-off slack check (run 009 for the figures before). The
-clock figures come from ``make check-clock``.
+clock figures come from ``make check-clock``, and the station figures
+before are judged against the revised cost selection region.
 
 ===============================  ==============  ==============
 Figure                           Before          After
@@ -81,7 +82,9 @@ Setup slack, SS                  +27.1 ps        +21.8 ps
 Hold slack, FF                   +10.8 ps        +10.1 ps
 Sign-off setup slack, SS         +30.4 ps        +28.2 ps
 Sign-off hold slack, FF          +10.5 ps        +10.1 ps
+``clk`` insertion, SS            234 to 312 ps   236 to 308 ps
 ``clk`` skew, SS                 78.6 ps         72.2 ps
+``clk`` skew, FF                 50.0 ps         41.9 ps
 Clock buffers                    350             517
 Global route overflow            0               0
 Router DRC count                 0               0
@@ -92,8 +95,8 @@ Area (cells and SRAMs)           21,834 um2      21,849 um2
 ===============================  ==============  ==============
 
 The worst setup path is no longer a bus stage. It runs from
-``u_current_buffer/difference[1][1]`` to ``product[1][18]`` in the
-multiplier strip just east of the current bank, and it lost its margin
+``u_current_buffer/difference[1][1]`` to ``product[1][18]`` at the
+east end of the multiplier strip, and it lost its margin
 on the clock, not on the wires. Its data arrive 2.5 ps sooner than
 before, but the launch clock comes 8.0 ps later and the capture clock
 4.0 ps later, and the two clock paths part earlier in the new tree,
@@ -102,11 +105,12 @@ from +35.1 to +21.8 ps. B7 into the lanes went from +27.1 to +25.0 ps
 and B8 from +54.7 to +39.7 ps. The worst B8 path now runs from
 ``columns[13].u_column/sad_comp[0]`` to ``comp_scaled[250]``, whose
 registers did not move. It had +62.6 ps before, and lost 17.5 ps in the
-gain product between them and 7.7 ps on a later launch clock. The finished layout has 1,144 more cells than
-before, mostly from the tree stage, which built 167 more clock buffers
-and 662 more hold buffers. The floorplan and scan checks (18 of 18), the
-clock check and the equivalence proof of the placed netlist passed
-again.
+gain product between them and 7.7 ps on a later launch clock.
+
+The finished layout has 1,144 more cells than before, mostly from the
+tree stage, which built 167 more clock buffers and 662 more hold
+buffers. The floorplan and scan checks (18 of 18), the clock check and
+the equivalence proof of the placed netlist passed again.
 
 4. Bad inputs
 =============
@@ -130,6 +134,6 @@ Every region shrunk by 4.5 um               all nine stations miss, up to 2.23 u
 The check leaves the layers and repeaters of the plan, the port places
 and hold unchecked. Why the tree builder made 167 more clock buffers
 for the same registers was not traced. Only one placement of each kind
-was compared, so the spread between placement seeds was not measured. The sign-off command ran its slack
-check only, so its port skew check, which failed on run 009, was not
-judged again.
+was compared, so the spread between placement seeds was not measured.
+The sign-off command ran its slack check only, so its port skew check,
+which failed on run 009, was not judged again.
