@@ -41,8 +41,9 @@ the write register, the read address registers and the 6-to-2 stripe
 select, and the macro pins on M4 open straight into it. The current bank
 stands at the north edge over the array with a 28 um channel between its
 two macros, and the multiplier strip lies below them. The cost array
-fills the centre, columns stacked north to south and lanes west to east,
-with cost selection along its east side.
+fills the centre, columns stacked north to south and lanes west to east.
+Cost selection shares the east half of the array with the column
+accumulators that feed it (section 4.2).
 
 The wire figures below are the platform's per-micron estimates for
 placement. They set the repeater spacing.
@@ -108,13 +109,15 @@ final database with its extracted parasitics, the SS libraries and the
 functional constraints, so the 5% derate, the 10% SRAM derate and the
 setup uncertainty of those constraints apply. Each station is the set of
 registers whose names match its pattern, and it conforms when the
-outline of every one of them lies wholly inside its region. Each stage
+outline of every one of them lies wholly inside its region. The station
+patterns and the derivation of the regions are kept once, in
+``flow/bus_regions.tcl``, which placement reads as well. Each stage
 conforms when its worst setup slack against the 888.9 ps period is zero
 or more. The check prints both tables and exits non-zero on a miss. It
 also fails on a missing input, on a station that matches no register and
 on a stage that has no path. ``BUS_SHRINK_UM`` shrinks every region by
-that many microns on each side, and ``BUS_FINAL_DIR`` and ``BUS_SDC``
-name another layout or constraints file.
+that many microns on each side, and ``BUS_FINAL_DIR``, ``BUS_SDC`` and
+``BUS_REGIONS`` name another layout, constraints file or region file.
 
 4.2 Regions
 -----------
@@ -122,7 +125,7 @@ name another layout or constraints file.
 The regions are derived from the macro places of the layout, as listed
 below. The array is taken as centred under the current bank, so its east
 edge lies as far east of the current channel's centre as the window bank
-lies west of it. The bounds are those of the layout in section 4.4.
+lies west of it. The bounds are those of the layout in section 4.5.
 
 ===============  ======================================  ================  ================
 Region           Bounds                                  x (um)            y (um)
@@ -135,10 +138,60 @@ Current channel  between the two current macros, from    128.99 to 156.98  116.6
 Array            window bank east edge to the mirrored   47.61 to 238.36   2.16 to 116.64
                  line, core bottom to the current
                  bank's south edge
-Cost selection   east of the array, full core height     238.36 to 259.52  2.16 to 163.62
+Cost selection   east half of the array, from the        142.99 to 238.36  2.16 to 116.64
+                 current channel's centre to the
+                 mirrored line
 ===============  ======================================  ================  ================
 
-4.3 Stations
+The first plan placed cost selection in a strip east of the array over
+the full core height (x = 238.36 to 259.52 um). The finished layout of
+commit f744042 (run 009) shows that strip to be the wrong place. It is
+21.2 um wide, the statistics bank fills its south 42 um, and at
+placement it held 266 um2 of cells, half of them the result queue. The
+column accumulators end between x = 140.4 and 201.7 um (5% and 95% of
+the 768 registers), and the 800 select inputs lie just east of them,
+between x = 134.5 and 221.3 um, with 762 of them east of the current
+channel's centre. Held in the old strip, every select input would be 20
+to 100 um farther from its accumulator, on the stage that also holds the
+16 by 8 bit gain product and had 54.7 ps to spare. Cost selection
+therefore takes the east half of the array, where the column outputs
+are, and the accumulators keep the whole array as their region.
+
+4.3 Placement
+-------------
+
+Placement holds every station to its region. The layout tool closes
+every region that holds cells to all cells outside its group, whatever
+the region type, so a region cannot hold the station registers alone.
+Holding only those, the four regions left 9,850 um2 of other cells for
+7,720 um2 of rows outside them, and global placement stopped at 127.6%
+utilization (GPL-0301). The regions are therefore set after the free
+global placement, and each takes, besides its station registers, every
+other cell that stands inside its box. Legalization then moves the station
+registers that lie outside into their boxes. After timing repair, every
+cell that is not a station register joins the region that it stands in,
+or none. The clock tree and the later repairs add cells that join no
+group, so the regions are removed at the end of detailed placement,
+which writes the stations against their regions to
+``build/place/reports/bus_stations.txt``.
+
+The placement boxes lie 4 um inside the regions of section 4.2, because
+after placement the clock tree stage moved station registers by up to
+3.6 um in the layout of run 009. Since cost selection takes the east
+half of the array, the array's own box ends at the channel centre, and a
+station of the array may stand in either box. The boxes of the layout in section 4.5 are
+listed below with the cells that they took from global placement.
+
+===============  ================  ================  ======
+Box              x (um)            y (um)            Cells
+===============  ================  ================  ======
+Window column    23.04 to 26.89    6.16 to 158.00    1,333
+Current channel  132.99 to 152.98  120.64 to 159.62  2,514
+Array            51.61 to 142.99   6.16 to 112.64    34,856
+Cost selection   146.99 to 234.36  6.16 to 112.64    26,546
+===============  ================  ================  ======
+
+4.4 Stations
 ------------
 
 The stations and the registers that stand for them are listed below. A
@@ -166,69 +219,64 @@ select_inputs  ``u_cost_select/comp_scaled``, ``plain_sad``,         cost select
                ``block_hold``
 =============  ===================================================  =================  =======
 
-4.4 Result
+4.5 Result
 ----------
 
-The check was run on the finished layout of commit f744042 (run 009 of
-runs/). Its stations are listed below. The distance is that of the
-register farthest outside its region.
+The check was run on the finished layout of commit 2e0108c
+(runs/020-bus-regions.rst). Every station lies in its region, as listed
+below.
 
 =============  ===============  =========  ======  ===========  ======
 Station        Region           Registers  Inside  Distance um  Result
 =============  ===============  =========  ======  ===========  ======
-window_beat    window column    128        60      14.83        miss
+window_beat    window column    128        128     0            pass
 window_ports   window column    54         54      0            pass
 distribution   array            608        608     0            pass
-lanes          array            2,560      2,389   15.39        miss
-current_beat   current channel  256        246     4.21         miss
-current_ports  current channel  16         7       35.86        miss
-current_rows   array            256        250     4.59         miss
+lanes          array            2,560      2,560   0            pass
+current_beat   current channel  256        256     0            pass
+current_ports  current channel  16         16      0            pass
+current_rows   array            256        256     0            pass
 accumulators   array            768        768     0            pass
-select_inputs  cost selection   800        0       104.50       miss
+select_inputs  cost selection   800        800     0            pass
 =============  ===============  =========  ======  ===========  ======
 
-Every stage meets the period, as the table below shows. The two tightest
-are the stages into the lane registers, and the B7 one sets the block's
-worst slack. B3, which section 3 expected to be the tightest, has
-229.1 ps to spare.
+After the clock tree and routing, the farthest register (of
+current_beat) stands 1.7 um outside its placement box, which leaves
+2.3 um of the margin.
 
-=====  ================================  ========
-Bus    Stage                             Slack ps
-=====  ================================  ========
-B1     ``ref_data`` to window_beat       149.8
-B2     window_beat to window macros      364.1
-B2     window_ports to window macros     460.8
-B3     window macros to distribution     229.1
-B4     distribution to lanes             29.3
-B5     ``cur_data`` to current_beat      250.7
-B6     current_beat to current macros    414.6
-B6     current_ports to current macros   536.4
-B7     current macros to current_rows    365.1
-B7     current_rows to lanes             27.1
-B8     accumulators to select_inputs     54.7
-=====  ================================  ========
+Every bus meets the period of 888.9 ps. The worst routed stage of each
+bus is listed below, with the figure of the layout of run 009 (commit
+f744042), on which every station but three missed its region.
 
-The layout therefore misses the plan on position, not on timing, and the
-check fails. The first finished layout (commit aca368a) gave the same
-positions within 1.2 um. Nothing holds the registers to their regions,
-so the placer puts them where their loads pull. Half of the window beat register lies
-in the row gap between the two southernmost west macros. Of the current
-bank's port registers, 10 beat registers sit up to 4.2 um south of the
-channel and 9 address registers stand beside the far edge of the east
-macro. Lane and row registers spill up to 15 um north of the
-array into the open corner west of the current bank. Cost selection is
-mixed into the eastern half of the array (``select_inputs`` lie between
-x = 134 and 221 um), and no register of it reaches the strip east of the
-array. Either regions are set for these stations at placement, or the
-plan takes the regions that the layout shows.
+=====  ================================  ========  =========  ===========
+Bus    Worst stage                       Slack ps  Of period  Run 009 ps
+=====  ================================  ========  =========  ===========
+B1     ``ref_data`` to window_beat       157.5     17.7%      149.8
+B2     window_beat to window macros      319.1     35.9%      364.1
+B3     window macros to distribution     216.0     24.3%      229.1
+B4     distribution to lanes             29.0      3.3%       29.3
+B5     ``cur_data`` to current_beat      242.2     27.2%      250.7
+B6     current_beat to current macros    376.5     42.4%      414.6
+B7     current_rows to lanes             25.0      2.8%       27.1
+B8     accumulators to select_inputs     39.7      4.5%       54.7
+=====  ================================  ========  =========  ===========
 
-The check was seen to fail on bad inputs. With every region shrunk by
-2 um, the three stations that pass miss as well (window_ports by 0.81,
-distribution and accumulators by 0.38 um). With the period cut to
-838.9 ps in a copy of the constraints and the regions grown by 120 um,
-B4, B7 (into the lanes) and B8 come out at -16.8, -26.4 and -4.5 ps and
-fail, and with the regions grown alone every entry passes and the check
-exits 0.
+The stages into the lane registers remain the tightest, and B3, which
+section 3 expected to be the tightest, has 216.0 ps to spare. The worst
+B8 path now ends at ``comp_scaled[250]``, whose registers at both ends
+stand where they stood in run 009. It went from +62.6 to +39.7 ps,
+because the gain product between them took 17.5 ps longer and the
+launch clock came 7.7 ps later, against 2.2 ps at capture. No bus stage
+sets the block's worst setup slack at SS, which is +21.8 ps in the
+multiplier strip by the finish stage's report and +28.2 ps by the
+sign-off slack check.
+
+The check was seen to fail on bad inputs. On this layout, a copy of the
+region file with the cost selection region moved 10 um east leaves 87
+select inputs outside (6.32 um), and with every region shrunk by 4.5 um
+all nine stations miss. On the layout of run 009, a copy of the
+constraints with the period cut to 838.9 ps failed B4, B7 (into the
+lanes) and B8 at -16.8, -26.4 and -4.5 ps.
 
 The check leaves the layers and repeaters of section 3 unchecked, and
 also the port places and hold.
