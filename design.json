@@ -61,7 +61,7 @@
       "+test=fade",
       "+test=pan_fade",
       "+test=gain_clamp",
-      "+test=row_length",
+      "+test=long_row",
       "+test=vectors"
     ]
   },

@@ -37,9 +37,9 @@ R6      In a panning fade the co-located reference  high      MAD_ref is taken f
         block is flat while the match is textured,            nearest the best compensated match,
         so the gain ratio saturates.                          index n + ((dx + 8) >> 4), clamped to
                                                               the row.
-R7      The latency table skipped the macro's own   high      The read data goes straight into the       b  ench ``workload``
-        input register, so every station moved                stripe select, registered with the         (  ``search_latency_cycles``
-        one edge and the spare cycle was lost.                distribution copy at the array's west      1  0), RTL assertion in ``ime``
+R7      The latency table skipped the macro's own   high      The read data goes straight into the          bench ``workload`` and ``long_row``
+        input register, so every station moved                stripe select, registered with the            (``search_latency_cycles``, runs/050-tests.rst),
+        one edge and the spare cycle was lost.                distribution copy at the array's west         RTL assertion in ``ime``
                                                               edge. The best update is at edge 10.
 R8      The current bank's channel cannot hold 16   medium    Eight multipliers process one row every    r  uns/006-placed-timing.rst (channel 49%, strip 53%)
         multipliers, the 256-bit select and 256               two cycles in a strip below the bank, and
@@ -54,10 +54,10 @@ R11     A reset of one domain left the reference    high      Either reset ends 
         and current streams without a known start,            partly loaded inputs. Both ready outputs   b  ench ``axi_reset``
         so every later row was stored at the wrong            stay low until the next row command, from
         address.                                              which both sources start at beat 0.
-R12     The number of stripes in a row had two      high      A row of L macroblocks takes exactly       b  ench ``row_length``
-        readings (L + 4 or L + 5), and the extra              L + 4 stripes and L current blocks, and no
+R12     The number of stripes in a row had two      high      A row of L macroblocks takes exactly          bench ``long_row`` (rows of 240, 1
+        readings (L + 4 or L + 5), and the extra              L + 4 stripes and L current blocks, and no    and 2 macroblocks)
         stripe shifted the next row's window.                 stripe is taken during the last block.
-R13     Results did not say whether gain and        medium    Each result carries the gain and offset    e  very bench run (result
-        offset were those searched with or the                that compensated the block, captured       b  eats compared with the
-        refined ones.                                         before the estimator refines them.         m  odel)
+R13     Results did not say whether gain and        medium    Each result carries the gain and offset       every bench run (result
+        offset were those searched with or the                that compensated the block, captured          beats compared with the
+        refined ones.                                         before the estimator refines them.            model)
 ======  ==========================================  ========  ============================================  ==================================================

@@ -253,13 +253,18 @@ def case_registers(rng):
     return case
 
 
-def case_row_length(rng):
-    case = Case("row_length", "rows of one and two macroblocks with the next data offered early")
-    picture = Picture(2, 2)
-    refs, cur = moving_scene(rng, picture, (4, 0), (-4, 1))
-    single = Picture(2, 1)
-    case.add_row(single, [frame[:, :single.width] for frame in refs], cur[:, :single.width], 0, True)
-    case.add_row(picture, refs, cur, 1, False, program=False)
+def case_long_row(rng):
+    case = Case("long_row", "a 4K row of 240 macroblocks, then rows of one and two")
+    picture = Picture(3, 240)
+    refs, cur = moving_scene(rng, picture, (-3, 2), (7, -4), fade1=(0.95, 4))
+    case.add_row(picture, refs, cur, 0, True, lambda_value=4, seeds=(64, 0, 60, 3))
+    for y, length in ((1, 1), (2, 2)):
+        short = Picture(3, length)
+        case.add_row(short, [frame[:, :short.width] for frame in refs], cur[:, :short.width], y, False,
+                     program=False)
+
+    # Entries from 128 on share their low address bits with entries of the same row
+    case.min_entries = 129
     return case
 
 
@@ -289,7 +294,7 @@ def case_vectors(rng):
 
 
 CASES = [case_workload, case_two_rows, case_fade, case_pan_fade, case_gain_clamp, case_lambda,
-         case_axi_reset, case_core_reset, case_registers, case_row_length, case_vectors]
+         case_axi_reset, case_core_reset, case_registers, case_long_row, case_vectors]
 
 
 # ----------------------------------------------------------------------
@@ -409,6 +414,9 @@ def check_case(case, variants):
                 found = [[getattr(r, kind)[ref] for r in results[0]] for ref in range(2)]
                 if found != [[tuple(v) for v in m] for m in motions]:
                     raise SystemExit(f"{case.name}: {kind} {found} are not the pasted motions")
+        entries = getattr(case, "min_entries", 0)
+        if entries and max(row.length for row in case.rows) < entries:
+            raise SystemExit(f"{case.name}: no row of {entries} macroblocks")
         if getattr(case, "check_clamp_rule", False):
             _, other = simulate(case, columns, clamp_before_offset=False)
             same = [a.beats() == b.beats() for rows_a, rows_b in zip(results, other)

@@ -18,6 +18,7 @@ module ime_tb;
     localparam int SEARCH_LATENCY_MAX = 13;
     localparam int CROSSING_LATENCY  = 3;
     localparam int CYCLE_LIMIT       = 160000;
+    localparam int CYCLES_PER_MB     = 4400;
     localparam int WAIT_LIMIT        = 40000;
     localparam int NONE              = 'hFFFF;
 
@@ -164,9 +165,9 @@ module ime_tb;
     // Case data
     // ------------------------------------------------------------------
 
-    logic [127:0] ref_memory   [0:4095];
-    logic [127:0] cur_memory   [0:1023];
-    logic [63:0]  expect_beats [0:511];
+    logic [127:0] ref_memory   [0:32767];
+    logic [127:0] cur_memory   [0:4095];
+    logic [63:0]  expect_beats [0:1023];
     logic [63:0]  stats_words  [0:511];
     logic [31:0]  params       [0:127];
 
@@ -286,8 +287,10 @@ module ime_tb;
         finish_run();
     endtask
 
+    longint cycle_limit = CYCLE_LIMIT;
+
     always @(posedge clk) begin
-        if (cycle > CYCLE_LIMIT) begin
+        if (cycle > cycle_limit) begin
             abort("watchdog: the run did not finish");
         end
     end
@@ -312,8 +315,8 @@ module ime_tb;
     int  result_stop = 1 << 30;
     bit  result_pending;
     logic [63:0] result_shown;
-    longint result_rise [0:511];
-    longint result_taken_edge [0:511];
+    longint result_rise [0:1023];
+    longint result_taken_edge [0:1023];
     bit  strict_row_order;
 
     // Crossing traffic
@@ -476,7 +479,7 @@ module ime_tb;
                 fail("res_data changed before its transfer");
             end
             if (res_valid && !result_pending) begin
-                if (result_next < 512) result_rise[result_next] = cycle - 1;
+                if (result_next < 1024) result_rise[result_next] = cycle - 1;
                 result_shown = res_data;
                 result_pending = 1;
             end
@@ -708,10 +711,16 @@ module ime_tb;
         repeat (count) @(posedge clk);
     endtask
 
+    // The limit counts from the last beat taken, so that a long row may take its time
     task automatic wait_results(input int count);
         int waited = 0;
+        int seen = result_next;
         while (result_next < count) begin
             @(posedge clk);
+            if (result_next != seen) begin
+                seen = result_next;
+                waited = 0;
+            end
             if (++waited > WAIT_LIMIT) abort($sformatf("result beat %0d never came", result_next));
         end
     endtask
@@ -823,6 +832,7 @@ module ime_tb;
         $readmemh({folder, "expect", suffix}, expect_beats);
         $readmemh({folder, "stats", suffix}, stats_words);
         result_limit = result_total();
+        cycle_limit = CYCLE_LIMIT + CYCLES_PER_MB * result_limit / 4;
     endtask
 
     task automatic start_block();
@@ -871,10 +881,38 @@ module ime_tb;
     // Runs
     // ------------------------------------------------------------------
 
-    task automatic test_workload();
+    // Port figures of a sustained row whose macroblocks 0 to count - 1 ran
+    // back to back, and of the block whose last beat was held
+    task automatic report_figures(input int count, input int held_beat);
         longint interval, worst_interval = 0;
-        int row1_base = row_result_base(1);
         int latency, measured;
+        real mean;
+
+        for (int mb = 1; mb < count; mb++) begin
+            interval = result_rise[4 * mb] - result_rise[4 * (mb - 1)];
+            if (interval > worst_interval) worst_interval = interval;
+        end
+        $display("FIGURE mb_cycles %0d", worst_interval);
+        if (worst_interval > 65536 / columns + 200) fail($sformatf("%0d cycles per macroblock", worst_interval));
+        mean = real'(result_rise[4 * (count - 1)] - result_rise[0]) / real'(count - 1);
+        $display("%0d macroblocks back to back, %0.1f cycles each, %0.0f per second at %0.4f ns",
+                 count, mean, 1.0e9 / (mean * period_ns), period_ns);
+
+        measured = int'(result_rise[held_beat] - cur_hold_edge);
+        latency = measured - PORT_TO_SEARCH - REFERENCE_READS - UPDATE_TO_RESULT;
+        $display("FIGURE search_latency_cycles %0d", latency);
+        $display("last current beat to first result beat: %0d cycles", measured);
+        if (latency < 1 || latency > SEARCH_LATENCY_MAX) fail($sformatf("search latency %0d", latency));
+
+        $display("FIGURE crossing_latency_cycles %0d", crossing_latency_max);
+        if (crossing_latency_max != CROSSING_LATENCY || crossing_latency_min != CROSSING_LATENCY) begin
+            fail($sformatf("crossing latency %0d to %0d", crossing_latency_min, crossing_latency_max));
+        end
+        if (crossing_count < 2 * cycle / 5) fail($sformatf("only %0d crossing beats in %0d cycles", crossing_count, cycle));
+    endtask
+
+    task automatic test_workload();
+        int row1_base = row_result_base(1);
         strict_row_order = 1;
         crossing_measure = 1;
         nbr_enable = 1;
@@ -887,25 +925,7 @@ module ime_tb;
         cur_hold_release = 1;
         wait_results(row1_base + 5);
         finish_case();
-
-        for (int mb = 1; mb < row_length(0); mb++) begin
-            interval = result_rise[4 * mb] - result_rise[4 * (mb - 1)];
-            if (interval > worst_interval) worst_interval = interval;
-        end
-        $display("FIGURE mb_cycles %0d", worst_interval);
-        if (worst_interval > 65536 / columns + 200) fail($sformatf("%0d cycles per macroblock", worst_interval));
-
-        measured = int'(result_rise[row1_base + 4] - cur_hold_edge);
-        latency = measured - PORT_TO_SEARCH - REFERENCE_READS - UPDATE_TO_RESULT;
-        $display("FIGURE search_latency_cycles %0d", latency);
-        $display("last current beat to first result beat: %0d cycles", measured);
-        if (latency < 1 || latency > SEARCH_LATENCY_MAX) fail($sformatf("search latency %0d", latency));
-
-        $display("FIGURE crossing_latency_cycles %0d", crossing_latency_max);
-        if (crossing_latency_max != CROSSING_LATENCY || crossing_latency_min != CROSSING_LATENCY) begin
-            fail($sformatf("crossing latency %0d to %0d", crossing_latency_min, crossing_latency_max));
-        end
-        if (crossing_count < 10000) fail($sformatf("only %0d crossing beats", crossing_count));
+        report_figures(row_length(0), row1_base + 4);
 
         // A lone beat reaches nbr_out in three edges even while the sink is not ready
         nbr_enable = 0;
@@ -1246,12 +1266,27 @@ module ime_tb;
         check_statistics();
     endtask
 
-    task automatic test_row_length();
+    task automatic test_long_row();
+        int last_mb = row_length(0) - 1;
         strict_row_order = 1;
+        crossing_measure = 1;
+        nbr_enable = 1;
+
+        // The last block of the long row waits for its last beat, as in the workload
+        cur_hold_index = row_cur_base(0) + 16 * last_mb + 15;
         for (int row = 0; row < row_total; row++) begin
             int end_beat = row_result_base(row) + row_result_count(row);
             if (ref_ready || cur_ready) fail($sformatf("ready high before the command of row %0d", row));
             command_row(row);
+
+            // Macroblock index above 127 in STATUS, during the search of reference 1
+            if (row == 0) begin
+                wait_results(4 * 200 + 1);
+                read_expect(ADDR_STATUS, 32'h0000_C801, OKAY, 32'h0000_FF07);
+                wait_results(4 * last_mb);
+                wait_cycles(400);
+                cur_hold_release = 1;
+            end
 
             wait_results(end_beat);
             if (ref_next != row_ref_end(row) || cur_next != row_cur_end(row)) begin
@@ -1264,6 +1299,7 @@ module ime_tb;
             end
         end
         finish_case();
+        report_figures(last_mb, 4 * last_mb);
     endtask
 
     // ------------------------------------------------------------------
@@ -1292,7 +1328,7 @@ module ime_tb;
             "axi_reset":    test_axi_reset();
             "core_reset":   test_core_reset();
             "registers":    test_registers();
-            "row_length":   test_row_length();
+            "long_row":     test_long_row();
             default:        abort($sformatf("unknown test %s", test_name));
         endcase
         $display("%0d result beats, %0d crossing beats, %0d cycles", result_next, crossing_count, cycle);
