@@ -60,6 +60,29 @@ The AXI4-Lite slave has no ``awprot`` or ``arprot``. It is clocked by
 rising edges of ``clk`` that follow a cycle in which ``axi_phase`` was
 high.
 
+The scan ports serve the shift mode alone (block specification, section
+5.4). In functional mode ``scan_en`` and ``test_mode`` are held low and
+``scan_in`` is not read. What ``scan_out`` carries then depends on the view
+of the block, as given below.
+
+====================  ======================================================
+View                  ``scan_out[k]`` in functional mode
+====================  ======================================================
+RTL                   tied low
+Synthesized netlist   tied low
+Finished block        inverted output (QN) of the last flop of chain ``k``
+====================  ======================================================
+
+The chains are stitched by location after global placement, so the
+register that ends each chain is known only from the chain list that the
+layout writes beside the placement. In the finished block ``scan_out``
+therefore follows the state of that register, changes only at rising
+edges of ``clk`` and has no function. A receiver must ignore it while
+``scan_en`` is low. The testbench changes its inputs at falling edges of
+``clk`` and checks in every run that ``scan_out`` does not move with them,
+which all three views meet. It also prints whether ``scan_out`` stayed
+low.
+
 3 Streams
 =========
 

@@ -82,6 +82,7 @@ module ime_tb;
     logic         scan_en;
     logic         test_mode;
     logic [15:0]  scan_in;
+    logic [15:0]  scan_out;
 
     // Copies at the block's pins
     logic [127:0]   dut_ref_data;
@@ -221,8 +222,11 @@ module ime_tb;
     // Inputs change at the falling edge and outputs are read late in the cycle, so
     // the testbench never races a rising edge of a gated or buffered clock.
     logic axi_tick;
+    logic [15:0] scan_out_at_edge;
+    logic [15:0] scan_out_last;
 
     always @(negedge clk) begin
+        scan_out_at_edge   = dut_scan_out;
         dut_ref_data       = ref_data;
         dut_ref_valid      = ref_valid;
         dut_nbr_in_data    = nbr_in_data;
@@ -256,7 +260,13 @@ module ime_tb;
         s_axi_rdata        = dut_s_axi_rdata;
         s_axi_rresp        = dut_s_axi_rresp;
         s_axi_rvalid       = dut_s_axi_rvalid;
+        scan_out           = dut_scan_out;
         axi_tick           = axi_phase;
+
+        // scan_out is a tie or the last flop of a chain, so it never follows an input
+        if (cycle > 1 && scan_out !== scan_out_at_edge) begin
+            fail($sformatf("scan_out moved from %04h to %04h after the falling edge", scan_out_at_edge, scan_out));
+        end
     end
 
     // ------------------------------------------------------------------
@@ -264,6 +274,7 @@ module ime_tb;
     // ------------------------------------------------------------------
 
     int errors = 0;
+    int scan_out_changes = 0;
 
     task automatic fail(input string text);
         errors++;
@@ -273,6 +284,11 @@ module ime_tb;
     endtask
 
     task automatic finish_run();
+        if (scan_out_changes == 0) begin
+            $display("scan_out stayed at %04h", scan_out);
+        end else begin
+            $display("scan_out changed at %0d edges", scan_out_changes);
+        end
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -409,12 +425,13 @@ module ime_tb;
                          || (res_valid && res_ready) || (nbr_out_valid && nbr_out_ready))) begin
             fail("handshake while the core is in reset");
         end
-        // scan_out is tied low in the RTL but carries the chains in the
-        // finished netlist, so it is not checked here.
         if (!in_reset && ($isunknown(ref_ready) || $isunknown(cur_ready) || $isunknown(nbr_in_ready)
                           || $isunknown(res_valid) || $isunknown(nbr_out_valid))) begin
             fail("a core-side ready or valid is unknown");
         end
+
+        if (cycle > 2 && scan_out !== scan_out_last) scan_out_changes++;
+        scan_out_last = scan_out;
 
         // Readies stay low once the last commanded row has all its beats, and after a cut
         if (rst_n && rows_commanded > 0) begin
