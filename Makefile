@@ -104,10 +104,10 @@ SIGNOFF_CONFIG  = signoff/$(DESIGN).toml
 SIGNOFF_THREADS = 8
 CI_DIR          = $(BUILD)/ci
 
-# Specification, bench and mutants on the RTL
+# Specification, bench, coverage and mutants on the RTL
 .PHONY: function
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,mutants \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(CI_DIR)/function -j $(SIGNOFF_THREADS)
 
 # Constraints and taps on the placed design
