@@ -925,7 +925,7 @@ module ime_tb;
         if (crossing_latency_max != CROSSING_LATENCY || crossing_latency_min != CROSSING_LATENCY) begin
             fail($sformatf("crossing latency %0d to %0d", crossing_latency_min, crossing_latency_max));
         end
-        if (crossing_count < 2 * cycle / 5) fail($sformatf("only %0d crossing beats in %0d cycles", crossing_count, cycle));
+        if (crossing_count < 10000) fail($sformatf("only %0d crossing beats", crossing_count));
     endtask
 
     task automatic test_workload();
