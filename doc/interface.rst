@@ -61,8 +61,8 @@ rising edges of ``clk`` that follow a cycle in which ``axi_phase`` was
 high.
 
 The scan ports serve the shift mode alone (block specification, section
-5.4). In functional mode ``scan_en`` and ``test_mode`` are held low and
-``scan_in`` is not read. What ``scan_out`` carries then depends on the view
+5.4). In functional mode ``scan_en`` and ``test_mode`` are held low, and
+``scan_in`` has no effect. What ``scan_out`` carries then depends on the view
 of the block, as given below.
 
 ====================  ======================================================
