@@ -191,10 +191,13 @@ The three failures printed these lines::
 6. Not checked
 ==============
 
-The long row was not run on the netlists. The gate simulation check of
-the whole sign-off repeats every run on the synthesized and the finished
-netlist from four starts, so it now simulates the 1.03 million cycles of
-the long row eight times, and its time was not measured. The ``scan_out``
+The long row was not run on the netlists, because this build folder
+holds no finished netlist and the whole sign-off was not run. Its gate
+simulation check repeats every run on the synthesized and the finished
+netlist from four starts each, so it now simulates the 1.03 million
+cycles of the long row eight times, about 26 times the cycles of the
+workload run. That time and any limit it meets there are unchecked. The
+``scan_out``
 check was not run on the finished netlist either. The workload run
 drives the block exactly as before, so its power figure should not move,
 but the power check was not rerun.
