@@ -197,7 +197,6 @@ simulation check repeats every run on the synthesized and the finished
 netlist from four starts each, so it now simulates the 1.03 million
 cycles of the long row eight times, about 26 times the cycles of the
 workload run. That time and any limit it meets there are unchecked. The
-``scan_out``
-check was not run on the finished netlist either. The workload run
-drives the block exactly as before, so its power figure should not move,
-but the power check was not rerun.
+``scan_out`` check was not run on the finished netlist either. The
+workload run drives the block exactly as before, so its power figure
+should not move, but the power check was not rerun.
