@@ -19,21 +19,21 @@ R1      A core reset while the neighbour's four     high      Every result beat 
         result beats cross the block cuts the                 and the macroblock's sequence bit. The
         group, and mode decision then groups every            specification states how many beats a
         later beat of that neighbour wrongly.                 core reset can drop (8 result, 6 crossing).
-R2      The stripes of macroblocks 0 to 2 arrive    high      The row start fill reads those stripes     b  ench ``two_rows``, four-state
-        in the row start fill and are never the               back for their MAD, and the bank swap      r  eset simulation
+R2      The stripes of macroblocks 0 to 2 arrive    high      The row start fill reads those stripes        bench ``two_rows``, four-state
+        in the row start fill and are never the               back for their MAD, and the bank swap         reset simulation
         idle spare, so their MAD is never                     waits for the spare's statistics.
         computed and the estimator reads a stale
         or unknown entry.
-R3      A zero gain seed or flat current blocks     high      Seeds and refined gains are held between   b  ench ``fade``
+R3      A zero gain seed or flat current blocks     high      Seeds and refined gains are held between      bench ``fade``
         drive the running gain toward zero, where             16/64 and 255/64.
         1/gain is undefined.
-R4      An AXI reset or a register write changes    medium    Search parameters are shadowed at each     b  ench ``lambda``,
-        lambda in the middle of a macroblock, so a            macroblock start, and seeds are taken by   b  ench ``axi_reset``
+R4      An AXI reset or a register write changes    medium    Search parameters are shadowed at each        bench ``lambda``,
+        lambda in the middle of a macroblock, so a            macroblock start, and seeds are taken by      bench ``axi_reset``
         worse candidate replaces the best.                    a frame-start row command.
-R5      A statistics read during a core reset is    medium    ``axi_regs`` answers statistics reads      b  ench ``registers``
+R5      A statistics read during a core reset is    medium    ``axi_regs`` answers statistics reads         bench ``registers``
         accepted and never answered.                          itself with SLVERR while the core is in
                                                               reset.
-R6      In a panning fade the co-located reference  high      MAD_ref is taken from the grid macroblock  b  ench ``pan_fade``
+R6      In a panning fade the co-located reference  high      MAD_ref is taken from the grid macroblock     bench ``pan_fade``
         block is flat while the match is textured,            nearest the best compensated match,
         so the gain ratio saturates.                          index n + ((dx + 8) >> 4), clamped to
                                                               the row.
@@ -41,17 +41,17 @@ R7      The latency table skipped the macro's own   high      The read data goes
         input register, so every station moved                stripe select, registered with the            (``search_latency_cycles``, runs/050-tests.rst),
         one edge and the spare cycle was lost.                distribution copy at the array's west         RTL assertion in ``ime``
                                                               edge. The best update is at edge 10.
-R8      The current bank's channel cannot hold 16   medium    Eight multipliers process one row every    r  uns/006-placed-timing.rst (channel 49%, strip 53%)
+R8      The current bank's channel cannot hold 16   medium    Eight multipliers process one row every       runs/006-placed-timing.rst (channel 49%, strip 53%)
         multipliers, the 256-bit select and 256               two cycles in a strip below the bank, and
         flops beside 1,042 macro pins.                        the channel is about 28 um.
-R9      At 8 columns eight engines reach only 55%   medium    None to the rule. The column count         r  uns/000-first-synthesis.rst
+R9      At 8 columns eight engines reach only 55%   medium    None to the rule. The column count            runs/000-first-synthesis.rst
         of 4Kp60.                                             nearest 50,000 cells is taken and the
                                                               README states the rate.
-R10     Gain was clamped after the offset was       high      ``gain_blk`` is clamped before the offset  b  ench ``gain_clamp``
+R10     Gain was clamped after the offset was       high      ``gain_blk`` is clamped before the offset     bench ``gain_clamp``
         derived from it, so a flat grid block                 is derived, and a zero MAD_ref uses the
         biased the offset by hundreds of levels.              old gain.
-R11     A reset of one domain left the reference    high      Either reset ends the row and discards     b  ench ``core_reset``,
-        and current streams without a known start,            partly loaded inputs. Both ready outputs   b  ench ``axi_reset``
+R11     A reset of one domain left the reference    high      Either reset ends the row and discards        bench ``core_reset``,
+        and current streams without a known start,            partly loaded inputs. Both ready outputs      bench ``axi_reset``
         so every later row was stored at the wrong            stay low until the next row command, from
         address.                                              which both sources start at beat 0.
 R12     The number of stripes in a row had two      high      A row of L macroblocks takes exactly          bench ``long_row`` (rows of 240, 1
