@@ -5,6 +5,7 @@
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage.tcl]
+source [file join [file dirname [info script]] clock_ports.tcl]
 
 read_stage_corners 8_detail_place 0
 
@@ -14,6 +15,11 @@ set_wire_rc -clock -layer $clock_wire_layer
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+
+proc pin_centre {iterm} {
+    set box [$iterm getBBox]
+    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
+}
 
 # ----------------------------------------------------------------------
 # SRAM clock pins off the tree
@@ -39,6 +45,37 @@ foreach iterm $sram_pins {
 puts "cts: [llength $sram_pins] SRAM clock pins off, [llength $free_flops] flops on clk directly"
 
 # ----------------------------------------------------------------------
+# Port registers on a branch of their own
+# ----------------------------------------------------------------------
+
+# Sign-off holds the registers on port paths near their own mean clock
+# arrival. The ungated ones are moved to one net under a root buffer,
+# so that the tree builder gives them a subtree of their own, balanced
+# within itself. Gated port registers stay behind their gate.
+set port_registers [port_registers clk]
+set port_pins {}
+dict for {name pin} $port_registers {
+    set inst  [sta::sta_to_db_inst [get_cells -of_objects $pin]]
+    set iterm [$inst findITerm [get_property $pin lib_pin_name]]
+    if {[$iterm getNet] eq $clock_net} {
+        lappend port_pins $iterm
+    }
+}
+lassign [pin_centre [$block findBTerm clk]] root_x root_y
+set port_buffer [odb::dbInst_create $block [[ord::get_db] findMaster $clock_root_buffer] clkbuf_ports]
+set port_net    [odb::dbNet_create $block clknet_ports]
+$port_net setSigType CLOCK
+[$port_buffer findITerm A] connect $clock_net
+[$port_buffer findITerm Y] connect $port_net
+foreach iterm $port_pins {
+    $iterm disconnect
+    $iterm connect $port_net
+}
+$port_buffer setLocation [expr {int($root_x)}] [expr {int($root_y + 4 * $dbu)}]
+$port_buffer setPlacementStatus PLACED
+puts "cts: [llength $port_pins] of [dict size $port_registers] port registers on clknet_ports"
+
+# ----------------------------------------------------------------------
 # Tree
 # ----------------------------------------------------------------------
 
@@ -55,11 +92,6 @@ clock_tree_synthesis \
 # from the same net, so it is clocked at the level of the flops. Hanging
 # it on the leaf net itself stretches that net up to 50 um to the far
 # window macros and clocked them 150 ps late.
-proc pin_centre {iterm} {
-    set box [$iterm getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 set leaves {}
 foreach flop $free_flops {
     lappend leaves [[[$flop getNet] getFirstOutput] getInst]
@@ -106,86 +138,25 @@ estimate_parasitics -placement
 report_clock_latency
 report_clock_skew
 
-# ----------------------------------------------------------------------
-# Port registers near their mean arrival
-# ----------------------------------------------------------------------
-
-# Sign-off holds the core registers on port paths within 5% of the period
-# of their mean clock arrival. The window write enables sit beside the far
-# window macros and came 47 ps after the mean, because their leaf net ran
-# 50 um from its buffer. The late registers of each leaf get a copy of
-# that buffer beside them, fed from the same net, as the SRAMs do. Hanging
-# them one level up instead made them 85 ps early and broke the skew.
-set port_endpoints [concat \
-    [get_fanout -from [get_ports $port_register_inputs] -endpoints_only -flat] \
-    [get_fanin -to [get_ports $port_register_outputs] -startpoints_only -flat]]
-
-set port_clock_pins {}
-foreach pin $port_endpoints {
-    set inst [sta::sta_to_db_inst [get_cells -of_objects $pin]]
-    if {$inst eq "NULL" || [[$inst getMaster] isBlock] || ![[$inst getMaster] isSequential]} {
-        continue
-    }
-    if {[string match u_axi_* [$inst getName]]} {
-        continue
-    }
-    set clock_pin [$inst findITerm CLK]
-    if {$clock_pin ne "NULL"} {
-        dict set port_clock_pins [$inst getName] $clock_pin
+# Port register spread at each corner, as sign-off measures it
+proc report_port_skew {stage} {
+    foreach clock {clk axi_clk} {
+        set pins [dict values [port_registers $clock]]
+        foreach corner {slow fast} {
+            set times [lmap pin $pins {clock_arrival $pin $clock $corner}]
+            set centre [mean $times]
+            set spread [tcl::mathfunc::max {*}[lmap time $times {expr {abs($time - $centre)}}]]
+            puts [format "cts: %-10s %-8s %-5s %4d port registers, mean %6.1f ps, farthest %5.1f ps" \
+                      $stage $clock $corner [llength $pins] $centre $spread]
+        }
     }
 }
-
-proc clock_arrival {iterm} {
-    set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    get_property $pin arrival_max_rise
+report_port_skew tree
+foreach iterm $sram_pins {
+    set pin [get_pins [[$iterm getInst] getName]/clk]
+    puts [format "cts: %-55s slow %6.1f ps  fast %6.1f ps" [get_full_name $pin] \
+              [clock_arrival $pin clk slow] [clock_arrival $pin clk fast]]
 }
-
-set arrivals {}
-dict for {name iterm} $port_clock_pins {
-    dict set arrivals $name [clock_arrival $iterm]
-}
-set mean [expr {[tcl::mathop::+ {*}[dict values $arrivals]] / [dict size $arrivals]}]
-set late_bound [expr {$mean + $port_register_skew}]
-
-# Late registers by their leaf buffer
-set late_by_leaf {}
-dict for {name arrival} $arrivals {
-    if {$arrival > $late_bound} {
-        set iterm [dict get $port_clock_pins $name]
-        set leaf  [[[$iterm getNet] getFirstOutput] getInst]
-        dict lappend late_by_leaf [$leaf getName] $iterm
-        puts [format "cts: %s late at %.1f ps against a mean of %.1f ps" $name $arrival $mean]
-    }
-}
-
-set copies 0
-dict for {leaf_name iterms} $late_by_leaf {
-    set leaf [$block findInst $leaf_name]
-    set sum_x 0
-    set sum_y 0
-    foreach iterm $iterms {
-        lassign [pin_centre $iterm] x y
-        set sum_x [expr {$sum_x + $x}]
-        set sum_y [expr {$sum_y + $y}]
-    }
-    set buffer [odb::dbInst_create $block [$leaf getMaster] "clkbuf_port_$copies"]
-    set net    [odb::dbNet_create $block "clknet_port_$copies"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$leaf findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    foreach iterm $iterms {
-        $iterm disconnect
-        $iterm connect $net
-    }
-    $buffer setLocation [expr {int($sum_x / [llength $iterms])}] [expr {int($sum_y / [llength $iterms])}]
-    $buffer setPlacementStatus PLACED
-    puts "cts: [llength $iterms] late port registers of $leaf_name on a copy of it"
-    incr copies
-}
-if {$copies > 0} {
-    detailed_placement
-}
-estimate_parasitics -placement
 
 # ----------------------------------------------------------------------
 # Timing repair
@@ -197,5 +168,8 @@ repair_timing -hold  -hold_margin  $hold_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
+
+estimate_parasitics -placement
+report_port_skew repair
 
 write_stage 9_cts

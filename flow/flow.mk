@@ -84,9 +84,12 @@ script_10_global_route := flow/global_route.tcl
 script_11_detail_route := flow/detail_route.tcl
 script_12_finish       := flow/finish.tcl
 
+# Scripts that a stage sources beside its own
+inputs_9_cts := flow/clock_ports.tcl
+
 define route_stage
 $(ROUTE_DIR)/$(2).stamp: $(1) FORCE
-	@$(STAMP) $$@ -v "$(LIB_SLOW) $(LIB_FAST)" $(script_$(2)) $(FLOW_COMMON) $(SYNTH_SDC) $$<
+	@$(STAMP) $$@ -v "$(LIB_SLOW) $(LIB_FAST)" $(script_$(2)) $(inputs_$(2)) $(FLOW_COMMON) $(SYNTH_SDC) $$<
 endef
 
 $(eval $(call route_stage,$(PLACE_DIR)/8_detail_place.odb,9_cts))

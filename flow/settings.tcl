@@ -110,11 +110,6 @@ set clock_buffers       {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L}
 set clock_root_buffer   BUFx16f_ASAP7_75t_L
 set clock_max_skew      50
 
-# Core ports whose registers sign-off holds near their mean clock arrival
-set port_register_inputs  {ref_* cur_* nbr_in_* res_ready nbr_out_ready}
-set port_register_outputs {ref_ready cur_ready nbr_in_ready res_* nbr_out_*}
-set port_register_skew    35
-
 # ----------------------------------------------------------------------
 # Timing repair
 # ----------------------------------------------------------------------
