@@ -145,13 +145,15 @@ final: $(FINAL_FILES) $(FINAL_DIR)/ime.gds $(FINAL_DIR)/ime_routed.png
 CLOCK_LATENCY_PS         ?= 350
 CLOCK_DIVIDED_LATENCY_PS ?= 420
 CLOCK_SKEW_PS            ?= 80
+CLOCK_PORT_SKEW_PS       ?= 44.4
 
 # check_clock STAGE WIRES CORNER LIBS
 define check_clock
 	CLOCK_DB=$(ROUTE_DIR)/$(1).odb CLOCK_WIRES=$(2) CLOCK_CORNER=$(3) CLOCK_LIBS="$(4)" \
-	CLOCK_SDC=$(SYNTH_SDC) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) \
+	CLOCK_SDC=$(SYNTH_SDC) CLOCK_SKEW_PS=$(CLOCK_SKEW_PS) CLOCK_PORT_SKEW_PS=$(CLOCK_PORT_SKEW_PS) \
 	CLOCK_LIMITS="clk $(CLOCK_LATENCY_PS) axi_clk $(CLOCK_DIVIDED_LATENCY_PS)" \
 	CLOCK_REPORT=$(ROUTE_DIR)/reports/clock_$(1)_$(3).txt \
+	CLOCK_PIN_REPORT=$(ROUTE_DIR)/reports/clock_pins_$(1)_$(3).txt \
 	    $(PNR) scripts/clock_check.tcl > $(ROUTE_DIR)/clock_$(1)_$(3).log 2>&1 || \
 	    { tail -n 12 $(ROUTE_DIR)/clock_$(1)_$(3).log; exit 1; }
 	@grep -E "^[a-z_]+ +$(3) " $(ROUTE_DIR)/reports/clock_$(1)_$(3).txt

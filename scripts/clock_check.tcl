@@ -5,14 +5,18 @@
 
 # Environment: CLOCK_DB, CLOCK_CORNER, CLOCK_LIBS, CLOCK_SDC, CLOCK_WIRES
 # (placement, global_routing or extraction), CLOCK_LIMITS (clock and
-# insertion delay in ps, pairs), CLOCK_SKEW_PS, CLOCK_REPORT.
+# insertion delay in ps, pairs), CLOCK_SKEW_PS, CLOCK_PORT_SKEW_PS,
+# CLOCK_REPORT, CLOCK_PIN_REPORT.
 
-foreach name {CLOCK_DB CLOCK_CORNER CLOCK_LIBS CLOCK_SDC CLOCK_WIRES CLOCK_LIMITS CLOCK_SKEW_PS CLOCK_REPORT} {
+foreach name {CLOCK_DB CLOCK_CORNER CLOCK_LIBS CLOCK_SDC CLOCK_WIRES CLOCK_LIMITS
+              CLOCK_SKEW_PS CLOCK_PORT_SKEW_PS CLOCK_REPORT CLOCK_PIN_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "clock check: $name is not set"
         exit 2
     }
 }
+
+source [file join [file dirname [info script]] .. flow clock_ports.tcl]
 
 foreach lib $::env(CLOCK_LIBS) {
     read_liberty $lib
@@ -33,48 +37,41 @@ switch -- $::env(CLOCK_WIRES) {
 # Sinks
 # ----------------------------------------------------------------------
 
-# A sink is the clock pin of a flop or an SRAM. Clock gates drive a
-# clock, so they are stations of the tree and no sinks. The time taken at
-# a pin lies midway between its early and late arrival, so the derates
-# of the timing model do not count as skew.
-proc drives_clock {cell} {
-    foreach out [get_pins -of_objects $cell -filter "direction == output"] {
-        if {[get_property $out is_clock]} {
-            return 1
-        }
-    }
-    return 0
-}
-
-set macro_masters {}
-foreach inst [[ord::get_db_block] getInsts] {
-    if {[[$inst getMaster] isBlock]} {
-        lappend macro_masters [[$inst getMaster] getName]
-    }
-}
-
+# A sink is the clock pin of a flop or an SRAM. The time taken at a pin
+# lies midway between its early and late arrival, so the derates of the
+# timing model do not count as skew.
+set corner $::env(CLOCK_CORNER)
 set sinks [dict create]
-set srams {}
-foreach clock [get_clocks *] {
-    set name [get_name $clock]
-    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
-        set cell [get_cells -of_objects $pin]
-        if {[drives_clock $cell]} {
-            continue
-        }
+set kinds [dict create]
+foreach {name limit} $::env(CLOCK_LIMITS) {
+    foreach pin [clock_sinks $name] {
         set early [get_property $pin arrival_min_rise]
         set late  [get_property $pin arrival_max_rise]
         if {$early eq "" || $late eq "" || abs($late) > 1e6} {
             puts "clock check: no arrival at [get_full_name $pin]"
             exit 1
         }
-        set time [expr {($early + $late) / 2.0}]
-        dict set sinks $name [get_full_name $pin] $time
-        if {[get_property $cell ref_name] in $macro_masters} {
-            lappend srams [format "%-10s %9.1f  %s" $name $time [get_full_name $pin]]
+        dict set sinks $name [get_full_name $pin] [expr {($early + $late) / 2.0}]
+        set kind flop
+        if {[get_property [get_cells -of_objects $pin] is_macro]} {
+            set kind sram
         }
+        dict set kinds [get_full_name $pin] $kind
     }
 }
+
+# ----------------------------------------------------------------------
+# Every pin
+# ----------------------------------------------------------------------
+
+set pin_report [open $::env(CLOCK_PIN_REPORT) w]
+puts $pin_report [format "%-10s %-6s %-5s %9s  %s" clock corner kind "delay ps" pin]
+dict for {name times} $sinks {
+    foreach {pin time} [lsort -real -stride 2 -index 1 $times] {
+        puts $pin_report [format "%-10s %-6s %-5s %9.1f  %s" $name $corner [dict get $kinds $pin] $time $pin]
+    }
+}
+close $pin_report
 
 # ----------------------------------------------------------------------
 # Limits
@@ -104,7 +101,7 @@ foreach {name limit} $::env(CLOCK_LIMITS) {
         set failed 1
     }
     set line [format "%-10s %-6s %7d %9.1f %9.1f %9.1f %9.1f %9.1f  %s" \
-                  $name $::env(CLOCK_CORNER) [dict size $times] $first $last $limit \
+                  $name $corner [dict size $times] $first $last $limit \
                   $skew $::env(CLOCK_SKEW_PS) $result]
     puts $report $line
     puts $line
@@ -112,9 +109,47 @@ foreach {name limit} $::env(CLOCK_LIMITS) {
     puts $report "    latest   $last_pin"
 }
 
-# SRAM clock pins, one line each
+# ----------------------------------------------------------------------
+# Port registers
+# ----------------------------------------------------------------------
+
+# Flops on a path to or from a port with a delay, against their own mean
+# arrival, as sign-off counts them
 puts $report ""
-puts $report [join $srams \n]
+set line [format "%-10s %-6s %7s %9s %9s %9s  %s" \
+              clock corner ports "mean ps" "off ps" "limit ps" result]
+puts $report $line
+puts $line
+foreach {name limit} $::env(CLOCK_LIMITS) {
+    set times {}
+    dict for {label pin} [port_registers $name] {
+        dict set times [get_full_name $pin] [dict get $sinks $name [get_full_name $pin]]
+    }
+    if {![dict size $times]} {
+        puts "clock check: no port registers on clock $name"
+        set failed 1
+        continue
+    }
+    set centre [mean [dict values $times]]
+    set farthest 0.0
+    set farthest_pin ""
+    dict for {pin time} $times {
+        if {abs($time - $centre) >= $farthest} {
+            set farthest     [expr {abs($time - $centre)}]
+            set farthest_pin $pin
+        }
+    }
+    set result pass
+    if {$farthest > $::env(CLOCK_PORT_SKEW_PS)} {
+        set result FAIL
+        set failed 1
+    }
+    set line [format "%-10s %-6s %7d %9.1f %9.1f %9.1f  %s" \
+                  $name $corner [dict size $times] $centre $farthest $::env(CLOCK_PORT_SKEW_PS) $result]
+    puts $report $line
+    puts $line
+    puts $report "    farthest $farthest_pin"
+}
 close $report
 
 exit $failed
