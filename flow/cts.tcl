@@ -85,13 +85,15 @@ clock_tree_synthesis \
     -max_skew  $clock_max_skew
 
 # ----------------------------------------------------------------------
-# SRAM clock pins on the register tree
+# SRAM clock pins one level above the flops
 # ----------------------------------------------------------------------
 
-# Each SRAM gets a copy of the leaf buffer nearest to its clock pin, fed
-# from the same net, so it is clocked at the level of the flops. Hanging
-# it on the leaf net itself stretches that net up to 50 um to the far
-# window macros and clocked them 150 ps late.
+# The SRAM inputs need 50 ps of hold, and at the level of the flops they
+# took about 1,900 hold buffers. Each SRAM is therefore driven by a copy
+# of the buffer one level above the leaf nearest to its pin, fed from
+# that buffer's own input net and placed at the pin, so it is clocked
+# about one stage early. Setup into the SRAMs has over 350 ps to spare,
+# and the read paths gain what the write paths lose.
 set leaves {}
 foreach flop $free_flops {
     lappend leaves [[[$flop getNet] getFirstOutput] getInst]
@@ -110,19 +112,21 @@ foreach iterm $sram_pins {
             set nearest_dist $dist
         }
     }
+    set parent [[[$nearest findITerm A] getNet] getFirstOutput]
+    set parent [$parent getInst]
 
-    set buffer [odb::dbInst_create $block [$nearest getMaster] "clkbuf_sram_$count"]
+    set buffer [odb::dbInst_create $block [$parent getMaster] "clkbuf_sram_$count"]
     set net    [odb::dbNet_create $block "clknet_sram_$count"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+    [$buffer findITerm A] connect [[$parent findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
     $buffer setLocation [expr {int($x)}] [expr {int($y)}]
     $buffer setPlacementStatus PLACED
 
-    puts [format "cts: %s/%s from a copy of %s, %.1f um away" \
-              [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$nearest getName] \
-              [expr {double($nearest_dist) / $dbu}]]
+    puts [format "cts: %s/%s from a copy of %s above %s, %.1f um away" \
+              [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] \
+              [$nearest getName] [expr {double($nearest_dist) / $dbu}]]
     incr count
 }
 detailed_placement
