@@ -45,6 +45,10 @@ proc delayed_ports {} {
 # Sinks
 # ----------------------------------------------------------------------
 
+proc is_sram {cell} {
+    [[sta::sta_to_db_inst $cell] getMaster] isBlock
+}
+
 # Clock pins of the rising-edge registers of a clock. SRAMs are sinks
 # unless macros is 0. Clock gates and dividers drive a clock and are
 # stations of the tree, not sinks.
@@ -55,7 +59,7 @@ proc clock_sinks {clock {macros 1}} {
             continue
         }
         set cell [get_cells -of_objects $pin]
-        if {!$macros && [get_property $cell is_macro]} {
+        if {!$macros && [is_sram $cell]} {
             continue
         }
         set drives_clock 0

@@ -53,7 +53,7 @@ foreach {name limit} $::env(CLOCK_LIMITS) {
         }
         dict set sinks $name [get_full_name $pin] [expr {($early + $late) / 2.0}]
         set kind flop
-        if {[get_property [get_cells -of_objects $pin] is_macro]} {
+        if {[is_sram [get_cells -of_objects $pin]]} {
             set kind sram
         }
         dict set kinds [get_full_name $pin] $kind
