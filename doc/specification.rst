@@ -436,6 +436,37 @@ clk        100 MHz         port ``clk``   shift
 axi_clk    562.5 MHz       clock gate     func
 =========  ==============  =============  ===========
 
+The tree is grown by the tree builder from the ``clk`` pin at the south
+centre. Before it is built, the registers on port paths are moved to a
+net under a root buffer of their own, so that they form one branch that
+is balanced within itself. A port register is a flop in the fan-out of
+an input or the fan-in of an output that has a delay in the functional
+mode, ``scan_in`` and ``scan_out`` included, which gives 897 registers
+on ``clk``. The registers behind the array, estimator and AXI clock
+gates stay behind their gate. Each SRAM clock pin is driven by a copy
+of the buffer one level above the leaf nearest to it, so that the SRAMs
+are clocked ahead of the flops that write them (runs/011-hold-buffers.rst).
+A trunk over the cost array with branches to the three macro groups was
+built by hand and gave either more skew or more insertion delay than
+this tree (runs/012-clock-trunk.rst).
+
+Every flop and SRAM clock pin must be reached within 350 ps (420 ps for
+``axi_clk``), with at most 80 ps of skew per clock, at SS and at FF. The
+registers on port paths must lie within 44.4 ps (5% of the period) of
+their own mean arrival at every corner. The arrival at a pin is taken
+midway between its early and late arrival. The finished layout gives
+the figures below (``make check-clock``, extracted wires,
+runs/013-clock-final.rst, commit a7b0354).
+
+=========  ======  =================  ========  ==============
+Clock      Corner  Insertion          Skew      Port registers
+=========  ======  =================  ========  ==============
+clk        SS      214.3 to 283.4 ps  69.1 ps   11.8 ps
+clk        FF      126.3 to 171.7 ps  45.5 ps   9.9 ps
+axi_clk    SS      237.6 to 242.7 ps  5.2 ps    2.9 ps
+axi_clk    FF      140.5 to 145.4 ps  4.9 ps    2.7 ps
+=========  ======  =================  ========  ==============
+
 5.2 Resets
 ----------
 
@@ -538,14 +569,8 @@ the supply pins are the M9 straps. M8 carries no supply, because any M8
 strap runs parallel to the rails and the macro stripes and cut the via
 stacks of the other net along its whole length (runs/001-power-grid.rst). The static drop is within 3% per rail,
 counting 1.5 mW per 128x64, 3 mW per 64x256 and 2 mW per 256x64 macro.
-The clock tree is planned from the south centre to a trunk over the
-array, with branches to the three macro groups, and must keep insertion
-delay at most 350 ps (420 ps for ``axi_clk``) and skew at most 80 ps over
-every flop and macro clock pin. The flow so far lets the tree builder
-grow the tree from the ``clk`` pin with a skew bound of 50 ps, and hangs
-each macro clock pin on a copy of its nearest leaf buffer
-(runs/002-clock-tree.rst). The trunk is not built as a structure of its
-own yet. SLVT cells are at most 32% of the cells.
+The clock enters at the south centre, and its tree and limits are given
+in section 5.1. SLVT cells are at most 32% of the cells.
 
 The buses wider than 64 bits have their stations, layers and repeater
 places in the bus plan document.

@@ -73,6 +73,11 @@ The clock check reports the finished layout as follows::
     clk        fast     10638     136.3     182.2     350.0      46.0      80.0  pass
     clk        fast       897     150.0      14.2      44.4  pass
 
+The clock stage measures the port registers again after its timing
+repair, which moves cells near them. On placement wires they lay within
+20.5 ps at SS and 14.5 ps at FF after the tree, and within 20.1 ps and
+14.3 ps after repair.
+
 The figures before and after are compared below. Hold buffers and cells
 are counted in the finished database without fill and taps.
 
