@@ -11,6 +11,10 @@ GATESYN  = gatesyn
 EQCHECK  = eqcheck
 PNR      = laypnr -no_init -no_splash -exit -threads $(PNR_THREADS)
 
+# The layout steps that take the layout tool's own commands, which the
+# stage scripts source
+export LAYOUT_STEPS = tools/layout.tcl
+
 TOOL_VERSIONS = $(shell $(GATESYN) --version | head -1) $(shell $(EQCHECK) --version | head -1)
 
 # ----------------------------------------------------------------------
