@@ -82,7 +82,7 @@ puts "cts: [llength $port_pins] of [dict size $port_registers] port registers on
 clock_tree_synthesis \
     -buf_list  $clock_buffers \
     -root_buf  $clock_root_buffer \
-    -max_skew  $clock_max_skew
+    {*}[clock_tree_bounds $clock_max_skew]
 
 # ----------------------------------------------------------------------
 # SRAM clock pins one level above the flops

@@ -30,15 +30,10 @@ detailed_route \
 # Repair on extracted wires
 # ----------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed_parasitics
 report_corners [file join $report_dir timing_routed.txt]
 
-repair_routed_timing \
-    -rounds       $repair_rounds \
-    -setup_margin $setup_margin \
-    -hold_margin  $hold_margin \
-    -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
-    -route_args   [list -droute_time_limit $route_time_limit]
+repair_routed $repair_rounds $setup_margin $hold_margin $route_time_limit
 
 report_corners [file join $report_dir timing_detail_route.txt]
 report_design_area

@@ -38,7 +38,7 @@ check_placement -verbose
 set antennas [check_antennas -report_file [file join $report_dir antenna.rpt]]
 puts "finish: $antennas antenna violations"
 
-detailed_route -check_only -output_drc [file join $report_dir drc.rpt]
+check_routed_rules [file join $report_dir drc.rpt]
 
 check_power_grid -net VDD
 check_power_grid -net VSS
@@ -57,7 +57,7 @@ write_verilog [file join $final_dir ime.v]
 # Timing on extracted wires
 # ----------------------------------------------------------------------
 
-extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+extract_routed_parasitics
 write_spef [file join $final_dir ime.spef]
 
 report_corners [file join $report_dir timing.txt]

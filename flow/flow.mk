@@ -30,7 +30,7 @@ script_6_global_place := flow/global_place.tcl
 script_7_scan_stitch  := flow/scan_stitch.tcl
 script_8_detail_place := flow/detail_place.tcl
 
-FLOW_COMMON := flow/settings.tcl flow/stage.tcl
+FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_STEPS)
 
 # A stage reruns when the content of its inputs changes, never on dates.
 $(PLACE_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST) FORCE

@@ -14,6 +14,9 @@ if {[info exists ::env(PNR_THREADS)]} {
     set_thread_count $::env(PNR_THREADS)
 }
 
+# Steps that take the layout tool's own commands
+source $::env(LAYOUT_STEPS)
+
 # A checkpoint of this flow lies in its own folder, or earlier in the
 # placement folder.
 proc stage_file {name} {

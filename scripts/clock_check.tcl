@@ -17,6 +17,7 @@ foreach name {CLOCK_DB CLOCK_CORNER CLOCK_LIBS CLOCK_SDC CLOCK_WIRES CLOCK_LIMIT
 }
 
 source [file join [file dirname [info script]] .. flow clock_ports.tcl]
+source $::env(LAYOUT_STEPS)
 
 foreach lib $::env(CLOCK_LIBS) {
     read_liberty $lib
@@ -29,7 +30,7 @@ source $::env(PLATFORM_DIR)/setRC.tcl
 switch -- $::env(CLOCK_WIRES) {
     placement      { estimate_parasitics -placement }
     global_routing { estimate_parasitics -global_routing }
-    extraction     { extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules }
+    extraction     { extract_routed_parasitics }
     default        { puts "clock check: unknown CLOCK_WIRES $::env(CLOCK_WIRES)"; exit 2 }
 }
 
