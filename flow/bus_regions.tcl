@@ -281,3 +281,18 @@ proc drop_bus_regions {block} {
         odb::dbRegion_destroy $region
     }
 }
+
+# The clock tree stage legalizes its buffers among the station registers,
+# which sit packed along the region edges, and moved one of them 6.5 um
+# out of its region. Once the regions are gone, the station registers are
+# therefore fixed where placement left them.
+proc fix_bus_stations {block stations} {
+    set count 0
+    dict for {station insts} [bus_station_members $block $stations] {
+        foreach inst $insts {
+            $inst setPlacementStatus FIRM
+            incr count
+        }
+    }
+    puts "bus regions: $count station registers fixed"
+}

@@ -85,22 +85,38 @@ clock_tree_synthesis \
     {*}[clock_tree_bounds $clock_max_skew]
 
 # ----------------------------------------------------------------------
-# SRAM clock pins one level above the flops
+# SRAM clock pins one level above the flops where skew allows
 # ----------------------------------------------------------------------
 
 # The SRAM inputs need 50 ps of hold, and at the level of the flops they
 # took about 1,900 hold buffers. Each SRAM is therefore driven by a copy
-# of the buffer one level above the leaf nearest to its pin, fed from
-# that buffer's own input net and placed at the pin, so it is clocked
-# about one stage early. Setup into the SRAMs has over 350 ps to spare,
-# and the read paths gain what the write paths lose.
+# of the buffer one level above the leaf nearest to its pin, so it is
+# clocked about one stage early. Where that level comes more than
+# sram_early_window before the latest leaf, the skew limit binds and the
+# SRAM gets a copy of the leaf itself. Setup into the SRAMs has over
+# 300 ps to spare.
+set sram_early_window 50
+
 set leaves {}
 foreach flop $free_flops {
     lappend leaves [[[$flop getNet] getFirstOutput] getInst]
 }
 set leaves [lsort -unique $leaves]
 
-set count 0
+set ::clock_tree_built 1
+read_sdc $::env(SYNTH_SDC)
+estimate_parasitics -placement
+
+proc output_arrival {inst} {
+    clock_arrival [get_pins [$inst getName]/Y] clk slow
+}
+
+set latest_leaf [tcl::mathfunc::max {*}[lmap leaf $leaves { output_arrival $leaf }]]
+puts [format "cts: latest leaf output at %.1f ps, SRAM levels no earlier than %.1f ps" \
+          $latest_leaf [expr {$latest_leaf - $sram_early_window}]]
+
+# Every choice is made on the tree as built, before any copy loads it.
+set sources {}
 foreach iterm $sram_pins {
     lassign [pin_centre $iterm] x y
     set nearest NULL
@@ -112,21 +128,31 @@ foreach iterm $sram_pins {
             set nearest_dist $dist
         }
     }
-    set parent [[[$nearest findITerm A] getNet] getFirstOutput]
-    set parent [$parent getInst]
+    set parent [[[[$nearest findITerm A] getNet] getFirstOutput] getInst]
+    set source $parent
+    if {[output_arrival $parent] < $latest_leaf - $sram_early_window} {
+        set source $nearest
+    }
+    lappend sources $source
+    puts [format "cts: %s/%s from a copy of %s (%s level, %.1f ps), %.1f um from leaf %s" \
+              [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$source getName] \
+              [expr {$source eq $parent ? "upper" : "leaf"}] [output_arrival $source] \
+              [expr {double($nearest_dist) / $dbu}] [$nearest getName]]
+}
 
-    set buffer [odb::dbInst_create $block [$parent getMaster] "clkbuf_sram_$count"]
+# A copy stands beside the buffer that it copies, so that it adds only a
+# short stub to that buffer's input net and drives the wire to the SRAM
+# alone.
+set count 0
+foreach iterm $sram_pins source $sources {
+    set buffer [odb::dbInst_create $block [$source getMaster] "clkbuf_sram_$count"]
     set net    [odb::dbNet_create $block "clknet_sram_$count"]
     $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$parent findITerm A] getNet]
+    [$buffer findITerm A] connect [[$source findITerm A] getNet]
     [$buffer findITerm Y] connect $net
     $iterm connect $net
-    $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+    $buffer setLocation {*}[$source getLocation]
     $buffer setPlacementStatus PLACED
-
-    puts [format "cts: %s/%s from a copy of %s above %s, %.1f um away" \
-              [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$parent getName] \
-              [$nearest getName] [expr {double($nearest_dist) / $dbu}]]
     incr count
 }
 detailed_placement

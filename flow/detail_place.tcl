@@ -72,6 +72,7 @@ foreach row [bus_station_rows $block $bus_stations $bus_members $plan_boxes] {
 close $station_file
 
 drop_bus_regions $block
+fix_bus_stations $block $bus_stations
 
 write_stage 8_detail_place
 write_verilog [file join $place_dir ime.v]
