@@ -532,12 +532,38 @@ Crossing        west column, centre, east      one slice each
 
 Macro pins sit on one long edge on M4, so every macro faces a channel.
 Signals route on M2 to M7 (M1 holds only cell pins and rails) and over
-the macros on M5 to M7. The power grid has rails on M1 and M2 and straps
-on M9 joined to the rails and the macro supply stripes by via stacks, and
-the supply pins are the M9 straps. M8 carries no supply, because any M8
-strap runs parallel to the rails and the macro stripes and cut the via
-stacks of the other net along its whole length (runs/001-power-grid.rst). The static drop is within 3% per rail,
-counting 1.5 mW per 128x64, 3 mW per 64x256 and 2 mW per 256x64 macro.
+the macros on M5 to M7.
+
+The supply layers of the grid are listed below. The supply pins are the
+M9 straps.
+
+=====  ========  ======================================================
+Layer  Width     Shapes
+=====  ========  ======================================================
+M1     0.018 um  rails on every row edge, VDD and VSS in turn
+M2     0.018 um  rails over the M1 rails
+M8     0.144 um  one strap over every rail and every SRAM supply stripe
+                 (M4), on the net of the rail or stripe
+M9     1.2 um    VDD and VSS straps 2.7 um apart, 5.4 um pitch, placed
+                 so that every channel holds both nets
+=====  ========  ======================================================
+
+Every rail and SRAM stripe is joined by a via stack to each M9 strap of
+its net that crosses it, and by a second stack to its own M8 strap under
+each M9 strap of the other net, so a rail is fed every 2.7 um. The M8
+straps are kept narrow because the stacks of the other net pass M8 at
+the neighbouring rail 0.27 um away. The static drop must stay within 3%
+per rail, counting 1.5 mW per 128x64, 3 mW per 64x256 and 2 mW per
+256x64 macro. Sign-off measured 1.06% (7.4 mV) on VDD and 0.98% (6.85
+mV) on VSS with the workload's 131.3 mW (runs/030-m8-power-grid.rst,
+commit fee1939), against 1.91% and 0.90% with M9 straps alone
+(runs/009-signoff.rst, commit f744042). Both worst points lie at the
+west end of the rows between the first two window slots, where the first
+4.6 um of the core hold no M9 strap. Neighbouring M8 straps stand 0.126 um apart, closer
+than the 1 um that the kit's deck asks beside an M8 wire of 1 um or more
+(M8.S.8). Sign-off counts that rule among those that stock blocks break
+and does not judge it.
+
 The clock tree is planned from the south centre to a trunk over the
 array, with branches to the three macro groups, and must keep insertion
 delay at most 350 ps (420 ps for ``axi_clk``) and skew at most 80 ps over
