@@ -130,25 +130,10 @@ proc stack_model {swire centre} {
     return $model
 }
 
-# Copy of the model stack at one place
-proc draw_stack {swire model x y} {
-    foreach part $model {
-        if {[lindex $part 0] eq "via"} {
-            odb::dbSBox_create $swire [lindex $part 1] $x $y STRIPE
-        } else {
-            lassign $part - layer left bottom right top
-            odb::dbSBox_create $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] \
-                [expr {$x + $right}] [expr {$y + $top}] DRCFILL
-        }
-    }
-}
-
 # One M8 strap over each horizontal box, and a stack from the box up to it
 # at every M9 strap of the other net where that net has a stack within
-# reach on both sides, so that no new vertical track is taken. With an
-# end limit, a box end farther than that from its first stack gets one
-# more stack halfway.
-proc draw_straps {net_name other_name boxes reach {end_limit {}}} {
+# reach on both sides, so that no new vertical track is taken.
+proc draw_straps {net_name other_name boxes reach} {
     global m8 m8_strap_width dbu swires stacks straps pads
     set swire [dict get $swires $net_name]
     set half  [expr {round($m8_strap_width * $dbu / 2)}]
@@ -181,12 +166,9 @@ proc draw_straps {net_name other_name boxes reach {end_limit {}}} {
     }
 
     set added 0
-    set end_stacks 0
     foreach box $boxes {
         lassign $box x1 y1 x2 y2
         set y [expr {($y1 + $y2) / 2}]
-        set rail_left  $x1
-        set rail_right $x2
         if {[dict exists $ends $y]} {
             foreach extent [dict get $ends $y] {
                 lassign $extent left right
@@ -199,13 +181,6 @@ proc draw_straps {net_name other_name boxes reach {end_limit {}}} {
             }
         }
         odb::dbSBox_create $swire $m8 $x1 [expr {$y - $half}] $x2 [expr {$y + $half}] STRIPE
-
-        set fed {}
-        foreach x [dict get $straps $net_name] {
-            if {[dict exists $stacks $net_name [list $x $y]]} {
-                lappend fed $x
-            }
-        }
         foreach x [dict get $straps $other_name] {
             if {$x - $x1 < $dbu || $x2 - $x < $dbu} {
                 continue
@@ -214,27 +189,20 @@ proc draw_straps {net_name other_name boxes reach {end_limit {}}} {
                 ![dict exists $stacks $other_name [list $x [expr {$y + $reach}]]]} {
                 continue
             }
-            draw_stack $swire $model $x $y
-            lappend fed $x
+            foreach part $model {
+                if {[lindex $part 0] eq "via"} {
+                    odb::dbSBox_create $swire [lindex $part 1] $x $y STRIPE
+                } else {
+                    lassign $part - layer left bottom right top
+                    odb::dbSBox_create $swire $layer [expr {$x + $left}] [expr {$y + $bottom}] \
+                        [expr {$x + $right}] [expr {$y + $top}] DRCFILL
+                }
+            }
             incr added
         }
-
-        if {$end_limit eq {} || $fed eq {}} {
-            continue
-        }
-        set limit [expr {round($end_limit * $dbu)}]
-        set fed   [lsort -integer $fed]
-        if {[lindex $fed 0] - $rail_left > $limit} {
-            draw_stack $swire $model [expr {($rail_left + [lindex $fed 0]) / 2}] $y
-            incr end_stacks
-        }
-        if {$rail_right - [lindex $fed end] > $limit} {
-            draw_stack $swire $model [expr {($rail_right + [lindex $fed end]) / 2}] $y
-            incr end_stacks
-        }
     }
-    puts [format "M8 straps of %s: %d boxes, %d new stacks and %d at box ends, of %d vias" \
-              $net_name [llength $boxes] $added $end_stacks [llength [lsearch -all -index 0 $model via]]]
+    puts [format "M8 straps of %s: %d boxes, %d new stacks of %d vias" $net_name [llength $boxes] $added \
+              [llength [lsearch -all -index 0 $model via]]]
 }
 
 # Rails
@@ -246,7 +214,7 @@ foreach {net_name other_name} {VDD VSS VSS VDD} {
             lappend rails [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
         }
     }
-    draw_straps $net_name $other_name $rails $row_height $stack_end_limit
+    draw_straps $net_name $other_name $rails $row_height
 }
 
 # SRAM supply stripes

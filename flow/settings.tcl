@@ -85,9 +85,6 @@ set cut_pitch           0.114
 set stack_columns       4
 set m8_strap_width      0.144
 set sram_stripe_pitch   0.768
-# The first M9 strap pair lies 4.6 um inside the west core edge, so a
-# rail end farther than this from its first stack gets a stack of its own.
-set stack_end_limit     4.0
 set m8_resistance       8.4e-3
 set m9_resistance       8.9e-3
 
