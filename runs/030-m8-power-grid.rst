@@ -36,9 +36,10 @@ same net and then gave up on the rails::
 
 With an added M2 to M8 connection, its failed-via report listed 22,642
 obstructed M2 to M9 stacks and 1,631 M2 to M8 vias removed again, and
-the power grid check found 833 VDD parts cut off from the straps. It
-cannot join two parallel layers, and this is also why the trial of run
-001 lost its rail sections in the current bank channel.
+the power grid check found 833 VDD parts cut off from the straps. The
+generator cannot join two parallel layers either. The same obstruction
+is the likely cause of the rail sections that the trial of run 001 lost
+in the current bank channel.
 
 3. Fix
 ======
@@ -125,7 +126,38 @@ global route as run 009 (placed slack +50.3 ps), so the change comes from
 the stacks and not from M8 itself. That trial adds no path that M9 lacks,
 because sign-off feeds every M9 strap, and it was not kept.
 
-5. Not checked
+5. Stacks at the west rail ends
+===============================
+
+Commit 9850fd3 gave each rail end more than 4 um from its first stack one
+more stack halfway, which the 36 VDD and 43 VSS rail ends at the west
+core edge (4.655 um) and three VSS ends at the east edge met. The
+finished layout is compared below with the one of commit fee1939.
+
+============================  ===================  ===================
+Figure                        Commit fee1939       Commit 9850fd3
+============================  ===================  ===================
+Static drop, VDD              1.06% (7.4 mV)       0.44% (3.11 mV)
+Static drop, VSS              0.98% (6.85 mV)      0.44% (3.06 mV)
+Setup at SS (sign-off)        +24.2 ps             +16.8 ps
+Hold at FF (sign-off)         +9.4 ps              +9.1 ps
+``clk`` skew, SS              53.1 ps              80.1 ps
+Grid and routing checks       pass                 pass
+DRC markers judged            0                    0
+============================  ===================  ===================
+
+The worst VSS point moved to a clock buffer of the current bank
+(``clkbuf_3_1_0_clk`` at 155.358, 133.92 um). The new placement gave a
+clock tree whose skew at SS misses the 80 ps of ``make check-clock``::
+
+    clk        slow     10745     232.7     312.8     350.0      80.1      80.0  FAIL
+
+The clock stage is not part of this change, and run 009 already stood at
+78.6 ps, so the miss comes from the tree builder on a new placement.
+Commit e4e297d took the end stacks back, and the grid as built is that of
+commit fee1939.
+
+6. Not checked
 ==============
 
 The DRC deck ran on 92 of the die's 459 windows. Every pair of M8 straps
@@ -136,7 +168,9 @@ judge. Its stock markers went from 111,774 in 17 rules to 174,287 in 16,
 when the deck ran on a 43 x 12 um clip of the old layout, no longer
 appears.
 
-Sign-off feeds each net over its 47 M9 straps, so the gain of the M8
-straps for a feed from bumps (``power.sources``) is not measured. Current
+The sign-off clock check, whose port register skew stands on the pending
+list, was not run on the new layout. Sign-off feeds each net over its 47
+M9 straps, so the gain of the M8 straps for a feed from bumps
+(``power.sources``) is not measured. Current
 density is not judged, and the SRAM power is the estimate of the
 specification.
