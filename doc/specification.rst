@@ -561,10 +561,11 @@ commit fee1939), against 1.91% and 0.90% with M9 straps alone
 west end of the rows between the first two window slots, where the first
 4.6 um of the core hold no M9 strap. One more stack at each of those rail
 ends took both rails to 0.44% (commit 9850fd3), but that layout missed
-the 80 ps clock skew limit by 0.1 ps, so the grid is built without them. Neighbouring M8 straps stand 0.126 um apart, closer
-than the 1 um that the kit's deck asks beside an M8 wire of 1 um or more
-(M8.S.8). Sign-off counts that rule among those that stock blocks break
-and does not judge it.
+the 80 ps clock skew limit by 0.1 ps, so the grid is built without them.
+Neighbouring M8 straps stand 0.126 um apart, closer than the 1 um that
+the kit's deck asks beside an M8 wire of 1 um or more (M8.S.8).
+Sign-off counts that rule among those that stock blocks break and does
+not judge it.
 
 The clock tree is planned from the south centre to a trunk over the
 array, with branches to the three macro groups, and must keep insertion
