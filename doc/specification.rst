@@ -590,9 +590,11 @@ mV) on VSS with the workload's 131.3 mW (runs/030-m8-power-grid.rst,
 commit fee1939), against 1.91% and 0.90% with M9 straps alone
 (runs/009-signoff.rst, commit f744042). Both worst points lie at the
 west end of the rows between the first two window slots, where the first
-4.6 um of the core hold no M9 strap. One more stack at each of those rail
-ends took both rails to 0.44% (commit 9850fd3), but that layout missed
-the 80 ps clock skew limit by 0.1 ps, so the grid is built without them.
+4.6 um of the core hold no M9 strap. One more stack at each of those rail ends took both rails to 0.44%
+(commit 9850fd3), but on the finished block it also gave 64.1 ps of
+clock skew and +28.2 ps of setup at SS, against 49.9 ps and +41.1 ps
+without it (runs/060-integration.rst), so the grid is built without
+those stacks.
 Neighbouring M8 straps stand 0.126 um apart, closer than the 1 um that
 the kit's deck asks beside an M8 wire of 1 um or more (M8.S.8).
 Sign-off counts that rule among those that stock blocks break and does

@@ -170,7 +170,11 @@ check-cts: $(ROUTE_DIR)/9_cts.odb
 	$(call check_clock,9_cts,placement,slow,$(LIB_SLOW))
 	$(call check_clock,9_cts,placement,fast,$(LIB_FAST))
 
+# The per-pin reports of the finished block go to the hand-off folder too.
 check-clock: $(ROUTE_DIR)/12_finish.odb
-	@mkdir -p $(ROUTE_DIR)/reports
+	@mkdir -p $(ROUTE_DIR)/reports $(HANDOFF_DIR)/clock
 	$(call check_clock,12_finish,extraction,slow,$(LIB_SLOW))
+	$(call check_clock,12_finish,extraction,typical,$(LIB_TYPICAL))
 	$(call check_clock,12_finish,extraction,fast,$(LIB_FAST))
+	cp $(foreach corner,slow typical fast,$(ROUTE_DIR)/reports/clock_pins_12_finish_$(corner).txt \
+	    $(ROUTE_DIR)/reports/clock_12_finish_$(corner).txt) $(HANDOFF_DIR)/clock/
