@@ -102,6 +102,7 @@ clean-synth:
 
 SIGNOFF_CONFIG  = signoff/$(DESIGN).toml
 SIGNOFF_THREADS = 8
+SIGNOFF_FLAGS   =
 CI_DIR          = $(BUILD)/ci
 
 # Specification, bench, coverage and mutants on the RTL
@@ -148,5 +149,6 @@ signoff: final
 	$(MAKE) scan-shift   || status=1; \
 	$(MAKE) check-bus    || status=1; \
 	$(MAKE) handoff      || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-handoff || status=1; \
 	exit $$status
