@@ -444,8 +444,12 @@ an input or the fan-in of an output that has a delay in the functional
 mode, ``scan_in`` and ``scan_out`` included, which gives 897 registers
 on ``clk``. The registers behind the array, estimator and AXI clock
 gates stay behind their gate. Each SRAM clock pin is driven by a copy
-of the buffer one level above the leaf nearest to it, so that the SRAMs
-are clocked ahead of the flops that write them (runs/011-hold-buffers.rst).
+of the buffer one level above the leaf nearest to it, so that the SRAM
+is clocked ahead of the flops that write it and its inputs need fewer
+hold buffers (runs/011-hold-buffers.rst). Where that level arrives more
+than 50 ps before the latest leaf, the copy is of the leaf itself, so
+that the SRAMs keep within the skew limit. Each copy stands beside the
+buffer that it copies (runs/060-integration.rst).
 A trunk over the cost array with branches to the three macro groups was
 built by hand and gave either more skew or more insertion delay than
 this tree (runs/012-clock-trunk.rst).

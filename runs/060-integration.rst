@@ -94,12 +94,27 @@ Trial t1 is commit 9dd7a27 with the copies at the SRAM pins, and trial b
 is commit 3b39928 with the rail end stacks of commit 9850fd3. Neither was
 committed as such.
 
-5. Not checked
+5. Sign-off of the first step
+=============================
+
+``signoff run signoff/ime.toml --record`` on the layout of commit 18c5dbf
+(clock branch and bus regions, M9 grid) ended in 59.4 minutes on 8
+threads with::
+
+    SIGNOFF PASS ime: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+It gave +25.2 ps of setup at SS, +9.8 ps of hold at FF, 18.2 ps of port
+register skew, 56.4 ps of clock skew over the flops, a static drop of
+1.82% and 131.6 mW. That layout still failed the project's own bus check
+and stood 1.1 ps inside the 80 ps skew limit with its SRAMs, which the
+later steps mend. Its figures in runs/signoff.csv were replaced by those
+of the sign-off of the final layout (run 061).
+
+6. Not checked
 ==============
 
 The leaf level costs hold buffers at the SRAM inputs, which need 50 ps of
 hold: the finished block has about 1,060 more hold buffers than with
 every SRAM one level up. The last global route of commit 3b39928 leaves
 4 tracks of overflow on 4 gcell edges, which detailed routing resolves
-with no violation. The whole sign-off of the integrated layout is run
-061.
+with no violation. The whole sign-off of the final layout is run 061.
