@@ -455,20 +455,24 @@ built by hand and gave either more skew or more insertion delay than
 this tree (runs/012-clock-trunk.rst).
 
 Every flop and SRAM clock pin must be reached within 350 ps (420 ps for
-``axi_clk``), with at most 80 ps of skew per clock, at SS and at FF. The
+``axi_clk``), with at most 80 ps of skew per clock, at every corner. The
 registers on port paths must lie within 44.4 ps (5% of the period) of
 their own mean arrival at every corner. The arrival at a pin is taken
 midway between its early and late arrival. The finished layout gives
-the figures below (``make check-clock``, extracted wires,
-runs/013-clock-final.rst, commit a7b0354).
+the figures below (``make check-clock``, extracted wires, every flop and
+SRAM clock pin, runs/061-signoff.rst, layout of commit 3ab9f81). The
+per-pin report is handed off with the views (``clock/`` in the hand-off
+folder).
 
 =========  ======  =================  ========  ==============
 Clock      Corner  Insertion          Skew      Port registers
 =========  ======  =================  ========  ==============
-clk        SS      214.3 to 283.4 ps  69.1 ps   11.8 ps
-clk        FF      126.3 to 171.7 ps  45.5 ps   9.9 ps
-axi_clk    SS      237.6 to 242.7 ps  5.2 ps    2.9 ps
-axi_clk    FF      140.5 to 145.4 ps  4.9 ps    2.7 ps
+clk        SS      223.6 to 273.5 ps  49.9 ps   10.3 ps
+clk        TT      168.8 to 203.1 ps  34.3 ps   9.2 ps
+clk        FF      135.8 to 169.2 ps  33.4 ps   9.5 ps
+axi_clk    SS      241.7 to 247.2 ps  5.4 ps    3.7 ps
+axi_clk    TT      181.6 to 187.0 ps  5.3 ps    3.5 ps
+axi_clk    FF      147.5 to 152.8 ps  5.2 ps    3.4 ps
 =========  ======  =================  ========  ==============
 
 5.2 Resets
