@@ -39,6 +39,8 @@ Check                  Result
                        flops)
 ``make check-bus``     9 of 9 stations in their regions, every stage met
 ``make handoff``       606 pins, 567 timed ports within 2 ps in every view
+``check-handoff``      standalone constraints give +41.4 ps of setup and
+                       +10.5 ps of hold, within 5 ps of sign-off's
 =====================  ==================================================
 
 3. Figures
@@ -47,26 +49,26 @@ Check                  Result
 The main figures of the run are compared below with those of the last
 whole sign-off of the earlier layout (run 009, commit f744042).
 
-=========================  ===============  ===============
-Figure                     Run 009          Run 061
-=========================  ===============  ===============
-Verdict                    FAIL (clocks)    PASS
-Setup slack, worst         +30.4 ps         +44.3 ps
-Hold slack, worst          +10.5 ps         +9.8 ps
-Clock latency, mean        248.9 ps         255.4 ps
-Clock skew (flops)         64.5 ps          29.5 ps
-Port register skew         45.1 ps          12.0 ps
-Clock slew                 28.6 ps          24.8 ps
-Power (workload)           131.3 mW         133.1 mW
-Static IR drop, worst      1.91% (13.3 mV)  1.24% (8.7 mV)
-Placed cells               86,477           88,196
-Utilization                52.9%            53.2%
-Router violations          0                0
-DRC markers judged         0                0
-DRC markers of stock rules 111,774          177,012
-Mutants killed             93.3%            96.7%
-Lines, branches covered    99.6%, 99.3%     99.6%, 99.3%
-=========================  ===============  ===============
+============================  ===============  ===============
+Figure                        Run 009          Run 061
+============================  ===============  ===============
+Verdict                       FAIL (clocks)    PASS
+Setup slack, worst            +30.4 ps         +44.3 ps
+Hold slack, worst             +10.5 ps         +9.8 ps
+Clock latency, mean           248.9 ps         255.4 ps
+Clock skew (flops)            64.5 ps          29.5 ps
+Port register skew            45.1 ps          12.0 ps
+Clock slew                    28.6 ps          24.8 ps
+Power (workload)              131.3 mW         133.1 mW
+Static IR drop, worst         1.91% (13.3 mV)  1.24% (8.7 mV)
+Placed cells                  86,477           88,196
+Utilization                   52.9%            53.2%
+Router violations             0                0
+DRC markers judged            0                0
+DRC markers of stock rules    111,774          177,012
+Mutants killed                93.3%            96.7%
+Lines, branches covered       99.6%, 99.3%     99.6%, 99.3%
+============================  ===============  ===============
 
 The stock-rule markers rose with the M8 straps, whose 0.126 um spacing
 breaks M8.S.8 of the kit's deck, a rule that the technology LEF does
