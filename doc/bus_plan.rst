@@ -173,22 +173,25 @@ cell that is not a station register joins the region that it stands in,
 or none. The clock tree and the later repairs add cells that join no
 group, so the regions are removed at the end of detailed placement,
 which writes the stations against their regions to
-``build/place/reports/bus_stations.txt``.
+``build/place/reports/bus_stations.txt``. The 5,446 station registers
+are then fixed, and the legalizer of the later stages places the clock
+and repair buffers around them (runs/060-integration.rst).
 
 The placement boxes lie 4 um inside the regions of section 4.2, because
 after placement the clock tree stage moved station registers by up to
 3.6 um in the layout of run 009. Since cost selection takes the east
 half of the array, the array's own box ends at the channel centre, and a
-station of the array may stand in either box. The boxes of the layout in section 4.5 are
-listed below with the cells that they took from global placement.
+station of the array may stand in either box. The boxes of the layout
+in section 4.5 are listed below with the cells that they took from
+global placement.
 
 ===============  ================  ================  ======
 Box              x (um)            y (um)            Cells
 ===============  ================  ================  ======
-Window column    23.04 to 26.89    6.16 to 158.00    1,333
-Current channel  132.99 to 152.98  120.64 to 159.62  2,514
-Array            51.61 to 142.99   6.16 to 112.64    34,856
-Cost selection   146.99 to 234.36  6.16 to 112.64    26,546
+Window column    23.04 to 26.89    6.16 to 158.00    1,332
+Current channel  132.99 to 152.98  120.64 to 159.62  2,500
+Array            51.61 to 142.99   6.16 to 112.64    34,876
+Cost selection   146.99 to 234.36  6.16 to 112.64    26,530
 ===============  ================  ================  ======
 
 4.4 Stations
@@ -222,9 +225,8 @@ select_inputs  ``u_cost_select/comp_scaled``, ``plain_sad``,         cost select
 4.5 Result
 ----------
 
-The check was run on the finished layout of commit 2e0108c
-(runs/020-bus-regions.rst). Every station lies in its region, as listed
-below.
+The check ran in the whole sign-off of run 061, on the finished layout
+of commit 3ab9f81. Every station lies in its region, as listed below.
 
 =============  ===============  =========  ======  ===========  ======
 Station        Region           Registers  Inside  Distance um  Result
@@ -240,43 +242,40 @@ accumulators   array            768        768     0            pass
 select_inputs  cost selection   800        800     0            pass
 =============  ===============  =========  ======  ===========  ======
 
-After the clock tree and routing, the farthest register (of
-current_beat) stands 1.7 um outside its placement box, which leaves
-2.3 um of the margin.
-
 Every bus meets the period of 888.9 ps. The worst routed stage of each
-bus is listed below, with the figure of the layout of run 009 (commit
-f744042), on which every station but three missed its region.
+bus is listed below, with the figure of the layout of run 020 (commit
+2e0108c), the first on which every station stood in its region.
 
 =====  ================================  ========  =========  ===========
-Bus    Worst stage                       Slack ps  Of period  Run 009 ps
+Bus    Worst stage                       Slack ps  Of period  Run 020 ps
 =====  ================================  ========  =========  ===========
-B1     ``ref_data`` to window_beat       157.5     17.7%      149.8
-B2     window_beat to window macros      319.1     35.9%      364.1
-B3     window macros to distribution     216.0     24.3%      229.1
-B4     distribution to lanes             29.0      3.3%       29.3
-B5     ``cur_data`` to current_beat      242.2     27.2%      250.7
-B6     current_beat to current macros    376.5     42.4%      414.6
-B7     current_rows to lanes             25.0      2.8%       27.1
-B8     accumulators to select_inputs     39.7      4.5%       54.7
+B1     ``ref_data`` to window_beat       123.6     13.9%      157.5
+B2     window_beat to window macros      230.6     25.9%      319.1
+B3     window macros to distribution     267.2     30.1%      216.0
+B4     distribution to lanes             43.8      4.9%       29.0
+B5     ``cur_data`` to current_beat      250.2     28.1%      242.2
+B6     current_beat to current macros    461.3     51.9%      376.5
+B7     current_rows to lanes             43.2      4.9%       25.0
+B8     accumulators to select_inputs     55.4      6.2%       39.7
 =====  ================================  ========  =========  ===========
 
 The stages into the lane registers remain the tightest, and B3, which
-section 3 expected to be the tightest, has 216.0 ps to spare. The worst
-B8 path now ends at ``comp_scaled[250]``, whose registers at both ends
-stand where they stood in run 009. It went from +62.6 to +39.7 ps,
-because the gain product between them took 17.5 ps longer and the
-launch clock came 7.7 ps later, against 2.2 ps at capture. No bus stage
-sets the block's worst setup slack at SS, which is +21.8 ps in the
-multiplier strip by the finish stage's report and +28.2 ps by the
-sign-off slack check.
+section 3 expected to be the tightest, has 267.2 ps to spare. The stages
+from window_ports and current_ports to their macros and the first stage
+of B7, from the current macros to current_rows, have 373.1, 549.2 and
+423.8 ps. No bus stage
+sets the block's worst setup slack at SS, which is +41.1 ps by the
+finish stage's report and +44.3 ps by the sign-off slack check
+(run 061).
 
-The check was seen to fail on bad inputs. On this layout, a copy of the
-region file with the cost selection region moved 10 um east leaves 87
-select inputs outside (6.32 um), and with every region shrunk by 4.5 um
-all nine stations miss. On the layout of run 009, a copy of the
+The check was seen to fail on bad inputs. On the layout of run 020, a
+copy of the region file with the cost selection region moved 10 um east
+left 87 select inputs outside (6.32 um), and with every region shrunk by
+4.5 um all nine stations missed. On the layout of run 009, a copy of the
 constraints with the period cut to 838.9 ps failed B4, B7 (into the
-lanes) and B8 at -16.8, -26.4 and -4.5 ps.
+lanes) and B8 at -16.8, -26.4 and -4.5 ps. The distance of a register
+from its placement box was measured on the layout of run 020 only, where
+the farthest (of current_beat) stood 1.7 um outside its box.
 
 The check leaves the layers and repeaters of section 3 unchecked, and
 also the port places and hold.
