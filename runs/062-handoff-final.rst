@@ -16,9 +16,13 @@ frozen RTL, ran the project's checks, ``make handoff``, the whole
 sign-off of run 061 and then ``make check-handoff``. Its DEF is byte for
 byte that of the layout of commit 3b39928 in runs/060-integration.rst.
 The views took about a minute, and their read-back in ``make handoff``
-17 s. This record reads the views in ``build/handoff`` as integration
-would, and holds them to the views of run 040 (commit 61e9e9b, layout of
-commit f744042).
+17 s. The sign-off ended with::
+
+    SIGNOFF PASS ime: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+This record reads the views in ``build/handoff`` as integration would,
+and holds them to the views of run 040 (commit 61e9e9b, layout of commit
+f744042).
 
 The hand-off scripts are those of run 040, with the GDS check of commit
 635a92c. Since then ``make handoff`` also copies the clock reports of
@@ -141,8 +145,8 @@ where run 030 found it.
 =======================================
 
 The per-interface figures of doc/integration.rst come from two more
-sessions per corner in the layout tool's timer, on one thread, with the
-handed-off netlist and SPEF. The first read ``ime_func_ss.sdc`` or
+sessions at SS and two at FF in the layout tool's timer, on one thread,
+with the handed-off netlist and SPEF. The first read ``ime_func_ss.sdc`` or
 ``ime_func_ff.sdc`` and wrote the setup and hold slack of every port.
 It gave the same worst slacks as the read-back (+41.4 ps setup at SS and
 +10.5 ps hold at FF). The second read ``constraints/func.sdc`` with the
