@@ -19,7 +19,11 @@ Area is that of the cells and SRAMs without fill, in um2. Runs 001 to
 004 used the 57,648-cell netlist, run 005 the 75,015-cell one and run
 007 and 008 the 75,295-cell one, and run 000 is the first
 synthesis, whose slack is the synthesis estimate. Runs 001 and 006 give
-the placed timing, before and after the placement fixes.
+the placed timing, before and after the placement fixes. Runs 013 and
+030 (second row) give the sign-off timing checks alone. From run 010 on,
+Overflow is what the last global route leaves before detailed routing,
+which resolves it, and the area of the sign-off rows is sign-off's cell
+area plus the SRAMs. The overflow of runs 010 and 011 was not kept.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
@@ -34,4 +38,16 @@ Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC 
 007  2026-12-21  de4d27b  final         +23.6    0.0       +10.1  0         0     22,025
 008  2026-12-21  f744042  final         +27.1    0.0       +10.8  0         0     21,836
 009  2026-12-21  f744042  sign-off      +30.4    0.0       +10.5  0         0     21,834
+010  2026-12-21  cba96c1  final         +19.7    0.0       +10.4  n/a       0     21,822
+011  2026-12-21  d8b53d4  final         +18.5    0.0       +10.9  n/a       0     21,857
+012  2026-12-21  d8b53d4  clock tree    n/a      n/a       n/a    n/a       n/a   n/a
+013  2026-12-21  a7b0354  timing        +20.4    0.0       +10.6  1         0     21,857
+020  2026-12-21  2e0108c  placement     +51.2    0.0       n/a    n/a       n/a   21,133
+020  2026-12-21  2e0108c  final         +21.8    0.0       +10.1  2         0     21,849
+030  2026-12-21  fee1939  final         +16.9    0.0       +10.1  31        0     21,799
+030  2026-12-21  fee1939  timing        +24.2    0.0       +9.4   31        0     21,799
+060  2026-12-21  18c5dbf  final         +19.4    0.0       +10.9  2         0     21,833
+060  2026-12-21  18c5dbf  sign-off      +25.2    0.0       +9.8   2         0     21,833
+060  2026-12-21  3b39928  final         +41.1    0.0       +10.5  4         0     21,953
+061  2026-12-21  3ab9f81  sign-off      +44.3    0.0       +9.8   4         0     21,953
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
