@@ -24,6 +24,9 @@ the placed timing, before and after the placement fixes. Runs 013 and
 Overflow is what the last global route leaves before detailed routing,
 which resolves it, and the area of the sign-off rows is sign-off's cell
 area plus the SRAMs. The overflow of runs 010 and 011 was not kept.
+Records 040 and 062 read the hand-off views back, 050 covers the
+tests, 063 the further DRC window draws and 064 the release run; they
+are no layout runs and have no row.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
