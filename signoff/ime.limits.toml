@@ -14,6 +14,10 @@ ir_drop_pct = 3
 top_layer        = "M7"
 top_supply_layer = "M9"
 
+# Power and static drop at the slow corner, where every target holds
+[power]
+corner = "SS"
+
 # Macro power for the drop analysis
 [power.macro_mw]
 fakeram7_128x64 = 1.5
