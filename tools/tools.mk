@@ -56,12 +56,15 @@ $(eval $(call synth_rules,$(BUILD)/synth-columns16,16))
 # so each job runs in the real build folder with its inputs one below.
 EQ_BUDGET_S     = 3600
 PLACED_NETLIST ?= $(BUILD)/place/$(DESIGN).v
+FINAL_NETLIST  ?= $(FINAL_DIR)/$(DESIGN).v
 
-# eq_rules NAME NETLIST_VARIABLE REFERENCE DROPPED_PORTS
+# eq_rules NAME NETLIST_VARIABLE REFERENCE DROPPED_PORTS [unbuilt]
 # The netlist is named by its variable, so that flow/flow.mk may set it
-# after this file is read.
+# after this file is read. With unbuilt, the netlist is no prerequisite,
+# so the job never starts a layout run and fails where the file is missing.
 define eq_rules
-$(BUILD)/eqcheck/$(1)/inputs.sha: FORCE $$$$($(2)) $(3)
+$(BUILD)/eqcheck/$(1)/inputs.sha: FORCE $(if $(5),,$$$$($(2))) $(3)
+	@test -f $$($(2)) || { echo "equivalence of $(1): no $$($(2))"; exit 1; }
 	@$$(STAMP) $$@ -v "$$(TOOL_VERSIONS)" -v "dropped $(4)" \
 	    tools/eqcheck.yaml scripts/drop_port.tcl $$($(2)) $(3) $(3).boxes $(3:.v=.findings)
 
@@ -97,14 +100,18 @@ comma := ,
 .SECONDEXPANSION:
 $(eval $(call eq_rules,synth,SYNTH_NETLIST,$(SYNTH_DIR)/ref.v,))
 $(eval $(call eq_rules,placed,PLACED_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out))
+$(eval $(call eq_rules,finished,FINAL_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out,unbuilt))
 
-.PHONY: eqcheck eqcheck-synth eqcheck-placed equivalence
-eqcheck-synth:  $(BUILD)/eqcheck/synth/pass
-eqcheck-placed: $(BUILD)/eqcheck/placed/pass
+.PHONY: eqcheck eqcheck-synth eqcheck-placed eqcheck-finished equivalence
+eqcheck-synth:    $(BUILD)/eqcheck/synth/pass
+eqcheck-placed:   $(BUILD)/eqcheck/placed/pass
+eqcheck-finished: $(BUILD)/eqcheck/finished/pass
 eqcheck: eqcheck-synth eqcheck-placed
 
-# The name that the rest of the build uses
+# The names that the rest of the build uses
+.PHONY: equivalence-finished
 equivalence: eqcheck
+equivalence-finished: eqcheck-finished
 
 # ----------------------------------------------------------------------
 # Four-state simulation
