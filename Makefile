@@ -142,13 +142,14 @@ check-vt: $(FINAL_DIR)/ime.v
 .PHONY: signoff
 signoff: final
 	status=0; \
-	$(MAKE) check-place  || status=1; \
-	$(MAKE) check-clock  || status=1; \
-	$(MAKE) check-vt     || status=1; \
-	$(MAKE) reset-x      || status=1; \
-	$(MAKE) scan-shift   || status=1; \
-	$(MAKE) check-bus    || status=1; \
-	$(MAKE) handoff      || status=1; \
+	$(MAKE) check-place          || status=1; \
+	$(MAKE) check-clock          || status=1; \
+	$(MAKE) check-vt             || status=1; \
+	$(MAKE) reset-x              || status=1; \
+	$(MAKE) scan-shift           || status=1; \
+	$(MAKE) equivalence-finished || status=1; \
+	$(MAKE) check-bus            || status=1; \
+	$(MAKE) handoff              || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-handoff || status=1; \
 	exit $$status
