@@ -76,8 +76,8 @@ Checker peak memory                          1.9 GB       2.0 GB
 ``make equivalence-finished``, wall time     59 s         49 s
 ===========================================  ===========  ===========
 
-The job takes under a minute, but CI builds the layout only up to detailed
-placement and has no finished netlist, so the proof runs in
+The job takes under a minute, but CI builds the layout only up to
+detailed placement and has no finished netlist, so the proof runs in
 ``make signoff`` alone.
 
 3. Checks seen to fail
@@ -91,10 +91,12 @@ not committed.
 ==========================================  ====================================================
 Bad input                                   Result
 ==========================================  ====================================================
-Copy of the finished netlist in which the   Not equivalent, exit 1, after 13 min 22 s (checker
-majority gate ``_135715_`` of the adder     wall time 799 s). The first difference was seen at
-of ``comp_row[5]`` in column 0 is an OR     ``addr_in[1]`` of the reference statistics SRAM in
-gate (``OR3x1``)                            frame 5,998, and the diagnosis named other cells
+Copy of the finished netlist in which the   Not equivalent, exit 1, after 13 min 22 s and
+majority gate ``_135715_`` of the adder     13 min 35 s in two runs (checker wall time 799 s
+of ``comp_row[5]`` in column 0 is an OR     and 812 s). Both saw the first difference at
+gate (``OR3x1``)                            ``addr_in[1]`` of the reference statistics SRAM in
+                                            frame 5,998. Neither diagnosis named the changed
+                                            cell
 ``FINAL_NETLIST`` naming a missing file     The job stopped before the checker started
 ==========================================  ====================================================
 
@@ -106,7 +108,7 @@ The target printed these lines::
 The changed gate feeds one bit of a compensated row sum, which reaches a
 port or SRAM pin only through the accumulators and the best vector
 choice. The checker needed 5,998 frames to show it, which is why the
-fault took 16 times as long as the proof.
+fault took about 16 times as long as the proof.
 
 4. Sampled points of the sign-off RTL check
 ===========================================
