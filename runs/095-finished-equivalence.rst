@@ -141,12 +141,28 @@ Registers                                   Points
 
 Every group is a sum or a product. The proof of this run covers them,
 since every register of the finished netlist acts on the ports and SRAM
-pins that it proved, and the synthesis stages given as hints took the
-checker through the arithmetic. It proves them at the boundary of the
-block, not register by register. A run with the registers paired by
-name ended with no answer (exit 2) after 3 min 15 s, because the
-reference's registers carry other names and 17,995 registers found no
-partner. The sign-off check is unchanged and still reports the 1,217
+pins that it proved. It proves them at the boundary of the block, not
+register by register. The synthesis stages, which every job is given as
+hints, are what carry the checker through the arithmetic. Two further
+runs on the same inputs, each changed in one setting, show this. They
+are compared below with the job as committed.
+
+==================================  =========================  ==========
+Job                                 Result                     Wall time
+==================================  =========================  ==========
+As committed                        Equivalent, exit 0         50.5 s
+Without the synthesis stages,       No answer, exit 2, budget  13 min 19 s
+budget 900 s                        used up, no relation
+                                    found between the
+                                    registers
+Registers paired by name            No answer, exit 2, 17,995  3 min 15 s
+                                    registers without partner
+==================================  =========================  ==========
+
+The paired run cannot succeed with this reference, because its word
+registers carry other names than the netlist's flops, and the treatment
+of an x in the reference that the findings ask for needs free registers
+in any case. The sign-off check is unchanged and still reports the 1,217
 points as sampled.
 
 5. Not checked
