@@ -16,8 +16,11 @@ file mkdir $report_dir
 
 # The guides are made afresh from the placement of the last stage, in a
 # quarter of a minute. Guides read back from a file left 200 shorts at
-# the pins of the current bank after nine passes.
-global_route -allow_congestion
+# the pins of the current bank after nine passes. Detailed routing never
+# starts on guides with overflow.
+global_route \
+    -congestion_report_file [file join $report_dir congestion_guides.rpt] \
+    -verbose
 
 detailed_route \
     -bottom_routing_layer $signal_bottom \

@@ -46,8 +46,11 @@ check_placement -verbose
 # All nets are routed again after the repair. An incremental route of
 # the changed nets kept 10 ps more setup, but its placement left a dozen
 # shorts at the pins of the east current bank macro that the detailed
-# router did not clear in fourteen passes.
-global_route -allow_congestion -verbose
+# router did not clear in fourteen passes. No repair follows this route,
+# so it fails the stage on overflow.
+global_route \
+    -congestion_report_file [file join $report_dir congestion_final.rpt] \
+    -verbose
 
 estimate_parasitics -global_routing
 report_design_area
