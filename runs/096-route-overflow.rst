@@ -75,10 +75,11 @@ Gcell (um)                Capacity, usage
 
 All four lie in the current channel, 4.2 to 5.4 um west of the pin edge
 of the east current macro (``u_current_buffer/u_bank1``, pins on M4 at
-x = 156.98 um). Rounds 3 to 5 of both routes leave nothing else (12 of
-12 edges after round 4 lie in x = 151.6 to 152.8 um). The first rounds
-also crowd the window column at the pins of the east window macros
-(x = 30 to 35 um).
+x = 156.98 um). After round 4, 10 of the 12 edges of the final route
+and all 12 of the guide route lie in x = 151.6 to 152.8 um, and the
+other two over the east window macro of slot 3 (x = 33.1 to 34.2 um,
+y = 69.0 um). The first rounds also crowd the window column at the pins
+of the east window macros.
 
 The following lie in those gcells:
 
@@ -109,6 +110,26 @@ horizontal wires must cross, taking M6 and part of M4 away from the
 global route, with M2 taken by the pins of the packed registers and
 hold buffers.
 
+The guide route was repeated once more in a session on the same
+database with the 1,038 grid shapes on M3 to M7 of that column
+(x = 151.5 to 153.5 um over the height of the macro) deleted. It ended
+after 4 rounds instead of 6, with 6 tracks left after round 3 instead of
+34, and none of them in the current channel east of x = 150 um (five in
+the window column, one at x = 140 to 150 um). The counts are listed
+below, in tracks.
+
+========================  ==================  ==================
+Point of the route        As built            Column without
+                                              stacks
+========================  ==================  ==================
+First routes              46,004              45,695
+After the first repair    887                 574
+After round 1             190                 144
+After round 2             75                  23
+After round 3             34                  6
+After round 4             14                  0
+========================  ==================  ==================
+
 3. Trials
 =========
 
@@ -121,7 +142,9 @@ the flow of commit 15c78a0 otherwise.
   channel that face macro pins, 4 um elsewhere.
 
 The figures of the finished layouts are compared below. Slacks are the
-flow's, at SS for setup and at FF for hold, on extracted wires.
+flow's, at SS for setup and at FF for hold, on extracted wires, and
+those of release 1.0 are the ones of run 060 (commit 3b39928). The
+overflow of the first routes is in tracks.
 
 =============================  ==========  ==========  ==========
 Figure                         Release     Trial a     Trial b
@@ -166,17 +189,26 @@ Since both routes of release 1.0 end without overflow, the flow builds
 the same layout. The final DEF, netlist and SPEF are byte for byte those
 of release 1.0.
 
-The cause itself lies in the power grid. The grid being redesigned with
-fewer stacks frees M6 and M4 at the columns, and fewer hold buffers free
-M2, so both changes act on it directly. The guard holds for any
-placement and any grid, because a route that still ends with overflow
-stops the stage before detailed routing.
+The cause itself lies in the power grid (``flow/power.tcl``), which is
+not changed here. A grid with fewer stacks frees M6 and M4 at every
+column, and fewer hold buffers free M2 in front of the pins, so both act
+on the cause directly. The stack columns that stand within about 5 um
+of a macro pin edge matter most, because every net of that macro
+crosses them. The guard holds for any placement and any grid, because a
+route that still ends with overflow stops the stage before detailed
+routing.
 
 5. Results
 ==========
 
 The figures before and after are listed below. Slacks are those of the
-sign-off slack check (``--only slack,electrical``).
+sign-off slack check (``signoff run signoff/ime.toml --only
+slack,electrical``), for release 1.0 from run 061, and both checks
+passed on the layout of commit 15c78a0::
+
+    PASS  electrical   13 of 13 items passed, 836 s
+    PASS  slack        42 of 42 items passed, 838 s
+    figures: period_ns=0.88889 setup_slack_ns=0.044254 hold_slack_ns=0.009801
 
 =================================  ===============  ===============
 Figure                             Release 1.0      Commit 15c78a0
@@ -192,18 +224,29 @@ Hold slack, FF                     +9.8 ps          +9.8 ps
 6. Bad input
 ============
 
-The detailed route stage was run with a scratch copy of the settings
-that routes signals on M2 to M4 and clocks on M3 to M4, on the global
-route database of this run. It failed before detailed routing::
+The detailed route stage was run as the make rule runs it, but with a
+scratch copy of the flow whose settings route signals on M2 to M4 and
+clocks on M3 to M4, on the global route database of this run. Its guide
+route ended with 13,192 tracks of overflow, and the stage stopped with
+exit code 1 after 53 s, before detailed routing began and without
+writing a database. The congestion report listed 7,975 gcells::
 
+    M2             1223708        343947           28.11%             5 /  0 / 2569
+    M3             1439799        600360           41.70%             0 / 16 / 7926
+    M4             1116867        453223           40.58%             4 /  0 / 2697
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
+
+The global route stage itself was not run on a bad input. Its final
+route takes the same options.
 
 7. Not checked
 ==============
 
-The global routes were judged by the router's own grid, and the
-detailed router's use of the stack columns was counted on one column
-only. The placement trials were not signed off, and the spread of
-their slack over placement seeds was not measured. The cause was not
-removed in this run. No picture was kept, because the M9 straps hide the
-cells in the picture of the area.
+The cause was not removed in this run, because it lies in the grid. The
+column without stacks was a session only, and its static drop and the
+routing of the whole block were not checked. The global routes were
+judged by the router's own grid, and the detailed router's use of the
+stack columns was counted on one column only. The placement trials were
+not signed off, and the spread of their slack over placement seeds was
+not measured. No picture was kept, because the M9 straps hide the cells
+in the picture of the area.
