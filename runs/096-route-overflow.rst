@@ -34,8 +34,8 @@ route reads 0 on every layer, no gcell of the routing grid holds more
 usage than capacity, and the same route run without congestion allowance
 on the stage database passes. The guide route of the detailed route
 stage ends the same way, so detailed routing of release 1.0 started on
-guides without overflow. The figures of 1 to 4 tracks since run 013 were
-read from the same line of the log.
+guides without overflow. The figures of 1 to 4 tracks of the earlier
+runs since run 013 were not measured again.
 
 The counts of both routes of release 1.0 are listed below, in tracks.
 
@@ -103,8 +103,8 @@ The following lie in those gcells:
   columns to reach its pin.
 
 In the gcell columns at x = 151.62 and 152.19 um (y = 120 to 143 um)
-the guide route uses 95% of M2 and 96 to 100% of M4, and M6 reads full,
-against about 60% of M2 and 55% of M4 at x = 140 to 150 um. The cause
+the guide route uses 94 to 95% of M2 and 96 to 100% of M4, and M6 reads
+full, against 64% of M2, 67% of M4 and 54% of M6 at x = 140 to 150 um. The cause
 is the last stack column in front of the pin edge, where the most
 horizontal wires must cross, taking M6 and part of M4 away from the
 global route, with M2 taken by the pins of the packed registers and
@@ -182,8 +182,9 @@ detailed route stage now run without congestion allowance, and each
 writes its own congestion report when it fails
 (``congestion_final.rpt`` and ``congestion_guides.rpt`` in
 ``build/route/reports``). Only the first route, which timing repair
-follows, still accepts overflow. The incremental routes of the repair on
-routed wires then fail on overflow as well.
+follows, still accepts overflow. By the router's own description, the
+incremental routes of the repair on routed wires then fail on overflow
+as well, which was not tried.
 
 Since both routes of release 1.0 end without overflow, the flow builds
 the same layout. The final DEF, netlist and SPEF are byte for byte those
