@@ -73,7 +73,9 @@ Gcell (um)                Capacity, usage
 151.62, 134.52            17, 16
 ========================  ==================
 
-All four lie in the current channel, 4.2 to 5.4 um west of the pin edge
+The report gives the fourth with one track of congestion although its
+usage stands under its capacity. All four lie in the current channel,
+4.2 to 5.4 um west of the pin edge
 of the east current macro (``u_current_buffer/u_bank1``, pins on M4 at
 x = 156.98 um). After round 4, 10 of the 12 edges of the final route
 and all 12 of the guide route lie in x = 151.6 to 152.8 um, and the
@@ -237,8 +239,11 @@ writing a database. The congestion report listed 7,975 gcells::
     M4             1116867        453223           40.58%             4 /  0 / 2697
     [ERROR GRT-0116] Global routing finished with congestion. Check the congestion regions in the DRC Viewer.
 
-The global route stage itself was not run on a bad input. Its final
-route takes the same options.
+The global route stage, run the same way from the clock tree database,
+went through its first route with 10,811 tracks of overflow (7,081
+gcells in ``congestion.rpt``) and the repair, and then stopped on its
+final route with 20,101 tracks left, exit code 1 after 3.2 minutes, no
+database written and 10,681 gcells in ``congestion_final.rpt``.
 
 7. Not checked
 ==============
