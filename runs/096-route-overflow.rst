@@ -117,20 +117,29 @@ database with the 1,038 grid shapes on M3 to M7 of that column
 (x = 151.5 to 153.5 um over the height of the macro) deleted. It ended
 after 4 rounds instead of 6, with 6 tracks left after round 3 instead of
 34, and none of them in the current channel east of x = 150 um (five in
-the window column, one at x = 140 to 150 um). The counts are listed
+the window column, one at x = 149.34 um). The counts of this session and
+of a second one, which deleted the stacks of one net only, are listed
 below, in tracks.
 
-========================  ==================  ==================
-Point of the route        As built            Column without
-                                              stacks
-========================  ==================  ==================
-First routes              46,004              45,695
-After the first repair    887                 574
-After round 1             190                 144
-After round 2             75                  23
-After round 3             34                  6
-After round 4             14                  0
-========================  ==================  ==================
+========================  ==========  ==============  ==============
+Point of the route        As built    Column without  Column without
+                                      stacks          VDD stacks
+========================  ==========  ==============  ==============
+First routes              46,004      45,695          45,741
+After the first repair    887         574             567
+After round 1             190         144             129
+After round 2             75          23              29
+After round 3             34          6               6
+After round 4             14          0               0
+========================  ==========  ==============  ==============
+
+With only the VDD stacks of that column deleted (522 shapes, the stacks
+up to the VDD M8 straps), the route also ended after 4 rounds, but five
+of its last six edges moved to the next stack column west, under the VDD
+strap (x = 149.34 um, y = 115.7 to 125.4 um), and one to the column
+after it (x = 147.06 um). Each stack column in front of the pin edge is
+therefore a barrier of its own, and a grid that relieves only the last
+one moves the crowding 2.7 um west.
 
 3. Trials
 =========
@@ -195,9 +204,10 @@ of release 1.0.
 The cause itself lies in the power grid (``flow/power.tcl``), which is
 not changed here. A grid with fewer stacks frees M6 and M4 at every
 column, and fewer hold buffers free M2 in front of the pins, so both act
-on the cause directly. The stack columns that stand within about 5 um
+on the cause directly. The stack columns that stand within about 10 um
 of a macro pin edge matter most, because every net of that macro
-crosses them. The guard holds for any placement and any grid, because a
+crosses them, and relieving one of them alone moves the crowding to the
+next. The guard holds for any placement and any grid, because a
 route that still ends with overflow stops the stage before detailed
 routing.
 
