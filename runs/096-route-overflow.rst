@@ -75,13 +75,12 @@ Gcell (um)                Capacity, usage
 
 The report gives the fourth with one track of congestion although its
 usage stands under its capacity. All four lie in the current channel,
-4.2 to 5.4 um west of the pin edge
-of the east current macro (``u_current_buffer/u_bank1``, pins on M4 at
-x = 156.98 um). After round 4, 10 of the 12 edges of the final route
-and all 12 of the guide route lie in x = 151.6 to 152.8 um, and the
-other two over the east window macro of slot 3 (x = 33.1 to 34.2 um,
-y = 69.0 um). The first rounds also crowd the window column at the pins
-of the east window macros.
+4.2 to 5.4 um west of the pin edge of the east current macro
+(``u_current_buffer/u_bank1``, pins on M4 at x = 156.98 um). After round
+4, 10 of the 12 edges of the final route and all 12 of the guide route
+lie in x = 151.6 to 152.8 um, and the other two over the east window
+macro of slot 3 (x = 33.1 to 34.2 um, y = 69.0 um). The first rounds
+also crowd the window column at the pins of the east window macros.
 
 The following lie in those gcells:
 
@@ -104,13 +103,13 @@ The following lie in those gcells:
 - Every write and read data net of the east macro, which crosses these
   columns to reach its pin.
 
-In the gcell columns at x = 151.62 and 152.19 um (y = 120 to 143 um)
-the guide route uses 94 to 95% of M2 and 96 to 100% of M4, and M6 reads
-full, against 64% of M2, 67% of M4 and 54% of M6 at x = 140 to 150 um. The cause
-is the last stack column in front of the pin edge, where the most
-horizontal wires must cross, taking M6 and part of M4 away from the
-global route, with M2 taken by the pins of the packed registers and
-hold buffers.
+In the gcell columns at x = 151.62 and 152.19 um (y = 120 to 143 um) the
+guide route uses 94 to 95% of M2 and 96 to 100% of M4, and M6 reads
+full, against 64% of M2, 67% of M4 and 54% of M6 at x = 140 to 150 um.
+The cause is the last stack column in front of the pin edge, where the
+most horizontal wires must cross, taking M6 and part of M4 away from the
+global route, with M2 taken by the pins of the packed registers and hold
+buffers.
 
 The guide route was repeated once more in a session on the same
 database with the 1,038 grid shapes on M3 to M7 of that column
