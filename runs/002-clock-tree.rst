@@ -19,11 +19,9 @@ corners. ``make check-cts`` reads the stage at each corner alone and
 holds every flop and SRAM clock pin to 350 ps of insertion delay
 (420 ps for ``axi_clk``) and 80 ps of skew.
 
-The tree builder reports the register tree itself as follows::
-
-    [INFO CTS-0010]  Clock net "clk" has 10732 sinks.
-    [INFO CTS-0018]     Created 524 clock buffers.
-    [INFO CTS-0901]  Latency 255.6 - 263.2 ps, skew 7.6 ps, largest slew at a register 32.8 ps
+The tree builder gave ``clk`` 10,732 sinks and 524 clock buffers, and
+reported a latency of 255.6 to 263.2 ps with 7.6 ps of skew and a largest
+slew at a register of 32.8 ps for the register tree itself.
 
 2. Findings
 ===========

@@ -19,12 +19,11 @@ legalizes. ``make route`` then routes in detail on the same guides.
 
 The first route converged to no overflow in eight rounds. The tightest
 places are the mouths of the window channel and of the current bank
-channel::
+channel. The tightest area, (28.5, 76.4) to (30.8, 78.7) um, asked for
+116% of what detailed routing can fill, and 3.7% of the die was above
+100%.
 
-    [INFO GRT-9011] Tightest area (28.5, 76.4) (30.8, 78.7) um: 116% of what detailed routing can fill; 3.7% of the die is above 100%.
-
-The router's own reading of the crowding (``check_routability``) found
-the design routable, with 5% of the die asking for over 100% of what
+The router's own reading of the crowding found the design routable, with 5% of the die asking for over 100% of what
 detailed routing fills with ease.
 
 The repair took setup from -203.7 ps to +23.9 ps on the first route. The
