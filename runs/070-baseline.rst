@@ -10,60 +10,72 @@
 1. Run
 ======
 
-The finished layout of release 1.0 (commit 3ab9f81, rebuilt
-byte-identically) was read as it stands, before any change of 1.1. The
-sign-off power and drop checks ran on it at SS with the workload's
-activity:
+The finished layout of release 1.0 (commit 3ab9f81, the build of run
+061 that the release run judged) was read as it stands, before any
+change of 1.1. The sign-off power and drop checks ran on it at SS with
+the workload's activity:
 
-- ``signoff run signoff/ime.toml --only power,ir`` (slow corner)
+- ``signoff run signoff/ime.toml --only power,ir -D final=...`` (slow
+  corner, the release layout's DEF, sha256 a0347d69...)
 
-Its report names the DEF of the release layout (sha256 d543c6c0...).
+A first run of the same command read a DEF of an earlier build left in
+the default build folder (sha256 d543c6c0...), not the release layout,
+and gave 1.94% on ``VDD``, 0.92% on ``VSS`` and 122.9 mW. Its figures
+are discarded.
 
-The hold buffers of its route stage databases (``9_cts.odb``,
-``10_global_route.odb``, ``11_detail_route.odb`` and ``12_finish.odb``)
-were counted with ``make hold-buffers`` at commit d49778b, which runs
-``scripts/hold_buffers.tcl`` in the layout tool and writes
-``reports/hold_buffers.txt`` beside the databases (committed as
-``runs/excerpts/070-hold-buffers.txt``).
+The hold buffers of the release route stage databases (``9_cts.odb``,
+``10_global_route.odb``, ``11_detail_route.odb`` and ``12_finish.odb``,
+whose finished DEF is the release one) were counted with ``make
+hold-buffers`` at commit d49778b, which runs ``scripts/hold_buffers.tcl``
+in the layout tool and writes ``reports/hold_buffers.txt`` beside the
+databases (committed as ``runs/excerpts/070-hold-buffers.txt``).
 
 2. Static drop at SS
 ====================
 
 The sign-off drop check judges each rail at SS with static supplies over
-the 47 M9 pin shapes of its net. Both worst points lie at the west end
-of the rows between the first two window slots, as in run 030::
+the 47 M9 pin shapes of its net::
 
-    drop/VDD pass 1.9425 % (at most 3), 12.2 mV at input6121 (2.43, 139.05)
-    drop/VSS pass 0.92349 % (at most 3), 5.82 mV at input6128 (2.43, 138.78)
+    drop/VDD: 1.243 % (at most 3), 7.83 mV at clkbuf_sram_10 (130.626, 162.27)
+    drop/VSS: 1.0052 % (at most 3), 6.33 mV at input6126 (2.43, 138.78)
 
 The drop on each rail is listed below.
 
 =====  ========  =======  ========
 Rail   Drop (%)  mV       Limit
 =====  ========  =======  ========
-VDD    1.94      12.2     3%
-VSS    0.92      5.82     3%
+VDD    1.24      7.83     3%
+VSS    1.01      6.33     3%
 =====  ========  =======  ========
 
-The power check ran the workload (``test=workload``, mode ``func``) over
-35,265.6 ns with 100% of 324,649 pins annotated::
-
-    total pass 122.9 mW on the run test=workload, mode func, corner SS
+The ``VDD`` worst point lies at the SRAM clock copy beside the north
+current bank, and the ``VSS`` one at the west end of the rows between
+the first two window slots.
 
 3. Power at SS
 ==============
 
-The power of the workload at SS is split below into the SRAMs and the
-standard cells. The SRAM figure is what their Liberty views and the
-sign-off macro power state, so it is an estimate.
+The power check ran the workload (``test=workload``, mode ``func``) over
+35,266 ns with 100% of 327,877 pins annotated::
 
-===============  ==========  =====
-Part             Power (mW)  Share
-===============  ==========  =====
-SRAMs            78.94       64.2%
-Standard cells   44.00       35.8%
-Total            122.94      100%
-===============  ==========  =====
+    total: 124.4 mW on the run test=workload, mode func, corner SS
+
+The report splits it as below. The SRAM figure is what their Liberty
+views and the sign-off macro power state, so it is an estimate. The
+split of the standard cells into hold buffers and the other classes is
+given in runs/090-power-split.rst.
+
+=======================  ==========
+Part                     Power (mW)
+=======================  ==========
+SRAMs                    78.95
+Clock tree               5.95
+Sequential               16.50
+Combinational            23.00
+Standard cells           45.45
+Leakage (within above)   3.26
+Total                    124.40
+=======================  ==========
 
 4. Hold buffers by stage
 ========================
