@@ -88,8 +88,7 @@ set strap_width         1.2
 set strap_pitch         5.4
 set cut_pitch           0.114
 set stack_columns       4
-set m8_strap_width      0.144
-set sram_stripe_pitch   0.768
+set edge_strap_spacing  2.0
 set m8_resistance       8.4e-3
 set m9_resistance       8.9e-3
 
