@@ -581,32 +581,91 @@ Layer  Width     Shapes
 =====  ========  ======================================================
 M1     0.018 um  rails on every row edge, VDD and VSS in turn
 M2     0.018 um  rails over the M1 rails
-M8     0.144 um  one strap over every rail and every SRAM supply stripe
-                 (M4), on the net of the rail or stripe
-M9     1.2 um    VDD and VSS straps 2.7 um apart, 5.4 um pitch, placed
-                 so that every channel holds both nets
+M8     1.2 um    one strap under every M9 strap, on its net
+M9     1.2 um    VDD and VSS straps 2.7 um apart at a 5.4 um pitch,
+                 placed so that every channel holds both nets, and one
+                 more VDD strap on the west core edge (2.16 to 3.36 um)
 =====  ========  ======================================================
 
-Every rail and SRAM stripe is joined by a via stack to each M9 strap of
-its net that crosses it, and by a second stack to its own M8 strap under
-each M9 strap of the other net, so a rail is fed every 2.7 um. The M8
-straps are kept narrow because the stacks of the other net pass M8 at
-the neighbouring rail 0.27 um away. The static drop must stay within 3%
-per rail, counting 1.5 mW per 128x64, 3 mW per 64x256 and 2 mW per
-256x64 macro. Sign-off measured 1.06% (7.4 mV) on VDD and 0.98% (6.85
-mV) on VSS with the workload's 131.3 mW (runs/030-m8-power-grid.rst,
-commit fee1939), against 1.91% and 0.90% with M9 straps alone
-(runs/009-signoff.rst, commit f744042). Both worst points lie at the
-west end of the rows between the first two window slots, where the first
-4.6 um of the core hold no M9 strap. One more stack at each of those rail ends took both rails to 0.44%
-(commit 9850fd3), but on the finished block it also gave 64.1 ps of
-clock skew and +28.2 ps of setup at SS, against 49.9 ps and +41.1 ps
-without it (runs/060-integration.rst), so the grid is built without
-those stacks.
-Neighbouring M8 straps stand 0.126 um apart, closer than the 1 um that
-the kit's deck asks beside an M8 wire of 1 um or more (M8.S.8).
-Sign-off counts that rule among those that stock blocks break and does
-not judge it.
+Every rail and every SRAM supply stripe (M4) is joined by a via stack to
+each M9 strap of its net that crosses it. A stack has one cut on each of
+V2 to V5 and four on each of V6 to V8. No layer from M3 to M7 carries
+supply. Every stack has an M8 pad, and the pads of the other net lie
+0.27 um from any rail, so an M8 strap along a rail would come closer to
+them than the 1 um that the kit's deck asks beside an M8 edge of 1 um or
+more (M8.S.8). M8 therefore lies only under the M9 straps, where it
+merges the stack pads of its own net and stands 1.5 um from the other
+net. The pads alone are 40 nm wide and would break the M8 width rules.
+
+The static drop limit is 3% of the supply per rail at the slow corner
+(0.63 V, 100 C), that is 18.9 mV, from the M9 pins of the block to the
+pins of its cells. What the block leaves of it is the share of the grid
+above it. The resistances below are the kit's sheet and cut values,
+which sign-off uses.
+
+=======================  ==============  =====================================
+Element                  Resistance      Made of
+=======================  ==============  =====================================
+Rail, M1                 70.4 ohm/um     1.268 ohm per square, 0.018 um wide
+Rail, M2                 46.2 ohm/um     0.832 ohm per square, 0.018 um wide
+Rail, M1 and M2 (r)      27.9 ohm/um     both in parallel
+Rail stack, M2 to M9     63.7 ohm        17.2 (V2, V3), 11.8 (V4, V5), 8.2/4
+                                         (V6, V7) and 6.3/4 (V8)
+SRAM stack, M4 to M9     29.3 ohm        V4 to V8 as above
+Strap, M9                0.334 ohm/um    0.401 ohm per square, 1.2 um wide
+Strap, M8 and M9         0.167 ohm/um    both in parallel
+=======================  ==============  =====================================
+
+A rail that draws a current ``J`` per um and is fed by stacks ``L``
+apart drops at most ``J L (R + r L / 8)`` halfway between them, where
+``R`` is the stack resistance. A rail end that reaches ``a`` past its
+last stack drops at most ``J (a + L / 2) R + J r a^2 / 2``. The single
+cuts of V2 to V5 make up 58 ohm of the stack, so the stack sets most of
+the drop. With the workload at SS, 99.9% of the 5.4 um rail windows draw
+under 9.1 uA/um and the hottest draws 26.1 uA/um, at the east end of the
+rows between the macros of window slot 3, where the SRAM clock buffers
+stand. The first 5 um of the rows at the west core edge, which hold the
+port buffers, draw up to 15.9 uA/um (runs/071-m9-grid.rst). These give
+the cases below.
+
+======================================  ========  =======  =======  ==============
+Case                                    J, uA/um  L, um    a, um    Drop at SS
+======================================  ========  =======  =======  ==============
+Between straps, 99.9% of windows        9.1       5.4      0        4.1 mV (0.65%)
+Between straps, hottest window          26.1      5.4      0        11.6 mV (1.85%)
+Rail end beside a macro, hottest        26.1      5.4      4.1      17.4 mV (2.77%)
+Same at a 2.7 um pitch                  26.1      2.7      1.4      5.3 mV (0.84%)
+West VDD rail ends, no edge strap       15.9      5.4      7.35     22.2 mV (3.52%)
+West VDD rail ends, edge strap          15.9      6.75     0.6      9.4 mV (1.49%)
+West VSS rail ends                      15.9      5.4      4.65     12.2 mV (1.94%)
+======================================  ========  =======  =======  ==============
+
+The model charges a whole window's current to the rail end, so it bounds
+the drop from above. At a 5.4 um pitch every case stays within the 3%
+except the VDD rail ends at the west core edge, which run 7.35 um from
+their first stack because the strap phase that the window channels set
+leaves the first 4.05 um of the core west of the first VSS strap. One
+more VDD strap therefore lies on the core edge. The layout tool's grid
+generator drops a strap within about 2 um of another, so the VSS rail
+ends there keep their 4.65 um. A 2.7 um pitch would lower the worst case
+by two thirds, but it doubles the stacks, whose pads block the vertical
+tracks of M3 to M7 (24,000 more stacks took 15% of M6 in
+runs/030-m8-power-grid.rst), and it leaves room for straps of only
+0.35 um beside the 1 um of M9.S.8. The strap width holds the four cut
+columns of V6 to V8 and leaves 1.5 um between straps, beyond the 1 um
+that M8.S.8 and M9.S.8 ask. Every SRAM stripe is fed by each strap that
+crosses it.
+
+Sign-off measured the drops below with the workload's 124.0 mW at SS
+(runs/071-m9-grid.rst). What remains of the 3% is the top's share, which
+the integration notes (section 8) restate.
+
+=====  ===================  ==============================  ===============
+Rail   Block, at SS         Worst point                     Top's share
+=====  ===================  ==============================  ===============
+VDD    2.25% (14.2 mV)      rail end beside window slot 3   0.75% (4.7 mV)
+VSS    1.01% (6.39 mV)      west core edge                  1.99% (12.5 mV)
+=====  ===================  ==============================  ===============
 
 The clock enters at the south centre, and its tree and limits are given
 in section 5.1. SLVT cells are at most 32% of the cells.
