@@ -16,7 +16,8 @@ rails and SRAM stripes, and the block was taken to the end with
 read by ``make check-clock``, ``make check-place``, ``make check-bus``,
 ``make check-vt`` and by the new whole-die check of the M8 and M9 rules
 (``scripts/supply_rules.drc``). Sign-off then judged it with
-``--only power,ir,drc,slack,electrical,clocks,grid,routing -j 4``.
+``--only power,ir,drc,slack,electrical,clocks,grid,routing -j 4``, and
+all eight groups passed (runs/excerpts/071-signoff.txt).
 
 The figures before are those of release 1.0 (layout of commit 3ab9f81,
 runs/061-signoff.rst), whose power and drop sign-off ran at TT. The
@@ -76,8 +77,8 @@ slot 3, where ``clkbuf_sram_3`` and its neighbours stand 4.1 um past the
 last VDD stack. The VSS worst point is the west core edge, 4.65 um from
 the first VSS stack::
 
-    drop/VDD  2.2476 %, 14.2 mV at _106215_ (29.403, 64.53)
-    drop/VSS  1.0143 %, 6.39 mV at input6128 (2.43, 138.78)
+    drop/VDD pass 2.2481 % (at most 3), 14.2 mV at _098565_ (29.538, 64.53)
+    drop/VSS pass 1.0144 % (at most 3), 6.39 mV at input6126 (2.43, 138.78)
 
 Per rail window of 5.4 um (``scripts/rail_current.py`` on the sign-off
 power), the cells draw 71.4 mA, 99.9% of the windows under 9.12 uA/um
@@ -150,15 +151,55 @@ The skew of the release was read by the clock check of today on the
 release database. ``make check-place``
 (18 checks), ``make check-bus`` and ``make check-vt`` pass.
 
-7. Not checked
+7. DRC
+======
+
+Sign-off's deck drew 92 windows on each layout, 90 of them the same
+squares of 10 um (the draw follows the signal wires). The markers of the
+stock rules, which sign-off does not judge, are counted below on those
+90 windows (runs/excerpts/071-drc.txt). No judged rule has a marker on
+either layout.
+
+==============  ===========  ==============
+Rule            Release 1.0  Commit c5efe49
+==============  ===========  ==============
+M8.S.8          695          0
+V2.M3.AUX.2     46,110       23,251
+V4.M5.AUX.2     23,303       11,777
+V5.M6.AUX.2     23,364       17,208
+V6.M7.AUX.2     23,365       11,805
+V7.M8.AUX.2     46,589       23,545
+M4.S.5          2,664        2,096
+M5.S.5          688          626
+M4.S.3          61           27
+M4.S.4          39           17
+LIG.S.4-5       3,778        3,789
+M1.S.2          3,893        3,899
+LIG.LISD.S.7    16           16
+LIG.SDT.S.8     4            2
+V0.S.1          8            7
+V1.S.4          8            4
+Total           174,585      98,069
+==============  ===========  ==============
+
+The via rules fall with the stacks. LIG.S.4-5 and M1.S.2 rise by 11
+and 6 markers. Both lie in the cells and their abutment, which the grid
+does not draw (its M1 rails are unchanged), and follow the placement,
+which moved with the routing resource.
+
+8. Not checked
 ==============
+
+Two rules (LIG.S.4-5 and M1.S.2) rise above the release's count on the
+same windows, against the aim that none does. Two of the 92 windows of
+each run were not drawn in the other.
 
 ``make check-clock`` fails at 82.1 ps against its 80 ps, and the 70 ps
 asked of every flop and SRAM pin at SS is missed, against 49.9 ps on
-the release. Sign-off's own clock check passes. The flops alone spread
-over 28.4 ps (244.8 to 273.2 ps). The window SRAMs of
-slot 0 hang on a copy of a leaf buffer 52 to 64 um away and are clocked
-at 307 to 308 ps::
+the release. Sign-off's clock check, which judges the port registers
+and slew only, passes. The flops alone spread over 28.4 ps (244.8 to
+273.2 ps). The window SRAMs of slot 0 hang on a copy of a leaf buffer 52
+to 64 um away and are clocked at 307 to 308 ps::
 
     cts: u_window_buffer\/gen_slot\[0\].u_sram_west\/u_macro/clk from a copy of
          clkbuf_leaf_25_clknet_ports (leaf level, 267.3 ps), 64.4 um from leaf clkbuf_leaf_25_clknet_ports
@@ -166,6 +207,8 @@ at 307 to 308 ps::
 The clock stage chose that level on this placement, so the skew is the
 tree's, and the grid changed it only by moving the placement.
 
-The DRC comparison per rule is given in
-section 8 once the run ends. The hand-off views were not written again,
-and they still show 47 ``VDD`` pins.
+The VDD drop rose from 1.94% to 2.25% at SS and leaves the top 0.75%.
+Setup at SS fell by 10.0 ps at sign-off and by 18.5 ps in the flow on
+the new placement. The release layout itself was not run through power
+and drop at SS. The hand-off views were not written again, so they still
+show 47 ``VDD`` pins.
