@@ -47,7 +47,7 @@ add_pdn_stripe -grid core -layer M9 -width $strap_width \
     -spacing [expr {$strap_pitch / 2 - $strap_width}] -pitch $strap_pitch \
     -offset $strap_offset
 
-# The strap phase leaves the first 4.7 um of the core without a strap, and
+# The strap phase leaves the first 4 um of the core without a strap, and
 # the port buffers at the west edge draw more current than any other
 # cells on the rails. One more VDD strap lies on the core edge, which
 # shortens the VDD rail ends there from 7.35 um to 0.6 um. The grid
@@ -63,7 +63,7 @@ if {$first_left - $strap_width >= $edge_strap_spacing} {
 }
 
 add_pdn_connect -grid core -layers {M1 M2}
-# The 18 nm rails set the drop, so the straps stand close. Stacks of four
+# The single cuts of V2 to V5 set most of the drop. Stacks of four
 # cut columns leave most of the vertical tracks under a strap free.
 add_pdn_connect -grid core -layers {M2 M9} -cut_pitch [list $cut_pitch $cut_pitch] \
     -max_columns $stack_columns

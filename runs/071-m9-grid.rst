@@ -65,7 +65,7 @@ macro by 22 nm::
 
 The M8 strap now replaces the 26,108 patches, since every via of a stack
 lies inside its strap, and the router ends with none. Without M8 at all
-the 40 nm pads would break the M8 width rules (M8.W.2 and M8.W.3), as
+the 40 nm pads would break the M8 width rules (M8.W.2), as
 run 030 found on a clip.
 
 4. Drop
