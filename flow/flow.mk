@@ -178,3 +178,26 @@ check-clock: $(ROUTE_DIR)/12_finish.odb
 	$(call check_clock,12_finish,extraction,fast,$(LIB_FAST))
 	cp $(foreach corner,slow typical fast,$(ROUTE_DIR)/reports/clock_pins_12_finish_$(corner).txt \
 	    $(ROUTE_DIR)/reports/clock_12_finish_$(corner).txt) $(HANDOFF_DIR)/clock/
+
+# ----------------------------------------------------------------------
+# Hold buffers
+# ----------------------------------------------------------------------
+
+HOLD_STAGES := 9_cts 10_global_route 11_detail_route
+
+# A session holds one database, so each stage lists its hold buffers in
+# a session of its own before the finished database is counted.
+.PHONY: hold-buffers
+hold-buffers:
+	@mkdir -p $(ROUTE_DIR)/reports
+	@rm -f $(ROUTE_DIR)/reports/hold_buffers.txt
+	@for stage in $(HOLD_STAGES); do \
+	    HOLD_DIR=$(ROUTE_DIR) HOLD_STAGE=$$stage $(PNR) scripts/hold_buffers.tcl \
+	        > $(ROUTE_DIR)/hold_buffers_$$stage.log 2>&1 || \
+	        { tail -n 3 $(ROUTE_DIR)/hold_buffers_$$stage.log; exit 1; }; \
+	done
+	@HOLD_DIR=$(ROUTE_DIR) HOLD_STAGE=12_finish HOLD_EARLIER="$(HOLD_STAGES)" \
+	    HOLD_REPORT=$(ROUTE_DIR)/reports/hold_buffers.txt $(PNR) scripts/hold_buffers.tcl \
+	    > $(ROUTE_DIR)/hold_buffers.log 2>&1 || \
+	    { tail -n 3 $(ROUTE_DIR)/hold_buffers.log; exit 1; }
+	@cat $(ROUTE_DIR)/reports/hold_buffers.txt
