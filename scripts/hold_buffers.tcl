@@ -38,7 +38,8 @@ set dbu [$block getDbUnitsPerMicron]
 # Hold buffers of this database
 # ----------------------------------------------------------------------
 
-# The repair names its buffers hold<number>. An instance keeps its
+# The repair names its buffers hold<number>, and they are buffers or
+# delay cells (HB). An instance keeps its
 # database id when a stage writes the database, so a name that comes
 # back on another id is a new buffer.
 set hold_insts {}
@@ -47,7 +48,7 @@ foreach inst [$block getInsts] {
         continue
     }
     set master [$inst getMaster]
-    if {![string match BUF* [$master getName]]} {
+    if {![regexp {^(BUF|HB)} [$master getName]]} {
         fail "[$inst getName] is a [$master getName], not a buffer"
     }
     lappend hold_insts $inst
