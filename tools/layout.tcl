@@ -14,6 +14,7 @@ proc repair_routed {rounds setup_margin hold_margin time_limit} {
         -rounds       $rounds \
         -setup_margin $setup_margin \
         -hold_margin  $hold_margin \
+        -hold_args    [list -hold_missed_only] \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
         -route_args   [list -droute_time_limit $time_limit]
 }
