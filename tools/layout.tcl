@@ -19,6 +19,11 @@ proc repair_routed {rounds setup_margin hold_margin time_limit} {
         -route_args   [list -droute_time_limit $time_limit]
 }
 
+# Hold repair that pads only the ends under the margin
+proc repair_hold {hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
+}
+
 # The router's own rule check of the finished wires
 proc check_routed_rules {report} {
     detailed_route -check_only -output_drc $report
