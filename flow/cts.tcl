@@ -192,8 +192,13 @@ foreach iterm $sram_pins {
 # Timing repair
 # ----------------------------------------------------------------------
 
+read_shift_mode
+estimate_parasitics -placement
+
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+unset_dont_use $hold_delay_cells
+repair_hold    $cts_hold_margin
+set_dont_use   $hold_delay_cells
 
 detailed_placement
 optimize_mirroring

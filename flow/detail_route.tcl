@@ -31,11 +31,15 @@ detailed_route \
 # ----------------------------------------------------------------------
 
 extract_routed_parasitics
+read_shift_mode
+extract_routed_parasitics
 report_corners [file join $report_dir timing_routed.txt]
+puts [format "shift mode hold %.1f" [worst_slack -min -scene shift_fast]]
 
-repair_routed $repair_rounds $setup_margin $hold_margin $route_time_limit
+repair_routed $repair_rounds $setup_margin $routed_hold_margin $route_time_limit
 
 report_corners [file join $report_dir timing_detail_route.txt]
+puts [format "shift mode hold %.1f" [worst_slack -min -scene shift_fast]]
 report_design_area
 
 write_stage 11_detail_route

@@ -84,8 +84,13 @@ script_10_global_route := flow/global_route.tcl
 script_11_detail_route := flow/detail_route.tcl
 script_12_finish       := flow/finish.tcl
 
-# Scripts that a stage sources beside its own
-inputs_9_cts := flow/clock_ports.tcl
+SHIFT_SDC ?= constraints/shift.sdc
+export SHIFT_SDC
+
+# Scripts and constraints that a stage reads beside its own
+inputs_9_cts           := flow/clock_ports.tcl $(SHIFT_SDC)
+inputs_10_global_route := $(SHIFT_SDC)
+inputs_11_detail_route := $(SHIFT_SDC)
 
 define route_stage
 $(ROUTE_DIR)/$(2).stamp: $(1) FORCE
@@ -144,7 +149,7 @@ final: $(FINAL_FILES) $(FINAL_DIR)/ime.gds $(FINAL_DIR)/ime_routed.png
 
 CLOCK_LATENCY_PS         ?= 350
 CLOCK_DIVIDED_LATENCY_PS ?= 420
-CLOCK_SKEW_PS            ?= 80
+CLOCK_SKEW_PS            ?= 70
 CLOCK_PORT_SKEW_PS       ?= 44.4
 
 # check_clock STAGE WIRES CORNER LIBS

@@ -28,12 +28,17 @@ global_route \
 # ----------------------------------------------------------------------
 
 estimate_parasitics -global_routing
+read_shift_mode
+estimate_parasitics -global_routing
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
+puts [format "shift mode hold %.1f" [worst_slack -min -scene shift_fast]]
 
 repair_design
 repair_timing -setup -setup_margin $setup_margin
-repair_timing -hold  -hold_margin  $hold_margin
+unset_dont_use $hold_delay_cells
+repair_hold    $route_hold_margin
+set_dont_use   $hold_delay_cells
 
 detailed_placement
 optimize_mirroring

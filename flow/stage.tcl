@@ -53,6 +53,19 @@ proc read_stage_corners {name tree_built} {
     source $::env(PLATFORM_DIR)/setRC.tcl
 }
 
+# Hold is repaired in the shift mode too, at the fast corner. Both SDCs
+# are read again here, on the wires of the stage, because their port
+# budgets count from a register picked at the mean clock arrival when
+# the SDC is read. The wires must be estimated again afterwards.
+proc read_shift_mode {} {
+    set_mode func
+    read_sdc $::env(SYNTH_SDC)
+    set_mode shift
+    define_scene shift_fast -mode shift -liberty $::env(LIB_FAST)
+    read_sdc $::env(SHIFT_SDC)
+    set_mode func
+}
+
 # Worst and total slack of setup and hold at each corner
 proc report_corners {file_name} {
     set file [open $file_name w]
