@@ -456,7 +456,8 @@ this tree (runs/012-clock-trunk.rst).
 
 Every flop and SRAM clock pin must be reached within 350 ps (420 ps for
 ``axi_clk``), with at most 80 ps of skew per clock, at every corner. The
-registers on port paths must lie within 44.4 ps (5% of the period) of
+flow's clock check holds the skew to 70 ps, which keeps 10 ps of the
+limit in hand for rebuilds. The registers on port paths must lie within 44.4 ps (5% of the period) of
 their own mean arrival at every corner. The arrival at a pin is taken
 midway between its early and late arrival. The finished layout gives
 the figures below (``make check-clock``, extracted wires, every flop and
@@ -474,6 +475,75 @@ axi_clk    SS      241.7 to 247.2 ps  5.4 ps    3.7 ps
 axi_clk    TT      181.6 to 187.0 ps  5.3 ps    3.5 ps
 axi_clk    FF      147.5 to 152.8 ps  5.2 ps    3.4 ps
 =========  ======  =================  ========  ==============
+
+5.1.1 Hold repair
+~~~~~~~~~~~~~~~~~
+
+Hold is repaired three times, each time on the wires of its own stage:
+after the clock tree on placement estimates, after global routing on
+the global routes, and after detailed routing on extracted wires. Every
+repair times the functional and the shift mode at FF, with the SDCs read
+again on the stage's wires so that the port budgets count from the mean
+clock arrival of those wires. A repair pads only the endpoints whose
+slack is under its margin, which is slack kept on top of the 10 ps hold
+uncertainty of the SDCs. The margins are listed below.
+
+============  ==================  ======  ==========================================
+Stage         Wires               Margin  Covers
+============  ==================  ======  ==========================================
+Clock tree    Placement estimate  0 ps    Misses only, mostly SRAM and port inputs
+Global route  Global routes       9 ps    Routed margin and the usual change to the
+                                          extracted wires
+Routed        Extraction          8 ps    The difference from sign-off at FF
+============  ==================  ======  ==========================================
+
+The routed margin must cover, endpoint by endpoint, how far sign-off's
+hold slack at FF falls below the flow's own on the same layout. This
+difference was measured on every endpoint under 30 ps on three layouts
+(``scripts/hold_compare.tcl``), with the figures below (runs/080-hold-margins.rst
+and runs/081-hold-repair.rst).
+
+==========================  ==========  =======  ===========  ========
+Layout                      Endpoints   Median   99.9th pct.  Largest
+==========================  ==========  =======  ===========  ========
+Release 1.0                 9,942       0.48 ps  3.10 ps      4.35 ps
+Flow before commit 9dd7a27  10,278      0.51 ps  6.20 ps      6.88 ps
+Run 081                     11,594      0.50 ps  3.76 ps      4.57 ps
+==========================  ==========  =======  ===========  ========
+
+The largest differences lie on paths from input ports. Their budgets
+count from the register nearest the mean clock arrival, which sign-off
+picks at each corner alone and a flow session picks once for both
+corners. The routed margin is the largest difference seen, 6.9 ps, with
+a reserve of 1.1 ps.
+
+From the global routes to the extracted wires, hold fell by 0.84 ps or
+less at nine endpoints in ten and by up to 5.1 ps at one in a thousand
+(release layout). The global route margin is therefore the routed margin
+plus 1 ps, and the routed repair mends the few endpoints that fall
+further, on extracted wires. The clock stage repairs only what misses on
+its estimates, since the global route repair pads every endpoint again
+on better wires.
+
+The delay cells HB1xp67 to HB4xp67 may be used by the hold repairs and by
+no other step. Each gives 0.9 to 2.4 times the delay of a BUFx2 at FF in a
+cell of 0.8 to 1.4 times its area, drives one short net, and has two pins
+like a buffer, and sign-off's electrical check passes with them. The
+finished layout gives the counts below (``make
+hold-buffers``, runs/081-hold-repair.rst).
+
+=============  ===========  ===========
+Stage          Release 1.0  Run 081
+=============  ===========  ===========
+Clock tree     3,944        1,116
+Global route   1,803        1,019
+Routed         1,716        118
+All            7,463        2,253
+=============  ===========  ===========
+
+The 2,253 cells are 2.7% of the 82,815 standard cells. Sign-off gives
++6.0 ps of hold at FF in both modes and +27.6 ps of setup at SS on this
+layout.
 
 5.2 Resets
 ----------
