@@ -143,9 +143,7 @@ foreach earlier [lrange $stages 0 end-1] later [lrange $stages 1 end] {
         if {![dict exists $earlier_ids $name]} {
             continue
         }
-        if {$lowest_new ne "" && $id > $lowest_new} {
-            incr reused
-        } else {
+        if {$lowest_new eq "" || $id < $lowest_new} {
             lappend common $name
         }
     }
@@ -351,6 +349,7 @@ proc endpoint_cause {start end_kind} {
 
 set mixed_start 0
 set several_causes 0
+set scan_direct 0
 set mixed_by {}
 set driving_logic 0
 set other_kinds {}
@@ -382,6 +381,12 @@ foreach inst $hold_insts {
             if {[$iterm isInputSignal]} {
                 set head [$iterm getNet]
             }
+        }
+    }
+    set head_driver NULL
+    foreach iterm [$head getITerms] {
+        if {[$iterm isOutputSignal]} {
+            set head_driver [$iterm getInst]
         }
     }
     set start [start_kinds $head]
@@ -419,6 +424,9 @@ foreach inst $hold_insts {
     }
     if {$chosen eq ""} {
         fail "$name fits no cause"
+    }
+    if {$chosen eq "scan" && $head_driver ne "NULL" && [[$head_driver getMaster] isSequential]} {
+        incr scan_direct
     }
     if {[llength [lsearch -all -inline -not $start constant]] > 1} {
         incr mixed_start
@@ -494,6 +502,7 @@ dict for {cause number} $mixed_by {
 }
 out "buffers serving several causes: $several_causes"
 out "buffers driving logic ahead of the endpoint: $driving_logic"
+out "scan path buffers on a chain straight from a register: $scan_direct"
 out ""
 
 out [format $row_format cause stage buffers endpoints "area um2"]
