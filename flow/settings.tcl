@@ -123,14 +123,15 @@ set clock_max_skew      50
 
 set setup_margin        0
 
-# Hold slack kept in hand at each repair, on top of the hold uncertainty.
-# Each covers the change of hold from its own wires to the next stage's
-# wires, as derived in the block specification, section 5.1.4.
+# Hold slack kept in hand at each repair, on top of the hold uncertainty,
+# derived in the block specification, section 5.1.1. The routed margin
+# covers the difference from sign-off, and the one before it the change
+# to extracted wires as well.
 set cts_hold_margin     0
 set route_hold_margin   9
 set routed_hold_margin  8
 
-# Delay cells give two to three buffers' delay in one cell. They are
+# Delay cells give up to 2.4 times a buffer's delay in one cell. They are
 # free for hold repair alone, so that no setup or slew repair picks them.
 set hold_delay_cells    {HB1xp67_ASAP7_75t_L HB2xp67_ASAP7_75t_L HB3xp67_ASAP7_75t_L HB4xp67_ASAP7_75t_L}
 
