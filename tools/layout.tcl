@@ -14,8 +14,14 @@ proc repair_routed {rounds setup_margin hold_margin time_limit} {
         -rounds       $rounds \
         -setup_margin $setup_margin \
         -hold_margin  $hold_margin \
+        -hold_args    [list -hold_missed_only] \
         -extract_args [list -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules] \
         -route_args   [list -droute_time_limit $time_limit]
+}
+
+# Hold repair that pads only the ends under the margin
+proc repair_hold {hold_margin} {
+    repair_timing -hold -hold_margin $hold_margin -hold_missed_only
 }
 
 # The router's own rule check of the finished wires
