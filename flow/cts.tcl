@@ -91,9 +91,9 @@ clock_tree_synthesis \
 # The SRAM inputs need 50 ps of hold, and at the level of the flops they
 # took about 1,900 hold buffers. Each SRAM is therefore driven by a copy
 # of the buffer one level above the leaf nearest to its pin, so it is
-# clocked about one stage early. Where that level comes more than
-# sram_early_window before the latest leaf, the skew limit binds and the
-# SRAM gets a copy of the leaf itself. Setup into the SRAMs has over
+# clocked about one stage early. Where the SRAM pin then arrives more
+# than sram_early_window before the latest leaf, the skew limit binds and
+# the copy becomes one of the leaf itself. Setup into the SRAMs has over
 # 300 ps to spare.
 set sram_early_window 50
 
@@ -115,8 +115,9 @@ set latest_leaf [tcl::mathfunc::max {*}[lmap leaf $leaves { output_arrival $leaf
 puts [format "cts: latest leaf output at %.1f ps, SRAM levels no earlier than %.1f ps" \
           $latest_leaf [expr {$latest_leaf - $sram_early_window}]]
 
-# Every choice is made on the tree as built, before any copy loads it.
-set sources {}
+# Every choice of leaf is made on the tree as built, before any copy
+# loads it.
+set choices {}
 foreach iterm $sram_pins {
     lassign [pin_centre $iterm] x y
     set nearest NULL
@@ -129,33 +130,68 @@ foreach iterm $sram_pins {
         }
     }
     set parent [[[[$nearest findITerm A] getNet] getFirstOutput] getInst]
-    set source $parent
-    if {[output_arrival $parent] < $latest_leaf - $sram_early_window} {
-        set source $nearest
-    }
-    lappend sources $source
-    puts [format "cts: %s/%s from a copy of %s (%s level, %.1f ps), %.1f um from leaf %s" \
-              [[$iterm getInst] getName] [[$iterm getMTerm] getName] [$source getName] \
-              [expr {$source eq $parent ? "upper" : "leaf"}] [output_arrival $source] \
-              [expr {double($nearest_dist) / $dbu}] [$nearest getName]]
+    lappend choices [list $nearest $parent [expr {double($nearest_dist) / $dbu}]]
 }
 
 # A copy stands beside the buffer that it copies, so that it adds only a
 # short stub to that buffer's input net and drives the wire to the SRAM
 # alone.
-set count 0
-foreach iterm $sram_pins source $sources {
-    set buffer [odb::dbInst_create $block [$source getMaster] "clkbuf_sram_$count"]
-    set net    [odb::dbNet_create $block "clknet_sram_$count"]
-    $net setSigType CLOCK
-    [$buffer findITerm A] connect [[$source findITerm A] getNet]
-    [$buffer findITerm Y] connect $net
-    $iterm connect $net
+proc copy_buffer {buffer source} {
+    $buffer swapMaster [$source getMaster]
+    set input [$buffer findITerm A]
+    if {[$input getNet] ne "NULL"} {
+        $input disconnect
+    }
+    $input connect [[$source findITerm A] getNet]
     $buffer setLocation {*}[$source getLocation]
     $buffer setPlacementStatus PLACED
+}
+
+set copies {}
+set count 0
+foreach iterm $sram_pins choice $choices {
+    set parent [lindex $choice 1]
+    set buffer [odb::dbInst_create $block [$parent getMaster] "clkbuf_sram_$count"]
+    set net    [odb::dbNet_create $block "clknet_sram_$count"]
+    $net setSigType CLOCK
+    [$buffer findITerm Y] connect $net
+    $iterm connect $net
+    copy_buffer $buffer $parent
+    lappend copies $buffer
     incr count
 }
 detailed_placement
+estimate_parasitics -placement
+
+# The window is judged at the SRAM pin, wire included, because where no
+# leaf stands near a window slot the copy drives up to 64 um of wire, and
+# a copy of the leaf there came 35 ps after the latest flop.
+proc sram_arrival {iterm} {
+    clock_arrival [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]] clk slow
+}
+
+set moved 0
+foreach iterm $sram_pins choice $choices buffer $copies {
+    lassign $choice nearest parent distance
+    set level upper
+    if {[sram_arrival $iterm] < $latest_leaf - $sram_early_window} {
+        copy_buffer $buffer $nearest
+        set level leaf
+        incr moved
+    }
+    dict set levels [$buffer getName] [list $level $distance $nearest]
+}
+if {$moved} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+foreach iterm $sram_pins buffer $copies {
+    lassign [dict get $levels [$buffer getName]] level distance nearest
+    puts [format "cts: %s/%s from a copy at the %s level, pin at %.1f ps, %.1f um from leaf %s" \
+              [[$iterm getInst] getName] [[$iterm getMTerm] getName] $level \
+              [sram_arrival $iterm] $distance [$nearest getName]]
+}
 
 # ----------------------------------------------------------------------
 # Constraints with the tree
