@@ -20,7 +20,7 @@ at commit 18c25c3 gave the same DEF and netlist byte for byte.
 The finished layout was then checked with ``make hold-buffers``, ``make
 check-clock``, ``make check-place``, ``make check-bus`` and ``make
 check-vt``, and judged with ``signoff run signoff/ime.toml --only
-slack,electrical,clocks -j 4``. Last, ``scripts/hold_compare.tcl`` set
+slack,electrical,clocks -j 4`` and then ``--only power,routing``. Last, ``scripts/hold_compare.tcl`` set
 the flow's hold of every endpoint at FF against sign-off's, in both
 modes.
 
@@ -125,6 +125,15 @@ cell. The setup repairs aim at a margin of 0 ps and stop once it is met,
 so setup at SS follows where the global route repair started (+19.9 ps
 here, +5.4 ps in the release, which that repair then raised to +30.1 ps).
 
+``signoff run signoff/ime.toml --only power,routing -j 4`` passed power
+(3 of 3 items), at SS. Summed from its per-instance report, the 2,253
+hold cells draw 0.055 mW of the 95.8 mW of the standard cells (6.8 uW of
+it leakage). The release run judged power at TT, where its 7,463 hold
+buffers drew 0.49 mW of 105.1 mW.
+Routing passed 6 of 6 items with no router violation, on 683,337 um of
+wire (699,574 um in the release), so the delay cells found pin access
+wherever the repair put them.
+
 The clock check now holds skew to 70 ps. Run with a 40 ps bound on this
 layout it failed as it should::
 
@@ -133,7 +142,9 @@ layout it failed as it should::
 4. Not checked
 ==============
 
-Only the slack, electrical and clocks groups of sign-off ran. The input
+Only the slack, electrical, clocks, power and routing groups of sign-off
+ran. DRC, LVS, antenna, IR drop and the logic checks were not run on
+this layout. The input
 port and SRAM levers of the clock tree were left as they are: the input
 port registers are not clocked earlier, and the SRAMs keep the level of
 release 1.0. Setup at SS fell by 16.7 ps against the release, still met.
