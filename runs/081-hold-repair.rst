@@ -16,7 +16,9 @@ and routed stages, only the ends under the margin padded, the delay cells
 free for hold repair, and the shift mode timed at FF in every repair.
 The first build had the padding rule in the stage scripts, and commit
 8d1087e moved it into a layout step of its own. A second ``make final``
-at commit 18c25c3 gave the same DEF and netlist byte for byte.
+at commit 18c25c3, and a third after main was merged (commit a02e0eb,
+with the overflow guard of the routes), gave the same DEF and netlist
+byte for byte.
 The finished layout was then checked with ``make hold-buffers``, ``make
 check-clock``, ``make check-place``, ``make check-bus`` and ``make
 check-vt``, and judged with ``signoff run signoff/ime.toml --only
