@@ -87,19 +87,21 @@ the rows at the west edge draw up to 15.89 uA/um. The specification
 (section 6) derives the cases from these.
 
 ======================  =================  =================  =================
-Figure                  Release 1.0, TT    DEF d543c6c0,      Commit c5efe49,
-                        (run 061)          SS                 SS
+Figure                  Release 1.0, TT    Release 1.0, SS    Commit c5efe49,
+                        (run 061)          (run 070)          SS
 ======================  =================  =================  =================
-Power (workload)        133.1 mW           122.9 mW           124.0 mW
-Drop, VDD               1.24% (8.67 mV)    1.94% (12.2 mV)    2.25% (14.2 mV)
-Drop, VSS               0.95% (6.63 mV)    0.92% (5.82 mV)    1.01% (6.39 mV)
-Worst VDD point         current bank       west core edge     window slot 3
+Power (workload)        133.1 mW           124.4 mW           124.0 mW
+Drop, VDD               1.24% (8.67 mV)    1.24% (7.83 mV)    2.25% (14.2 mV)
+Drop, VSS               0.95% (6.63 mV)    1.01% (6.33 mV)    1.01% (6.39 mV)
+Worst VDD point         current bank       current bank       window slot 3
 ======================  =================  =================  =================
 
-The VDD strap on the west edge removed the worst point of the earlier
-build (12.2 mV at 2.43, 139.05 um). The rail ends beside the macros lose
-the stacks under the other net's straps, which fed the release's rails
-every 2.7 um, and now set the VDD drop.
+An earlier build of the old grid whose DEF was left in the default
+build folder (sha256 d543c6c0...) read 1.94% on ``VDD`` at SS, with the
+worst point at the west core edge (12.2 mV at 2.43, 139.05 um). The VDD
+strap on the west edge removes that kind of point. The rail ends beside
+the macros lose the stacks under the other net's straps, which fed the
+release's rails every 2.7 um, and now set the VDD drop.
 
 5. Stacks and routing resource
 ==============================
@@ -207,8 +209,8 @@ to 64 um away and are clocked at 307 to 308 ps::
 The clock stage chose that level on this placement, so the skew is the
 tree's, and the grid changed it only by moving the placement.
 
-The VDD drop rose from 1.94% to 2.25% at SS and leaves the top 0.75%.
+The VDD drop rose from 1.24% (release 1.0, run 070) to 2.25% at SS and
+leaves the top 0.75%.
 Setup at SS fell by 10.0 ps at sign-off and by 18.5 ps in the flow on
-the new placement. The release layout itself was not run through power
-and drop at SS. The hand-off views were not written again, so they still
+the new placement. The hand-off views were not written again, so they still
 show 47 ``VDD`` pins.
