@@ -20,7 +20,8 @@ set_thread_count $::env(SYNTH_THREADS)
 # for SDFH later. The platform's fractional sizes and scan flops stay out.
 # The full adder cell drives its inverted sums with slews of 300 ps at SS,
 # and its chains missed the clock by 1.7 ns after placement, so adders
-# are built from plain gates.
+# are built from plain gates. RVT is left to the power recovery after
+# routing.
 set barred_cells {
     FAx1_ASAP7_75t_*
     DFFHQx4_ASAP7_75t_*
@@ -32,6 +33,7 @@ set barred_cells {
     ICG*_ASAP7_75t_SL
     *x1p*_ASAP7_75t_*
     *xp*_ASAP7_75t_*
+    *_ASAP7_75t_R
 }
 
 read_liberty -dont_use $barred_cells $::env(LIB_SLOW)
