@@ -34,16 +34,21 @@ LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       = $(PLATFORM_DIR)/lef
 
 # LVT comes first, so it sets the units and gives the flops and clock buffers.
-VT_FLAVOURS   = LVT SLVT
+# RVT is taken by the power recovery alone, and is barred before it.
+VT_FLAVOURS   = LVT SLVT RVT
 CELL_GROUPS   = AO INVBUF OA SEQ SIMPLE
 MACROS        = fakeram7_128x64 fakeram7_64x256 fakeram_256x64
 
+# The kit holds a second FF view of the RVT simple cells (250407), whose
+# XOR arcs differ from the SS view, so each group takes its oldest view,
+# as sign-off does.
 cell_libs = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
-              $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))
+              $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
 
 TECH_LEF      = $(LEF_DIR)/asap7_tech_1x_201209.lef
 SC_LEF        = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
-                $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef
+                $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
+                $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
 MACRO_LEF     = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 MACRO_LIB     = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 

@@ -6,7 +6,7 @@
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage.tcl]
 
-read_stage_corners 11_detail_route 1
+read_stage_corners 11_power_recovery 1
 
 set final_dir  $::env(FINAL_DIR)
 set report_dir [file join $stage_dir reports]

@@ -79,10 +79,11 @@ check-place: $(PLACE_DIR)/8_detail_place.odb
 # Clock tree and routing
 # ----------------------------------------------------------------------
 
-script_9_cts           := flow/cts.tcl
-script_10_global_route := flow/global_route.tcl
-script_11_detail_route := flow/detail_route.tcl
-script_12_finish       := flow/finish.tcl
+script_9_cts             := flow/cts.tcl
+script_10_global_route   := flow/global_route.tcl
+script_11_detail_route   := flow/detail_route.tcl
+script_11_power_recovery := flow/power_recovery.tcl
+script_12_finish         := flow/finish.tcl
 
 # Scripts that a stage sources beside its own
 inputs_9_cts := flow/clock_ports.tcl
@@ -95,7 +96,8 @@ endef
 $(eval $(call route_stage,$(PLACE_DIR)/8_detail_place.odb,9_cts))
 $(eval $(call route_stage,$(ROUTE_DIR)/9_cts.odb,10_global_route))
 $(eval $(call route_stage,$(ROUTE_DIR)/10_global_route.odb,11_detail_route))
-$(eval $(call route_stage,$(ROUTE_DIR)/11_detail_route.odb,12_finish))
+$(eval $(call route_stage,$(ROUTE_DIR)/11_detail_route.odb,11_power_recovery))
+$(eval $(call route_stage,$(ROUTE_DIR)/11_power_recovery.odb,12_finish))
 
 $(ROUTE_DIR)/%.odb: $(ROUTE_DIR)/%.stamp
 	@echo "route: $*"
@@ -107,7 +109,7 @@ $(ROUTE_DIR)/%.odb: $(ROUTE_DIR)/%.stamp
 # ----------------------------------------------------------------------
 
 FINAL_FILES := $(FINAL_DIR)/ime.odb $(FINAL_DIR)/ime.def $(FINAL_DIR)/ime.v $(FINAL_DIR)/ime.spef
-CELL_GDS    := $(foreach vt,L SL,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
+CELL_GDS    := $(foreach vt,L SL R,$(PLATFORM_DIR)/gds/asap7sc7p5t_28_$(vt)_220121a.gds)
 KLAYOUT     ?= klayout
 PYTHON_EXE  ?= python3
 

@@ -1,7 +1,7 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # cell_models.py
-# LVT and SLVT cell models renamed from the kit's RVT
+# Cell models of every flavour from the kit's RVT ones
 # ----------------------------------------------------------------------
 
 import argparse
@@ -16,7 +16,7 @@ FLOP_OUTPUT = re.compile(r"^(\s*buf)\s*(\(\s*QN?\s*,\s*int_fwire_IQN?\s*\)\s*;)"
 
 parser = argparse.ArgumentParser()
 parser.add_argument("--models", required=True, help="folder of the RVT models")
-parser.add_argument("--flavours", nargs="+", default=["L", "SL"])
+parser.add_argument("--flavours", nargs="+", default=["L", "SL", "R"])
 parser.add_argument("--skip", nargs="*", default=[], help="files whose modules are kept out")
 parser.add_argument("--clock-to-output", default="0.05", help="flop output delay in ns")
 parser.add_argument("--output", required=True)

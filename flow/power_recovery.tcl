@@ -1,0 +1,224 @@
+# ----------------------------------------------------------------------
+# power_recovery.tcl
+# Higher threshold flavours where slack allows
+# ----------------------------------------------------------------------
+
+source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] stage.tcl]
+
+read_stage_corners 11_detail_route 1
+
+set report_dir [file join $stage_dir reports]
+file mkdir $report_dir
+
+extract_routed_parasitics
+report_corners [file join $report_dir timing_before_recovery.txt]
+
+# ----------------------------------------------------------------------
+# Candidates
+# ----------------------------------------------------------------------
+
+# Each flavour has the same footprint and pins, so a swap leaves every
+# wire as it is and needs no routing.
+set next_flavour {SL L L R}
+
+# The clock tree keeps its flavour, so that its arrivals stay as built.
+set clock_cells {}
+foreach pin [get_pins -hierarchical * -filter {direction == output}] {
+    if {[llength [get_property $pin clocks]]} {
+        dict set clock_cells [get_full_name [get_property $pin instance]] 1
+    }
+}
+
+set twins {}
+proc twin_cell {inst} {
+    set cell [get_property $inst ref_name]
+    if {![dict exists $::twins $cell]} {
+        set twin ""
+        if {[regexp {^(.+_ASAP7_75t_)(SL|L)$} $cell -> base flavour]} {
+            set found [get_lib_cells -quiet */$base[dict get $::next_flavour $flavour]]
+            if {$found ne ""} {
+                set twin [get_property [lindex $found 0] name]
+            }
+        }
+        dict set ::twins $cell $twin
+    }
+    return [dict get $::twins $cell]
+}
+
+set candidates {}
+foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    if {[dict exists $clock_cells $name] || [string match TAPCELL* [get_property $inst ref_name]]} {
+        continue
+    }
+    # The port buffers are held as placed.
+    if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+        continue
+    }
+    if {[twin_cell $inst] ne ""} {
+        lappend candidates $inst
+    }
+}
+puts "power recovery: [llength $candidates] candidates, [dict size $clock_cells] clock tree cells kept"
+
+proc instance_slack {inst} {
+    set worst 1e30
+    foreach pin [get_pins -of_objects $inst] {
+        set slack [get_property $pin slack_max]
+        if {$slack ne "" && $slack < $worst} {
+            set worst $slack
+        }
+    }
+    return $worst
+}
+
+# ----------------------------------------------------------------------
+# Swaps
+# ----------------------------------------------------------------------
+
+set swapped {}
+
+proc revert {names} {
+    set count 0
+    foreach name $names {
+        if {![dict exists $::swapped $name]} {
+            continue
+        }
+        replace_cell [get_cells $name] [lindex [dict get $::swapped $name] end]
+        set history [lrange [dict get $::swapped $name] 0 end-1]
+        if {[llength $history]} {
+            dict set ::swapped $name $history
+        } else {
+            dict unset ::swapped $name
+        }
+        incr count
+    }
+    return $count
+}
+
+# Swapped cells on the setup paths under the margin go back, until none
+# is left under it.
+proc revert_setup {margin} {
+    set total 0
+    for {set round 0} {$round < 20} {incr round} {
+        set names {}
+        foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$margin * 1e-12}] \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                lappend names [get_full_name [get_property $pin instance]]
+            }
+        }
+        set count [revert [lsort -unique $names]]
+        incr total $count
+        if {$count == 0} {
+            break
+        }
+    }
+    return $total
+}
+
+# A higher flavour adds hold time at a register, so a swapped register at
+# the end of a hold path under the margin goes back. Its fan-in keeps the
+# swap, which only adds delay to the path.
+proc revert_hold {margin} {
+    set total 0
+    for {set round 0} {$round < 20} {incr round} {
+        set names {}
+        foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin * 1e-12}] \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+            lappend names [get_full_name [get_property [$path_end pin] instance]]
+        }
+        set count [revert [lsort -unique $names]]
+        incr total $count
+        if {$count == 0} {
+            break
+        }
+    }
+    return $total
+}
+
+# A weaker driver can break a slew limit on its net, and the driver of
+# every net that the report names goes back.
+proc revert_slew {} {
+    if {[sta::max_slew_check_slack] >= 0 && [sta::max_capacitance_check_slack] >= 0} {
+        return 0
+    }
+    set report [file join $::report_dir recovery_limits.txt]
+    report_check_types -max_slew -max_capacitance -violators > $report
+    set names {}
+    set file [open $report]
+    foreach line [split [read $file] "\n"] {
+        if {![regexp {^\s*(\S+)} $line -> first]} {
+            continue
+        }
+        set pin [get_pins -quiet $first]
+        if {$pin eq ""} {
+            continue
+        }
+        foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter {direction == output}] {
+            lappend names [get_full_name [get_property $driver instance]]
+        }
+    }
+    close $file
+    revert [lsort -unique $names]
+}
+
+# Each floor is its margin, or the worst slack as routed where that is
+# already below it.
+set setup_floor [expr {min($recovery_setup_margin, [worst_slack -max -corner slow])}]
+set hold_floor  [expr {min($hold_margin, [worst_slack -min -corner fast])}]
+
+# Cells are taken in bands of falling slack, each timed anew, so that no
+# band is chosen on slacks that the one before has spent.
+foreach band $recovery_slack_bands {
+    set chosen 0
+    foreach inst $candidates {
+        set twin [twin_cell $inst]
+        if {$twin eq "" || [instance_slack $inst] < $band} {
+            continue
+        }
+        set name [get_full_name $inst]
+        set history {}
+        if {[dict exists $swapped $name]} {
+            set history [dict get $swapped $name]
+        }
+        dict set swapped $name [concat $history [list [get_property $inst ref_name]]]
+        replace_cell $inst $twin
+        incr chosen
+    }
+    set setup_back [revert_setup $setup_floor]
+    puts [format "power recovery: band %4d ps, %6d swapped, %5d back for setup, worst setup %.1f ps" \
+              $band $chosen $setup_back [worst_slack -max -corner slow]]
+}
+
+set hold_back [revert_hold $hold_floor]
+set slew_back [revert_slew]
+set setup_back [revert_setup $setup_floor]
+puts "power recovery: $hold_back back for hold, $slew_back for slew, $setup_back for setup"
+
+# ----------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------
+
+set moves {}
+foreach inst [get_cells *] {
+    set name [get_full_name $inst]
+    if {[dict exists $swapped $name]} {
+        set key "[lindex [dict get $swapped $name] 0] [get_property $inst ref_name]"
+        regsub -all {^\S+?_ASAP7_75t_|\s\S+?_ASAP7_75t_} $key { } key
+        dict incr moves [string trim $key]
+    }
+}
+set file [open [file join $report_dir power_recovery.txt] w]
+puts $file [format "%-12s %8s" "flavour" "cells"]
+dict for {move count} $moves {
+    puts $file [format "%-12s %8d" [string map {" " " to "} $move] $count]
+}
+close $file
+puts [exec cat [file join $report_dir power_recovery.txt]]
+
+report_corners [file join $report_dir timing_power_recovery.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+write_stage 11_power_recovery
