@@ -39,9 +39,9 @@ VT_FLAVOURS   = LVT SLVT RVT
 CELL_GROUPS   = AO INVBUF OA SEQ SIMPLE
 MACROS        = fakeram7_128x64 fakeram7_64x256 fakeram_256x64
 
-# The kit holds a second FF view of the RVT simple cells (250407), whose
-# XOR arcs differ from the SS view, so each group takes its oldest view,
-# as sign-off does.
+# The kit holds the FF view of the RVT simple cells twice (211120 and
+# 250407, the same file), so each group takes its first view, as
+# sign-off does.
 cell_libs = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
               $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
 
