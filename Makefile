@@ -34,30 +34,37 @@ LIB_DIR       = $(PLATFORM_DIR)/lib/NLDM
 LEF_DIR       = $(PLATFORM_DIR)/lef
 
 # LVT comes first, so it sets the units and gives the flops and clock buffers.
-# RVT is taken by the power recovery alone, and is barred before it.
+# RVT is taken by the power recovery after routing. The stages before it
+# read the flavours of VT_BUILD alone, because timed placement changed
+# its layout when RVT was only read, even under dont_use.
 VT_FLAVOURS   = LVT SLVT RVT
+VT_BUILD      = LVT SLVT
 CELL_GROUPS   = AO INVBUF OA SEQ SIMPLE
 MACROS        = fakeram7_128x64 fakeram7_64x256 fakeram_256x64
 
 # The kit holds the FF view of the RVT simple cells twice (211120 and
 # 250407, the same file), so each group takes its first view, as
 # sign-off does.
-cell_libs = $(foreach vt,$(VT_FLAVOURS),$(foreach group,$(CELL_GROUPS),\
+cell_libs = $(foreach vt,$(2),$(foreach group,$(CELL_GROUPS),\
               $(firstword $(sort $(wildcard $(LIB_DIR)/asap7sc7p5t_$(group)_$(vt)_$(1)_nldm_2*.lib*)))))
 
 TECH_LEF      = $(LEF_DIR)/asap7_tech_1x_201209.lef
 SC_LEF        = $(LEF_DIR)/asap7sc7p5t_28_L_1x_220121a.lef \
                 $(LEF_DIR)/asap7sc7p5t_28_SL_1x_220121a.lef \
                 $(LEF_DIR)/asap7sc7p5t_28_R_1x_220121a.lef
+SC_LEF_BUILD  = $(filter-out %_R_1x_220121a.lef,$(SC_LEF))
 MACRO_LEF     = $(foreach macro,$(MACROS),$(LEF_DIR)/$(macro).lef)
 MACRO_LIB     = $(foreach macro,$(MACROS),$(LIB_DIR)/$(macro).lib)
 
 # The macros have a single corner, so their views go into every list.
-LIB_SLOW      = $(call cell_libs,SS) $(MACRO_LIB)
-LIB_FAST      = $(call cell_libs,FF) $(MACRO_LIB)
-LIB_TYPICAL   = $(call cell_libs,TT) $(MACRO_LIB)
+LIB_SLOW      = $(call cell_libs,SS,$(VT_FLAVOURS)) $(MACRO_LIB)
+LIB_FAST      = $(call cell_libs,FF,$(VT_FLAVOURS)) $(MACRO_LIB)
+LIB_TYPICAL   = $(call cell_libs,TT,$(VT_FLAVOURS)) $(MACRO_LIB)
 
-ifeq ($(words $(call cell_libs,SS)),0)
+LIB_SLOW_BUILD = $(call cell_libs,SS,$(VT_BUILD)) $(MACRO_LIB)
+LIB_FAST_BUILD = $(call cell_libs,FF,$(VT_BUILD)) $(MACRO_LIB)
+
+ifeq ($(words $(call cell_libs,SS,$(VT_FLAVOURS))),0)
   $(error no ASAP7 Liberty found under $(LIB_DIR))
 endif
 

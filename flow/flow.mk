@@ -34,12 +34,12 @@ FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_STEPS)
 
 # A stage reruns when the content of its inputs changes, never on dates.
 $(PLACE_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST) FORCE
-	@$(STAMP) $@ -v "$(TECH_LEF) $(SC_LEF) $(MACRO_LEF) $(LIB_SLOW)" \
+	@$(STAMP) $@ -v "$(TECH_LEF) $(SC_LEF_BUILD) $(MACRO_LEF) $(LIB_SLOW_BUILD)" \
 	    $(script_1_floorplan) $(FLOW_COMMON) $(SYNTH_NETLIST) $(SYNTH_SDC)
 
 define place_stage
 $(PLACE_DIR)/$(2).stamp: $(PLACE_DIR)/$(1).odb FORCE
-	@$(STAMP) $$@ -v "$(LIB_SLOW)" $(script_$(2)) $(FLOW_COMMON) $(SYNTH_SDC) $$<
+	@$(STAMP) $$@ -v "$(LIB_SLOW_BUILD)" $(script_$(2)) $(FLOW_COMMON) $(SYNTH_SDC) $$<
 endef
 
 $(foreach pair,1_floorplan:2_macros 2_macros:3_pins 3_pins:4_power \
@@ -49,7 +49,8 @@ $(foreach pair,1_floorplan:2_macros 2_macros:3_pins 3_pins:4_power \
 
 $(PLACE_DIR)/%.odb: $(PLACE_DIR)/%.stamp
 	@echo "place: $*"
-	@$(PNR) $(script_$*) > $(PLACE_DIR)/$*.log 2>&1 || \
+	@SC_LEF="$(SC_LEF_BUILD)" LIB_SLOW="$(LIB_SLOW_BUILD)" \
+	    $(PNR) $(script_$*) > $(PLACE_DIR)/$*.log 2>&1 || \
 	    { tail -n 30 $(PLACE_DIR)/$*.log; exit 1; }
 
 $(PLACE_DIR)/scan_chains.txt: $(PLACE_DIR)/7_scan_stitch.odb
@@ -88,9 +89,15 @@ script_12_finish         := flow/finish.tcl
 # Scripts that a stage sources beside its own
 inputs_9_cts := flow/clock_ports.tcl
 
+# Libraries of each stage: RVT from the power recovery on
+$(foreach stage,9_cts 10_global_route 11_detail_route, \
+    $(eval slow_$(stage) = $$(LIB_SLOW_BUILD)) $(eval fast_$(stage) = $$(LIB_FAST_BUILD)))
+$(foreach stage,11_power_recovery 12_finish, \
+    $(eval slow_$(stage) = $$(LIB_SLOW)) $(eval fast_$(stage) = $$(LIB_FAST)))
+
 define route_stage
 $(ROUTE_DIR)/$(2).stamp: $(1) FORCE
-	@$(STAMP) $$@ -v "$(LIB_SLOW) $(LIB_FAST)" $(script_$(2)) $(inputs_$(2)) $(FLOW_COMMON) $(SYNTH_SDC) $$<
+	@$(STAMP) $$@ -v "$(slow_$(2)) $(fast_$(2))" $(script_$(2)) $(inputs_$(2)) $(FLOW_COMMON) $(SYNTH_SDC) $$<
 endef
 
 $(eval $(call route_stage,$(PLACE_DIR)/8_detail_place.odb,9_cts))
@@ -101,7 +108,8 @@ $(eval $(call route_stage,$(ROUTE_DIR)/11_power_recovery.odb,12_finish))
 
 $(ROUTE_DIR)/%.odb: $(ROUTE_DIR)/%.stamp
 	@echo "route: $*"
-	@STAGE_DIR=$(ROUTE_DIR) $(PNR) $(script_$*) > $(ROUTE_DIR)/$*.log 2>&1 || \
+	@STAGE_DIR=$(ROUTE_DIR) LIB_SLOW="$(slow_$*)" LIB_FAST="$(fast_$*)" \
+	    $(PNR) $(script_$*) > $(ROUTE_DIR)/$*.log 2>&1 || \
 	    { tail -n 30 $(ROUTE_DIR)/$*.log; exit 1; }
 
 # ----------------------------------------------------------------------

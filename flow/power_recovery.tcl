@@ -8,6 +8,13 @@ source [file join [file dirname [info script]] stage.tcl]
 
 read_stage_corners 11_detail_route 1
 
+# The stages before this one read no RVT cells, so their LEF comes in here.
+foreach lef $::env(SC_LEF) {
+    if {[[ord::get_db] findLib [file rootname [file tail $lef]]] eq "NULL"} {
+        read_lef $lef
+    }
+}
+
 set report_dir [file join $stage_dir reports]
 file mkdir $report_dir
 
@@ -103,7 +110,7 @@ proc revert_setup {margin} {
     set total 0
     for {set round 0} {$round < 20} {incr round} {
         set names {}
-        foreach path_end [find_timing_paths -path_delay max -slack_max [expr {$margin * 1e-12}] \
+        foreach path_end [find_timing_paths -path_delay max -slack_max $margin \
                               -group_path_count 100000 -endpoint_path_count 1] {
             foreach pin [[$path_end path] pins] {
                 lappend names [get_full_name [get_property $pin instance]]
@@ -125,7 +132,7 @@ proc revert_hold {margin} {
     set total 0
     for {set round 0} {$round < 20} {incr round} {
         set names {}
-        foreach path_end [find_timing_paths -path_delay min -slack_max [expr {$margin * 1e-12}] \
+        foreach path_end [find_timing_paths -path_delay min -slack_max $margin \
                               -group_path_count 100000 -endpoint_path_count 1] {
             lappend names [get_full_name [get_property [$path_end pin] instance]]
         }
@@ -163,6 +170,12 @@ proc revert_slew {} {
     close $file
     revert [lsort -unique $names]
 }
+
+# Cells whose worst setup slack at SS lies above a band take the next
+# higher flavour, band by band. Swapped cells go back where setup at SS
+# falls under the margin (ps).
+set recovery_slack_bands  {300 200 150 100 70 50}
+set recovery_setup_margin 20
 
 # Each floor is its margin, or the worst slack as routed where that is
 # already below it.

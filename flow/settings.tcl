@@ -98,8 +98,7 @@ set m9_resistance       8.9e-3
 # ----------------------------------------------------------------------
 
 # Scan flops are placed by the swap alone, and DFFHQx4 has no scan twin.
-# RVT cells come in with the power recovery alone.
-set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ* *_ASAP7_75t_R}
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 
 # ----------------------------------------------------------------------
 # Static IR drop
@@ -131,13 +130,3 @@ set hold_margin         10
 
 set route_time_limit    5400
 set repair_rounds       3
-
-# ----------------------------------------------------------------------
-# Power recovery
-# ----------------------------------------------------------------------
-
-# Cells whose worst setup slack at SS lies above a band take the next
-# higher flavour, band by band, and go back where setup at SS falls
-# under the margin (ps).
-set recovery_slack_bands    {300 200 150 100 70 50}
-set recovery_setup_margin   20
