@@ -86,19 +86,15 @@ proc instance_slack {inst} {
 
 set swapped {}
 
+# A cell that goes back takes its flavour as routed.
 proc revert {names} {
     set count 0
     foreach name $names {
         if {![dict exists $::swapped $name]} {
             continue
         }
-        replace_cell [get_cells $name] [lindex [dict get $::swapped $name] end]
-        set history [lrange [dict get $::swapped $name] 0 end-1]
-        if {[llength $history]} {
-            dict set ::swapped $name $history
-        } else {
-            dict unset ::swapped $name
-        }
+        replace_cell [get_cells $name] [lindex [dict get $::swapped $name] 0]
+        dict unset ::swapped $name
         incr count
     }
     return $count
