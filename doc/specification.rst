@@ -594,7 +594,7 @@ straps are kept narrow because the stacks of the other net pass M8 at
 the neighbouring rail 0.27 um away. The static drop must stay within 3%
 per rail, counting 1.5 mW per 128x64, 3 mW per 64x256 and 2 mW per
 256x64 macro. Sign-off measured 1.06% (7.4 mV) on VDD and 0.98% (6.85
-mV) on VSS with the workload's 131.3 mW (runs/030-m8-power-grid.rst,
+mV) on VSS with the workload's 131.3 mW at TT (runs/030-m8-power-grid.rst,
 commit fee1939), against 1.91% and 0.90% with M9 straps alone
 (runs/009-signoff.rst, commit f744042). Both worst points lie at the
 west end of the rows between the first two window slots, where the first
@@ -607,6 +607,13 @@ Neighbouring M8 straps stand 0.126 um apart, closer than the 1 um that
 the kit's deck asks beside an M8 wire of 1 um or more (M8.S.8).
 Sign-off counts that rule among those that stock blocks break and does
 not judge it.
+
+Power and drop are judged at SS (0.63 V, 100 C). There the workload
+draws 124.4 mW on release 1.0, 45.4 mW of it in the standard cells and
+79.0 mW in the SRAMs (runs/090-power-split.rst). The power recovery after
+routing gives cells with setup slack to spare the next higher threshold
+flavour, and takes the standard cells to 42.0 mW at SS, 7.6% less
+(runs/091-power-recovery.rst).
 
 The clock enters at the south centre, and its tree and limits are given
 in section 5.1. SLVT cells are at most 32% of the cells.

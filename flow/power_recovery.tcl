@@ -142,8 +142,11 @@ proc revert_hold {margin} {
 }
 
 # A weaker driver can break a slew limit on its net, and the driver of
-# every net that the report names goes back.
+# every net that the report names goes back. The check keeps 20 ps under
+# the kit's 320 ps, because sign-off's extraction gave an SRAM input net
+# 0.3 ps over the limit where the flow's stayed under it.
 proc revert_slew {} {
+    set_max_transition 300 [current_design]
     if {[sta::max_slew_check_slack] >= 0 && [sta::max_capacitance_check_slack] >= 0} {
         return 0
     }
