@@ -146,10 +146,10 @@ are compared below.
 ==============================  ==============  ==============  ==============
 Figure                          Release 1.0     Layout A        Layout B
 ==============================  ==============  ==============  ==============
-Setup at SS (sign-off)          +44.3 ps        +23.2 ps        @SETUPB@
-Hold at FF (sign-off)           +9.8 ps         +11.6 ps        @HOLDB@
-Hold at TT (sign-off)           +17.3 ps        +21.2 ps        @HOLDTTB@
-Electrical (sign-off)           pass            fail, 1 pin     @ELECB@
+Setup at SS (sign-off)          +44.3 ps        +23.2 ps        +23.2 ps
+Hold at FF (sign-off)           +9.8 ps         +11.6 ps        +11.6 ps
+Hold at TT (sign-off)           +17.3 ps        +21.2 ps        +21.2 ps
+Electrical (sign-off)           pass            fail, 1 pin     pass, 13 of 13
 Static drop, VDD (sign-off)     1.24% (7.8 mV)  1.23% (7.8 mV)  not run
 Setup at SS (flow)              +41.1 ps        +20.1 ps        +20.1 ps
 Hold at FF (flow)               +10.5 ps        +11.7 ps        +11.7 ps
@@ -159,6 +159,13 @@ LVT, SLVT, RVT cells            84,385, 3,811,  15,548, 2,543,  15,564, 2,546,
                                 0               70,105          70,086
 SLVT share                      4.3%            2.9%            2.9%
 ==============================  ==============  ==============  ==============
+
+Sign-off passed layout B on slack (42 of 42 items) and electrical (13 of
+13)::
+
+    PASS  electrical   13 of 13 items passed, 721 s
+    PASS  slack        42 of 42 items passed, 723 s
+    figures: period_ns=0.88889 setup_slack_ns=0.02324 hold_slack_ns=0.011607
 
 ``make check-clock``, ``check-place``, ``check-vt`` and ``check-bus``
 passed on both layouts. The clock figures at SS, TT and FF equal those
