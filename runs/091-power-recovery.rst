@@ -11,10 +11,10 @@
 ======
 
 A new stage, ``flow/power_recovery.tcl`` (``11_power_recovery``), runs
-on the routed database ahead of ``flow/finish.tcl``. ``make final`` took
-the block from the release 1.0 placement and routing, which the build
-reproduced unchanged, through the new stage and the finish (the flow of commit
-18b2fce and its parent). The finished layout was judged with:
+on the routed database ahead of ``flow/finish.tcl``. The stages up to
+detailed routing have exactly the inputs of release 1.0, so ``make
+final`` kept the release checkpoints of those stages and ran the new
+stage and the finish. The finished layouts were judged with:
 
 - ``make check-clock check-place check-vt check-bus``
 - ``signoff run signoff/ime.toml --only power,ir,slack,electrical -j 4 -D final=build/final``
