@@ -98,7 +98,7 @@ their nets toggle little in the workload, so halving them saves about
 0.2 mW. Leakage is small at SS, 1.20 mW in the
 standard cells, 3.26 mW with the SRAMs.
 
-Every standard cell except the fillers, taps and clock gates is LVT or
+Every standard cell of the release is LVT or
 SLVT. The kit's RVT cells have the same footprints and pins, lower
 leakage and lower internal energy. On an earlier finished layout
 (86,558 standard cells, 122.94 mW at SS), with its own workload activity
