@@ -737,6 +737,13 @@ VDD    2.25% (14.2 mV)      rail end beside window slot 3   0.75% (4.7 mV)
 VSS    1.01% (6.39 mV)      west core edge                  1.99% (12.5 mV)
 =====  ===================  ==============================  ===============
 
+Power and drop are judged at SS (0.63 V, 100 C). There the workload
+draws 124.4 mW on release 1.0, 45.4 mW of it in the standard cells and
+79.0 mW in the SRAMs (runs/090-power-split.rst). The power recovery after
+routing gives cells with setup slack to spare the next higher threshold
+flavour, and takes the standard cells to 42.0 mW at SS, 7.6% less
+(runs/091-power-recovery.rst).
+
 The clock enters at the south centre, and its tree and limits are given
 in section 5.1. SLVT cells are at most 32% of the cells.
 
