@@ -148,6 +148,15 @@ doc/images/ime_routed.png: $(FINAL_DIR)/ime_routed.png
 check-vt: $(FINAL_DIR)/ime.v
 	tclsh scripts/cell_mix.tcl $< - 32
 
+# M8 and M9 rules of the kit's deck over the whole die, where sign-off
+# samples windows
+.PHONY: check-supply
+check-supply: $(FINAL_DIR)/ime.gds
+	$(KLAYOUT) -b -r scripts/supply_rules.drc -rd input=$< \
+	    -rd report=$(FINAL_DIR)/supply_rules.lyrdb -rd threads=4 > $(FINAL_DIR)/supply_rules.log 2>&1 \
+	    || { tail -n 5 $(FINAL_DIR)/supply_rules.log; exit 1; }
+	@grep -E '^markers' $(FINAL_DIR)/supply_rules.log
+
 # Every level from a clean checkout to GDS, the project's own checks and
 # the sign-off command. Each part runs even when an earlier one fails, and
 # the target fails if any did.
@@ -157,11 +166,12 @@ signoff: final
 	$(MAKE) check-place          || status=1; \
 	$(MAKE) check-clock          || status=1; \
 	$(MAKE) check-vt             || status=1; \
+	$(MAKE) check-supply         || status=1; \
 	$(MAKE) reset-x              || status=1; \
 	$(MAKE) scan-shift           || status=1; \
 	$(MAKE) equivalence-finished || status=1; \
 	$(MAKE) check-bus            || status=1; \
 	$(MAKE) handoff              || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-handoff || status=1; \
+	$(MAKE) check-handoff        || status=1; \
 	exit $$status
