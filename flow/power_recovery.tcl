@@ -56,10 +56,22 @@ proc twin_cell {inst} {
     return [dict get $::twins $cell]
 }
 
+# The buffer trees of scan_en and test_mode carry a constant in the
+# functional mode, so the flow times no slew on them at SS, and a swapped
+# tree broke the 320 ps limit at sign-off in the shift mode (347.8 ps).
+# They keep their flavour.
+set constant_trees {}
+foreach cell [all_fanout -from [get_ports {scan_en test_mode}] -only_cells -flat] {
+    if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
+        dict set constant_trees [get_full_name $cell] 1
+    }
+}
+
 set candidates {}
 foreach inst [get_cells *] {
     set name [get_full_name $inst]
-    if {[dict exists $clock_cells $name] || [string match TAPCELL* [get_property $inst ref_name]]} {
+    if {[dict exists $clock_cells $name] || [dict exists $constant_trees $name] ||
+        [string match TAPCELL* [get_property $inst ref_name]]} {
         continue
     }
     # The port buffers are held as placed.
@@ -70,7 +82,7 @@ foreach inst [get_cells *] {
         lappend candidates $inst
     }
 }
-puts "power recovery: [llength $candidates] candidates, [dict size $clock_cells] clock tree cells kept"
+puts "power recovery: [llength $candidates] candidates, [dict size $clock_cells] clock tree cells and [dict size $constant_trees] scan_en and test_mode tree cells kept"
 
 proc instance_slack {inst} {
     set worst 1e30
