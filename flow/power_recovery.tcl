@@ -59,11 +59,30 @@ proc twin_cell {inst} {
 # The buffer trees of scan_en and test_mode carry a constant in the
 # functional mode, so the flow times no slew on them at SS, and a swapped
 # tree broke the 320 ps limit at sign-off in the shift mode (347.8 ps).
-# They keep their flavour.
+# They keep their flavour. The timer's fan-out stops at the constant, so
+# the trees are followed in the database.
+proc buffer_tree {net} {
+    set cells {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+            continue
+        }
+        lappend cells [$inst getName]
+        foreach output [$inst getITerms] {
+            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+                lappend cells {*}[buffer_tree [$output getNet]]
+            }
+        }
+    }
+    return $cells
+}
+
+set block [ord::get_db_block]
 set constant_trees {}
-foreach cell [all_fanout -from [get_ports {scan_en test_mode}] -only_cells -flat] {
-    if {[regexp {^(BUF|INV)} [get_property $cell ref_name]]} {
-        dict set constant_trees [get_full_name $cell] 1
+foreach port {scan_en test_mode} {
+    foreach name [buffer_tree [[$block findBTerm $port] getNet]] {
+        dict set constant_trees $name 1
     }
 }
 
