@@ -446,34 +446,36 @@ on ``clk``. The registers behind the array, estimator and AXI clock
 gates stay behind their gate. Each SRAM clock pin is driven by a copy
 of the buffer one level above the leaf nearest to it, so that the SRAM
 is clocked ahead of the flops that write it and its inputs need fewer
-hold buffers (runs/011-hold-buffers.rst). Where that level arrives more
-than 50 ps before the latest leaf, the copy is of the leaf itself, so
-that the SRAMs keep within the skew limit. Each copy stands beside the
-buffer that it copies (runs/060-integration.rst).
+hold buffers (runs/011-hold-buffers.rst). Where the SRAM pin, its wire
+included, would then be reached more than 50 ps before the latest leaf,
+the copy is of the leaf itself, so that the SRAMs keep within the skew
+limit. Each copy stands beside the buffer that it copies
+(runs/060-integration.rst). In the layout of release 1.1 every one of
+the 16 SRAMs is driven from the level above.
 A trunk over the cost array with branches to the three macro groups was
 built by hand and gave either more skew or more insertion delay than
 this tree (runs/012-clock-trunk.rst).
 
 Every flop and SRAM clock pin must be reached within 350 ps (420 ps for
 ``axi_clk``), with at most 80 ps of skew per clock, at every corner. The
-flow's clock check holds the skew to 70 ps, which keeps 10 ps of the
-limit in hand for rebuilds. The registers on port paths must lie within 44.4 ps (5% of the period) of
+flow's clock check holds the skew to 70 ps at SS, TT and FF, which
+keeps 10 ps of the limit in hand for rebuilds. The registers on port paths must lie within 44.4 ps (5% of the period) of
 their own mean arrival at every corner. The arrival at a pin is taken
 midway between its early and late arrival. The finished layout gives
 the figures below (``make check-clock``, extracted wires, every flop and
-SRAM clock pin, runs/061-signoff.rst, layout of commit 3ab9f81). The
+SRAM clock pin, runs/103-handoff-11.rst, layout of commit 5f5ecdf). The
 per-pin report is handed off with the views (``clock/`` in the hand-off
 folder).
 
 =========  ======  =================  ========  ==============
 Clock      Corner  Insertion          Skew      Port registers
 =========  ======  =================  ========  ==============
-clk        SS      223.6 to 273.5 ps  49.9 ps   10.3 ps
-clk        TT      168.8 to 203.1 ps  34.3 ps   9.2 ps
-clk        FF      135.8 to 169.2 ps  33.4 ps   9.5 ps
-axi_clk    SS      241.7 to 247.2 ps  5.4 ps    3.7 ps
-axi_clk    TT      181.6 to 187.0 ps  5.3 ps    3.5 ps
-axi_clk    FF      147.5 to 152.8 ps  5.2 ps    3.4 ps
+clk        SS      221.8 to 271.0 ps  49.2 ps   12.5 ps
+clk        TT      167.3 to 202.8 ps  35.5 ps   11.5 ps
+clk        FF      135.3 to 169.8 ps  34.6 ps   10.7 ps
+axi_clk    SS      249.6 to 253.2 ps  3.6 ps    2.3 ps
+axi_clk    TT      184.1 to 186.8 ps  2.6 ps    1.7 ps
+axi_clk    FF      147.0 to 149.1 ps  2.1 ps    1.3 ps
 =========  ======  =================  ========  ==============
 
 5.1.1 Hold repair
@@ -772,13 +774,17 @@ Figure                         Measured as                                      
 The requirements estimate about 50,000 cells, and the sign-off limits
 set a ceiling of 100,000, twice that estimate, because synthesis settings
 alone move the count by half. The planned size is the size as built,
-which the table below gives at 16 columns.
+which the table below gives at 16 columns. The finished layout adds the
+clock tree, the hold cells and the buffers of placement and routing to
+the synthesized netlist. Its count is that of the standard cells in its
+netlist, the 16 SRAMs excluded (``make check-vt``).
 
 ==========================================  ===========  ===========================
 Netlist                                     Cells        Run
 ==========================================  ===========  ===========================
 First synthesis, full adder cell allowed    56,685       runs/000-first-synthesis.rst
 Frozen RTL, full adder cell barred          75,295       runs/006-placed-timing.rst
+Finished layout, release 1.1                82,337       runs/103-handoff-11.rst
 ==========================================  ===========  ===========================
 
 Synthesis bars the kit's full adder cell (FAx1). Its inverted sum output
