@@ -28,8 +28,10 @@ threads:
   file holds the worst setup and hold slack of run 100, since
   ``runs/signoff.csv`` still records release 1.0.
 - ``make check-vt``, for the cell count of the finished netlist.
-- Four sessions of the layout tool's timer outside the make targets, for
-  the port slacks by interface and the reset paths (section 5).
+- Five sessions of the layout tool's timer outside the make targets, one
+  at SS for the earliest and latest paths to ``cur_ready`` and
+  ``ref_ready`` (section 3), and four for the port slacks by interface
+  and the reset paths (section 5).
 
 Run 100 is the sign-off of the same layout with ``--only
 slack,electrical,clocks,power,ir,routing``. It gives the sign-off
@@ -99,8 +101,8 @@ both outputs starts at the AXI reset synchronizer, a register on
 
 The latest path to ``cur_ready`` starts at ``u_search_control`` on
 ``clk``, through five cells that the power recovery made RVT. Why the
-view writer leaves out the path from the ``axi_clk`` register was not
-traced, nor whether it was already the earliest path in release 1.0,
+view does not give the time of the path from the ``axi_clk`` register
+was not traced, nor whether it was already the earliest path in release 1.0,
 whose read-back agreed within 0.6 ps (run 062). The difference makes a
 top's hold check against the views optimistic by up to 6.8 ps at FF on
 these two outputs, and the integration notes (section 10) give the
