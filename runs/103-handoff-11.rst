@@ -240,12 +240,12 @@ corner::
     axi_clk    fast       105     148.3       1.3      44.4  pass
 
 The mean over every ``clk`` sink, from the per-pin reports, is 253.9 ps
-at SS, 187.7 ps at TT and 150.3 ps at FF. The earliest sinks are the
-SRAMs of window slot 5 and of the current bank's first macro, and at FF
-the latest sink is the SRAM of window slot 0 (west), 5.8 ps after the
-latest flop. The clock tree stage drove all 16 SRAMs from a copy at the
-upper level, since none of their pins would be reached more than 50 ps
-before the latest leaf (267.3 ps at that stage)::
+at SS, 187.7 ps at TT and 150.3 ps at FF. The earliest sinks are SRAMs,
+among them those of window slot 5 and the current bank's first macro,
+and at FF the latest sink is the SRAM of window slot 0 (west), 5.8 ps
+after the latest flop. The clock tree stage drove all 16 SRAMs from a
+copy at the upper level, since none of their pins would be reached more
+than 50 ps before the latest leaf (267.3 ps at that stage)::
 
     cts: latest leaf output at 267.3 ps, SRAM levels no earlier than 217.3 ps
     cts: u_current_buffer\/u_bank0\/u_macro/clk from a copy at the upper level, pin at 230.9 ps, 6.2 um from leaf clkbuf_leaf_23_clknet_ports
