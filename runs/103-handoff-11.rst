@@ -308,10 +308,11 @@ Standard cells of the finished netlist        not counted               82,337
   the electrical group, and leaves out among others the DRC, LVS,
   equivalence and size groups. No whole sign-off was run on this layout
   here.
-- ``build/handoff`` holds ``integration.rst`` and ``bus_plan.rst`` as they
-  stood at commit 5f5ecdf, with the figures of release 1.0. The
-  documents with the figures of this run are copied in by the next
-  ``make handoff``.
+- The first ``make handoff`` copied ``integration.rst`` as it stood at
+  commit 5f5ecdf, with the figures of release 1.0. ``make handoff`` and
+  ``make check-handoff`` ran once more after the notes were brought up
+  to this layout (commit cc3cfee) and gave the same figures, so
+  ``build/handoff`` holds the notes of that commit.
 - The shift mode has standalone constraints but no timing view.
 - The abstract is compared with the DEF in its pins only, and the GDS in
   its extent and pin labels. The obstruction coverage was counted, not
