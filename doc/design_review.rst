@@ -61,3 +61,38 @@ R13     Results did not say whether gain and        medium    Each result carrie
         offset were those searched with or the                that compensated the block, captured          beats compared with the
         refined ones.                                         before the estimator refines them.            model)
 ======  ==========================================  ========  ============================================  ==================================================
+
+2 Release 1.1 findings
+======================
+
+The changes of release 1.1 to the grid, the clock arrivals and the hold
+repair were reviewed against the requirements and the run records of
+release 1.0, with cases worked through the new grid, earlier clock
+arrivals and smaller repair margins. Each finding is listed below with
+its fix and the run that covers it.
+
+======  ==========================================  ========  ============================================  ==================================================
+Case    Failing case                                Severity  Fix                                           Covered by
+======  ==========================================  ========  ============================================  ==================================================
+C1      Setup into the SRAMs keeps over 350 ps, so  high      Skew over every flop and SRAM pin is held     ``make check-clock`` at SS, TT and FF with a 70 ps
+        nothing stops an early SRAM clock at the              within 70 ps at SS on the routed layout, and  bound on each 1.1 layout (runs/081-hold-repair.rst,
+        edge of the skew window, while rebuilds               each SRAM's clock level is judged at its      runs/100-integration.rst, runs/101-signoff.rst)
+        have moved the skew by up to 27 ps.                   pin, wire included.
+C2      One worst-slack difference between the      high      Each repair stage has its own margin. The     runs/080-hold-margins.rst (per-endpoint
+        flow and sign-off sets the repair margin,             routed one covers the largest per-endpoint    differences on three layouts), whole sign-off of
+        and the same setting drives every repair.             difference at FF over three layouts, with a   the 1.1 layout (runs/101-signoff.rst)
+                                                              reserve (specification, section 5.1.1).
+C3      M8 under the M9 straps of its own net       medium    The drop comes from the rail feed spacing,    sign-off drop at SS and DRC per rule against
+        adds no feed, so the rails would be fed               derived at SS (specification, section 6),     release 1.0 (runs/071-m9-grid.rst,
+        every 5.4 um as with M9 alone.                        with a VDD strap on the west core edge.       runs/101-signoff.rst)
+                                                              M8 lies only where it meets every M8 rule.
+C4      The hold buffers were put mainly at the     medium    The buffers were counted by cause and stage   runs/070-baseline.rst (count of release 1.0),
+        SRAMs, while the counts showed other                  first. Scan paths took 52%, and the repair    runs/081-hold-repair.rst and
+        causes, and an SRAM offset chosen at SS               padded endpoints that already met its         runs/100-integration.rst (count of the 1.1
+        shrinks by about 1.6 times at FF.                     margin, so the margins and the padding were   layouts)
+                                                              set from those counts.
+C5      Shift-mode hold is outside the flow, so a   medium    Every hold repair and the power recovery      sign-off hold of the shift mode at FF on each 1.1
+        smaller margin could leave a scan hop                 time the shift mode at FF as well.            layout (runs/081-hold-repair.rst,
+        between the register interface and the                                                              runs/101-signoff.rst)
+        core negative.
+======  ==========================================  ========  ============================================  ==================================================

@@ -728,23 +728,29 @@ columns of V6 to V8 and leaves 1.5 um between straps, beyond the 1 um
 that M8.S.8 and M9.S.8 ask. Every SRAM stripe is fed by each strap that
 crosses it.
 
-Sign-off measured the drops below with the workload's 124.0 mW at SS
-(runs/071-m9-grid.rst). What remains of the 3% is the top's share, which
-the integration notes (section 8) restate.
+Sign-off measured the drops below with the workload's 120.2 mW at SS on
+the layout of release 1.1 (runs/101-signoff.rst, commit 7617596). What
+remains of the 3% is the top's share, which the integration notes
+(section 8) restate.
 
 =====  ===================  ==============================  ===============
 Rail   Block, at SS         Worst point                     Top's share
 =====  ===================  ==============================  ===============
-VDD    2.25% (14.2 mV)      rail end beside window slot 3   0.75% (4.7 mV)
-VSS    1.01% (6.39 mV)      west core edge                  1.99% (12.5 mV)
+VDD    2.19% (13.8 mV)      rail end beside window slot 3   0.81% (5.1 mV)
+VSS    1.02% (6.43 mV)      west core edge                  1.98% (12.5 mV)
 =====  ===================  ==============================  ===============
+
+The first layout of this grid gave 2.25% and 1.01% (runs/071-m9-grid.rst),
+and release 1.0, whose M8 straps fed every rail each 2.7 um, gave 1.24%
+and 1.01% at SS (runs/070-baseline.rst).
 
 Power and drop are judged at SS (0.63 V, 100 C). There the workload
 draws 124.4 mW on release 1.0, 45.4 mW of it in the standard cells and
-79.0 mW in the SRAMs (runs/090-power-split.rst). The power recovery after
-routing gives cells with setup slack to spare the next higher threshold
-flavour, and takes the standard cells to 42.0 mW at SS, 7.6% less
-(runs/091-power-recovery.rst).
+79.0 mW in the SRAMs (runs/070-baseline.rst, runs/090-power-split.rst).
+The power recovery after routing gives cells with setup slack to spare
+the next higher threshold flavour. With it and the smaller count of
+hold buffers, release 1.1 draws 120.2 mW at SS, 41.2 mW of it in the
+standard cells, 9.3% less than release 1.0 (runs/101-signoff.rst).
 
 The clock enters at the south centre, and its tree and limits are given
 in section 5.1. SLVT cells are at most 32% of the cells.

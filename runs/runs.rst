@@ -21,12 +21,21 @@ Area is that of the cells and SRAMs without fill, in um2. Runs 001 to
 synthesis, whose slack is the synthesis estimate. Runs 001 and 006 give
 the placed timing, before and after the placement fixes. Runs 013 and
 030 (second row) give the sign-off timing checks alone. From run 010 on,
-Overflow is what the last global route leaves before detailed routing,
-which resolves it, and the area of the sign-off rows is sign-off's cell
-area plus the SRAMs. The overflow of runs 010 and 011 was not kept.
+the area of the sign-off rows is sign-off's cell area plus the SRAMs.
+The overflow of runs 010 to 060 is the count that the router printed
+after its fifth routing round. Its last round cleared it each time and
+prints no count when none is left, so those figures are not what
+detailed routing started with. Run 096 read the release layout's last
+global route again and found no overflow, and the row of run 061 gives
+that figure. The overflow of runs 010 and 011 was not kept.
 Records 040 and 062 read the hand-off views back, 050 covers the
 tests, 063 the further DRC window draws and 064 the release run; they
-are no layout runs and have no row.
+are no layout runs and have no row. From run 071 on, the timing rows
+give sign-off's slack groups alone, and their hold is the worst of both
+modes at FF. Record 070 reads release 1.0 at SS, 080 compares the
+flow's hold with sign-off's endpoint by endpoint, 090 splits the power,
+095 proves the finished netlist, 102 is the release run of release 1.1
+and 103 reads its hand-off views back, and they have no row either.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
@@ -52,5 +61,12 @@ Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC 
 060  2026-12-21  18c5dbf  final         +19.4    0.0       +10.9  2         0     21,833
 060  2026-12-21  18c5dbf  sign-off      +25.2    0.0       +9.8   2         0     21,833
 060  2026-12-21  3b39928  final         +41.1    0.0       +10.5  4         0     21,953
-061  2026-12-21  3ab9f81  sign-off      +44.3    0.0       +9.8   4         0     21,953
+061  2026-12-21  3ab9f81  sign-off      +44.3    0.0       +9.8   0         0     21,953
+071  2026-12-21  c5efe49  timing        +34.3    0.0       +10.0  0         0     n/a
+081  2026-12-21  18c25c3  timing        +27.6    0.0       +6.0   0         0     n/a
+091  2026-12-21  18b2fce  timing        +23.2    0.0       +11.6  0         0     n/a
+096  2026-12-21  15c78a0  timing        +44.3    0.0       +9.8   0         0     n/a
+100  2026-12-21  c22d823  timing        +22.7    0.0       +6.0   0         0     n/a
+100  2026-12-21  350b2c9  timing        +17.8    0.0       +7.4   0         0     n/a
+101  2026-12-21  7617596  sign-off      +17.8    0.0       +7.4   0         0     21,430
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======

@@ -2,16 +2,16 @@ name,figure,value
 ime,bench_crossing_latency_cycles,3
 ime,bench_mb_cycles,4182
 ime,bench_search_latency_cycles,10
-ime,cell_area_um2,13102.9
+ime,cell_area_um2,12579.2
 ime,core_area_um2,41554
 ime,die_area_um2,43382
 ime,excepted_endpoints,16
 ime,exceptions,8
-ime,hold_slack_ns,0.009801
+ime,hold_slack_ns,0.007423
 ime,max_delays_ns,0.888889
 ime,period_ns,0.888889
-ime,power_mw,133.141
-ime,setup_slack_ns,0.044254
+ime,power_mw,120.174
+ime,setup_slack_ns,0.017848
 ime,synth_cells,75295
 ime,timed_endpoints,46356
-ime,wire_length_um,699574
+ime,wire_length_um,675749
