@@ -13,7 +13,7 @@
 ``make route`` routes the block in detail on fresh guides from the
 placement of the global route stage, extracts the wires with the
 platform's rules, and repairs setup and hold on them
-(``repair_routed_timing``, three rounds at most). The same flow was run
+(the layout step ``repair_routed``, three rounds at most). The same flow was run
 on two netlists, the 57,648 cells of the first synthesis and the 75,015
 cells of a later one.
 
