@@ -53,7 +53,7 @@ flavour (SLVT to LVT, LVT to RVT), for the bands 300, 200, 150, 100, 70
 and 50 ps in turn, each band timed anew. After each band every swapped
 cell on a setup path under 20 ps at SS goes back to its routed flavour,
 until no such path holds one. At the end a swapped register at the end
-of a hold path under the routed hold margin (8 ps at FF, in either mode) goes
+of a hold path under the hold margin of the repair (10 ps at FF) goes
 back, and so does the driver of any net that breaks a slew or
 capacitance limit. A margin is lowered to the routed worst slack where
 that already lies below it, so the stage never makes the worst slack

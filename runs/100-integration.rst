@@ -76,7 +76,9 @@ Views off the netlist       not read     2 ports      2 ports      1 port
 
 Step 2 holds the grid and hold repair with the new SRAM choice, step 3
 adds the power recovery and step 4 keeps the scan enable trees at their
-flavour. Every own check of ``make check-clock``, ``check-place``,
+flavour. In steps 3 and 4 the recovery keeps the routed hold margin of
+8 ps at FF, in the shift mode as well, in place of the single 10 ps
+margin of run 091. Every own check of ``make check-clock``, ``check-place``,
 ``check-bus`` and ``check-vt`` passed on steps 2 to 4 (SLVT 2.8% on
 steps 3 and 4), with 0 router violations and no overflow ahead of
 detailed routing.
