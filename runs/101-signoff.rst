@@ -101,6 +101,25 @@ The standard cells draw 9.3% less than in release 1.0. The leakage fell
 by 0.74 mW and the internal power by most of the rest, from the flavour
 swaps of the power recovery. The hold buffers save 0.35 mW.
 
+The hold buffers of the same build were counted afterwards by ``make
+hold-buffers`` (runs/excerpts/101-hold-buffers.txt), against release
+1.0 (runs/070-baseline.rst).
+
+===========================  ===========  =========
+Cause                        Release 1.0  Run 101
+===========================  ===========  =========
+Register to SRAM input       1,703        678
+Input port to register       1,493        416
+Scan path (SI pin)           3,906        1,035
+Register to register         359          45
+To an output port            2            0
+All (area)                   7,463        2,174
+                             (614.3 um2)  (155.0 um2)
+Clock tree stage             3,944        1,206
+Global route stage           1,803        881
+Routed stage                 1,716        87
+===========================  ===========  =========
+
 The DRC markers of the windows that both releases drew are compared by
 rule in runs/excerpts/101-drc.txt (``scripts/drc_windows.py``, which
 counts the markers of ``violations.txt`` in the 10 um square of each
