@@ -81,14 +81,22 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 # ----------------------------------------------------------------------
 
 # One session for each corner, because with several corners loaded a
-# view takes the slow corner's clock to output.
-$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_LOG_DIR)/views_func_%.sdc flow/handoff.tcl
+# view takes the slow corner's clock to output. The output arcs come from
+# a second model of the same session (flow/handoff.tcl).
+$(HANDOFF_DIR)/$(DESIGN)_%.lib: $(HANDOFF_DB) $(HANDOFF_SPEF) $(HANDOFF_LOG_DIR)/views_func_%.sdc flow/handoff.tcl \
+        scripts/handoff_view_arcs.py
 	@echo "handoff: timing view $@"
-	@HANDOFF_VIEW=timing HANDOFF_DB=$< HANDOFF_LIBS="$(handoff_libs_$*)" HANDOFF_FILE=$@ \
+	@rm -f $@
+	@HANDOFF_VIEW=timing HANDOFF_DB=$< HANDOFF_LIBS="$(handoff_libs_$*)" HANDOFF_FILE=$(HANDOFF_LOG_DIR)/timing_$*.lib \
+	HANDOFF_OUTPUT_FILE=$(HANDOFF_LOG_DIR)/outputs_$*.lib \
 	HANDOFF_SDC=$(HANDOFF_LOG_DIR)/views_func_$*.sdc HANDOFF_SPEF=$(HANDOFF_SPEF) \
 	HANDOFF_LIBRARY=$(DESIGN)_$* \
 	    $(PNR) flow/handoff.tcl > $(HANDOFF_LOG_DIR)/timing_$*.log 2>&1 || \
 	    { tail -n 20 $(HANDOFF_LOG_DIR)/timing_$*.log; exit 1; }
+	@python3 scripts/handoff_view_arcs.py --view $(HANDOFF_LOG_DIR)/timing_$*.lib \
+	    --arcs $(HANDOFF_LOG_DIR)/outputs_$*.lib --out $@ >> $(HANDOFF_LOG_DIR)/timing_$*.log 2>&1 || \
+	    { rm -f $@; tail -n 5 $(HANDOFF_LOG_DIR)/timing_$*.log; exit 1; }
+	@tail -n 1 $(HANDOFF_LOG_DIR)/timing_$*.log
 
 # ----------------------------------------------------------------------
 # Read-back

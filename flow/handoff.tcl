@@ -35,6 +35,29 @@ switch -- $::env(HANDOFF_VIEW) {
 
         write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name [$block getName] $view_file
         puts "handoff: wrote $view_file"
+
+        # The model keeps one set of clock-to-output arcs for each clock
+        # pin and takes it from one clock only, so an output that registers
+        # of a divided clock reach too loses their times. A second model
+        # times those registers on the master through their clock gate,
+        # and its output arcs replace the first model's.
+        if {[info exists ::env(HANDOFF_OUTPUT_FILE)] && $::env(HANDOFF_OUTPUT_FILE) ne ""} {
+            foreach clock [all_clocks] {
+                if {![get_property $clock is_generated]} {
+                    continue
+                }
+                set first_edge [lindex [$clock waveform] 0]
+                if {abs($first_edge) > 1e-15} {
+                    puts "handoff: [get_name $clock] rises at $first_edge s, not with its master"
+                    exit 1
+                }
+                puts "handoff: [get_name $clock] timed on its master for the output arcs"
+                delete_generated_clock $clock
+            }
+            write_timing_model -library_name $::env(HANDOFF_LIBRARY) -cell_name [$block getName] \
+                $::env(HANDOFF_OUTPUT_FILE)
+            puts "handoff: wrote $::env(HANDOFF_OUTPUT_FILE)"
+        }
     }
     default {
         puts "handoff: unknown HANDOFF_VIEW $::env(HANDOFF_VIEW)"
