@@ -155,6 +155,31 @@ proc revert_setup {margin} {
     return $total
 }
 
+# The top times the outputs through the standalone constraints, whose
+# budgets share no clock path with the block and so earn no reconvergence
+# credit. Swapped cells on paths to the outputs go back until those paths
+# keep the margin without the credit.
+proc revert_outputs {margin} {
+    set ::sta_crpr_enabled 0
+    set total 0
+    for {set round 0} {$round < 20} {incr round} {
+        set names {}
+        foreach path_end [find_timing_paths -to [all_outputs] -path_delay max -slack_max $margin \
+                              -group_path_count 100000 -endpoint_path_count 1] {
+            foreach pin [[$path_end path] pins] {
+                lappend names [get_full_name [get_property $pin instance]]
+            }
+        }
+        set count [revert [lsort -unique $names]]
+        incr total $count
+        if {$count == 0} {
+            break
+        }
+    }
+    set ::sta_crpr_enabled 1
+    return $total
+}
+
 # A higher flavour adds hold time at a register, so a swapped register at
 # the end of a hold path under the margin goes back. Its fan-in keeps the
 # swap, which only adds delay to the path.
@@ -234,14 +259,16 @@ foreach band $recovery_slack_bands {
         incr chosen
     }
     set setup_back [revert_setup $setup_floor]
-    puts [format "power recovery: band %4d ps, %6d swapped, %5d back for setup, worst setup %.1f ps" \
-              $band $chosen $setup_back [worst_slack -max -corner slow]]
+    set output_back [revert_outputs $setup_floor]
+    puts [format "power recovery: band %4d ps, %6d swapped, %5d back for setup, %4d for the outputs, worst setup %.1f ps" \
+              $band $chosen $setup_back $output_back [worst_slack -max -corner slow]]
 }
 
 set hold_back [revert_hold $hold_floor]
 set slew_back [revert_slew]
 set setup_back [revert_setup $setup_floor]
-puts "power recovery: $hold_back back for hold, $slew_back for slew, $setup_back for setup"
+set output_back [revert_outputs $setup_floor]
+puts "power recovery: $hold_back back for hold, $slew_back for slew, $setup_back for setup, $output_back for the outputs"
 
 # ----------------------------------------------------------------------
 # Reports
