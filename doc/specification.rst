@@ -748,7 +748,11 @@ Power and drop are judged at SS (0.63 V, 100 C). There the workload
 draws 124.4 mW on release 1.0, 45.4 mW of it in the standard cells and
 79.0 mW in the SRAMs (runs/070-baseline.rst, runs/090-power-split.rst).
 The power recovery after routing gives cells with setup slack to spare
-the next higher threshold flavour. With it and the smaller count of
+the next higher threshold flavour. A swapped cell goes back where a path
+through it falls under the setup floor of 20 ps, or under the routed
+worst slack where that is lower. Paths to the outputs are judged without
+reconvergence credit, as the standalone constraints of the hand-off time
+them. With the recovery and the smaller count of
 hold buffers, release 1.1 draws 120.2 mW at SS, 41.2 mW of it in the
 standard cells, 9.3% less than release 1.0 (runs/101-signoff.rst).
 

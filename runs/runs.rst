@@ -34,8 +34,10 @@ are no layout runs and have no row. From run 071 on, the timing rows
 give sign-off's slack groups alone, and their hold is the worst of both
 modes at FF. Record 070 reads release 1.0 at SS, 080 compares the
 flow's hold with sign-off's endpoint by endpoint, 090 splits the power,
-095 proves the finished netlist, 102 is the release run of release 1.1
-and 103 reads its hand-off views back, and they have no row either.
+095 proves the finished netlist, 102 is the release run of the first
+layout of release 1.1 and 103 reads its hand-off views back, 105 counts
+DRC markers by cell and 107 is the release run of release 1.1, and they
+have no row either.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
@@ -69,4 +71,6 @@ Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC 
 100  2026-12-21  c22d823  timing        +22.7    0.0       +6.0   0         0     n/a
 100  2026-12-21  350b2c9  timing        +17.8    0.0       +7.4   0         0     n/a
 101  2026-12-21  7617596  sign-off      +17.8    0.0       +7.4   0         0     21,430
+104  2026-12-22  1441981  timing        +17.8    0.0       +7.4   0         0     n/a
+106  2026-12-22  1441981  sign-off      +17.8    0.0       +7.4   0         0     21,430
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======

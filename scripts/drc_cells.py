@@ -55,16 +55,16 @@ def placed_cells(def_path, sizes):
             statement += line
             if ";" not in line:
                 continue
-            match = re.search(r"-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)", statement, re.S)
+            match = re.search(r"-\s+(\S+)\s+(\S+).*?\(\s*(-?\d+)\s+(-?\d+)\s*\)\s*(\w+)", statement, re.S)
             statement = ""
             if not match:
                 continue
-            name, master, x, y = match.groups()
+            name, master, x, y, orientation = match.groups()
             if master not in sizes:
                 continue
             width, height = sizes[master]
             left, bottom = int(x) / scale, int(y) / scale
-            cells.append((name, master, left, bottom, left + width, bottom + height))
+            cells.append((name, master, left, bottom, left + width, bottom + height, orientation))
     if scale is None or not cells:
         sys.exit(f"drc_cells: no placed cell in {def_path}")
     return cells
@@ -78,6 +78,7 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--rules", nargs="+", required=True)
     parser.add_argument("--masters", default=".*", help="regular expression of the masters counted")
+    parser.add_argument("--offsets", type=int, default=12, help="most frequent marker places in a cell to list")
     args = parser.parse_args()
 
     windows = drc_windows.windows(args.drc)
@@ -87,12 +88,13 @@ def main():
 
     inside = []
     for cell in placed_cells(args.def_path, macro_sizes(args.lef)):
-        name, master, left, bottom, right, top = cell
+        name, master, left, bottom, right, top, _ = cell
         if pattern.match(master) and any(s[0] <= left and right <= s[2] and s[1] <= bottom and top <= s[3]
                                          for s in squares):
             inside.append(cell)
 
     markers = collections.defaultdict(collections.Counter)
+    offsets = collections.Counter()
     outside = collections.Counter()
     with open(os.path.join(args.drc, "violations.txt")) as report:
         for number, line in enumerate(report, 1):
@@ -109,6 +111,8 @@ def main():
             holder = next((cell for cell in inside if cell[2] <= x <= cell[4] and cell[3] <= y <= cell[5]), None)
             if holder:
                 markers[holder[0]][rule] += 1
+                short = re.sub(r"_ASAP7_75t_\w+$", "", holder[1])
+                offsets[(rule, short, holder[6], round(x - holder[2], 3), round(y - holder[3], 3))] += 1
             else:
                 outside[rule] += 1
 
@@ -123,6 +127,9 @@ def main():
     for key, count in sorted(table.items()):
         print(f"{key[0]:12s} " + " ".join(f"{value:10d}" for value in key[1:]) + f" {count:7d}")
     print("markers in no such cell " + ", ".join(f"{rule} {outside[rule]}" for rule in args.rules))
+    print(f"{'rule':10s} {'master':12s} {'orient':6s} {'x um':>7s} {'y um':>7s} {'markers':>8s}")
+    for (rule, master, orientation, x, y), count in offsets.most_common(args.offsets):
+        print(f"{rule:10s} {master:12s} {orientation:6s} {x:7.3f} {y:7.3f} {count:8d}")
 
 
 if __name__ == "__main__":
