@@ -21,24 +21,25 @@ TOOL_VERSIONS = $(shell $(GATESYN) --version | head -1) $(shell $(EQCHECK) --ver
 # Synthesis
 # ----------------------------------------------------------------------
 
-# One rule serves the main build and the column count comparison
-# (build/synth-columns8 and so on), which differ only in COLUMNS.
+# One rule serves the main build, the column count comparison
+# (build/synth-columns8 and so on), which differ only in COLUMNS, and the
+# patched copy of an ECO, which differs in its RTL files (third argument).
 define synth_rules
 $(1)/inputs.sha: FORCE
 	@$$(STAMP) $$@ -v "columns $(2)" -v "$$(TOOL_VERSIONS)" \
-	    tools/tools.mk tools/synth.tcl scripts/cell_mix.tcl $$(SYNTH_SDC) /opt/signoff/sdc.tcl $$(RTL_FILES) $$(LIB_SLOW) $$(TECH_LEF) $$(SC_LEF)
+	    tools/tools.mk tools/synth.tcl scripts/cell_mix.tcl $$(SYNTH_SDC) /opt/signoff/sdc.tcl $(or $(3),$$(RTL_FILES)) $$(LIB_SLOW) $$(TECH_LEF) $$(SC_LEF)
 
 $(1)/$$(DESIGN).v: $(1)/inputs.sha
 	rm -rf $(1)/stages $(1)/reports
 	LIB_SLOW="$$(LIB_SLOW)" TECH_LEF="$$(TECH_LEF)" SC_LEF="$$(SC_LEF)" \
-	    RTL_FILES="$$(RTL_FILES)" SYNTH_THREADS=$$(SYNTH_THREADS) \
+	    RTL_FILES="$(or $(3),$$(RTL_FILES))" SYNTH_THREADS=$$(SYNTH_THREADS) \
 	    $$(GATESYN) tools/synth.tcl $(1) $(2) $$(SYNTH_SDC) > $(1)/synth.log 2>&1 \
 	    || { tail -20 $(1)/synth.log; exit 1; }
 	$$(GATESYN) ref --top $$(DESIGN) -G COLUMNS=$(2) $$(foreach lib,$$(LIB_SLOW),--lib $$(lib)) \
-	    --findings $(1)/ref.findings -o $(1)/ref.v $$(RTL_FILES) > $(1)/ref.log 2>&1 \
+	    --findings $(1)/ref.findings -o $(1)/ref.v $(or $(3),$$(RTL_FILES)) > $(1)/ref.log 2>&1 \
 	    || { tail -20 $(1)/ref.log; exit 1; }
 	$$(GATESYN) ref --top $$(DESIGN) -G COLUMNS=$(2) $$(foreach lib,$$(LIB_SLOW),--lib $$(lib)) \
-	    --remove-port scan_out --findings $(1)/ref_noscan.findings -o $(1)/ref_noscan.v $$(RTL_FILES) > $(1)/ref_noscan.log 2>&1 \
+	    --remove-port scan_out --findings $(1)/ref_noscan.findings -o $(1)/ref_noscan.v $(or $(3),$$(RTL_FILES)) > $(1)/ref_noscan.log 2>&1 \
 	    || { tail -20 $(1)/ref_noscan.log; exit 1; }
 	tclsh scripts/cell_mix.tcl $$@ $(1)/reports/results.rpt > $(1)/reports/summary.rpt
 	cat $(1)/reports/summary.rpt
