@@ -232,7 +232,18 @@ Bits     Beats 0 and 2
 51:32    best plain cost
 31:26    best plain ``dx``
 25:21    best plain ``dy``
+20       plain edge flag (release 1.2)
+19       compensated edge flag (release 1.2)
 =======  ====================================
+
+The edge flags tell mode decision that a best vector lies on the edge of
+the search range, where a better match may lie outside it. Bit 20 is set
+when the best plain vector has ``dx`` equal to -32 or +31, or ``dy`` equal
+to -16 or +15. Bit 19 is set by the same rule on the best compensated
+vector, which is sent in the second beat. A vector one step inside an
+edge (``dx`` of -31 or +30, ``dy`` of -15 or +14, and every other value)
+clears its flag. Release 1.1 sends zeros in bits 20 and 19, so a beat
+whose flags are zero reads the same in both releases.
 
 The second beat of a reference holds the compensated result and the
 weighted prediction parameters.
