@@ -59,7 +59,7 @@ EQ_BUDGET_S     = 3600
 PLACED_NETLIST ?= $(BUILD)/place/$(DESIGN).v
 FINAL_NETLIST  ?= $(FINAL_DIR)/$(DESIGN).v
 
-# eq_rules NAME NETLIST_VARIABLE REFERENCE DROPPED_PORTS [unbuilt]
+# eq_rules NAME NETLIST_VARIABLE REFERENCE DROPPED_PORTS [unbuilt] [SYNTH_DIR]
 # The netlist is named by its variable, so that flow/flow.mk may set it
 # after this file is read. With unbuilt, the netlist is no prerequisite,
 # so the job never starts a layout run and fails where the file is missing.
@@ -78,7 +78,7 @@ $(BUILD)/eqcheck/$(1)/pass: $(BUILD)/eqcheck/$(1)/inputs.sha
 	    tclsh scripts/drop_port.tcl $(BUILD)/eqcheck/$(1)/in/netlist.v \
 	        $(BUILD)/eqcheck/$(1)/in/netlist.v $$$$port; \
 	done
-	cp -r $$(SYNTH_DIR)/stages $(BUILD)/eqcheck/$(1)/in/stages
+	cp -r $(or $(6),$$(SYNTH_DIR))/stages $(BUILD)/eqcheck/$(1)/in/stages
 	sed -e 's|@REFERENCE@|in/$$(notdir $(3))|g' \
 	    -e 's|@NETLIST@|in/netlist.v|g' \
 	    -e 's|@TOP@|$$(DESIGN)|g' \
@@ -103,16 +103,22 @@ $(eval $(call eq_rules,synth,SYNTH_NETLIST,$(SYNTH_DIR)/ref.v,))
 $(eval $(call eq_rules,placed,PLACED_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out))
 $(eval $(call eq_rules,finished,FINAL_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out,unbuilt))
 
-.PHONY: eqcheck eqcheck-synth eqcheck-placed eqcheck-finished equivalence
+# The finished ECO layout against its patched RTL
+ECO1_FINAL_NETLIST ?= $(BUILD)/eco1/final/$(DESIGN).v
+$(eval $(call eq_rules,eco1_finished,ECO1_FINAL_NETLIST,$(BUILD)/eco1/synth/ref_noscan.v,scan_out,unbuilt,$(BUILD)/eco1/synth))
+
+.PHONY: eqcheck eqcheck-synth eqcheck-placed eqcheck-finished eqcheck-eco1-finished equivalence
 eqcheck-synth:    $(BUILD)/eqcheck/synth/pass
 eqcheck-placed:   $(BUILD)/eqcheck/placed/pass
 eqcheck-finished: $(BUILD)/eqcheck/finished/pass
+eqcheck-eco1-finished: $(BUILD)/eqcheck/eco1_finished/pass
 eqcheck: eqcheck-synth eqcheck-placed
 
 # The names that the rest of the build uses
-.PHONY: equivalence-finished
+.PHONY: equivalence-finished equivalence-eco1-finished
 equivalence: eqcheck
 equivalence-finished: eqcheck-finished
+equivalence-eco1-finished: eqcheck-eco1-finished
 
 # ----------------------------------------------------------------------
 # Four-state simulation
@@ -122,19 +128,22 @@ SIM4        = poppy sim
 SIM_MODELS  = $(sort $(wildcard tb/models/*.v))
 
 # No control output may be unknown once the resets are released.
+RESET_X_DIR ?= $(BUILD)/reset_x
+RESET_X_RTL ?= $(RTL_FILES)
+
 .PHONY: reset-x
 reset-x:
-	mkdir -p $(BUILD)/reset_x
-	$(SIM4) $(RTL_FILES) $(SIM_MODELS) tb/reset_x_tb.sv --top reset_x_tb > $(BUILD)/reset_x/sim.log 2>&1 \
-	    || { grep -v warning $(BUILD)/reset_x/sim.log | tail -20; exit 1; }
-	grep -q '^BENCH PASS' $(BUILD)/reset_x/sim.log
+	mkdir -p $(RESET_X_DIR)
+	$(SIM4) $(RESET_X_RTL) $(SIM_MODELS) tb/reset_x_tb.sv --top reset_x_tb > $(RESET_X_DIR)/sim.log 2>&1 \
+	    || { grep -v warning $(RESET_X_DIR)/sim.log | tail -20; exit 1; }
+	grep -q '^BENCH PASS' $(RESET_X_DIR)/sim.log
 	@echo "reset-x: no control output unknown after reset"
 
 # ----------------------------------------------------------------------
 # Scan shift on the finished netlist
 # ----------------------------------------------------------------------
 
-SCAN_DIR      = $(BUILD)/scan_shift
+SCAN_DIR     ?= $(BUILD)/scan_shift
 SCAN_NETLIST ?= $(FINAL_DIR)/$(DESIGN).v
 SCAN_CHAINS  ?= $(PLACE_DIR)/scan_chains.txt
 SCAN_THREADS  = 4
