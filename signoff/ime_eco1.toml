@@ -17,6 +17,50 @@ def   = "$eco/final/ime.def"
 gds   = "$eco/final/ime.gds"
 
 # ----------------------------------------------------------------------
+# Frozen release 1.1 layout
+# ----------------------------------------------------------------------
+
+# The supply grid (M8, M9 and the vias that land on them) must stay as
+# drawn, so the grid's drop and rules carry over.
+[frozen]
+start  = "$start/ime.def"
+keep   = ["ports", "placement", "clock_tree", "pins", "pin_order", "outline"]
+layers = ["M8", "V7", "V8", "M9"]
+except = [
+    "_088165_", "_088192_", "_088193_", "_088211_", "_088231_", "_088232_",
+    "_088257_", "_088258_", "_088280_", "_088281_", "_088297_", "_088298_",
+    "_088579_", "_094293_", "_094324_", "_094326_", "_094327_", "_095943_",
+    "_095944_", "_095997_", "_095998_", "_096040_", "_096041_", "_096082_",
+    "_096083_", "_096121_", "_096122_", "_096143_", "_096144_", "_114209_",
+    "_114210_", "_115237_", "_115238_", "_124809_", "_128371_",
+]
+reason = "The excepted cells are the old data-input gates of the 16 changed result queue flops (16 AO32, 15 INV, 2 OA211, 2 OA222), which the sweep of flow/eco1_edit.tcl removes once the copied cones drive those flops; no start cell moves"
+
+# ----------------------------------------------------------------------
+# Goals of the ECO
+# ----------------------------------------------------------------------
+
+# Synthesis of the patched copy gives 215 cells more than release 1.1's
+# synthesis (75,510 against 75,295), so the net change is bounded at 430.
+[[goal]]
+figure = "net_cell_change"
+value  = "cells_added - cells_removed"
+max    = 430
+
+[[goal]]
+figure = "cells_moved"
+max    = 0
+
+[[goal]]
+figure = "cells_added"
+
+[[goal]]
+figure = "cells_resized"
+
+[[goal]]
+figure = "nets_rerouted"
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
