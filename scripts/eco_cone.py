@@ -302,8 +302,22 @@ def main():
         stack += [pins[pin] for pin, (direction, _) in library[master][1].items()
                   if direction == "input" and pin in pins]
 
-    # No copied gate reads a guarded port
+    # No copied gate reads a guarded port. Joined start nets that a
+    # guarded port reaches through gates are listed, since their new
+    # loads lie on that port's paths.
     start_loads = start.loads(library)
+    reached = set()
+    front = [port for port in args.guard]
+    while front:
+        net = front.pop()
+        for name, _ in start_loads.get(net, []):
+            master, pins = start.cells[name]
+            if master not in library or library[master][0]:
+                continue
+            for pin, out in pins.items():
+                if pin_direction(library, master, pin) == "output" and out not in reached:
+                    reached.add(out)
+                    front.append(out)
     guarded = [name for name, (master, pins) in copied.items()
                for pin, net in pins.items() if joined.get(net) in args.guard or net in args.guard]
 
@@ -351,6 +365,11 @@ def main():
         for net in guarded_near:
             name, pin = start_driver.get(net, ("port", net))
             report.write(f"  {net:40s} driver {name} {pin} loads {len(start_loads.get(net, []))}\n")
+        on_paths = [net for net in guarded_near if net in reached]
+        report.write(f"joined nets on guarded paths {len(on_paths)}\n")
+        for net in on_paths:
+            name, pin = start_driver[net]
+            report.write(f"  {net:40s} driver {name} {pin}\n")
         report.write(f"gates on guarded ports {len(guarded)}\n")
     sys.stdout.write(open(args.report).read())
     if guarded:
