@@ -132,8 +132,8 @@ early-place: $(PLACE_DIR)/8_detail_place.odb
 
 # The test command of the project
 .PHONY: ci
-ci: function reset-x place check-place early-place equivalence
-	@echo "ci: 6 passed, 0 failed"
+ci: function eco1-function reset-x place check-place early-place equivalence
+	@echo "ci: 7 passed, 0 failed"
 
 # ----------------------------------------------------------------------
 # Sign-off

@@ -110,6 +110,26 @@ result queue holds eight beats, and the engine does not start a
 macroblock until the queue can take its four beats. ``res_valid`` falls
 only after a transfer or at a core reset.
 
+Release 1.2 adds two flags to the first beat of each reference (beats 0
+and 2), which tell mode decision that a best vector lies on the edge of
+the search range. Every other bit, the beat order, the latency and the
+throughput are those of release 1.1, which sends zeros in both bits. The
+flags are given below.
+
+=====  ================================  ===============================================
+Bit    Flag                              Set when
+=====  ================================  ===============================================
+20     plain edge                        the best plain vector has ``dx`` of -32 or +31,
+                                         or ``dy`` of -16 or +15
+19     compensated edge                  the best compensated vector (sent in beat 1 or
+                                         3) has ``dx`` of -32 or +31, or ``dy`` of -16
+                                         or +15
+=====  ================================  ===============================================
+
+A vector one step inside an edge (``dx`` of -31 or +30, ``dy`` of -15 or
++14) and every vector further in, ``dx`` = -1 and ``dy`` = -1 among them,
+leave its flag at 0.
+
 3.4 Crossing bus
 ----------------
 

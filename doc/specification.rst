@@ -806,6 +806,8 @@ Netlist                                     Cells        Run
 First synthesis, full adder cell allowed    56,685       runs/000-first-synthesis.rst
 Frozen RTL, full adder cell barred          75,295       runs/006-placed-timing.rst
 Finished layout, release 1.1                82,337       runs/103-handoff-11.rst
+Patched RTL of release 1.2                  75,510       runs/110-eco1-layout.rst
+Finished layout, release 1.2 (ECO)          82,353       runs/110-eco1-layout.rst
 ==========================================  ===========  ===========================
 
 Synthesis bars the kit's full adder cell (FAx1). Its inverted sum output
@@ -814,3 +816,144 @@ first placed path through such a chain missed the clock by 1.7 ns
 (runs/006-placed-timing.rst). The gates that replace it cost 18,600
 cells, about a third more, at the same macros and column count. The
 column count stays at 16, the value that the first synthesis fixed.
+
+9 Range edge ECO
+================
+
+Release 1.2 adds the range edge flags of section 2.7 to the layout of
+release 1.1 (commit 1441981) as an ECO. The RTL, testbench, cases,
+design file and layout scripts of release 1.1 stay as they are, so
+``make final`` still builds the release 1.1 database, which is where the
+ECO starts.
+
+9.1 Patches
+-----------
+
+The change is made by two patches in ``eco/``, which ``make eco1-sources``
+applies in order to a copy of the frozen sources in ``build/eco1/``. A
+patch that needs fuzz or leaves a reject stops the build.
+
+==================================  ==================================================
+Patch                               Changes
+==================================  ==================================================
+``eco1_range_edge_rtl.patch``       the edge compares and bits 20 and 19 of the plain
+                                    beat in ``result_queue.v``
+``eco1_range_edge_bench.patch``     the reference model, the testbench and the ECO's
+                                    design file
+==================================  ==================================================
+
+The bench patch is written from this specification by an author other
+than the RTL patch's, so that one misreading of an edge cannot pass in
+both. The patched model then writes every case again into the copy,
+because the locked expected beats carry zero flags.
+
+9.2 Where the flags are formed
+------------------------------
+
+The result queue keeps bits 63:5 of each beat in seven store entries
+and the head register. Bits 20 and 19 are bits 15 and 14 of a stored
+beat, which plain beats fill with zeros in release 1.1 and compensated
+beats use for their cost. Both beats of a reference are packed in the
+same cycle from the best registers of cost selection, so both flags are
+known when the plain beat is written. Only the data inputs of the two
+store columns and of the head register change, which are 16 flops. No
+flop is added, so the scan chains, the clock tree and every register
+stay as built. The compares lie on the path from the best registers to
+the queue, which has a whole cycle.
+
+The head register's load select depends on ``res_ready``. The new data
+inputs join the existing select nets, so that no new gate reads
+``res_ready``.
+
+9.3 Steps
+---------
+
+The ECO is a chain of make stages on the release 1.1 database
+(``make eco1``), each with its own script and database.
+
+===========  ===========================  ===============================================
+Stage        Script                       Work
+===========  ===========================  ===============================================
+cone         ``scripts/eco_cone.py``      registers whose next state differs between the
+                                          release 1.1 netlist and the synthesized patched
+                                          copy, and the gates of their fan-in that no
+                                          start net stands for
+1_edit       ``flow/eco1_edit.tcl``       fillers taken out, copied gates joined to the
+                                          start nets by their drivers, gates that drive
+                                          nothing swept, new gates legalized with every
+                                          start cell locked
+2_route      ``flow/eco1_route.tcl``      wires of the touched nets removed, incremental
+                                          global routing, which stops on overflow, and
+                                          detailed routing
+3_repair     ``flow/eco1_repair.tcl``     timing on extracted wires, repaired with new
+                                          buffers only, and their nets routed
+4_finish     ``flow/eco1_finish.tcl``     fill, DEF, netlist, SPEF and drop, then the GDS
+===========  ===========================  ===============================================
+
+Gate and net names differ between the two netlists, so nets are matched
+by function. Every register output, macro output and input port gets
+the same 16,384 random patterns in both netlists. A net of the patched
+cone whose patterns equal those of a start net is taken from the start
+netlist, where it is named by its driver. Random patterns can miss a
+difference that few states show, so the finished netlist is proved
+equal to the patched RTL and to the patched netlist (section 9.4).
+
+Repair is judged on extracted wires. On global routing estimates the
+whole block read 57 ps worse at SS, and a repair at that point buffered
+nets that the ECO never touched (runs/110-eco1-layout.rst).
+
+9.4 Targets
+-----------
+
+Synthesis of the patched copy with the same script gives 75,510 cells
+against 75,295 for release 1.1, a difference of 215. Most of it is not
+the compares but the different choices of a fresh synthesis, which the
+ECO does not take. The net change of the layout (cells added less cells
+removed) is bounded at twice the difference, 430 cells, and no start
+cell may move. The sign-off configuration ``signoff/ime_eco1.toml``
+holds these goals and a frozen table against the release 1.1 database
+(ports, placement, clock tree, pins, pin order, outline, and M8, M9 and
+their vias). Every limit of ``ime`` holds for the ECO layout as well.
+
+9.5 Range edge case
+-------------------
+
+After the ``vectors`` case, the run ``test=vectors`` asserts a core reset
+and continues with the case ``range_edges``. Its two frame-start rows
+place the best vector of each kind at chosen offsets of the search range.
+Every current block is pasted into each reference twice, once unchanged
+and once compensated with the gain and offset that the estimator gives its
+macroblock. The plain and the compensated winner of a reference therefore
+lie in different places, and the picture is rebuilt until the running gain
+and offset repeat.
+
+Over the two references and both kinds, the winners cover the four edges
+with the other offset inside the range, the four corners, the offsets one
+step inside each edge (``dx`` of -31 and +30, ``dy`` of -15 and +14), and
+``dx`` = -1, ``dy`` = -1 and (0, 0), which a decode of the edges from their
+low bits would flag. Reference 1 takes the places of reference 0 with the
+kinds swapped. The table below gives the winners of reference 0.
+
+=====  ===========  ===========================  ===========================
+Row    Macroblock   Plain winner                 Compensated winner
+=====  ===========  ===========================  ===========================
+0      0, 1         (-32, 15) and (-32, -16)     (-32, -16) and (-32, 15)
+0      2, 3         (-31, -12) and (-32, 9)      (-32, 9) and (-31, -12)
+0      4, 5         (-28, 15) and (-28, -1)      (-28, -1) and (-28, 15)
+0      6, 7         (-28, 14) and (-28, -15)     (-28, -15) and (-28, 14)
+0      8, 9         (-1, -12) and (2, -16)       (-28, -16) and (-1, 9)
+0      10, 11       (31, -16) and (0, 0)         (0, 0) and (30, 9)
+0      12, 13       (30, -12) and (31, 15)       (31, 15) and (31, -12)
+0      14           (31, 9)                      (31, -16)
+1      0, 1         (-32, 7) and (10, 15)        (-2, -16) and (31, -6)
+1      2, 3         (31, -3) and (-28, -16)      (-32, 10) and (28, 15)
+=====  ===========  ===========================  ===========================
+
+In row 1 the two kinds lie on different edges in every macroblock.
+``model/make_cases.py`` stops when a place above lacks a winner of some
+kind and reference, when two pasted blocks of a row overlap, or when a
+winner of the model differs from its place at 16 or 8 columns. The
+testbench compares bits 20 and 19 of every plain beat on their own and
+prints the number of flagged beats at the end of each run.
+The patched copy's ``model/compare_cases.py`` shows that the regenerated cases of the other
+runs differ from those of release 1.1 only in these two bits.

@@ -16,7 +16,8 @@ ECO1_RTL      = $(addprefix $(ECO1_DIR)/,$(RTL_FILES))
 # The frozen sources are copied and both patches applied in order. A
 # patch that needs fuzz or leaves a reject stops the build. The cases'
 # expected beats are then written again by the patched model, because
-# the locked ones carry zero flags.
+# the locked ones carry zero flags, and may differ from the locked ones
+# only in those flags.
 $(ECO1_DIR)/sources.sha: FORCE
 	@$(STAMP) $@ $(ECO1_PATCHES) $(ECO1_INPUTS)
 
@@ -31,6 +32,8 @@ $(ECO1_DIR)/sources.done: $(ECO1_DIR)/sources.sha
 	done
 	python3 $(ECO1_DIR)/model/make_cases.py --out $(ECO1_DIR)/tests/cases > $(ECO1_DIR)/cases.log 2>&1 \
 	    || { tail -n 20 $(ECO1_DIR)/cases.log; exit 1; }
+	python3 $(ECO1_DIR)/model/compare_cases.py tests/cases $(ECO1_DIR)/tests/cases > $(ECO1_DIR)/compare.log 2>&1 \
+	    || { tail -n 20 $(ECO1_DIR)/compare.log; exit 1; }
 	touch $@
 
 .PHONY: eco1-sources eco1-synth
@@ -198,3 +201,15 @@ eco1-port-slacks:
 	    done; \
 	done; \
 	exit $$status
+
+# ----------------------------------------------------------------------
+# Function of the patched copy
+# ----------------------------------------------------------------------
+
+ECO1_SIGNOFF_CONFIG = signoff/ime_eco1.toml
+
+# Lock, design, bench, coverage and mutants on the patched RTL
+.PHONY: eco1-function
+eco1-function: $(ECO1_DIR)/sources.done
+	signoff run $(ECO1_SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
+	    --out $(CI_DIR)/eco1_function -j $(SIGNOFF_THREADS)
