@@ -158,6 +158,24 @@ check-supply: $(FINAL_DIR)/ime.gds
 	    || { tail -n 5 $(FINAL_DIR)/supply_rules.log; exit 1; }
 	@grep -E '^markers' $(FINAL_DIR)/supply_rules.log
 
+# Sign-off DRC markers of a new layout against a base one on the windows
+# that both drew: for no rule may the markers outside the kit's cells
+# rise, nor the markers per instance of a kit cell. DRC_BASE and DRC_NEW
+# are sign-off output folders, each with its drc/ folder.
+DRC_NEW      ?= $(BUILD)/signoff/$(DESIGN)
+DRC_NEW_DEF  ?= $(FINAL_DIR)/$(DESIGN).def
+DRC_BASE     ?=
+DRC_BASE_DEF ?=
+
+.PHONY: check-drc-cells
+check-drc-cells:
+	@test -n "$(DRC_BASE)" -a -n "$(DRC_BASE_DEF)" \
+	    || { echo "check-drc-cells: give DRC_BASE and DRC_BASE_DEF"; exit 1; }
+	@mkdir -p $(BUILD)/reports
+	python3 scripts/drc_cells.py --drc $(DRC_NEW)/drc --def $(DRC_NEW_DEF) \
+	    --base-drc $(DRC_BASE)/drc --base-def $(DRC_BASE_DEF) \
+	    --lef $(SC_LEF) $(MACRO_LEF) --cell-gds $(CELL_GDS) | tee $(BUILD)/reports/drc_cells.txt
+
 # Every level from a clean checkout to GDS, the project's own checks and
 # the sign-off command. Each part runs even when an earlier one fails, and
 # the target fails if any did.

@@ -1,22 +1,25 @@
 #!/usr/bin/env python3
 # ----------------------------------------------------------------------
 # drc_cells.py
-# DRC markers of one rule by the cell that holds them
+# DRC markers by the kit cell that holds them
 # ----------------------------------------------------------------------
 
-"""Counts, on the DRC windows that two sign-off runs share, the markers of
-the given rules that lie inside each standard cell of a finished DEF, and
-gives the number of cells of each master by their marker counts. Needs
-the klayout module (through drc_windows.py)."""
+"""Counts, on the DRC windows that two sign-off runs share, the markers
+that lie inside each cell of a finished DEF. With --base-drc, --base-def
+and --cell-gds it judges the new layout against the base one instead,
+and exits 1 when, for any rule, the markers outside the kit's cells or
+the markers per instance of a kit cell rose. Needs the klayout module."""
 
 import argparse
 import collections
+import math
 import os
 import re
 import sys
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import drc_windows  # noqa: E402
+import klayout.db as db  # noqa: E402
 
 
 def macro_sizes(lef_paths):
@@ -70,17 +73,179 @@ def placed_cells(def_path, sizes):
     return cells
 
 
-def main():
-    parser = argparse.ArgumentParser(description=__doc__)
-    parser.add_argument("--drc", required=True, help="sign-off DRC folder of the layout")
-    parser.add_argument("--other", required=True, help="sign-off DRC folder of the run to share windows with")
-    parser.add_argument("--def", dest="def_path", required=True)
-    parser.add_argument("--lef", nargs="+", required=True)
-    parser.add_argument("--rules", nargs="+", required=True)
-    parser.add_argument("--masters", default=".*", help="regular expression of the masters counted")
-    parser.add_argument("--offsets", type=int, default=12, help="most frequent marker places in a cell to list")
-    args = parser.parse_args()
+def markers_in(drc_dir, squares):
+    found = []
+    with open(os.path.join(drc_dir, "violations.txt")) as report:
+        for number, line in enumerate(report, 1):
+            fields = line.split()
+            if len(fields) != 5:
+                sys.exit(f"drc_cells: {drc_dir}/violations.txt:{number} unparsed: {line.strip()}")
+            left, bottom, right, top = map(float, fields[1:])
+            if any(left <= s[2] and s[0] <= right and bottom <= s[3] and s[1] <= top for s in squares):
+                found.append((fields[0], (left + right) / 2, (bottom + top) / 2))
+    return found
 
+
+def die_area(def_path):
+    with open(def_path) as design:
+        for line in design:
+            if line.startswith("UNITS DISTANCE MICRONS"):
+                scale = float(line.split()[3])
+            if line.startswith("DIEAREA"):
+                numbers = [int(word) for word in re.findall(r"-?\d+", line)]
+                if len(numbers) != 4:
+                    sys.exit(f"drc_cells: the die of {def_path} is no rectangle")
+                return tuple(number / scale for number in numbers)
+            if line.startswith("COMPONENTS"):
+                break
+    sys.exit(f"drc_cells: no die area in {def_path}")
+
+
+def deck_layers(drc_dir):
+    """GDS layer of each layer name that the sign-off deck reads, by upper-case name."""
+    path = os.path.join(drc_dir, "deck.drc")
+    if not os.path.isfile(path):
+        sys.exit(f"drc_cells: no {path}")
+    with open(path) as deck:
+        found = {name.upper(): (int(layer), int(datatype))
+                 for name, layer, datatype in re.findall(r"^\s*(\w+)\s*=\s*input\((\d+),\s*(\d+)\)", deck.read(), re.M)}
+    if not found:
+        sys.exit(f"drc_cells: no layer in {path}")
+    return found
+
+
+def drawn_layers(gds_paths):
+    """Layers that each cell of the kit's GDS files draws."""
+    drawn = {}
+    for path in gds_paths:
+        layout = db.Layout()
+        layout.read(path)
+        for cell in layout.each_cell():
+            drawn[cell.name] = {(layout.get_info(index).layer, layout.get_info(index).datatype)
+                                for index in layout.layer_indexes()
+                                if not cell.begin_shapes_rec(index).at_end()}
+    if not drawn:
+        sys.exit("drc_cells: no cell in the kit's GDS files")
+    return drawn
+
+
+def rule_layers(rule, layers):
+    return {layers[word] for word in rule.upper().split(".") if word in layers}
+
+
+def family(master):
+    return re.sub(r"_ASAP7_75t_\w+$", "", master)
+
+
+def grid(left, bottom, right, top, step):
+    for i in range(math.floor(left / step), math.floor(right / step) + 1):
+        for j in range(math.floor(bottom / step), math.floor(top / step) + 1):
+            yield i, j
+
+
+def sort_markers(drc_dir, def_path, sizes, squares, layers, drawn):
+    """Markers of one layout by where they lie: in a kit cell wholly inside a
+    window (by rule and cell), in a cell across a window's edge, or outside
+    the kit's cells. Also the instances of each cell wholly inside."""
+    near = collections.defaultdict(list)
+    for square in squares:
+        for key in grid(*square, 10.0):
+            near[key].append(square)
+
+    index = collections.defaultdict(list)
+    instances = collections.Counter()
+    for order, (_, master, left, bottom, right, top, _) in enumerate(placed_cells(def_path, sizes)):
+        touched = {square for key in grid(left, bottom, right, top, 10.0) for square in near.get(key, ())}
+        if not any(left <= s[2] and s[0] <= right and bottom <= s[3] and s[1] <= top for s in touched):
+            continue
+        whole = any(s[0] <= left and right <= s[2] and s[1] <= bottom and top <= s[3] for s in touched)
+        if whole:
+            instances[family(master)] += 1
+        cell = (order, master, left, bottom, right, top, whole)
+        for key in grid(left, bottom, right, top, 1.0):
+            index[key].append(cell)
+
+    # A marker is a cell's own when the cell draws every layer that its
+    # rule names. Router wires and vias over a cell are not the cell's.
+    inside, across, outside = collections.Counter(), collections.Counter(), collections.Counter()
+    for rule, x, y in markers_in(drc_dir, squares):
+        named = rule_layers(rule, layers)
+        holders = [cell for cell in index.get((math.floor(x), math.floor(y)), ())
+                   if cell[2] <= x <= cell[4] and cell[3] <= y <= cell[5]]
+        holder = min(holders) if holders else None
+        if holder is None or not named or not named <= drawn.get(holder[1], set()):
+            outside[rule] += 1
+        elif holder[6]:
+            inside[(rule, family(holder[1]))] += 1
+        else:
+            across[rule] += 1
+    return outside, inside, across, instances
+
+
+def ratio(markers, cells):
+    return f"{markers / cells:.6f}" if cells else "-"
+
+
+def judge(args):
+    die = die_area(args.def_path)
+    if die_area(args.base_def) != die:
+        sys.exit("drc_cells: the two layouts have different dies, so their windows differ")
+    new_windows = drc_windows.windows(args.drc, die)
+    base_windows = drc_windows.windows(args.base_drc, die)
+    common = sorted(set(new_windows) & set(base_windows))
+    if not common:
+        sys.exit("drc_cells: the two runs share no window")
+    sizes = macro_sizes(args.lef)
+    layers, drawn = deck_layers(args.drc), drawn_layers(args.cell_gds)
+    if deck_layers(args.base_drc) != layers:
+        sys.exit("drc_cells: the two runs' decks read different layers")
+    base = sort_markers(args.base_drc, args.base_def, sizes, [base_windows[key] for key in common], layers, drawn)
+    new = sort_markers(args.drc, args.def_path, sizes, [new_windows[key] for key in common], layers, drawn)
+    base_outside, base_inside, base_across, base_cells = base
+    new_outside, new_inside, new_across, new_cells = new
+
+    print(f"windows {len(base_windows)} {len(new_windows)} common {len(common)}")
+    print(f"cells wholly inside them {sum(base_cells.values())} {sum(new_cells.values())}")
+    print(f"{'rule':14s} {'markers':22s} {'base':>6s} {'cells':>6s} {'per cell':>9s}"
+          f" {'new':>6s} {'cells':>6s} {'per cell':>9s}")
+
+    rises = []
+    rules = sorted(set(base_outside) | set(new_outside) | set(base_across) | set(new_across)
+                   | {rule for rule, _ in base_inside} | {rule for rule, _ in new_inside})
+    for rule in rules:
+        rise = new_outside[rule] > base_outside[rule]
+        print(f"{rule:14s} {'outside cells':22s} {base_outside[rule]:6d} {'':6s} {'':9s}"
+              f" {new_outside[rule]:6d} {'':6s} {'':9s}{'  rise' if rise else ''}")
+        if rise:
+            rises.append(f"{rule} outside cells {base_outside[rule]} to {new_outside[rule]}")
+
+        for cell in sorted({name for counts in (base_inside, new_inside) for r, name in counts if r == rule}):
+            before, after = base_inside[(rule, cell)], new_inside[(rule, cell)]
+            # The ratios are compared exactly. A cell that holds markers in
+            # the new windows and has no instance in the base ones fails too.
+            rise = after * base_cells[cell] > before * new_cells[cell] if base_cells[cell] else after > 0
+            print(f"{rule:14s} {'in ' + cell:22s} {before:6d} {base_cells[cell]:6d} {ratio(before, base_cells[cell]):>9s}"
+                  f" {after:6d} {new_cells[cell]:6d} {ratio(after, new_cells[cell]):>9s}{'  rise' if rise else ''}")
+            if rise:
+                rises.append(f"{rule} in {cell} {before} of {base_cells[cell]} to {after} of {new_cells[cell]} cells")
+
+        if base_across[rule] or new_across[rule]:
+            print(f"{rule:14s} {'in cells across an edge':22s} {base_across[rule]:6d} {'':6s} {'':9s}"
+                  f" {new_across[rule]:6d} {'':6s} {'':9s}  not judged")
+
+    print(f"markers outside cells {sum(base_outside.values())} {sum(new_outside.values())}, "
+          f"in cells {sum(base_inside.values())} {sum(new_inside.values())}, "
+          f"in cells across an edge {sum(base_across.values())} {sum(new_across.values())}")
+    if rises:
+        print(f"drc cells: FAIL, {len(rises)} figures rose over {len(rules)} rules")
+        for line in rises:
+            print(f"  {line}")
+        return 1
+    print(f"drc cells: PASS, no figure rose over {len(rules)} rules")
+    return 0
+
+
+def count(args):
     windows = drc_windows.windows(args.drc)
     other = drc_windows.windows(args.other)
     squares = [windows[key] for key in sorted(set(windows) & set(other))]
@@ -132,5 +297,29 @@ def main():
         print(f"{rule:10s} {master:12s} {orientation:6s} {x:7.3f} {y:7.3f} {count:8d}")
 
 
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--drc", required=True, help="sign-off DRC folder of the layout")
+    parser.add_argument("--def", dest="def_path", required=True, help="finished DEF of the layout")
+    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--other", help="sign-off DRC folder of the run to share windows with")
+    parser.add_argument("--rules", nargs="+", help="rules counted by cell")
+    parser.add_argument("--masters", default=".*", help="regular expression of the masters counted")
+    parser.add_argument("--offsets", type=int, default=12, help="most frequent marker places in a cell to list")
+    parser.add_argument("--base-drc", help="sign-off DRC folder of the base layout, to judge against")
+    parser.add_argument("--base-def", help="finished DEF of the base layout")
+    parser.add_argument("--cell-gds", nargs="+", help="the kit's cell GDS files, when judging")
+    args = parser.parse_args()
+
+    if args.base_drc or args.base_def:
+        if not (args.base_drc and args.base_def and args.cell_gds) or args.other or args.rules:
+            parser.error("judging takes --base-drc, --base-def and --cell-gds, and no --other or --rules")
+        return judge(args)
+    if not (args.other and args.rules):
+        parser.error("counting takes --other and --rules")
+    count(args)
+    return 0
+
+
 if __name__ == "__main__":
-    main()
+    sys.exit(main())

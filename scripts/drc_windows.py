@@ -10,13 +10,17 @@ on the V1 shapes of its GDS. Needs the klayout module."""
 
 import collections
 import glob
+import math
 import os
 import sys
 
 import klayout.db as db
 
 
-def windows(drc_dir):
+def windows(drc_dir, die=None):
+    """Window squares by key. Given the die box in um, each window is the
+    square of sign-off's grid that holds its centre: the die cut into equal
+    parts of at most 10 um each way."""
     found = {}
     for gds in glob.glob(os.path.join(drc_dir, "window*.gds")):
         layout = db.Layout()
@@ -25,7 +29,15 @@ def windows(drc_dir):
         if box.empty():
             sys.exit(f"drc_windows: no V1 shape in {gds}")
         x, y = (box.left + box.right) / 2, (box.bottom + box.top) / 2
-        found[(round(x), round(y))] = (x - 5, y - 5, x + 5, y + 5)
+        if die is None:
+            found[(round(x), round(y))] = (x - 5, y - 5, x + 5, y + 5)
+            continue
+        left, bottom, right, top = die
+        columns, rows = math.ceil((right - left) / 10), math.ceil((top - bottom) / 10)
+        width, height = (right - left) / columns, (top - bottom) / rows
+        i = min(columns - 1, max(0, math.floor((x - left) / width)))
+        j = min(rows - 1, max(0, math.floor((y - bottom) / height)))
+        found[(i, j)] = (left + i * width, bottom + j * height, left + (i + 1) * width, bottom + (j + 1) * height)
     if not found:
         sys.exit(f"drc_windows: no window in {drc_dir}")
     return found
