@@ -149,14 +149,16 @@ doc/images/ime_routed.png: $(FINAL_DIR)/ime_routed.png
 check-vt: $(FINAL_DIR)/ime.v
 	tclsh scripts/cell_mix.tcl $< - 32
 
-# M8 and M9 rules of the kit's deck over the whole die, where sign-off
-# samples windows
+# M8 and M9 rules of the kit's deck over the whole die, which sign-off
+# also runs as its own deck. KLayout places a relative report path beside
+# the input, so the report is named by its full path.
 .PHONY: check-supply
 check-supply: $(FINAL_DIR)/ime.gds
 	$(KLAYOUT) -b -r scripts/supply_rules.drc -rd input=$< \
-	    -rd report=$(FINAL_DIR)/supply_rules.lyrdb -rd threads=4 > $(FINAL_DIR)/supply_rules.log 2>&1 \
+	    -rd report=$(abspath $(FINAL_DIR)/supply_rules.lyrdb) -rd threads=4 > $(FINAL_DIR)/supply_rules.log 2>&1 \
 	    || { tail -n 5 $(FINAL_DIR)/supply_rules.log; exit 1; }
 	@grep -E '^markers' $(FINAL_DIR)/supply_rules.log
+	@grep -q -x 'markers 0' $(FINAL_DIR)/supply_rules.log
 
 # Sign-off DRC markers of a new layout against a base one on the windows
 # that both drew: for no rule may the markers outside the kit's cells

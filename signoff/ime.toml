@@ -16,6 +16,15 @@ def   = "$final/ime.def"
 gds   = "$final/ime.gds"
 
 # ----------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------
+
+# The kit's DRC samples windows, so the M8 and M9 rules also run over the
+# whole die.
+[decks]
+own = ["scripts/supply_rules.drc"]
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
