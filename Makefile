@@ -180,14 +180,14 @@ check-drc-cells:
 
 # Every level from a clean checkout to GDS, the project's own checks and
 # the sign-off command. Each part runs even when an earlier one fails, and
-# the target fails if any did.
+# the target fails if any did. The M8 and M9 rules over the whole die run
+# inside the sign-off command as its own deck.
 .PHONY: signoff
 signoff: final
 	status=0; \
 	$(MAKE) check-place          || status=1; \
 	$(MAKE) check-clock          || status=1; \
 	$(MAKE) check-vt             || status=1; \
-	$(MAKE) check-supply         || status=1; \
 	$(MAKE) reset-x              || status=1; \
 	$(MAKE) scan-shift           || status=1; \
 	$(MAKE) equivalence-finished || status=1; \
