@@ -215,7 +215,7 @@ def judge(args):
     for rule in rules:
         rise = new_outside[rule] > base_outside[rule]
         print(f"{rule:14s} {'outside cells':22s} {base_outside[rule]:6d} {'':6s} {'':9s}"
-              f" {new_outside[rule]:6d} {'':6s} {'':9s}{'  rise' if rise else ''}")
+              f" {new_outside[rule]:6d} {'':6s} {'':9s}{'  rise' if rise else ''}".rstrip())
         if rise:
             rises.append(f"{rule} outside cells {base_outside[rule]} to {new_outside[rule]}")
 
