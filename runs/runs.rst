@@ -36,8 +36,12 @@ modes at FF. Record 070 reads release 1.0 at SS, 080 compares the
 flow's hold with sign-off's endpoint by endpoint, 090 splits the power,
 095 proves the finished netlist, 102 is the release run of the first
 layout of release 1.1 and 103 reads its hand-off views back, 105 counts
-DRC markers by cell and 107 is the release run of release 1.1, and they
-have no row either.
+DRC markers by cell, 107 is the release run of release 1.1, 109 judges
+the DRC markers outside and inside the kit's cells and 110 makes the
+hand-off views follow content, and they have no row either. The two
+rows of run 108 give the sign-off DRC of release 1.0 and 1.1 with the
+M8 and M9 rules as sign-off's own deck, and their DRC column counts
+that deck's markers over the whole die.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
@@ -73,4 +77,6 @@ Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC 
 101  2026-12-21  7617596  sign-off      +17.8    0.0       +7.4   0         0     21,430
 104  2026-12-22  1441981  timing        +17.8    0.0       +7.4   0         0     n/a
 106  2026-12-22  1441981  sign-off      +17.8    0.0       +7.4   0         0     21,430
+108  2026-12-22  3ab9f81  DRC           n/a      n/a       n/a    n/a       2064  n/a
+108  2026-12-22  1441981  DRC           n/a      n/a       n/a    n/a       0     n/a
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
