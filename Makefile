@@ -81,6 +81,12 @@ PNR_THREADS   = 4
 
 STAMP = scripts/stamp.sh
 
+# make handoff hands off release 1.2, the ECO on release 1.1, and
+# make handoff-1.1 release 1.1 beside it.
+HANDOFF_FINAL_DIR ?= $(BUILD)/eco1/final
+HANDOFF_DIR       ?= $(BUILD)/eco1/handoff
+HANDOFF_RECORD    ?= $(DESIGN)_eco1
+
 .PHONY: FORCE
 FORCE:
 
@@ -178,21 +184,43 @@ check-drc-cells:
 	    --base-drc $(DRC_BASE)/drc --base-def $(DRC_BASE_DEF) \
 	    --lef $(SC_LEF) $(MACRO_LEF) --cell-gds $(CELL_GDS) | tee $(BUILD)/reports/drc_cells.txt
 
-# Every level from a clean checkout to GDS, the project's own checks and
-# the sign-off command. Each part runs even when an earlier one fails, and
+# Release 1.1 hand-off, from the database of make final
+RELEASE11_HANDOFF = HANDOFF_FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(BUILD)/handoff HANDOFF_RECORD=$(DESIGN)
+
+.PHONY: handoff-1.1 check-handoff-1.1
+handoff-1.1:
+	$(MAKE) --no-print-directory handoff $(RELEASE11_HANDOFF)
+
+check-handoff-1.1:
+	$(MAKE) --no-print-directory check-handoff $(RELEASE11_HANDOFF)
+
+# Release 1.1 from a clean checkout to GDS, the ECO of release 1.2 on it,
+# the project's own checks on both layouts and the sign-off command on
+# both configurations. Each part runs even when an earlier one fails, and
 # the target fails if any did. The M8 and M9 rules over the whole die run
 # inside the sign-off command as its own deck.
 .PHONY: signoff
-signoff: final
+signoff: final eco1
 	status=0; \
-	$(MAKE) check-place          || status=1; \
-	$(MAKE) check-clock          || status=1; \
-	$(MAKE) check-vt             || status=1; \
-	$(MAKE) reset-x              || status=1; \
-	$(MAKE) scan-shift           || status=1; \
-	$(MAKE) equivalence-finished || status=1; \
-	$(MAKE) check-bus            || status=1; \
-	$(MAKE) handoff              || status=1; \
+	$(MAKE) check-place                               || status=1; \
+	$(MAKE) check-clock HANDOFF_DIR=$(BUILD)/handoff  || status=1; \
+	$(MAKE) check-vt                                  || status=1; \
+	$(MAKE) reset-x                                   || status=1; \
+	$(MAKE) scan-shift                                || status=1; \
+	$(MAKE) equivalence-finished                      || status=1; \
+	$(MAKE) check-bus                                 || status=1; \
+	$(MAKE) handoff-1.1                               || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-handoff        || status=1; \
+	$(MAKE) check-handoff-1.1                         || status=1; \
+	$(MAKE) eco1-check-place                          || status=1; \
+	$(MAKE) eco1-check-clock                          || status=1; \
+	$(MAKE) eco1-check-vt                             || status=1; \
+	$(MAKE) eco1-reset-x                              || status=1; \
+	$(MAKE) eco1-scan-shift                           || status=1; \
+	$(MAKE) equivalence-eco1-finished                 || status=1; \
+	$(MAKE) eco1-check-bus                            || status=1; \
+	$(MAKE) handoff                                   || status=1; \
+	$(MAKE) eco1-port-slacks                          || status=1; \
+	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-handoff                             || status=1; \
 	exit $$status

@@ -167,9 +167,10 @@ eco1-check-vt:
 eco1-check-supply:
 	@test -f $(ECO1_FINAL_DIR)/$(DESIGN).gds || { echo "eco1-check-supply: no GDS"; exit 1; }
 	$(KLAYOUT) -b -r scripts/supply_rules.drc -rd input=$(ECO1_FINAL_DIR)/$(DESIGN).gds \
-	    -rd report=$(ECO1_FINAL_DIR)/supply_rules.lyrdb -rd threads=4 > $(ECO1_FINAL_DIR)/supply_rules.log 2>&1 \
+	    -rd report=$(abspath $(ECO1_FINAL_DIR)/supply_rules.lyrdb) -rd threads=4 > $(ECO1_FINAL_DIR)/supply_rules.log 2>&1 \
 	    || { tail -n 5 $(ECO1_FINAL_DIR)/supply_rules.log; exit 1; }
 	@grep -E '^markers' $(ECO1_FINAL_DIR)/supply_rules.log
+	@grep -q -x 'markers 0' $(ECO1_FINAL_DIR)/supply_rules.log
 
 eco1-reset-x: $(ECO1_DIR)/sources.done
 	$(MAKE) --no-print-directory reset-x RESET_X_RTL="$(ECO1_RTL)" RESET_X_DIR=$(ECO1_DIR)/reset_x
@@ -189,7 +190,7 @@ eco1-port-slacks:
 	@status=0; \
 	for corner in ss ff; do \
 	    libs="$(LIB_SLOW)"; if [ $$corner = ff ]; then libs="$(LIB_FAST)"; fi; \
-	    for release in 1.1:$(HANDOFF_DIR) 1.2:$(ECO1_DIR)/handoff; do \
+	    for release in 1.1:$(BUILD)/handoff 1.2:$(ECO1_DIR)/handoff; do \
 	        name=$${release%%:*}; dir=$${release#*:}; \
 	        PORT_LIBS="$$libs" PORT_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" PORT_NETLIST=$$dir/$(DESIGN).v \
 	        PORT_SPEF=$$dir/$(DESIGN).spef PORT_SDC=$$dir/$(DESIGN)_func_$$corner.sdc \

@@ -17,6 +17,15 @@ def   = "$eco/final/ime.def"
 gds   = "$eco/final/ime.gds"
 
 # ----------------------------------------------------------------------
+# Decks
+# ----------------------------------------------------------------------
+
+# The kit's DRC samples windows, so the M8 and M9 rules also run over the
+# whole die.
+[decks]
+own = ["scripts/supply_rules.drc"]
+
+# ----------------------------------------------------------------------
 # Frozen release 1.1 layout
 # ----------------------------------------------------------------------
 
