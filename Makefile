@@ -148,8 +148,9 @@ ci: function eco1-function reset-x place check-place early-place equivalence
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The README's layout picture, the routed picture of make final scaled down
-doc/images/ime_routed.png: $(FINAL_DIR)/ime_routed.png
+# The README's layout picture, the routed picture of the release 1.2 ECO
+# layout scaled down
+doc/images/ime_routed.png: $(BUILD)/eco1/final/ime_routed.png
 	mkdir -p $(dir $@)
 	convert $< -resize 640x -strip -colors 64 $@
 

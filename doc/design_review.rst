@@ -113,23 +113,23 @@ Case    Failing case                                Severity  Fix               
 E1      Gate and net names differ between the       high      Nets are matched by function and joined by    cone report (no copied gate reads ``res_ready``,
         netlists, so a copied cone brings its own             their drivers, so the new data inputs use     two joined nets on its paths) and ``res_*`` port
         ``pop``, ``head_free`` and ``head_load``              the existing select nets. The ``res_*``       slacks at SS and FF against release 1.1
-        gates onto ``res_ready``, a port with                 port slacks are reported against release      (runs/110-eco1-layout.rst), hand-off read-back
-        39.2 ps of setup at SS. The timing views              1.1, and the hand-off views are built from    on the ECO layout (runs/111-eco1-signoff.rst)
+        gates onto ``res_ready``, a port with                 port slacks are reported against release      (runs/111-eco1-layout.rst), hand-off read-back
+        39.2 ps of setup at SS. The timing views              1.1, and the hand-off views are built from    on the ECO layout (runs/112-signoff.rst)
         would stay those of release 1.1.                      the ECO database.
 E2      A bound of twice the synthesis difference   high      The goal bounds the net change (cells added   goals of ``signoff/ime_eco1.toml`` in the ECO's
-        on cells_added fails by construction,                 less cells removed), and cells added are      sign-off (runs/111-eco1-signoff.rst)
+        on cells_added fails by construction,                 less cells removed), and cells added are      sign-off (runs/112-signoff.rst)
         because cells_added counts every copied               recorded beside the copied cone.
         gate and every repair buffer, while the
         swept gates show only in cells_removed.
 E3      One patch for RTL and bench lets a +31      high      Two patches. The bench patch is written       directed edge cases in the bench run
         decoded as ``dx[4:0] == 11111`` (which                from the specification by an author other     ``test=vectors`` and mutants on the patched copy
-        also fires for -1) pass everywhere, and a             than the RTL patch's, and the directed        (runs/111-eco1-signoff.rst)
+        also fires for -1) pass everywhere, and a             than the RTL patch's, and the directed        (runs/112-signoff.rst)
         thirteenth bench run fails the design                 cases join an existing run.
         check.
 E4      The locked expected beats carry zero        medium    make writes the expected beats again from     every bench run of the ECO configuration
-        flags, so the patched RTL fails every run             the patched model into the copy, and the      (runs/111-eco1-signoff.rst)
+        flags, so the patched RTL fails every run             the patched model into the copy, and the      (runs/112-signoff.rst)
         whose winner lies on an edge.                         ECO's design file points at them.
 E5      Timing repair can resize or move start      medium    Start cells are don't-touch and locked        frozen check of the ECO's sign-off, with only
-        cells, which breaks the placement keep and            during repair, which adds new buffers only.   the swept gates excepted (runs/111-eco1-signoff.rst)
+        cells, which breaks the placement keep and            during repair, which adds new buffers only.   the swept gates excepted (runs/112-signoff.rst)
         the cells_moved goal.
 ======  ==========================================  ========  ============================================  ==================================================

@@ -806,8 +806,8 @@ Netlist                                     Cells        Run
 First synthesis, full adder cell allowed    56,685       runs/000-first-synthesis.rst
 Frozen RTL, full adder cell barred          75,295       runs/006-placed-timing.rst
 Finished layout, release 1.1                82,337       runs/103-handoff-11.rst
-Patched RTL of release 1.2                  75,510       runs/110-eco1-layout.rst
-Finished layout, release 1.2 (ECO)          82,353       runs/110-eco1-layout.rst
+Patched RTL of release 1.2                  75,510       runs/111-eco1-layout.rst
+Finished layout, release 1.2 (ECO)          82,353       runs/111-eco1-layout.rst
 ==========================================  ===========  ===========================
 
 Synthesis bars the kit's full adder cell (FAx1). Its inverted sum output
@@ -900,7 +900,7 @@ equal to the patched RTL and to the patched netlist (section 9.4).
 
 Repair is judged on extracted wires. On global routing estimates the
 whole block read 57 ps worse at SS, and a repair at that point buffered
-nets that the ECO never touched (runs/110-eco1-layout.rst).
+nets that the ECO never touched (runs/111-eco1-layout.rst).
 
 9.4 Targets
 -----------

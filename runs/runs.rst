@@ -41,7 +41,10 @@ the DRC markers outside and inside the kit's cells and 110 makes the
 hand-off views follow content, and they have no row either. The two
 rows of run 108 give the sign-off DRC of release 1.0 and 1.1 with the
 M8 and M9 rules as sign-off's own deck, and their DRC column counts
-that deck's markers over the whole die.
+that deck's markers over the whole die. Run 111 is the ECO of release
+1.2 on the release 1.1 layout. Its first row is the first pass, timed by
+the flow on extracted wires, and its second row the second pass, whose
+sign-off ran in a layout part and a function part.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
@@ -79,4 +82,6 @@ Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC 
 106  2026-12-22  1441981  sign-off      +17.8    0.0       +7.4   0         0     21,430
 108  2026-12-22  3ab9f81  DRC           n/a      n/a       n/a    n/a       2064  n/a
 108  2026-12-22  1441981  DRC           n/a      n/a       n/a    n/a       0     n/a
+111  2026-12-22  05e0739  final         +15.4    0.0       +8.0   0         0     n/a
+111  2026-12-22  05e0739  sign-off      +17.8    0.0       +7.4   0         0     21,432
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
