@@ -124,13 +124,10 @@ SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS   =
 CI_DIR          = $(BUILD)/ci
 
-# Specification and bench on the RTL of release 1.1. Its RTL, bench and
-# cases are locked, so its coverage and mutants cannot change between
-# landings and run in the whole sign-off of make signoff. CI runs them on
-# the patched copy of the ECO (eco1-function).
+# Specification, bench, coverage and mutants on the RTL
 .PHONY: function
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench \
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants \
 	    --out $(CI_DIR)/function -j $(SIGNOFF_THREADS)
 
 # Constraints and taps on the placed design
