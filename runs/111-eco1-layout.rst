@@ -142,6 +142,20 @@ FF          240.6 ps          240.3 ps          25.5 ps         26.3 ps
 ==========  ================  ================  ==============  ==============
 
 The worst setup port is ``res_ready`` at both corners in both releases.
+The standalone constraints count every ``clk`` port budget from a
+reference register picked at the mean clock arrival, and that register
+changed with the ECO (``u_result_queue/store[3][34]`` in place of a cost
+array register at SS, ``u_stats_estimator/reference_address[2]`` in
+place of another at FF). That alone raises every ``clk`` port slack by
+about 2.2 ps at SS and 1.1 ps at FF. Net of it, ``res_ready`` lost about
+1.1 ps of setup at SS and 0.3 ps of hold at FF to the two joined select
+nets.
+
+The slack sessions of the hand-off read-back give +14.7 ps of setup at
+SS in the functional mode, on a path from ``u_cost_select/best_comp_value[3]``
+to ``predictor0_x[1]``, against +17.8 ps at sign-off, which is within
+the 5 ps that ``make check-handoff`` allows. The path was not traced
+further.
 
 6. Not checked here
 ===================

@@ -60,6 +60,8 @@ max    = 430
 figure = "cells_moved"
 max    = 0
 
+# Recorded beside the copied cone, which holds 51 gates of the patched
+# netlist (build/eco1/cone/report.txt); the repair adds none.
 [[goal]]
 figure = "cells_added"
 
