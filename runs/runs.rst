@@ -44,7 +44,9 @@ M8 and M9 rules as sign-off's own deck, and their DRC column counts
 that deck's markers over the whole die. Run 111 is the ECO of release
 1.2 on the release 1.1 layout. Its first row is the first pass, timed by
 the flow on extracted wires, and its second row the second pass, whose
-sign-off ran in a layout part and a function part.
+sign-off ran in a layout part and a function part. The two rows of run
+112 are the whole sign-off of releases 1.1 and 1.2, in that order, from
+a clean checkout.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
@@ -84,4 +86,6 @@ Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC 
 108  2026-12-22  1441981  DRC           n/a      n/a       n/a    n/a       0     n/a
 111  2026-12-22  05e0739  final         +15.4    0.0       +8.0   0         0     n/a
 111  2026-12-22  05e0739  sign-off      +17.8    0.0       +7.4   0         0     21,432
+112  2026-12-22  aaf5a59  sign-off      +17.8    0.0       +7.4   0         0     21,430
+112  2026-12-22  aaf5a59  sign-off      +17.8    0.0       +7.4   0         0     21,432
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======

@@ -15,3 +15,20 @@ ime,setup_slack_ns,0.017848
 ime,synth_cells,75295
 ime,timed_endpoints,46356
 ime,wire_length_um,675749
+ime_eco1,bench_crossing_latency_cycles,3
+ime_eco1,bench_mb_cycles,4182
+ime_eco1,bench_search_latency_cycles,10
+ime_eco1,cell_area_um2,12581.8
+ime_eco1,core_area_um2,41554
+ime_eco1,die_area_um2,43382
+ime_eco1,excepted_endpoints,16
+ime_eco1,exceptions,8
+ime_eco1,hold_slack_ns,0.007423
+ime_eco1,max_delays_ns,0.888889
+ime_eco1,net_cell_change,16
+ime_eco1,period_ns,0.888889
+ime_eco1,power_mw,120.176
+ime_eco1,setup_slack_ns,0.017847
+ime_eco1,synth_cells,75510
+ime_eco1,timed_endpoints,46356
+ime_eco1,wire_length_um,676549
