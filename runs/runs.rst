@@ -46,7 +46,9 @@ that deck's markers over the whole die. Run 111 is the ECO of release
 the flow on extracted wires, and its second row the second pass, whose
 sign-off ran in a layout part and a function part. The two rows of run
 112 are the whole sign-off of releases 1.1 and 1.2, in that order, from
-a clean checkout.
+a clean checkout. Record 113 repeats that sign-off from a clean checkout
+of commit 534616a, with equal figures, and is the release run of
+release 1.2; it has no row.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
