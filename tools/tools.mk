@@ -139,6 +139,31 @@ reset-x:
 	grep -q '^BENCH PASS' $(RESET_X_DIR)/sim.log
 	@echo "reset-x: no control output unknown after reset"
 
+# The bench's vectors run with the block built at 8 columns by a second
+# top; COLUMNS8_CASE names a case that the run must reach. The other
+# runs keep limits stated for 16 columns (search latency, run length).
+COLUMNS8_DIR   ?= $(BUILD)/columns8
+COLUMNS8_RTL   ?= $(RTL_FILES)
+COLUMNS8_TB    ?= tb/ime_tb.sv
+COLUMNS8_CASES ?= tests/cases
+COLUMNS8_CASE  ?=
+COLUMNS8_TOP   ?= scripts/columns8.sv
+COLUMNS8_ARGS   = +test=vectors +cases=$(COLUMNS8_CASES)/ +period_ns=0.888889
+
+.PHONY: columns8
+columns8:
+	rm -rf $(COLUMNS8_DIR)
+	mkdir -p $(COLUMNS8_DIR)
+	$(SIM4) $(COLUMNS8_RTL) $(SIM_MODELS) $(COLUMNS8_TB) $(COLUMNS8_TOP) --top ime_tb --top columns8 \
+	    $(COLUMNS8_ARGS) > $(COLUMNS8_DIR)/sim.log 2>&1 \
+	    || { grep -v warning $(COLUMNS8_DIR)/sim.log | tail -20; exit 1; }
+	@grep -q '^columns 8,' $(COLUMNS8_DIR)/sim.log || { echo "columns8: the block was not built at 8 columns"; exit 1; }
+	@test -z "$(COLUMNS8_CASE)" || grep -q '^case $(COLUMNS8_CASE)$$' $(COLUMNS8_DIR)/sim.log \
+	    || { echo "columns8: the case $(COLUMNS8_CASE) did not run"; exit 1; }
+	@grep -E '^(edge flags|[0-9]+ errors)' $(COLUMNS8_DIR)/sim.log || true
+	@grep -q '^BENCH PASS' $(COLUMNS8_DIR)/sim.log || { echo "columns8: BENCH FAIL"; exit 1; }
+	@echo "columns8: the vectors run passes at 8 columns"
+
 # ----------------------------------------------------------------------
 # Scan shift on the finished netlist
 # ----------------------------------------------------------------------
