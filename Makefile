@@ -138,8 +138,8 @@ early-place: $(PLACE_DIR)/8_detail_place.odb
 
 # The test command of the project
 .PHONY: ci
-ci: function eco1-function reset-x place check-place early-place equivalence
-	@echo "ci: 7 passed, 0 failed"
+ci: function eco1-function eco1-columns8 reset-x place check-place early-place equivalence
+	@echo "ci: 8 passed, 0 failed"
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -217,6 +217,7 @@ signoff: final eco1
 	$(MAKE) eco1-check-clock                          || status=1; \
 	$(MAKE) eco1-check-vt                             || status=1; \
 	$(MAKE) eco1-reset-x                              || status=1; \
+	$(MAKE) eco1-columns8                             || status=1; \
 	$(MAKE) eco1-scan-shift                           || status=1; \
 	$(MAKE) equivalence-eco1-finished                 || status=1; \
 	$(MAKE) eco1-check-bus                            || status=1; \

@@ -955,5 +955,10 @@ kind and reference, when two pasted blocks of a row overlap, or when a
 winner of the model differs from its place at 16 or 8 columns. The
 testbench compares bits 20 and 19 of every plain beat on their own and
 prints the number of flagged beats at the end of each run.
+``make eco1-columns8`` runs the ``vectors`` run, range edge case
+included, on the patched copy with the block built at 8 columns, so
+that the flags are also compared at the ports for that column count.
+The other runs are not run at 8 columns, since their search latency
+and run length limits are those of 16 columns.
 The patched copy's ``model/compare_cases.py`` shows that the regenerated cases of the other
 runs differ from those of release 1.1 only in these two bits.

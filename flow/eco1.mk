@@ -143,7 +143,7 @@ eco1: $(ECO1_FINAL_FILES) $(ECO1_FINAL_DIR)/$(DESIGN).gds $(ECO1_FINAL_DIR)/$(DE
 # The same checks as on release 1.1, each reading the ECO's files. None
 # rebuilds a layout.
 .PHONY: eco1-check-place eco1-check-clock eco1-check-vt eco1-check-supply eco1-reset-x \
-        eco1-scan-shift eco1-check-bus eco1-port-slacks
+        eco1-columns8 eco1-scan-shift eco1-check-bus eco1-port-slacks
 
 eco1-check-place:
 	$(PYTHON) flow/check_place.py --def $(ECO1_ROUTE_DIR)/3_repair.def \
@@ -174,6 +174,10 @@ eco1-check-supply:
 
 eco1-reset-x: $(ECO1_DIR)/sources.done
 	$(MAKE) --no-print-directory reset-x RESET_X_RTL="$(ECO1_RTL)" RESET_X_DIR=$(ECO1_DIR)/reset_x
+
+eco1-columns8: $(ECO1_DIR)/sources.done
+	$(MAKE) --no-print-directory columns8 COLUMNS8_RTL="$(ECO1_RTL)" COLUMNS8_DIR=$(ECO1_DIR)/columns8 \
+	    COLUMNS8_TB=$(ECO1_DIR)/tb/ime_tb.sv COLUMNS8_CASES=$(ECO1_DIR)/tests/cases COLUMNS8_CASE=range_edges
 
 eco1-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO1_FINAL_DIR)/$(DESIGN).v SCAN_DIR=$(ECO1_DIR)/scan_shift

@@ -48,7 +48,8 @@ sign-off ran in a layout part and a function part. The two rows of run
 112 are the whole sign-off of releases 1.1 and 1.2, in that order, from
 a clean checkout. Record 113 repeats that sign-off from a clean checkout
 of commit 534616a, with equal figures, and is the release run of
-release 1.2; it has no row.
+release 1.2; it has no row, nor has record 114, which simulates the
+range edge case at 8 columns.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
