@@ -64,7 +64,21 @@ Timed endpoints            46,356
 Synthesized cells          75,510
 =========================  ===============
 
-3. Not checked
+3. Repeat at commit 0f1b8aa
+===========================
+
+Commit 0f1b8aa adds ``make eco1-columns8`` (run 114) to ``make
+signoff``. A clean checkout of it repeated both steps: ``make signoff
+SIGNOFF_FLAGS=--record SIGNOFF_THREADS=12`` ended with exit status 0
+after 59 minutes, with the same DEFs, the same verdicts, hand-off and
+``res`` slacks as above, ``columns8: the vectors run passes at 8
+columns``, and ``runs/signoff.csv`` unchanged; the release run then gave
+``SIGNOFF PASS ime_eco1: 30 passed`` with its record, frozen table and
+goals, in 20 minutes. The RTL check rested 1,219 of its 33,929 compare
+points on random cycles for ``ime`` and 1,216 for ``ime_eco1``, in both
+checkouts.
+
+4. Not checked
 ==============
 
 The release run judged the same 92 sampled DRC windows as run 112, and
