@@ -23,8 +23,8 @@
   "clocks": [
     {
       "port": "clk",
-      "period_ns": 0.888889,
-      "target_ns": 0.888889
+      "period_ns": 0.8,
+      "target_ns": 0.8
     }
   ],
   "reset": {

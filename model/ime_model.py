@@ -29,6 +29,11 @@ def golomb_bits(v):
     return 2 * np.floor(np.log2(k + 1)).astype(np.int64) + 1
 
 
+def on_edge(vector):
+    dx, dy = vector
+    return int(dx in (-32, 31) or dy in (-16, 15))
+
+
 def block_stats(block):
     dc = int(block.astype(np.int64).sum())
     mean = (dc + 128) >> 8
@@ -89,6 +94,7 @@ class Result:
             dx, dy = self.plain_vector[ref]
             plain = head | ((2 * ref) << 61) | (self.compensated[ref] << 52)
             plain |= (self.plain_cost[ref] << 32) | ((dx & 0x3F) << 26) | ((dy & 0x1F) << 21)
+            plain |= (on_edge(self.plain_vector[ref]) << 20) | (on_edge(self.comp_vector[ref]) << 19)
             dx, dy = self.comp_vector[ref]
             comp = head | ((2 * ref + 1) << 61) | ((self.offset[ref] & 0x1FF) << 44)
             comp |= (self.gain[ref] << 36) | (self.comp_cost[ref] << 16)

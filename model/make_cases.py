@@ -12,7 +12,7 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from ime_model import Engine, Row, pack_stats  # noqa: E402
+from ime_model import Engine, Row, compensate, pack_stats  # noqa: E402
 
 HEADER = "// made by model/make_cases.py, do not edit"
 NONE = 0xFFFF
@@ -293,8 +293,124 @@ def case_vectors(rng):
     return case
 
 
+# ----------------------------------------------------------------------
+# Range edge case
+# ----------------------------------------------------------------------
+
+# Best plain and compensated vectors of reference 0, one pair for each
+# macroblock of a row. Reference 1 has the same two places with the kinds
+# swapped.
+EDGE_ROWS = [
+    [((-32, 15), (-32, -16)), ((-32, -16), (-32, 15)), ((-31, -12), (-32, 9)), ((-32, 9), (-31, -12)),
+     ((-28, 15), (-28, -1)), ((-28, -1), (-28, 15)), ((-28, 14), (-28, -15)), ((-28, -15), (-28, 14)),
+     ((-1, -12), (-28, -16)), ((2, -16), (-1, 9)), ((31, -16), (0, 0)), ((0, 0), (30, 9)),
+     ((30, -12), (31, 15)), ((31, 15), (31, -12)), ((31, 9), (31, -16))],
+    [((-32, 7), (-2, -16)), ((10, 15), (31, -6)), ((31, -3), (-32, 10)), ((-28, -16), (28, 15))],
+]
+
+EDGE_SEEDS = (56, -30, 72, 30)
+
+
+def inside(dx, dy):
+    return -32 < dx < 31 and -16 < dy < 15
+
+
+# (0, 0) and the vectors at -1 catch a decode of the edges from their low bits
+EDGE_PLACES = {
+    "west edge": lambda dx, dy: dx == -32 and -16 < dy < 15,
+    "east edge": lambda dx, dy: dx == 31 and -16 < dy < 15,
+    "north edge": lambda dx, dy: dy == -16 and -32 < dx < 31,
+    "south edge": lambda dx, dy: dy == 15 and -32 < dx < 31,
+    "corner (-32, -16)": lambda dx, dy: (dx, dy) == (-32, -16),
+    "corner (31, -16)": lambda dx, dy: (dx, dy) == (31, -16),
+    "corner (-32, 15)": lambda dx, dy: (dx, dy) == (-32, 15),
+    "corner (31, 15)": lambda dx, dy: (dx, dy) == (31, 15),
+    "dx -31": lambda dx, dy: dx == -31 and inside(dx, dy),
+    "dx 30": lambda dx, dy: dx == 30 and inside(dx, dy),
+    "dy -15": lambda dx, dy: dy == -15 and inside(dx, dy),
+    "dy 14": lambda dx, dy: dy == 14 and inside(dx, dy),
+    "dx -1": lambda dx, dy: dx == -1 and inside(dx, dy),
+    "dy -1": lambda dx, dy: dy == -1 and inside(dx, dy),
+    "(0, 0)": lambda dx, dy: (dx, dy) == (0, 0),
+}
+
+
+def edge_sides(vector):
+    dx, dy = vector
+    return {side for side, hit in (("west", dx == -32), ("east", dx == 31), ("north", dy == -16),
+                                   ("south", dy == 15)) if hit}
+
+
+def check_edge_plan(rows):
+    """Every place for both kinds, kinds on different edges, no overlapping blocks."""
+    pairs = [pair for row in rows for pair in row]
+    for ref in range(2):
+        for kind, index in (("plain", ref), ("compensated", 1 - ref)):
+            for name, rule in EDGE_PLACES.items():
+                if not any(rule(*pair[index]) for pair in pairs):
+                    raise SystemExit(f"range_edges: no {kind} winner of reference {ref} at {name}")
+
+    crossed = [pair for pair in pairs if edge_sides(pair[0]) and edge_sides(pair[1])
+               and not edge_sides(pair[0]) & edge_sides(pair[1])]
+    if len(crossed) < 4:
+        raise SystemExit("range_edges: fewer than four macroblocks with the kinds on different edges")
+
+    for row in rows:
+        blocks = [(16 * n + dx, dy) for n, pair in enumerate(row) for dx, dy in pair]
+        for first in range(len(blocks)):
+            for second in range(first + 1, len(blocks)):
+                (x0, y0), (x1, y1) = blocks[first], blocks[second]
+                if abs(x0 - x1) < 16 and abs(y0 - y1) < 16:
+                    raise SystemExit(f"range_edges: pasted blocks at {blocks[first]} and {blocks[second]} overlap")
+
+
+def edge_row(rng, pairs, lambda_value):
+    """A frame-start row whose winners lie where pairs puts them.
+
+    Each current block is pasted twice into each reference, once as it is
+    and once compensated with the gain and offset of its macroblock. The
+    estimator derives those from the pictures, so the row is built again
+    until they repeat.
+    """
+    picture = Picture(1, len(pairs))
+    shape = picture.source_shape()
+    current = to_pixels(picture.view(scene(rng, *shape, low=50, high=190, detail=1.6)))
+    backgrounds = [picture.view(scene(rng, *shape, detail=1.6)) for _ in range(2)]
+    noise = rng.normal(size=(len(pairs), 2, 2, 16, 16))
+    running = [[EDGE_SEEDS[0:2], EDGE_SEEDS[2:4]] for _ in pairs]
+
+    for _ in range(20):
+        references = [frame.copy() for frame in backgrounds]
+        for n, (plain, comp) in enumerate(pairs):
+            block = current[16:32, 32 + 16 * n:48 + 16 * n]
+            for ref, (here, there) in enumerate(((plain, comp), (comp, plain))):
+                gain, offset = running[n][ref]
+                paste(references[ref], block + noise[n, ref, 0], 16 * n + here[0], here[1])
+                paste(references[ref], compensate(block, gain, offset) + noise[n, ref, 1],
+                      16 * n + there[0], there[1])
+        refs, cur = row_of(picture, pixels_of(references), current, 0)
+        row = Row(picture.length, True, refs, cur, [lambda_value] * picture.length, EDGE_SEEDS)
+        found = [[(result.gain[ref], result.offset[ref]) for ref in range(2)]
+                 for result in Engine(16).run_row(row)]
+        if found == running:
+            return picture, pixels_of(references), current
+        running = found
+    raise SystemExit("range_edges: the running gain and offset do not settle")
+
+
+def case_range_edges(rng):
+    case = Case("range_edges", "best vectors of both kinds on, beside and inside the edges of the search range")
+    check_edge_plan(EDGE_ROWS)
+    case.winners = []
+    for pairs in EDGE_ROWS:
+        picture, refs, cur = edge_row(rng, pairs, lambda_value=2)
+        case.add_row(picture, refs, cur, 0, True, lambda_value=2, seeds=EDGE_SEEDS, program=not case.rows)
+        case.winners.append([[pair, pair[::-1]] for pair in pairs])
+    return case
+
+
 CASES = [case_workload, case_two_rows, case_fade, case_pan_fade, case_gain_clamp, case_lambda,
-         case_axi_reset, case_core_reset, case_registers, case_long_row, case_vectors]
+         case_axi_reset, case_core_reset, case_registers, case_long_row, case_vectors, case_range_edges]
 
 
 # ----------------------------------------------------------------------
@@ -414,6 +530,17 @@ def check_case(case, variants):
                 found = [[getattr(r, kind)[ref] for r in results[0]] for ref in range(2)]
                 if found != [[tuple(v) for v in m] for m in motions]:
                     raise SystemExit(f"{case.name}: {kind} {found} are not the pasted motions")
+        winners = getattr(case, "winners", None)
+        if winners:
+            for row, (row_results, row_winners) in enumerate(zip(results, winners)):
+                for result, intended in zip(row_results, row_winners):
+                    for ref in range(2):
+                        found = (result.plain_vector[ref], result.comp_vector[ref])
+                        if found != intended[ref]:
+                            raise SystemExit(f"{case.name}: row {row} mb {result.index} reference {ref} "
+                                             f"won plain {found[0]} comp {found[1]}, not plain "
+                                             f"{intended[ref][0]} comp {intended[ref][1]} "
+                                             f"with {columns} columns")
         entries = getattr(case, "min_entries", 0)
         if entries and max(row.length for row in case.rows) < entries:
             raise SystemExit(f"{case.name}: no row of {entries} macroblocks")

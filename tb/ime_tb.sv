@@ -21,6 +21,8 @@ module ime_tb;
     localparam int CYCLES_PER_MB     = 4400;
     localparam int WAIT_LIMIT        = 40000;
     localparam int NONE              = 'hFFFF;
+    localparam int PLAIN_EDGE_BIT    = 20;
+    localparam int COMP_EDGE_BIT     = 19;
 
     localparam logic [12:0] ADDR_ID           = 13'h000;
     localparam logic [12:0] ADDR_CONFIG       = 13'h004;
@@ -275,6 +277,9 @@ module ime_tb;
 
     int errors = 0;
     int scan_out_changes = 0;
+    int plain_beats_seen = 0;
+    int plain_edges_seen = 0;
+    int comp_edges_seen = 0;
 
     task automatic fail(input string text);
         errors++;
@@ -289,6 +294,8 @@ module ime_tb;
         end else begin
             $display("scan_out changed at %0d edges", scan_out_changes);
         end
+        $display("edge flags set in %0d plain and %0d compensated of %0d plain beats",
+                 plain_edges_seen, comp_edges_seen, plain_beats_seen);
         if (errors == 0) begin
             $display("BENCH PASS");
         end else begin
@@ -386,13 +393,35 @@ module ime_tb;
 
     task automatic check_result(input logic [63:0] beat);
         logic [63:0] expected;
+        logic [63:0] compared;
         int index = result_next;
         if (index >= result_limit) begin
             fail($sformatf("unexpected result beat %016h", beat));
             return;
         end
         expected = expect_beats[index];
-        if (beat !== expected) begin
+        compared = '1;
+
+        // Edge flags of a plain beat, each with its own message
+        if (expected[61] == 1'b0) begin
+            compared[PLAIN_EDGE_BIT] = 1'b0;
+            compared[COMP_EDGE_BIT] = 1'b0;
+            plain_beats_seen++;
+            if (beat[PLAIN_EDGE_BIT] === 1'b1) plain_edges_seen++;
+            if (beat[COMP_EDGE_BIT] === 1'b1) comp_edges_seen++;
+            if (beat[PLAIN_EDGE_BIT] !== expected[PLAIN_EDGE_BIT]) begin
+                fail($sformatf("plain edge flag (bit 20) of mb %0d reference %0d: got %b, expected %b for dx %0d dy %0d",
+                               expected[60:53], expected[62], beat[PLAIN_EDGE_BIT], expected[PLAIN_EDGE_BIT],
+                               $signed(expected[31:26]), $signed(expected[25:21])));
+            end
+            if (beat[COMP_EDGE_BIT] !== expected[COMP_EDGE_BIT]) begin
+                fail($sformatf("compensated edge flag (bit 19) of mb %0d reference %0d: got %b, expected %b for dx %0d dy %0d",
+                               expected[60:53], expected[62], beat[COMP_EDGE_BIT], expected[COMP_EDGE_BIT],
+                               $signed(expect_beats[index + 1][15:10]), $signed(expect_beats[index + 1][9:5])));
+            end
+        end
+
+        if ((beat & compared) !== (expected & compared)) begin
             fail($sformatf("result beat %0d (mb %0d beat %0d): got %016h, expected %016h",
                            index, expected[60:53], expected[62:61], beat, expected));
             if (beat[62:61] == expected[62:61] && beat[61] == 1'b0) begin
@@ -1012,6 +1041,25 @@ module ime_tb;
         finish_case();
     endtask
 
+    // The range edge case follows the vectors case in the same run, from a core reset
+    task automatic test_vectors();
+        test_plain_case();
+        nbr_enable = 0;
+        core_reset_assert();
+        sources_blocked = 1;
+        wait_cycles(6);
+        case_name = "range_edges";
+        $display("case %s", case_name);
+        load_case();
+        restart_sources(0);
+        result_next = 0;
+        rows_commanded = 0;
+        cycle_limit = cycle + CYCLE_LIMIT + CYCLES_PER_MB * result_limit / 4;
+        core_reset_release();
+        wait_cycles(4);
+        test_plain_case();
+    endtask
+
     task automatic test_pan_fade();
         test_plain_case();
         for (int beat = 8; beat < result_total(); beat += 2) begin
@@ -1339,7 +1387,7 @@ module ime_tb;
             "two_rows":     test_two_rows();
             "fade":         test_plain_case();
             "gain_clamp":   test_plain_case();
-            "vectors":      test_plain_case();
+            "vectors":      test_vectors();
             "pan_fade":     test_pan_fade();
             "lambda":       test_lambda();
             "axi_reset":    test_axi_reset();
