@@ -9,7 +9,7 @@
 # Core clock
 # ----------------------------------------------------------------------
 
-set core_period 888.889
+set core_period 800
 
 create_clock -name clk -period $core_period [get_ports clk]
 

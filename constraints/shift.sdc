@@ -88,5 +88,5 @@ set_output_delay {*}$shift_ports -min 0    [all_outputs]
 # The resets stay asynchronous in shift mode and reach only the clear
 # pins of their synchronizers, which are off the chains. Their assertion
 # is bounded to one functional period and the release has no hold check.
-set_max_delay 888.889 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
+set_max_delay 800 -ignore_clock_latency -from [get_ports {rst_n s_axi_aresetn}]
 set_false_path -hold -from [get_ports {rst_n s_axi_aresetn}]
