@@ -18,7 +18,7 @@ BUS_REGIONS   ?= flow/bus_regions.tcl
 $(PLACE_DIR)/bus_regions.stamp: FORCE
 	@$(STAMP) $@ flow/bus_regions.tcl
 
-$(PLACE_DIR)/6_global_place.odb $(PLACE_DIR)/8_detail_place.odb: $(PLACE_DIR)/bus_regions.stamp
+$(PLACE_DIR)/5_spares.odb $(PLACE_DIR)/6_global_place.odb $(PLACE_DIR)/8_detail_place.odb: $(PLACE_DIR)/bus_regions.stamp
 
 # ----------------------------------------------------------------------
 # Check

@@ -90,23 +90,31 @@ puts $timing_file [format "%-24s %10.1f ps" "worst slack" [sta::worst_slack -max
 puts $timing_file [format "%-24s %10.1f ps" "total negative slack" [sta::total_negative_slack -max]]
 puts $timing_file ""
 
-# Worst setup path per unit, by the first level of the endpoint's name
+# Worst setup path per unit, by the first level of the endpoint's name,
+# with the count and total of the failing ends
 set units {}
 foreach path_end [find_timing_paths -path_delay max -group_path_count 100000 \
-                      -endpoint_path_count 1 -slack_max 0] {
+                      -endpoint_path_count 1 -slack_max 1000] {
     set pin   [get_full_name [$path_end endpoint]]
-    set unit  [lindex [split [string map {\\ {}} $pin] /.] 0]
+    regsub {\[[0-9]+\]$} [lindex [split [string map {\\ {}} $pin] /.] 0] {} unit
     set slack [sta::time_sta_ui [$path_end slack]]
     if {![dict exists $units $unit]} {
-        dict set units $unit [list $slack 0 0.0 [get_full_name [[$path_end path] pin]] $pin]
+        dict set units $unit [list $slack 0 0.0 $pin]
     }
-    lassign [dict get $units $unit] worst count total start end
-    dict set units $unit [list [expr {min($worst, $slack)}] [incr count] \
-                              [expr {$total + $slack}] $start $end]
+    lassign [dict get $units $unit] worst count total end
+    if {$slack < $worst} {
+        set worst $slack
+        set end   $pin
+    }
+    if {$slack < 0} {
+        incr count
+        set total [expr {$total + $slack}]
+    }
+    dict set units $unit [list $worst $count $total $end]
 }
 puts $timing_file [format "%-24s %10s %8s %12s  %s" unit "wns ps" failing "tns ps" "worst endpoint"]
 foreach unit [lsort [dict keys $units]] {
-    lassign [dict get $units $unit] worst count total start end
+    lassign [dict get $units $unit] worst count total end
     puts $timing_file [format "%-24s %10.1f %8d %12.1f  %s" $unit $worst $count $total $end]
 }
 close $timing_file

@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
 # floorplan.tcl
-# Die, core, rows and tracks from the synthesized area
+# Die, core, rows and tracks of the fixed outline
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
@@ -40,27 +40,8 @@ foreach inst [$block getInsts] {
     }
 }
 
-foreach lib [[ord::get_db] getLibs] {
-    if {[set found [$lib findSite $site_name]] ne "NULL"} {
-        set site $found
-    }
-}
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set row_height [expr {double([$site getHeight]) / $dbu}]
-
-set core_area   [expr {($cell_area + $macro_area) / $start_utilization}]
-set core_height [expr {sqrt($core_area / $aspect_ratio)}]
-
-# The window bank stacks six pairs in the full height, so never go below
-# its macros plus one row pair between neighbours.
-set window_height [expr {[[[ord::get_db] findMaster $window_master] getHeight] / double($dbu)}]
-set core_height [expr {max($core_height, 6 * $window_height + 5 * 2 * $row_height)}]
-
-set core_height [expr {2 * $row_height * ceil($core_height / (2 * $row_height))}]
-set core_width  [expr {$site_width * ceil($core_area / $core_height / $site_width)}]
-
-set die_width  [expr {$core_width + 2 * $core_margin}]
-set die_height [expr {$core_height + 2 * $core_margin}]
+set core_width  [expr {$die_width - 2 * $core_margin}]
+set core_height [expr {$die_height - 2 * $core_margin}]
 
 initialize_floorplan \
     -site      $site_name \

@@ -19,13 +19,14 @@ export PLATFORM_DIR PNR_THREADS PLACE_DIR LIB_FAST
 # ----------------------------------------------------------------------
 
 PLACE_STAGES := 1_floorplan 2_macros 3_pins 4_power \
-                5_scan_swap 6_global_place 7_scan_stitch 8_detail_place
+                5_scan_swap 5_spares 6_global_place 7_scan_stitch 8_detail_place
 
 script_1_floorplan    := flow/floorplan.tcl
 script_2_macros       := flow/macros.tcl
 script_3_pins         := flow/pins.tcl
 script_4_power        := flow/power.tcl
 script_5_scan_swap    := flow/scan_swap.tcl
+script_5_spares       := flow/spares.tcl
 script_6_global_place := flow/global_place.tcl
 script_7_scan_stitch  := flow/scan_stitch.tcl
 script_8_detail_place := flow/detail_place.tcl
@@ -43,7 +44,7 @@ $(PLACE_DIR)/$(2).stamp: $(PLACE_DIR)/$(1).odb FORCE
 endef
 
 $(foreach pair,1_floorplan:2_macros 2_macros:3_pins 3_pins:4_power \
-               4_power:5_scan_swap 5_scan_swap:6_global_place \
+               4_power:5_scan_swap 5_scan_swap:5_spares 5_spares:6_global_place \
                6_global_place:7_scan_stitch 7_scan_stitch:8_detail_place, \
     $(eval $(call place_stage,$(word 1,$(subst :, ,$(pair))),$(word 2,$(subst :, ,$(pair))))))
 

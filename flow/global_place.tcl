@@ -7,7 +7,7 @@ source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage.tcl]
 source [file join [file dirname [info script]] bus_regions.tcl]
 
-read_stage 5_scan_swap
+read_stage 5_spares
 
 set_dont_use $dont_use_cells
 set_routing_layers -signal $signal_bottom-$signal_top -clock $clock_bottom-$signal_top

@@ -7,8 +7,10 @@
 # Outline
 # ----------------------------------------------------------------------
 
-set start_utilization   0.48
-set aspect_ratio        1.6
+# The outline of release 1.2, which 48% starting utilization gave at
+# 1.6 to 1, so that both grades take the same slot at the top
+set die_width           261.684
+set die_height          165.780
 set core_margin         2.16
 set site_name           asap7sc7p5t
 
@@ -49,6 +51,8 @@ set pin_layer_across    M6
 set pin_layer_down      M5
 set supply_layers       {M1 M2 M8 M9}
 
+set pin_table           outline_1.2.txt
+
 set pin_sides {
     west  {ref_* nbr_in_*}
     north {cur_*}
@@ -66,13 +70,34 @@ set scan_master_to      SDFH
 set scan_excluded       {u_core_reset_sync u_axi_reset_sync}
 
 # ----------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------
+
+# Pitch derived in the block specification, section 6.5, from the
+# longest wire that a metal-only change may add at 800 ps
+set spare_pitch         24.3
+set spare_keepout       2.0
+set spare_tie           TIELOx1_ASAP7_75t_L
+set spare_contents {
+    INVx1_ASAP7_75t_L     3
+    INVx2_ASAP7_75t_L     1
+    BUFx2_ASAP7_75t_L     2
+    NAND2x1_ASAP7_75t_L   3
+    NOR2x1_ASAP7_75t_L    3
+    AOI21x1_ASAP7_75t_L   2
+    OAI21x1_ASAP7_75t_L   2
+    AO22x1_ASAP7_75t_L    2
+    DFFHQNx1_ASAP7_75t_L  1
+}
+
+# ----------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------
 
 set place_density       0.62
 set port_buffer_cell    BUFx4_ASAP7_75t_L
 set timing_derate       0.05
-set placed_setup_margin 10
+set placed_setup_margin 45
 
 # Bus station regions lie this far inside the regions of the bus plan.
 # After placement the tree stage moved window beat registers by up to
