@@ -156,6 +156,16 @@ doc/images/ime_routed.png: $(BUILD)/eco1/final/ime_routed.png
 check-vt: $(FINAL_DIR)/ime.v
 	tclsh scripts/cell_mix.tcl $< - 32
 
+# Die, signal pins and M9 straps against those of release 1.2, so that
+# either grade takes the same slot at the top
+OUTLINE_TABLE ?= flow/outline_1.2.txt
+OUTLINE_DEF   ?= $(FINAL_DIR)/ime.def
+
+.PHONY: check-outline
+check-outline:
+	@test -f $(OUTLINE_DEF) || { echo "check-outline: no $(OUTLINE_DEF)"; exit 1; }
+	python3 scripts/outline_table.py --def $(OUTLINE_DEF) --check $(OUTLINE_TABLE)
+
 # M8 and M9 rules of the kit's deck over the whole die, which sign-off
 # also runs as its own deck. KLayout places a relative report path beside
 # the input, so the report is named by its full path.
