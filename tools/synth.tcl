@@ -64,9 +64,11 @@ read_sdc -read_dir /opt/signoff $sdc_file
 # estimate would add from being charged to the ports.
 set_clock_latency 0 [all_clocks]
 
-# Paths between registers get 15% beyond the derate of the constraints,
-# which leaves room for what placement and repair lose.
-set_layout_estimate -figures {derate 0.15}
+# Paths between registers get 25% beyond the derate of the constraints,
+# which leaves room for what placement and repair lose. At 800 ps, 15%
+# left the lanes of the cost array 30.7 ps short of the placed target
+# of 36.7 ps, and 25% left them 62.8 ps.
+set_layout_estimate -figures {derate 0.25}
 
 # ----------------------------------------------------------------------
 # Build

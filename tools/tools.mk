@@ -148,7 +148,7 @@ COLUMNS8_TB    ?= tb/ime_tb.sv
 COLUMNS8_CASES ?= tests/cases
 COLUMNS8_CASE  ?=
 COLUMNS8_TOP   ?= scripts/columns8.sv
-COLUMNS8_ARGS   = +test=vectors +cases=$(COLUMNS8_CASES)/ +period_ns=0.888889
+COLUMNS8_ARGS   = +test=vectors +cases=$(COLUMNS8_CASES)/ +period_ns=0.8
 
 .PHONY: columns8
 columns8:
