@@ -93,8 +93,8 @@ foreach inst [get_cells *] {
         [string match TAPCELL* [get_property $inst ref_name]]} {
         continue
     }
-    # The port buffers are held as placed.
-    if {[[sta::sta_to_db_inst $inst] isDoNotTouch]} {
+    # The port buffers and spare cells are held as placed.
+    if {[[sta::sta_to_db_inst $inst] isDoNotTouch] || [string match spare_* $name]} {
         continue
     }
     if {[twin_cell $inst] ne ""} {

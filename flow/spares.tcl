@@ -111,6 +111,7 @@ foreach inst [$block getInsts] {
 set islands 0
 set cells   0
 set skipped 0
+file mkdir [file join $place_dir reports]
 set report [open [file join $place_dir reports spares.txt] w]
 puts $report [format "%-8s %9s %9s  %s" island "x um" "y um" cells]
 
