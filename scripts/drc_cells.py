@@ -73,19 +73,6 @@ def placed_cells(def_path, sizes):
     return cells
 
 
-def markers_in(drc_dir, squares):
-    found = []
-    with open(os.path.join(drc_dir, "violations.txt")) as report:
-        for number, line in enumerate(report, 1):
-            fields = line.split()
-            if len(fields) != 5:
-                sys.exit(f"drc_cells: {drc_dir}/violations.txt:{number} unparsed: {line.strip()}")
-            left, bottom, right, top = map(float, fields[1:])
-            if any(left <= s[2] and s[0] <= right and bottom <= s[3] and s[1] <= top for s in squares):
-                found.append((fields[0], (left + right) / 2, (bottom + top) / 2))
-    return found
-
-
 def die_area(def_path):
     with open(def_path) as design:
         for line in design:
@@ -143,43 +130,87 @@ def grid(left, bottom, right, top, step):
             yield i, j
 
 
-def sort_markers(drc_dir, def_path, sizes, squares, layers, drawn):
-    """Markers of one layout by where they lie: in a kit cell wholly inside a
-    window (by rule and cell), in a cell across a window's edge, or outside
-    the kit's cells. Also the instances of each cell wholly inside."""
-    near = collections.defaultdict(list)
-    for square in squares:
-        for key in grid(*square, 10.0):
-            near[key].append(square)
+def new_window():
+    return {"outside": collections.Counter(), "inside": collections.Counter(),
+            "across": collections.Counter(), "cells": collections.Counter()}
 
-    index = collections.defaultdict(list)
-    instances = collections.Counter()
-    for order, (_, master, left, bottom, right, top, _) in enumerate(placed_cells(def_path, sizes)):
-        touched = {square for key in grid(left, bottom, right, top, 10.0) for square in near.get(key, ())}
-        if not any(left <= s[2] and s[0] <= right and bottom <= s[3] and s[1] <= top for s in touched):
-            continue
-        whole = any(s[0] <= left and right <= s[2] and s[1] <= bottom and top <= s[3] for s in touched)
+
+def sort_windows(drc_dir, def_path, die, sizes, layers, drawn):
+    """Markers and kit cells of one run, by the window of sign-off's grid
+    that holds them. Summed over any set of windows, they give the figures
+    of that set."""
+    squares = drc_windows.windows(drc_dir, die)
+    columns, rows, width, height = drc_windows.grid(die)
+    tables = {key: new_window() for key in squares}
+
+    def square_at(x, y):
+        i = min(columns - 1, math.floor((x - die[0]) / width))
+        j = min(rows - 1, math.floor((y - die[1]) / height))
+        return (i, j) if 0 <= i and 0 <= j and x <= die[2] and y <= die[3] else None
+
+    def whole_in(left, bottom, right, top):
+        key = square_at((left + right) / 2, (bottom + top) / 2)
+        box = squares.get(key)
+        if box and box[0] <= left and right <= box[2] and box[1] <= bottom and top <= box[3]:
+            return key
+        return None
+
+    # markers by the drawn windows they touch
+    markers = []
+    near = collections.defaultdict(list)
+    with open(os.path.join(drc_dir, "violations.txt")) as report:
+        for number, line in enumerate(report, 1):
+            fields = line.split()
+            if len(fields) != 5:
+                sys.exit(f"drc_cells: {drc_dir}/violations.txt:{number} unparsed: {line.strip()}")
+            left, bottom, right, top = map(float, fields[1:])
+            touched = sorted(key for key, box in squares.items()
+                             if left <= box[2] and box[0] <= right and bottom <= box[3] and box[1] <= top)
+            if not touched:
+                continue
+            x, y = (left + right) / 2, (bottom + top) / 2
+            markers.append([fields[0], x, y, touched, None])
+            near[(math.floor(x), math.floor(y))].append(markers[-1])
+
+    # holders and instances
+    for _, master, left, bottom, right, top, _ in placed_cells(def_path, sizes):
+        whole = whole_in(left, bottom, right, top)
         if whole:
-            instances[family(master)] += 1
-        cell = (order, master, left, bottom, right, top, whole)
+            tables[whole]["cells"][family(master)] += 1
         for key in grid(left, bottom, right, top, 1.0):
-            index[key].append(cell)
+            for marker in near.get(key, ()):
+                if marker[4] is None and left <= marker[1] <= right and bottom <= marker[2] <= top:
+                    marker[4] = (master, whole)
 
     # A marker is a cell's own when the cell draws every layer that its
     # rule names. Router wires and vias over a cell are not the cell's.
-    inside, across, outside = collections.Counter(), collections.Counter(), collections.Counter()
-    for rule, x, y in markers_in(drc_dir, squares):
+    # Sign-off reports a marker on a window edge once, so it is kept on
+    # the window that holds its centre, or else the first that it touches.
+    for rule, x, y, touched, holder in markers:
         named = rule_layers(rule, layers)
-        holders = [cell for cell in index.get((math.floor(x), math.floor(y)), ())
-                   if cell[2] <= x <= cell[4] and cell[3] <= y <= cell[5]]
-        holder = min(holders) if holders else None
-        if holder is None or not named or not named <= drawn.get(holder[1], set()):
-            outside[rule] += 1
-        elif holder[6]:
-            inside[(rule, family(holder[1]))] += 1
-        else:
-            across[rule] += 1
-    return outside, inside, across, instances
+        own = holder is not None and named and named <= drawn.get(holder[0], set())
+        if own and holder[1]:
+            tables[holder[1]]["inside"][(rule, family(holder[0]))] += 1
+            continue
+        centre = square_at(x, y)
+        key = centre if centre in touched else touched[0]
+        tables[key]["across" if own else "outside"][rule] += 1
+    return tables
+
+
+def summed(tables, keys):
+    total = new_window()
+    for key in keys:
+        for kind, counts in tables[key].items():
+            total[kind].update(counts)
+    return total["outside"], total["inside"], total["across"], total["cells"]
+
+
+def run_tables(drc_dir, def_path, sizes, drawn):
+    die = die_area(def_path)
+    layers = deck_layers(drc_dir)
+    return {"die": die, "layers": layers,
+            "windows": sort_windows(drc_dir, def_path, die, sizes, layers, drawn)}
 
 
 def ratio(markers, cells):
@@ -187,22 +218,20 @@ def ratio(markers, cells):
 
 
 def judge(args):
-    die = die_area(args.def_path)
-    if die_area(args.base_def) != die:
+    sizes, drawn = macro_sizes(args.lef), drawn_layers(args.cell_gds)
+    if die_area(args.base_def) != die_area(args.def_path):
         sys.exit("drc_cells: the two layouts have different dies, so their windows differ")
-    new_windows = drc_windows.windows(args.drc, die)
-    base_windows = drc_windows.windows(args.base_drc, die)
+    if deck_layers(args.base_drc) != deck_layers(args.drc):
+        sys.exit("drc_cells: the two runs' decks read different layers")
+    base_run = run_tables(args.base_drc, args.base_def, sizes, drawn)
+    new_run = run_tables(args.drc, args.def_path, sizes, drawn)
+
+    base_windows, new_windows = base_run["windows"], new_run["windows"]
     common = sorted(set(new_windows) & set(base_windows))
     if not common:
         sys.exit("drc_cells: the two runs share no window")
-    sizes = macro_sizes(args.lef)
-    layers, drawn = deck_layers(args.drc), drawn_layers(args.cell_gds)
-    if deck_layers(args.base_drc) != layers:
-        sys.exit("drc_cells: the two runs' decks read different layers")
-    base = sort_markers(args.base_drc, args.base_def, sizes, [base_windows[key] for key in common], layers, drawn)
-    new = sort_markers(args.drc, args.def_path, sizes, [new_windows[key] for key in common], layers, drawn)
-    base_outside, base_inside, base_across, base_cells = base
-    new_outside, new_inside, new_across, new_cells = new
+    base_outside, base_inside, base_across, base_cells = summed(base_windows, common)
+    new_outside, new_inside, new_across, new_cells = summed(new_windows, common)
 
     print(f"windows {len(base_windows)} {len(new_windows)} common {len(common)}")
     print(f"cells wholly inside them {sum(base_cells.values())} {sum(new_cells.values())}")

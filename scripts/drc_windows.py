@@ -17,6 +17,18 @@ import sys
 import klayout.db as db
 
 
+def grid(die):
+    """Columns, rows and square size of sign-off's grid on the die box in um."""
+    left, bottom, right, top = die
+    columns, rows = math.ceil((right - left) / 10), math.ceil((top - bottom) / 10)
+    return columns, rows, (right - left) / columns, (top - bottom) / rows
+
+
+def square(die, i, j):
+    _, _, width, height = grid(die)
+    return (die[0] + i * width, die[1] + j * height, die[0] + (i + 1) * width, die[1] + (j + 1) * height)
+
+
 def windows(drc_dir, die=None):
     """Window squares by key. Given the die box in um, each window is the
     square of sign-off's grid that holds its centre: the die cut into equal
@@ -32,12 +44,10 @@ def windows(drc_dir, die=None):
         if die is None:
             found[(round(x), round(y))] = (x - 5, y - 5, x + 5, y + 5)
             continue
-        left, bottom, right, top = die
-        columns, rows = math.ceil((right - left) / 10), math.ceil((top - bottom) / 10)
-        width, height = (right - left) / columns, (top - bottom) / rows
-        i = min(columns - 1, max(0, math.floor((x - left) / width)))
-        j = min(rows - 1, max(0, math.floor((y - bottom) / height)))
-        found[(i, j)] = (left + i * width, bottom + j * height, left + (i + 1) * width, bottom + (j + 1) * height)
+        columns, rows, width, height = grid(die)
+        i = min(columns - 1, max(0, math.floor((x - die[0]) / width)))
+        j = min(rows - 1, max(0, math.floor((y - die[1]) / height)))
+        found[(i, j)] = square(die, i, j)
     if not found:
         sys.exit(f"drc_windows: no window in {drc_dir}")
     return found
