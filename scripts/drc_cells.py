@@ -5,13 +5,16 @@
 # ----------------------------------------------------------------------
 
 """Counts, on the DRC windows that two sign-off runs share, the markers
-that lie inside each cell of a finished DEF. With --base-drc, --base-def
-and --cell-gds it judges the new layout against the base one instead,
-and exits 1 when, for any rule, the markers outside the kit's cells or
-the markers per instance of a kit cell rose. Needs the klayout module."""
+that lie inside each cell of a finished DEF. With --cell-gds and either
+--base-drc and --base-def or a --base-table it judges the new layout
+against the base one instead, and exits 1 when, for any rule, the
+markers outside the kit's cells or the markers per instance of a kit
+cell rose. --write-base writes such a table from one run. Needs the
+klayout module."""
 
 import argparse
 import collections
+import hashlib
 import math
 import os
 import re
@@ -130,6 +133,11 @@ def grid(left, bottom, right, top, step):
             yield i, j
 
 
+def kit_digest(sizes, drawn):
+    text = repr(sorted(sizes.items())) + repr(sorted((name, sorted(layers)) for name, layers in drawn.items()))
+    return hashlib.sha256(text.encode()).hexdigest()[:12]
+
+
 def new_window():
     return {"outside": collections.Counter(), "inside": collections.Counter(),
             "across": collections.Counter(), "cells": collections.Counter()}
@@ -209,9 +217,71 @@ def summed(tables, keys):
 def run_tables(drc_dir, def_path, sizes, drawn):
     die = die_area(def_path)
     layers = deck_layers(drc_dir)
-    return {"die": die, "layers": layers,
+    return {"die": die, "layers": layers, "kit": kit_digest(sizes, drawn),
             "windows": sort_windows(drc_dir, def_path, die, sizes, layers, drawn)}
 
+
+# ----------------------------------------------------------------------
+# Base table
+# ----------------------------------------------------------------------
+
+def write_table(args):
+    sizes, drawn = macro_sizes(args.lef), drawn_layers(args.cell_gds)
+    run = run_tables(args.drc, args.def_path, sizes, drawn)
+    with open(args.def_path, "rb") as design:
+        digest = hashlib.file_digest(design, "sha256").hexdigest()[:12]
+    source = f"{args.label}, " if args.label else ""
+
+    lines = ["# DRC markers and kit cells by sign-off window, written by scripts/drc_cells.py",
+             f"# from {source}{os.path.normpath(args.drc)} and DEF {args.def_path} (sha256 {digest})",
+             "# rows: window I,J, then I,J KIND NAME COUNT for KIND outside, inside (NAME RULE/CELL), across, cells",
+             "die " + " ".join(repr(value) for value in run["die"]),
+             f"kit {run['kit']}"]
+    lines += [f"layer {name} {layer} {datatype}" for name, (layer, datatype) in sorted(run["layers"].items())]
+    for (i, j), window in sorted(run["windows"].items()):
+        lines.append(f"window {i},{j}")
+        for kind in ("outside", "inside", "across", "cells"):
+            for name, number in sorted(window[kind].items()):
+                name = "/".join(name) if kind == "inside" else name
+                lines.append(f"{i},{j} {kind} {name} {number}")
+    with open(args.write_base, "w") as table:
+        table.write("\n".join(lines) + "\n")
+
+    print(f"windows {len(run['windows'])}, rows {len(lines)}, written to {args.write_base}")
+    return 0
+
+
+def read_table(path):
+    run = {"die": None, "layers": {}, "kit": None, "windows": {}}
+    with open(path) as table:
+        for number, line in enumerate(table, 1):
+            fields = line.split()
+            if not fields or fields[0].startswith("#"):
+                continue
+            try:
+                if fields[0] == "die":
+                    run["die"] = tuple(float(value) for value in fields[1:5])
+                elif fields[0] == "kit":
+                    run["kit"] = fields[1]
+                elif fields[0] == "layer":
+                    run["layers"][fields[1]] = (int(fields[2]), int(fields[3]))
+                elif fields[0] == "window":
+                    run["windows"][tuple(map(int, fields[1].split(",")))] = new_window()
+                else:
+                    window, kind, name, tally = fields
+                    key = tuple(map(int, window.split(",")))
+                    name = tuple(name.split("/")) if kind == "inside" else name
+                    run["windows"][key][kind][name] += int(tally)
+            except (ValueError, IndexError, KeyError):
+                sys.exit(f"drc_cells: {path}:{number} unparsed: {line.strip()}")
+    if run["die"] is None or run["kit"] is None or not run["layers"] or not run["windows"]:
+        sys.exit(f"drc_cells: {path} lacks the die, kit, layers or windows")
+    return run
+
+
+# ----------------------------------------------------------------------
+# Judgement
+# ----------------------------------------------------------------------
 
 def ratio(markers, cells):
     return f"{markers / cells:.6f}" if cells else "-"
@@ -219,11 +289,20 @@ def ratio(markers, cells):
 
 def judge(args):
     sizes, drawn = macro_sizes(args.lef), drawn_layers(args.cell_gds)
-    if die_area(args.base_def) != die_area(args.def_path):
-        sys.exit("drc_cells: the two layouts have different dies, so their windows differ")
-    if deck_layers(args.base_drc) != deck_layers(args.drc):
-        sys.exit("drc_cells: the two runs' decks read different layers")
-    base_run = run_tables(args.base_drc, args.base_def, sizes, drawn)
+    if args.base_table:
+        base_run = read_table(args.base_table)
+        if die_area(args.def_path) != base_run["die"]:
+            sys.exit("drc_cells: the layout and the base table have different dies, so their windows differ")
+        if deck_layers(args.drc) != base_run["layers"]:
+            sys.exit("drc_cells: the run's deck and the base table read different layers")
+        if kit_digest(sizes, drawn) != base_run["kit"]:
+            sys.exit("drc_cells: the base table was written with other kit cells (LEF sizes or GDS layers)")
+    else:
+        if die_area(args.base_def) != die_area(args.def_path):
+            sys.exit("drc_cells: the two layouts have different dies, so their windows differ")
+        if deck_layers(args.base_drc) != deck_layers(args.drc):
+            sys.exit("drc_cells: the two runs' decks read different layers")
+        base_run = run_tables(args.base_drc, args.base_def, sizes, drawn)
     new_run = run_tables(args.drc, args.def_path, sizes, drawn)
 
     base_windows, new_windows = base_run["windows"], new_run["windows"]
@@ -337,9 +416,20 @@ def main():
     parser.add_argument("--offsets", type=int, default=12, help="most frequent marker places in a cell to list")
     parser.add_argument("--base-drc", help="sign-off DRC folder of the base layout, to judge against")
     parser.add_argument("--base-def", help="finished DEF of the base layout")
-    parser.add_argument("--cell-gds", nargs="+", help="the kit's cell GDS files, when judging")
+    parser.add_argument("--base-table", help="table of the base run, written by --write-base, to judge against")
+    parser.add_argument("--cell-gds", nargs="+", help="the kit's cell GDS files, when judging or writing a table")
+    parser.add_argument("--write-base", metavar="TABLE", help="write the run's table for later judgements")
+    parser.add_argument("--label", help="name of the run for the table's header")
     args = parser.parse_args()
 
+    if args.write_base:
+        if not args.cell_gds or args.base_drc or args.base_def or args.base_table or args.other or args.rules:
+            parser.error("--write-base takes --cell-gds, and no base, --other or --rules")
+        return write_table(args)
+    if args.base_table:
+        if not args.cell_gds or args.base_drc or args.base_def or args.other or args.rules:
+            parser.error("--base-table takes --cell-gds, and no --base-drc, --base-def, --other or --rules")
+        return judge(args)
     if args.base_drc or args.base_def:
         if not (args.base_drc and args.base_def and args.cell_gds) or args.other or args.rules:
             parser.error("judging takes --base-drc, --base-def and --cell-gds, and no --other or --rules")
