@@ -157,7 +157,7 @@ for {set row 0} {$row < $rows} {incr row} {
         }
 
         set prefix [format "spare_r%d_c%d" $row $column]
-        set tie_net [odb::dbNet_create $block ${prefix}_tie]
+        set tie_net [odb::dbNet_create $block ${prefix}_low]
         set x [expr {round($west * $dbu)}]
         set y [$site_row getOrigin]
         set y [lindex $y 1]
