@@ -146,7 +146,7 @@ COLUMNS8_DIR   ?= $(BUILD)/columns8
 COLUMNS8_RTL   ?= $(RTL_FILES)
 COLUMNS8_TB    ?= tb/ime_tb.sv
 COLUMNS8_CASES ?= tests/cases
-COLUMNS8_CASE  ?=
+COLUMNS8_CASE  ?= range_edges
 COLUMNS8_TOP   ?= scripts/columns8.sv
 COLUMNS8_ARGS   = +test=vectors +cases=$(COLUMNS8_CASES)/ +period_ns=0.8
 
