@@ -81,11 +81,8 @@ PNR_THREADS   = 4
 
 STAMP = scripts/stamp.sh
 
-# make handoff hands off release 1.2, the ECO on release 1.1, and
-# make handoff-1.1 release 1.1 beside it.
-HANDOFF_FINAL_DIR ?= $(BUILD)/eco1/final
-HANDOFF_DIR       ?= $(BUILD)/eco1/handoff
-HANDOFF_RECORD    ?= $(DESIGN)_eco1
+# The sign-off record of the 1.25 GHz grade, which the hand-off reads
+HANDOFF_RECORD    ?= $(DESIGN)_1250
 
 .PHONY: FORCE
 FORCE:
@@ -109,7 +106,7 @@ synth-columns: $(BUILD)/synth-columns8/$(DESIGN).v $(BUILD)/synth-columns16/$(DE
 # Constraints and exceptions against the synthesized netlist
 .PHONY: early-synth
 early-synth: $(SYNTH_NETLIST)
-	signoff run signoff/$(DESIGN).toml --early $(SYNTH_NETLIST) -j $(SYNTH_THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(SYNTH_NETLIST) -j $(SYNTH_THREADS)
 
 .PHONY: clean-synth
 clean-synth:
@@ -119,7 +116,7 @@ clean-synth:
 # Checks
 # ----------------------------------------------------------------------
 
-SIGNOFF_CONFIG  = signoff/$(DESIGN).toml
+SIGNOFF_CONFIG  = signoff/$(DESIGN)_1250.toml
 SIGNOFF_THREADS = 8
 SIGNOFF_FLAGS   =
 CI_DIR          = $(BUILD)/ci
@@ -138,16 +135,15 @@ early-place: $(PLACE_DIR)/8_detail_place.odb
 
 # The test command of the project
 .PHONY: ci
-ci: function eco1-function eco1-columns8 reset-x place check-place early-place equivalence
+ci: function columns8 reset-x place check-place check-outline-placed early-place equivalence
 	@echo "ci: 8 passed, 0 failed"
 
 # ----------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------
 
-# The README's layout picture, the routed picture of the release 1.2 ECO
-# layout scaled down
-doc/images/ime_routed.png: $(BUILD)/eco1/final/ime_routed.png
+# The README's layout picture, the routed picture scaled down
+doc/images/ime_routed.png: $(FINAL_DIR)/ime_routed.png
 	mkdir -p $(dir $@)
 	convert $< -resize 640x -strip -colors 64 $@
 
@@ -161,10 +157,43 @@ check-vt: $(FINAL_DIR)/ime.v
 OUTLINE_TABLE ?= flow/outline_1.2.txt
 OUTLINE_DEF   ?= $(FINAL_DIR)/ime.def
 
-.PHONY: check-outline
+.PHONY: check-outline check-outline-placed
 check-outline:
 	@test -f $(OUTLINE_DEF) || { echo "check-outline: no $(OUTLINE_DEF)"; exit 1; }
 	python3 scripts/outline_table.py --def $(OUTLINE_DEF) --check $(OUTLINE_TABLE)
+
+check-outline-placed: $(PLACE_DIR)/8_detail_place.odb
+	$(MAKE) --no-print-directory check-outline OUTLINE_DEF=$(PLACE_DIR)/8_detail_place.def
+
+# Worst setup and hold slack of each interface at SS and FF, on the
+# finished layout under the standalone constraints of the hand-off, and
+# on the placed layout with ideal clocks, where both sets agree
+PORT_DIR ?= $(BUILD)/ports
+
+.PHONY: port-slacks port-slacks-placed
+port-slacks:
+	@mkdir -p $(PORT_DIR)
+	@for corner in ss ff; do \
+	    libs="$(LIB_SLOW)"; if [ $$corner = ff ]; then libs="$(LIB_FAST)"; fi; \
+	    PORT_LIBS="$$libs" PORT_LEFS="$(TECH_LEF) $(SC_LEF) $(MACRO_LEF)" PORT_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	    PORT_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef PORT_SDC=$(HANDOFF_DIR)/$(DESIGN)_func_$$corner.sdc \
+	    PORT_REPORT=$(PORT_DIR)/ports_final_$$corner.txt \
+	        $(PNR) scripts/port_slacks.tcl > $(PORT_DIR)/ports_final_$$corner.log 2>&1 \
+	        || { tail -n 5 $(PORT_DIR)/ports_final_$$corner.log; exit 1; }; \
+	    echo "finished layout at $$corner"; cat $(PORT_DIR)/ports_final_$$corner.txt; \
+	done
+
+port-slacks-placed: $(PLACE_DIR)/8_detail_place.odb
+	@mkdir -p $(PORT_DIR)
+	@for corner in ss ff; do \
+	    libs="$(LIB_SLOW_BUILD)"; if [ $$corner = ff ]; then libs="$(LIB_FAST_BUILD)"; fi; \
+	    PORT_LIBS="$$libs" PORT_LEFS="$(TECH_LEF) $(SC_LEF_BUILD) $(MACRO_LEF)" \
+	    PORT_DEF=$(PLACE_DIR)/8_detail_place.def PORT_SDC=$(SYNTH_SDC) \
+	    PORT_REPORT=$(PORT_DIR)/ports_placed_$$corner.txt \
+	        $(PNR) scripts/port_slacks.tcl > $(PORT_DIR)/ports_placed_$$corner.log 2>&1 \
+	        || { tail -n 5 $(PORT_DIR)/ports_placed_$$corner.log; exit 1; }; \
+	    echo "placed layout at $$corner"; cat $(PORT_DIR)/ports_placed_$$corner.txt; \
+	done
 
 # M8 and M9 rules of the kit's deck over the whole die, which sign-off
 # also runs as its own deck. KLayout places a relative report path beside
@@ -179,60 +208,51 @@ check-supply: $(FINAL_DIR)/ime.gds
 
 # Sign-off DRC markers of a new layout against a base one on the windows
 # that both drew: for no rule may the markers outside the kit's cells
-# rise, nor the markers per instance of a kit cell. DRC_BASE and DRC_NEW
-# are sign-off output folders, each with its drc/ folder.
-DRC_NEW      ?= $(BUILD)/signoff/$(DESIGN)
-DRC_NEW_DEF  ?= $(FINAL_DIR)/$(DESIGN).def
-DRC_BASE     ?=
-DRC_BASE_DEF ?=
+# rise, nor the markers per instance of a kit cell. The base is release
+# 1.2's window table, or a sign-off output folder given as DRC_BASE.
+DRC_NEW        ?= $(BUILD)/signoff/$(DESIGN)_1250
+DRC_NEW_DEF    ?= $(FINAL_DIR)/$(DESIGN).def
+DRC_BASE_TABLE ?= flow/drc_base_1.2.txt
+DRC_BASE       ?=
+DRC_BASE_DEF   ?=
+DRC_BASE_LABEL ?= the sign-off DRC of release 1.2
 
-.PHONY: check-drc-cells
+.PHONY: check-drc-cells drc-base-table
 check-drc-cells:
-	@test -n "$(DRC_BASE)" -a -n "$(DRC_BASE_DEF)" \
-	    || { echo "check-drc-cells: give DRC_BASE and DRC_BASE_DEF"; exit 1; }
 	@mkdir -p $(BUILD)/reports
 	python3 scripts/drc_cells.py --drc $(DRC_NEW)/drc --def $(DRC_NEW_DEF) \
-	    --base-drc $(DRC_BASE)/drc --base-def $(DRC_BASE_DEF) \
+	    $(if $(DRC_BASE),--base-drc $(DRC_BASE)/drc --base-def $(DRC_BASE_DEF),--base-table $(DRC_BASE_TABLE)) \
 	    --lef $(SC_LEF) $(MACRO_LEF) --cell-gds $(CELL_GDS) | tee $(BUILD)/reports/drc_cells.txt
 
-# Release 1.1 hand-off, from the database of make final
-RELEASE11_HANDOFF = HANDOFF_FINAL_DIR=$(FINAL_DIR) HANDOFF_DIR=$(BUILD)/handoff HANDOFF_RECORD=$(DESIGN)
+# The base table from a sign-off output folder and its DEF
+drc-base-table:
+	@test -n "$(DRC_BASE)" -a -n "$(DRC_BASE_DEF)" \
+	    || { echo "drc-base-table: give DRC_BASE and DRC_BASE_DEF"; exit 1; }
+	python3 scripts/drc_cells.py --write-base $(DRC_BASE_TABLE) --label "$(DRC_BASE_LABEL)" \
+	    --drc $(DRC_BASE)/drc --def $(DRC_BASE_DEF) \
+	    --lef $(SC_LEF) $(MACRO_LEF) --cell-gds $(CELL_GDS)
 
-.PHONY: handoff-1.1 check-handoff-1.1
-handoff-1.1:
-	$(MAKE) --no-print-directory handoff $(RELEASE11_HANDOFF)
-
-check-handoff-1.1:
-	$(MAKE) --no-print-directory check-handoff $(RELEASE11_HANDOFF)
-
-# Release 1.1 from a clean checkout to GDS, the ECO of release 1.2 on it,
-# the project's own checks on both layouts and the sign-off command on
-# both configurations. Each part runs even when an earlier one fails, and
-# the target fails if any did. The M8 and M9 rules over the whole die run
-# inside the sign-off command as its own deck.
+# The 1.25 GHz grade from a clean checkout to GDS, the project's own
+# checks on its layout, its hand-off and the sign-off command. Each part
+# runs even when an earlier one fails, and the target fails if any did.
+# The M8 and M9 rules over the whole die run inside the sign-off command
+# as its own deck.
 .PHONY: signoff
-signoff: final eco1
+signoff: final
 	status=0; \
 	$(MAKE) check-place                               || status=1; \
-	$(MAKE) check-clock HANDOFF_DIR=$(BUILD)/handoff  || status=1; \
+	$(MAKE) check-outline                             || status=1; \
+	$(MAKE) check-clock                               || status=1; \
 	$(MAKE) check-vt                                  || status=1; \
+	$(MAKE) hold-buffers                              || status=1; \
 	$(MAKE) reset-x                                   || status=1; \
+	$(MAKE) columns8                                  || status=1; \
 	$(MAKE) scan-shift                                || status=1; \
 	$(MAKE) equivalence-finished                      || status=1; \
 	$(MAKE) check-bus                                 || status=1; \
-	$(MAKE) handoff-1.1                               || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-handoff-1.1                         || status=1; \
-	$(MAKE) eco1-check-place                          || status=1; \
-	$(MAKE) eco1-check-clock                          || status=1; \
-	$(MAKE) eco1-check-vt                             || status=1; \
-	$(MAKE) eco1-reset-x                              || status=1; \
-	$(MAKE) eco1-columns8                             || status=1; \
-	$(MAKE) eco1-scan-shift                           || status=1; \
-	$(MAKE) equivalence-eco1-finished                 || status=1; \
-	$(MAKE) eco1-check-bus                            || status=1; \
 	$(MAKE) handoff                                   || status=1; \
-	$(MAKE) eco1-port-slacks                          || status=1; \
-	signoff run $(ECO1_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) port-slacks                               || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-drc-cells                           || status=1; \
 	$(MAKE) check-handoff                             || status=1; \
 	exit $$status

@@ -3,7 +3,7 @@
 # Worst setup and hold slack of each interface
 # ----------------------------------------------------------------------
 
-foreach name {PORT_LIBS PORT_LEFS PORT_NETLIST PORT_SPEF PORT_SDC PORT_REPORT} {
+foreach name {PORT_LIBS PORT_LEFS PORT_SDC PORT_REPORT} {
     if {![info exists ::env($name)] || $::env($name) eq ""} {
         puts "port slacks: $name is not set"
         exit 2
@@ -16,13 +16,22 @@ foreach lib $::env(PORT_LIBS) {
 foreach lef $::env(PORT_LEFS) {
     read_lef $lef
 }
-read_verilog $::env(PORT_NETLIST)
-link_design ime
-read_spef $::env(PORT_SPEF)
+# A placed layout has no tree yet, so its clocks stay ideal and its wires
+# are estimated. A finished one is read with its extracted wires.
+if {[info exists ::env(PORT_DEF)] && $::env(PORT_DEF) ne ""} {
+    read_def $::env(PORT_DEF)
+    read_sdc $::env(PORT_SDC)
+    source $::env(PLATFORM_DIR)/setRC.tcl
+    estimate_parasitics -placement
+} else {
+    read_verilog $::env(PORT_NETLIST)
+    link_design ime
+    read_spef $::env(PORT_SPEF)
 
-# The project's own constraints hold reference pins, which need the tree.
-set ::clock_tree_built 1
-read_sdc $::env(PORT_SDC)
+    # The project's own constraints hold reference pins, which need the tree.
+    set ::clock_tree_built 1
+    read_sdc $::env(PORT_SDC)
+}
 
 # ----------------------------------------------------------------------
 # Interfaces
