@@ -162,7 +162,7 @@ final: $(FINAL_FILES) $(FINAL_DIR)/ime.gds $(FINAL_DIR)/ime_routed.png
 CLOCK_LATENCY_PS         ?= 350
 CLOCK_DIVIDED_LATENCY_PS ?= 420
 CLOCK_SKEW_PS            ?= 70
-CLOCK_PORT_SKEW_PS       ?= 44.4
+CLOCK_PORT_SKEW_PS       ?= 40
 
 # check_clock STAGE WIRES CORNER LIBS
 define check_clock
