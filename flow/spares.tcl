@@ -172,11 +172,11 @@ for {set row 0} {$row < $rows} {incr row} {
             set inst [odb::dbInst_create $block $master [format "%s_%s_%d" $prefix \
                           [string tolower [lindex [split [$master getName] x] 0]] $index]]
             foreach mterm [$master getMTerms] {
-                if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} {
+                if {[$mterm getSigType] ni {SIGNAL CLOCK} || [$mterm getIoType] ne "INPUT"} {
                     continue
                 }
                 set iterm [$inst findITerm [$mterm getName]]
-                if {[$mterm getName] eq "CLK"} {
+                if {[$mterm getSigType] eq "CLOCK"} {
                     $iterm connect $clock_net
                 } else {
                     $iterm connect $tie_net
