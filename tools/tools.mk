@@ -164,6 +164,24 @@ columns8:
 	@grep -q '^BENCH PASS' $(COLUMNS8_DIR)/sim.log || { echo "columns8: BENCH FAIL"; exit 1; }
 	@echo "columns8: the vectors run passes at 8 columns"
 
+# The row start fill of the workload and long row runs, measured by a
+# second top that watches the row command and the first search read
+ROW_FILL_DIR ?= $(BUILD)/row_fill
+ROW_FILL_RUNS = workload long_row
+
+.PHONY: row-fill
+row-fill:
+	rm -rf $(ROW_FILL_DIR)
+	mkdir -p $(ROW_FILL_DIR)
+	@for run in $(ROW_FILL_RUNS); do \
+	    $(SIM4) $(RTL_FILES) $(SIM_MODELS) tb/ime_tb.sv scripts/row_fill.sv --top ime_tb --top row_fill \
+	        +test=$$run +cases=tests/cases/ +period_ns=0.8 > $(ROW_FILL_DIR)/$$run.log 2>&1 \
+	        || { grep -v warning $(ROW_FILL_DIR)/$$run.log | tail -20; exit 1; }; \
+	    grep -q '^BENCH PASS' $(ROW_FILL_DIR)/$$run.log || { echo "row-fill: $$run failed"; exit 1; }; \
+	    grep -q '^row 0 fill' $(ROW_FILL_DIR)/$$run.log || { echo "row-fill: $$run ended no row"; exit 1; }; \
+	    echo "run $$run"; grep -E '^(row |FIGURE mb_cycles)' $(ROW_FILL_DIR)/$$run.log; \
+	done
+
 # ----------------------------------------------------------------------
 # Scan shift on the finished netlist
 # ----------------------------------------------------------------------
