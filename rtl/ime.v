@@ -196,8 +196,13 @@ module ime #(
     // Search control
     // ------------------------------------------------------------------
 
-    wire        ref_ready_core;
-    wire        cur_ready_core;
+    wire         port_enable;
+    wire [127:0] ref_beat_data;
+    wire         ref_beat;
+    wire         ref_ready_next;
+    wire [127:0] cur_beat_data;
+    wire         cur_beat;
+    wire         cur_ready_next;
     wire        window_load;
     wire [2:0]  window_load_slot;
     wire [6:0]  window_load_word;
@@ -251,8 +256,9 @@ module ime #(
         .cmd_frame_start    (cmd_frame_start),
         .cmd_take           (cmd_take),
         .row_active         (row_active),
-        .ref_valid          (ref_valid),
-        .ref_ready          (ref_ready_core),
+        .ref_beat           (ref_beat),
+        .ref_ready          (ref_ready),
+        .ref_ready_next     (ref_ready_next),
         .window_load        (window_load),
         .window_load_slot   (window_load_slot),
         .window_load_word   (window_load_word),
@@ -260,8 +266,9 @@ module ime #(
         .readback_busy      (readback_busy),
         .stripe_stats_valid (stripe_stats_valid),
         .stripe_entry       (stripe_entry),
-        .cur_valid          (cur_valid),
-        .cur_ready          (cur_ready_core),
+        .cur_beat           (cur_beat),
+        .cur_ready          (cur_ready),
+        .cur_ready_next     (cur_ready_next),
         .current_load       (current_load),
         .current_load_row   (current_load_row),
         .restart            (restart),
@@ -295,9 +302,40 @@ module ime #(
         .lambda_shadow      (lambda_shadow)
     );
 
+    // ------------------------------------------------------------------
+    // Stream ports
+    // ------------------------------------------------------------------
+
     // A beat is refused from the moment either reset input asserts.
-    assign ref_ready = ref_ready_core & core_reset_n & axi_reset_n;
-    assign cur_ready = cur_ready_core & core_reset_n & axi_reset_n;
+    assign port_enable = core_reset_n & axi_reset_n;
+
+    stream_port #(
+        .WIDTH (128)
+    ) u_ref_port (
+        .clk        (clk),
+        .reset      (reset),
+        .enable     (port_enable),
+        .in_data    (ref_data),
+        .in_valid   (ref_valid),
+        .in_ready   (ref_ready),
+        .ready_next (ref_ready_next),
+        .beat_data  (ref_beat_data),
+        .beat_valid (ref_beat)
+    );
+
+    stream_port #(
+        .WIDTH (128)
+    ) u_cur_port (
+        .clk        (clk),
+        .reset      (reset),
+        .enable     (port_enable),
+        .in_data    (cur_data),
+        .in_valid   (cur_valid),
+        .in_ready   (cur_ready),
+        .ready_next (cur_ready_next),
+        .beat_data  (cur_beat_data),
+        .beat_valid (cur_beat)
+    );
 
     // ------------------------------------------------------------------
     // Memories
@@ -315,7 +353,7 @@ module ime #(
         .load_valid     (window_load),
         .load_slot      (window_load_slot),
         .load_word      (window_load_word),
-        .load_data      (ref_data),
+        .load_data      (ref_beat_data),
         .readback_start (readback_start),
         .readback_slot  (window_load_slot),
         .readback_busy  (readback_busy),
@@ -332,7 +370,7 @@ module ime #(
         .reset              (reset),
         .load_valid         (current_load),
         .load_row           (current_load_row),
-        .load_data          (cur_data),
+        .load_data          (cur_beat_data),
         .restart            (restart),
         .compensate_allow_0 (compensate_allow_0),
         .compensate_allow_1 (compensate_allow_1),

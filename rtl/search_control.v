@@ -18,8 +18,9 @@ module search_control #(
     output reg         row_active,
 
     // Reference stripes
-    input  wire        ref_valid,
-    output wire        ref_ready,
+    input  wire        ref_beat,
+    input  wire        ref_ready,
+    output wire        ref_ready_next,
     output wire        window_load,
     output reg  [2:0]  window_load_slot,
     output reg  [6:0]  window_load_word,
@@ -29,8 +30,9 @@ module search_control #(
     output wire [7:0]  stripe_entry,
 
     // Current blocks
-    input  wire        cur_valid,
-    output wire        cur_ready,
+    input  wire        cur_beat,
+    input  wire        cur_ready,
+    output wire        cur_ready_next,
     output wire        current_load,
     output reg  [3:0]  current_load_row,
     output wire        restart,
@@ -142,14 +144,25 @@ module search_control #(
 
     // A stripe may load once the macroblock three before it has started,
     // because its slot holds a live stripe until then. The credit counts
-    // the stripes that may start, so ref_ready comes from flags alone.
+    // the stripes that may start.
     reg        stripes_open;
     reg [2:0]  stripe_credit;
 
-    assign ref_ready   = row_active & ~aborting & stripes_open & (stripe_credit != 3'd0);
-    assign window_load = ref_valid & ref_ready;
+    assign window_load = ref_beat;
 
-    wire stripe_end    = window_load & (window_load_word == 7'd95);
+    wire stripe_end  = window_load & (window_load_word == 7'd95);
+    wire last_stripe = stripes_taken == row_length + 9'd3;
+
+    // ref_ready is a port register, so it is set one edge ahead. It counts
+    // the beat in the pin register and the beat that the port may take at
+    // this edge. A credit that a swap returns at this edge is left out,
+    // which delays a stalled stripe by one edge.
+    wire take_end   = ref_ready & (ref_beat ? window_load_word == 7'd94 : window_load_word == 7'd95);
+    wire ending     = stripe_end | take_end;
+    wire credit_due = ending ? (stripe_credit >= 3'd2) : (stripe_credit != 3'd0);
+
+    assign ref_ready_next = take
+                          | (row_active & ~aborting & stripes_open & ~(ending & last_stripe) & credit_due);
 
     always @(posedge clk) begin
         if (reset) begin
@@ -160,7 +173,7 @@ module search_control #(
             stripe_credit <= 3'd5;
         end else begin
             if (stripe_end) begin
-                stripes_open <= stripes_taken != row_length + 9'd3;
+                stripes_open <= ~last_stripe;
             end
             if (stripe_end & ~swap) begin
                 stripe_credit <= stripe_credit - 3'd1;
@@ -211,8 +224,16 @@ module search_control #(
     // holds a whole block exactly when more blocks were taken than started.
     wire idle_loaded = blocks_taken != mb_next;
 
-    assign cur_ready    = row_active & ~aborting & ~idle_loaded & (blocks_taken != row_length);
-    assign current_load = cur_valid & cur_ready;
+    assign current_load = cur_beat;
+
+    // cur_ready is set one edge ahead as well. The block ends with the
+    // beat in the pin register or with the beat that the port may take.
+    wire block_end      = current_load & (current_load_row == 4'd15);
+    wire take_block_end = cur_ready & (cur_beat ? current_load_row == 4'd14 : current_load_row == 4'd15);
+
+    assign cur_ready_next = take
+                          | (row_active & ~aborting & ~idle_loaded & ~block_end & ~take_block_end
+                             & (blocks_taken != row_length));
 
     always @(posedge clk) begin
         if (reset | take) begin

@@ -79,7 +79,7 @@ module window_buffer (
     wire [63:0] west_read_data [0:5];
     wire [63:0] east_read_data [0:5];
 
-    // The beat is captured in every cycle, so ref_valid reaches only the
+    // The beat is captured in every cycle, so load_valid reaches only the
     // enables. Nothing reads the register after a cycle without a beat.
     always @(posedge clk) begin
         write_data <= load_data;
@@ -107,7 +107,7 @@ module window_buffer (
             end
 
             // The loading slot is never read, so the load address needs no
-            // priority and the late ref_valid stays off the address mux.
+            // priority and load_valid stays off the address mux.
             always @(posedge clk) begin
                 if (reading) begin
                     slot_address[slot] <= readback_word;
