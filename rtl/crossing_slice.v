@@ -27,13 +27,14 @@ module crossing_slice #(
     wire skid_next = ~main_free & (skid_valid | take_in);
 
     // Data path
+    // The main register's next beat is chosen by registers alone, so
+    // out_ready reaches its load enable through main_free only. Either
+    // register may take a beat that is not kept, with its valid low.
     always @(posedge clk) begin
-        if (main_free & skid_valid)
-            main_data <= skid_data;
-        else if (main_free & take_in)
-            main_data <= in_data;
+        if (main_free)
+            main_data <= skid_valid ? skid_data : in_data;
 
-        if (~main_free & take_in)
+        if (ready)
             skid_data <= in_data;
     end
 

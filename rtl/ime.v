@@ -564,7 +564,7 @@ module ime #(
     wire        crossing_in_ready;
     wire        crossing_out_valid;
 
-    crossing_slice #(
+    crossing_entry #(
         .WIDTH (64)
     ) u_crossing_west (
         .clk       (clk),
