@@ -27,7 +27,7 @@ module result_queue (
 );
 
     // Bits 4:0 are zero in both beat kinds and are not stored.
-    localparam STORE_DEPTH = 7;
+    localparam STORE_DEPTH = 5;
     localparam BEAT_BITS   = 59;
 
     // ------------------------------------------------------------------
@@ -75,31 +75,51 @@ module result_queue (
     // State
     // ------------------------------------------------------------------
 
-    // The head register is the port register, and the store behind it
-    // holds the other seven beats. Store pointers are one-hot.
+    // The head register is the port register. Two next registers take
+    // turns behind it, next_pick naming the older, and the store behind
+    // them holds the other five beats. Store pointers are one-hot.
     reg [BEAT_BITS-1:0]   head_beat;
     reg                   head_valid;
+    reg [BEAT_BITS-1:0]   next_beat [0:1];
+    reg [1:0]             next_valid;
+    reg                   next_pick;
     reg [BEAT_BITS-1:0]   store [0:STORE_DEPTH-1];
     reg [STORE_DEPTH-1:0] read_slot;
     reg [STORE_DEPTH-1:0] write_slot;
     reg [2:0]             stored;
     reg [3:0]             committed;
+    reg                   popped;
 
     // ------------------------------------------------------------------
     // Moves of this cycle
     // ------------------------------------------------------------------
 
-    // Only an empty head takes beat 0 directly. A beat that arrives as the
-    // head leaves goes through the store, which costs one idle cycle on the
-    // port but keeps res_ready off the store's write enables.
-
-    wire pop         = head_valid & res_ready;
-    wire head_free   = ~head_valid | pop;
+    // res_ready reaches the head's load enable through head_free alone,
+    // and otherwise only the next flags and the pop register. The head's
+    // next beat is chosen by registers, and a next register that the head
+    // empties is refilled from the store one edge later, so res_ready
+    // stays off the store and the next registers' write enables.
+    wire head_free   = ~head_valid | res_ready;
+    wire next_ready  = next_valid[next_pick];
+    wire head_take   = head_free & next_ready;
     wire store_empty = (stored == 3'd0);
-    wire head_load   = head_free & ~store_empty;
-    wire bypass      = ~head_valid & store_empty & result_valid;
-    wire store_one   = bypass;
-    wire store_two   = result_valid & ~bypass;
+    wire next_empty  = ~next_valid[0] & ~next_valid[1];
+    wire next_full   = next_valid[0] & next_valid[1];
+    wire first_free  = next_ready ? ~next_pick : next_pick;
+
+    // Only an empty head takes beat 0 directly. A result that arrives as
+    // the head leaves goes through the next registers, which costs one
+    // idle cycle on the port. Results enter the next registers only while
+    // the store is empty, and the store refills them only when it is not.
+    wire bypass    = result_valid & ~head_valid & next_empty & store_empty;
+    wire pair_in   = result_valid & head_valid & next_empty & store_empty;
+    wire split_in  = result_valid & store_empty & (next_valid[0] ^ next_valid[1]);
+    wire store_one = split_in;
+    wire store_two = result_valid & ~bypass & ~pair_in & ~split_in;
+    wire refill    = ~store_empty & ~next_full;
+
+    wire                 load_first = refill | bypass | pair_in | split_in;
+    reg  [BEAT_BITS-1:0] first_beat;
 
     wire [STORE_DEPTH-1:0] next_read   = {read_slot[STORE_DEPTH-2:0], read_slot[STORE_DEPTH-1]};
     wire [STORE_DEPTH-1:0] second_slot = {write_slot[STORE_DEPTH-2:0], write_slot[STORE_DEPTH-1]};
@@ -116,12 +136,29 @@ module result_queue (
             store_head = store_head | (store[slot] & {BEAT_BITS{read_slot[slot]}});
     end
 
+    always @(*) begin
+        if (refill)
+            first_beat = store_head;
+        else if (bypass)
+            first_beat = comp_beat;
+        else
+            first_beat = plain_beat;
+    end
+
     // Head register
     always @(posedge clk) begin
-        if (head_load)
-            head_beat <= store_head;
-        else if (bypass)
-            head_beat <= plain_beat;
+        if (head_free)
+            head_beat <= next_ready ? next_beat[next_pick] : plain_beat;
+    end
+
+    // Next registers
+    always @(posedge clk) begin
+        for (entry = 0; entry < 2; entry = entry + 1) begin
+            if (load_first & (first_free == entry))
+                next_beat[entry] <= first_beat;
+            if (pair_in & (first_free != entry))
+                next_beat[entry] <= comp_beat;
+        end
     end
 
     // Store
@@ -137,18 +174,33 @@ module result_queue (
     end
 
     // Pointers and counts
+    // A pop reaches the reserve count one edge late, which only keeps the
+    // count high for a cycle.
     always @(posedge clk) begin
         if (reset) begin
             head_valid <= 1'b0;
+            next_valid <= 2'b00;
+            next_pick  <= 1'b0;
             read_slot  <= {{(STORE_DEPTH-1){1'b0}}, 1'b1};
             write_slot <= {{(STORE_DEPTH-1){1'b0}}, 1'b1};
             stored     <= 3'd0;
             committed  <= 4'd0;
+            popped     <= 1'b0;
         end else begin
             if (head_free)
-                head_valid <= head_load | bypass;
+                head_valid <= next_ready | bypass;
 
-            if (head_load)
+            if (head_take)
+                next_pick <= ~next_pick;
+
+            for (entry = 0; entry < 2; entry = entry + 1) begin
+                if (head_take & (next_pick == entry))
+                    next_valid[entry] <= 1'b0;
+                if ((load_first & (first_free == entry)) | (pair_in & (first_free != entry)))
+                    next_valid[entry] <= 1'b1;
+            end
+
+            if (refill)
                 read_slot <= next_read;
 
             if (store_one)
@@ -156,8 +208,9 @@ module result_queue (
             else if (store_two)
                 write_slot <= third_slot;
 
-            stored    <= stored + {1'b0, store_two, store_one} - {2'b0, head_load};
-            committed <= committed + {reserve, 2'b0} - {3'b0, pop};
+            popped    <= head_valid & res_ready;
+            stored    <= stored + {1'b0, store_two, store_one} - {2'b0, refill};
+            committed <= committed + {reserve, 2'b0} - {3'b0, popped};
         end
     end
 
