@@ -30,8 +30,10 @@ module crossing_entry #(
     wire hold_next = hold_valid ? (~out_ready | entry_valid) : (entry_valid & ~out_ready);
 
     // Data path
+    // The entry's enable is the hold flag, which equals ~ready after the
+    // reset, so the ready register drives only the pin and entry_valid.
     always @(posedge clk) begin
-        if (ready)
+        if (~hold_valid)
             entry_data <= in_data;
 
         if (hold_free)

@@ -99,6 +99,45 @@ module ime #(
     assign reset     = ~core_reset_n;
     assign axi_reset = ~axi_reset_n;
 
+    // Port copies of the synchronizers, one set for each side, gate the
+    // readies and valids at the pins. The main pair drives wide reset
+    // trees, which left too little of the output budget for the gate.
+    wire west_reset_n;
+    wire west_axi_reset_n;
+    wire north_reset_n;
+    wire north_axi_reset_n;
+    wire east_reset_n;
+
+    reset_sync u_west_reset_sync (
+        .clk           (clk),
+        .async_reset_n (rst_n),
+        .sync_reset_n  (west_reset_n)
+    );
+
+    reset_sync u_west_axi_reset_sync (
+        .clk           (axi_clk),
+        .async_reset_n (s_axi_aresetn),
+        .sync_reset_n  (west_axi_reset_n)
+    );
+
+    reset_sync u_north_reset_sync (
+        .clk           (clk),
+        .async_reset_n (rst_n),
+        .sync_reset_n  (north_reset_n)
+    );
+
+    reset_sync u_north_axi_reset_sync (
+        .clk           (axi_clk),
+        .async_reset_n (s_axi_aresetn),
+        .sync_reset_n  (north_axi_reset_n)
+    );
+
+    reset_sync u_east_reset_sync (
+        .clk           (clk),
+        .async_reset_n (rst_n),
+        .sync_reset_n  (east_reset_n)
+    );
+
     wire array_enable;
     wire estimator_enable;
 
@@ -196,7 +235,8 @@ module ime #(
     // Search control
     // ------------------------------------------------------------------
 
-    wire         port_enable;
+    wire         ref_port_enable;
+    wire         cur_port_enable;
     wire [127:0] ref_beat_data;
     wire         ref_beat;
     wire         ref_ready_next;
@@ -307,14 +347,15 @@ module ime #(
     // ------------------------------------------------------------------
 
     // A beat is refused from the moment either reset input asserts.
-    assign port_enable = core_reset_n & axi_reset_n;
+    assign ref_port_enable = west_reset_n & west_axi_reset_n;
+    assign cur_port_enable = north_reset_n & north_axi_reset_n;
 
     stream_port #(
         .WIDTH (128)
     ) u_ref_port (
         .clk        (clk),
         .reset      (reset),
-        .enable     (port_enable),
+        .enable     (ref_port_enable),
         .in_data    (ref_data),
         .in_valid   (ref_valid),
         .in_ready   (ref_ready),
@@ -328,7 +369,7 @@ module ime #(
     ) u_cur_port (
         .clk        (clk),
         .reset      (reset),
-        .enable     (port_enable),
+        .enable     (cur_port_enable),
         .in_data    (cur_data),
         .in_valid   (cur_valid),
         .in_ready   (cur_ready),
@@ -549,7 +590,7 @@ module ime #(
         .res_ready          (res_ready)
     );
 
-    assign res_valid = queue_res_valid & core_reset_n;
+    assign res_valid = queue_res_valid & east_reset_n;
 
     // ------------------------------------------------------------------
     // Crossing bus
@@ -603,8 +644,8 @@ module ime #(
         .out_ready (nbr_out_ready)
     );
 
-    assign nbr_in_ready  = crossing_in_ready & core_reset_n;
-    assign nbr_out_valid = crossing_out_valid & core_reset_n;
+    assign nbr_in_ready  = crossing_in_ready & west_reset_n;
+    assign nbr_out_valid = crossing_out_valid & east_reset_n;
 
     // ------------------------------------------------------------------
     // Scan

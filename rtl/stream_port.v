@@ -25,10 +25,10 @@ module stream_port #(
     // from that moment, and the beat register sees the same ready.
     assign in_ready = pin_ready & enable;
 
+    // The data is captured in every cycle, so pin_ready drives only the
+    // pin and the beat register.
     always @(posedge clk) begin
-        if (pin_ready) begin
-            pin_data <= in_data;
-        end
+        pin_data <= in_data;
     end
 
     always @(posedge clk) begin
