@@ -16,6 +16,8 @@
     "rtl/search_control.v",
     "rtl/result_queue.v",
     "rtl/crossing_slice.v",
+    "rtl/crossing_entry.v",
+    "rtl/stream_port.v",
     "rtl/axi_regs.v",
     "rtl/ime.v"
   ],
