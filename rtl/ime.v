@@ -99,6 +99,45 @@ module ime #(
     assign reset     = ~core_reset_n;
     assign axi_reset = ~axi_reset_n;
 
+    // Port copies of the synchronizers, one set for each side, gate the
+    // readies and valids at the pins. The main pair drives wide reset
+    // trees, which left too little of the output budget for the gate.
+    wire west_reset_n;
+    wire west_axi_reset_n;
+    wire north_reset_n;
+    wire north_axi_reset_n;
+    wire east_reset_n;
+
+    reset_sync u_west_reset_sync (
+        .clk           (clk),
+        .async_reset_n (rst_n),
+        .sync_reset_n  (west_reset_n)
+    );
+
+    reset_sync u_west_axi_reset_sync (
+        .clk           (axi_clk),
+        .async_reset_n (s_axi_aresetn),
+        .sync_reset_n  (west_axi_reset_n)
+    );
+
+    reset_sync u_north_reset_sync (
+        .clk           (clk),
+        .async_reset_n (rst_n),
+        .sync_reset_n  (north_reset_n)
+    );
+
+    reset_sync u_north_axi_reset_sync (
+        .clk           (axi_clk),
+        .async_reset_n (s_axi_aresetn),
+        .sync_reset_n  (north_axi_reset_n)
+    );
+
+    reset_sync u_east_reset_sync (
+        .clk           (clk),
+        .async_reset_n (rst_n),
+        .sync_reset_n  (east_reset_n)
+    );
+
     wire array_enable;
     wire estimator_enable;
 
@@ -196,8 +235,14 @@ module ime #(
     // Search control
     // ------------------------------------------------------------------
 
-    wire        ref_ready_core;
-    wire        cur_ready_core;
+    wire         ref_port_enable;
+    wire         cur_port_enable;
+    wire [127:0] ref_beat_data;
+    wire         ref_beat;
+    wire         ref_ready_next;
+    wire [127:0] cur_beat_data;
+    wire         cur_beat;
+    wire         cur_ready_next;
     wire        window_load;
     wire [2:0]  window_load_slot;
     wire [6:0]  window_load_word;
@@ -251,8 +296,9 @@ module ime #(
         .cmd_frame_start    (cmd_frame_start),
         .cmd_take           (cmd_take),
         .row_active         (row_active),
-        .ref_valid          (ref_valid),
-        .ref_ready          (ref_ready_core),
+        .ref_beat           (ref_beat),
+        .ref_ready          (ref_ready),
+        .ref_ready_next     (ref_ready_next),
         .window_load        (window_load),
         .window_load_slot   (window_load_slot),
         .window_load_word   (window_load_word),
@@ -260,8 +306,9 @@ module ime #(
         .readback_busy      (readback_busy),
         .stripe_stats_valid (stripe_stats_valid),
         .stripe_entry       (stripe_entry),
-        .cur_valid          (cur_valid),
-        .cur_ready          (cur_ready_core),
+        .cur_beat           (cur_beat),
+        .cur_ready          (cur_ready),
+        .cur_ready_next     (cur_ready_next),
         .current_load       (current_load),
         .current_load_row   (current_load_row),
         .restart            (restart),
@@ -295,9 +342,41 @@ module ime #(
         .lambda_shadow      (lambda_shadow)
     );
 
+    // ------------------------------------------------------------------
+    // Stream ports
+    // ------------------------------------------------------------------
+
     // A beat is refused from the moment either reset input asserts.
-    assign ref_ready = ref_ready_core & core_reset_n & axi_reset_n;
-    assign cur_ready = cur_ready_core & core_reset_n & axi_reset_n;
+    assign ref_port_enable = west_reset_n & west_axi_reset_n;
+    assign cur_port_enable = north_reset_n & north_axi_reset_n;
+
+    stream_port #(
+        .WIDTH (128)
+    ) u_ref_port (
+        .clk        (clk),
+        .reset      (reset),
+        .enable     (ref_port_enable),
+        .in_data    (ref_data),
+        .in_valid   (ref_valid),
+        .in_ready   (ref_ready),
+        .ready_next (ref_ready_next),
+        .beat_data  (ref_beat_data),
+        .beat_valid (ref_beat)
+    );
+
+    stream_port #(
+        .WIDTH (128)
+    ) u_cur_port (
+        .clk        (clk),
+        .reset      (reset),
+        .enable     (cur_port_enable),
+        .in_data    (cur_data),
+        .in_valid   (cur_valid),
+        .in_ready   (cur_ready),
+        .ready_next (cur_ready_next),
+        .beat_data  (cur_beat_data),
+        .beat_valid (cur_beat)
+    );
 
     // ------------------------------------------------------------------
     // Memories
@@ -315,7 +394,7 @@ module ime #(
         .load_valid     (window_load),
         .load_slot      (window_load_slot),
         .load_word      (window_load_word),
-        .load_data      (ref_data),
+        .load_data      (ref_beat_data),
         .readback_start (readback_start),
         .readback_slot  (window_load_slot),
         .readback_busy  (readback_busy),
@@ -332,7 +411,7 @@ module ime #(
         .reset              (reset),
         .load_valid         (current_load),
         .load_row           (current_load_row),
-        .load_data          (cur_data),
+        .load_data          (cur_beat_data),
         .restart            (restart),
         .compensate_allow_0 (compensate_allow_0),
         .compensate_allow_1 (compensate_allow_1),
@@ -511,7 +590,7 @@ module ime #(
         .res_ready          (res_ready)
     );
 
-    assign res_valid = queue_res_valid & core_reset_n;
+    assign res_valid = queue_res_valid & east_reset_n;
 
     // ------------------------------------------------------------------
     // Crossing bus
@@ -526,7 +605,7 @@ module ime #(
     wire        crossing_in_ready;
     wire        crossing_out_valid;
 
-    crossing_slice #(
+    crossing_entry #(
         .WIDTH (64)
     ) u_crossing_west (
         .clk       (clk),
@@ -565,8 +644,8 @@ module ime #(
         .out_ready (nbr_out_ready)
     );
 
-    assign nbr_in_ready  = crossing_in_ready & core_reset_n;
-    assign nbr_out_valid = crossing_out_valid & core_reset_n;
+    assign nbr_in_ready  = crossing_in_ready & west_reset_n;
+    assign nbr_out_valid = crossing_out_valid & east_reset_n;
 
     // ------------------------------------------------------------------
     // Scan
