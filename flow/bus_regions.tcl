@@ -10,10 +10,13 @@
 # Station, plan region and register pattern. Patterns are matched
 # against the flat names with the escapes of the database removed.
 set bus_stations {
+    ref_pins       window_column   {^u_ref_port/pin_data\[}
+    crossing_entry west_crossing   {^u_crossing_west/(entry|hold)_data\[}
     window_beat    window_column   {^u_window_buffer/write_data\[}
     window_ports   window_column   {^u_window_buffer/slot_(address|enable|write)\[}
     distribution   array           {^u_cost_array/window_copy\[}
     lanes          array           {^u_cost_array/columns\[[0-9]+\]\.u_column/(plain|comp)_pair(_carry)?\[}
+    cur_pins       current_channel {^u_cur_port/pin_data\[}
     current_beat   current_channel {^u_current_buffer/write_data\[}
     current_ports  current_channel {^u_current_buffer/bank_(address|enable|write)\[}
     current_rows   array           {^u_cost_array/current_(plain|comp)_row\[}
@@ -87,8 +90,20 @@ proc bus_plan_boxes {block} {
     # as far east of the channel centre as the window bank lies west of it.
     set array_east [expr {2 * $channel_centre - $bank_east}]
 
+    # The west slice of the crossing bus takes the top of the window
+    # column, from the nbr_in pins down by the height that its 128
+    # registers need there.
+    set crossing_south $bank_north
+    foreach bterm [$block getBTerms] {
+        if {[string match nbr_in_* [$bterm getName]]} {
+            set crossing_south [expr {min($crossing_south, [bus_microns $block [lindex [$bterm getFirstPinLocation] 2]])}]
+        }
+    }
+    set crossing_south [expr {$crossing_south - $::crossing_depth}]
+
     dict create \
-        window_column   [list $column_west $bank_south $column_east $bank_north] \
+        west_crossing   [list $column_west $crossing_south $column_east $bank_north] \
+        window_column   [list $column_west $bank_south $column_east $crossing_south] \
         current_channel [list $channel_west $current_south $channel_east $core_north] \
         array           [list $bank_east $core_south $array_east $current_south] \
         cost_selection  [list $channel_centre $core_south $array_east $current_south]

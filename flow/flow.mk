@@ -61,10 +61,16 @@ $(PLACED_NETLIST): $(PLACE_DIR)/8_detail_place.odb
 # Picture and check
 # ----------------------------------------------------------------------
 
+# The picture session has ended without a message now and then, and a
+# second start has always drawn the picture, so it gets one retry.
+picture = for try in 1 2; do \
+	      QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(1) PICTURE_FILE=$(2) \
+	          $(OPENROAD) -no_init -exit flow/picture.tcl > $(3) 2>&1 && break; \
+	      if [ $$try = 2 ]; then tail -n 30 $(3); exit 1; fi; \
+	  done
+
 $(PLACE_DIR)/ime_placed.png: $(PLACE_DIR)/8_detail_place.odb flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PLACE_DIR)/8_detail_place.def PICTURE_FILE=$@ \
-	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(PLACE_DIR)/picture.log 2>&1 || \
-	    { tail -n 30 $(PLACE_DIR)/picture.log; exit 1; }
+	@$(call picture,$(PLACE_DIR)/8_detail_place.def,$@,$(PLACE_DIR)/picture.log)
 
 .PHONY: floorplan place check-place
 
@@ -148,9 +154,7 @@ $(FINAL_DIR)/ime.gds: $(FINAL_DIR)/ime.def $(FINAL_DIR)/ime.lyt
 	    { tail -n 30 $(FINAL_DIR)/gds.log; exit 1; }
 
 $(FINAL_DIR)/ime_routed.png: $(FINAL_DIR)/ime.def flow/picture.tcl
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(FINAL_DIR)/ime.def PICTURE_FILE=$@ \
-	    $(OPENROAD) -no_init -exit flow/picture.tcl > $(FINAL_DIR)/picture.log 2>&1 || \
-	    { tail -n 30 $(FINAL_DIR)/picture.log; exit 1; }
+	@$(call picture,$(FINAL_DIR)/ime.def,$@,$(FINAL_DIR)/picture.log)
 
 .PHONY: final
 final: $(FINAL_FILES) $(FINAL_DIR)/ime.gds $(FINAL_DIR)/ime_routed.png

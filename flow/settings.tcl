@@ -67,7 +67,8 @@ set pin_sides {
 set scan_chains         16
 set scan_master_from    DFFHQN
 set scan_master_to      SDFH
-set scan_excluded       {u_core_reset_sync u_axi_reset_sync}
+set scan_excluded       {u_core_reset_sync u_axi_reset_sync u_west_reset_sync u_west_axi_reset_sync
+                         u_north_reset_sync u_north_axi_reset_sync u_east_reset_sync}
 
 # ----------------------------------------------------------------------
 # Spare cells
@@ -103,6 +104,9 @@ set placed_setup_margin 45
 # After placement the tree stage moved window beat registers by up to
 # 3.6 um, and the regions end with placement.
 set bus_region_margin   4.0
+
+# Height of the west crossing slice's region below the lowest nbr_in pin
+set crossing_depth      20.0
 
 # ----------------------------------------------------------------------
 # Power grid

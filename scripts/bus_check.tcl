@@ -103,12 +103,14 @@ proc macro_inputs {insts} {
 }
 
 set stages [list \
-    B1 "ref_data -> window_beat"           [get_ports {ref_data[*]}]       [station_cells window_beat] \
+    B1 "ref_data -> ref_pins"              [get_ports {ref_data[*]}]       [station_cells ref_pins] \
+    B1 "ref_pins -> window_beat"           [station_cells ref_pins]        [station_cells window_beat] \
     B2 "window_beat -> window macros"      [station_cells window_beat]     [macro_inputs $window_macros] \
     B2 "window_ports -> window macros"     [station_cells window_ports]    [macro_inputs $window_macros] \
     B3 "window macros -> distribution"     [sta_cells $window_macros]    [station_cells distribution] \
     B4 "distribution -> lanes"             [station_cells distribution]    [station_cells lanes] \
-    B5 "cur_data -> current_beat"          [get_ports {cur_data[*]}]       [station_cells current_beat] \
+    B5 "cur_data -> cur_pins"              [get_ports {cur_data[*]}]       [station_cells cur_pins] \
+    B5 "cur_pins -> current_beat"          [station_cells cur_pins]        [station_cells current_beat] \
     B6 "current_beat -> current macros"    [station_cells current_beat]    [macro_inputs $current_macros] \
     B6 "current_ports -> current macros"   [station_cells current_ports]   [macro_inputs $current_macros] \
     B7 "current macros -> current_rows"    [sta_cells $current_macros]   [station_cells current_rows] \
