@@ -94,7 +94,7 @@ include tools/tools.mk
 -include flow/flow.mk
 -include flow/bus.mk
 -include flow/handoff.mk
--include flow/eco1.mk
+-include flow/eco.mk
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)

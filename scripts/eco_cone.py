@@ -234,7 +234,7 @@ def main():
     parser.add_argument("--start", required=True, help="netlist of the start database")
     parser.add_argument("--patched", required=True, help="resynthesized patched netlist")
     parser.add_argument("--liberty", nargs="+", required=True)
-    parser.add_argument("--prefix", default="eco1_")
+    parser.add_argument("--prefix", default="eco_")
     parser.add_argument("--guard", nargs="*", default=[],
                         help="input ports that no copied gate may read")
     parser.add_argument("--edits", required=True, help="edit list for the layout script")

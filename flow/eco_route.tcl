@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------
-# eco1_route.tcl
+# eco_route.tcl
 # Incremental routing of the nets that the edit touched
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage.tcl]
-source [file join [file dirname [info script]] eco1_steps.tcl]
+source [file join [file dirname [info script]] eco_steps.tcl]
 
 read_stage_corners 1_edit 1
 

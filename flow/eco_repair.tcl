@@ -1,11 +1,11 @@
 # ----------------------------------------------------------------------
-# eco1_repair.tcl
+# eco_repair.tcl
 # Timing repair of the routed ECO with new buffers only
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage.tcl]
-source [file join [file dirname [info script]] eco1_steps.tcl]
+source [file join [file dirname [info script]] eco_steps.tcl]
 
 read_stage_corners 2_route 1
 

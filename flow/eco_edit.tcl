@@ -1,6 +1,6 @@
 # ----------------------------------------------------------------------
-# eco1_edit.tcl
-# Copied cones joined to the release 1.1 database
+# eco_edit.tcl
+# Copied cones joined to the start database
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
