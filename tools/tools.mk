@@ -103,22 +103,25 @@ $(eval $(call eq_rules,synth,SYNTH_NETLIST,$(SYNTH_DIR)/ref.v,))
 $(eval $(call eq_rules,placed,PLACED_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out))
 $(eval $(call eq_rules,finished,FINAL_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out,unbuilt))
 
-# The finished ECO layout against its patched RTL
-ECO1_FINAL_NETLIST ?= $(BUILD)/eco1/final/$(DESIGN).v
-$(eval $(call eq_rules,eco1_finished,ECO1_FINAL_NETLIST,$(BUILD)/eco1/synth/ref_noscan.v,scan_out,unbuilt,$(BUILD)/eco1/synth))
+# The finished ECO layout against its patched RTL. ECO_NAME gets its
+# default here as well as in flow/eco.mk, because this file is read first
+# and the rule's folders are fixed when it is read.
+ECO_NAME          ?= eco
+ECO_FINAL_NETLIST ?= $(BUILD)/$(ECO_NAME)/final/$(DESIGN).v
+$(eval $(call eq_rules,$(ECO_NAME)_finished,ECO_FINAL_NETLIST,$(BUILD)/$(ECO_NAME)/synth/ref_noscan.v,scan_out,unbuilt,$(BUILD)/$(ECO_NAME)/synth))
 
-.PHONY: eqcheck eqcheck-synth eqcheck-placed eqcheck-finished eqcheck-eco1-finished equivalence
-eqcheck-synth:    $(BUILD)/eqcheck/synth/pass
-eqcheck-placed:   $(BUILD)/eqcheck/placed/pass
-eqcheck-finished: $(BUILD)/eqcheck/finished/pass
-eqcheck-eco1-finished: $(BUILD)/eqcheck/eco1_finished/pass
+.PHONY: eqcheck eqcheck-synth eqcheck-placed eqcheck-finished eqcheck-eco-finished equivalence
+eqcheck-synth:        $(BUILD)/eqcheck/synth/pass
+eqcheck-placed:       $(BUILD)/eqcheck/placed/pass
+eqcheck-finished:     $(BUILD)/eqcheck/finished/pass
+eqcheck-eco-finished: $(BUILD)/eqcheck/$(ECO_NAME)_finished/pass
 eqcheck: eqcheck-synth eqcheck-placed
 
 # The names that the rest of the build uses
-.PHONY: equivalence-finished equivalence-eco1-finished
+.PHONY: equivalence-finished equivalence-eco-finished
 equivalence: eqcheck
 equivalence-finished: eqcheck-finished
-equivalence-eco1-finished: eqcheck-eco1-finished
+equivalence-eco-finished: eqcheck-eco-finished
 
 # ----------------------------------------------------------------------
 # Four-state simulation
