@@ -232,8 +232,8 @@ Bits     Beats 0 and 2
 51:32    best plain cost
 31:26    best plain ``dx``
 25:21    best plain ``dy``
-20       plain edge flag (release 1.2)
-19       compensated edge flag (release 1.2)
+20       plain edge flag
+19       compensated edge flag
 =======  ====================================
 
 The edge flags tell mode decision that a best vector lies on the edge of
@@ -789,133 +789,7 @@ Figure                         Measured as                                      
                                of that beat, sink ready
 =============================  =======================================================  =======
 
-8 Size
-======
-
-The requirements estimate about 50,000 cells, and the sign-off limits
-set a ceiling of 100,000, twice that estimate, because synthesis settings
-alone move the count by half. The planned size is the size as built,
-which the table below gives at 16 columns. The finished layout adds the
-clock tree, the hold cells and the buffers of placement and routing to
-the synthesized netlist. Its count is that of the standard cells in its
-netlist, the 16 SRAMs excluded (``make check-vt``).
-
-==========================================  ===========  ===========================
-Netlist                                     Cells        Run
-==========================================  ===========  ===========================
-First synthesis, full adder cell allowed    56,685       runs/000-first-synthesis.rst
-Frozen RTL, full adder cell barred          75,295       runs/006-placed-timing.rst
-Finished layout, release 1.1                82,337       runs/103-handoff-11.rst
-Patched RTL of release 1.2                  75,510       runs/111-eco1-layout.rst
-Finished layout, release 1.2 (ECO)          82,353       runs/111-eco1-layout.rst
-==========================================  ===========  ===========================
-
-Synthesis bars the kit's full adder cell (FAx1). Its inverted sum output
-drove long adder chains with a slew of over 400 ps once placed, and the
-first placed path through such a chain missed the clock by 1.7 ns
-(runs/006-placed-timing.rst). The gates that replace it cost 18,600
-cells, about a third more, at the same macros and column count. The
-column count stays at 16, the value that the first synthesis fixed.
-
-9 Range edge ECO
-================
-
-Release 1.2 adds the range edge flags of section 2.7 to the layout of
-release 1.1 (commit 1441981) as an ECO. The RTL, testbench, cases,
-design file and layout scripts of release 1.1 stay as they are, so
-``make final`` still builds the release 1.1 database, which is where the
-ECO starts.
-
-9.1 Patches
------------
-
-The change is made by two patches in ``eco/``, which ``make eco1-sources``
-applies in order to a copy of the frozen sources in ``build/eco1/``. A
-patch that needs fuzz or leaves a reject stops the build.
-
-==================================  ==================================================
-Patch                               Changes
-==================================  ==================================================
-``eco1_range_edge_rtl.patch``       the edge compares and bits 20 and 19 of the plain
-                                    beat in ``result_queue.v``
-``eco1_range_edge_bench.patch``     the reference model, the testbench and the ECO's
-                                    design file
-==================================  ==================================================
-
-The bench patch is written from this specification by an author other
-than the RTL patch's, so that one misreading of an edge cannot pass in
-both. The patched model then writes every case again into the copy,
-because the locked expected beats carry zero flags.
-
-9.2 Where the flags are formed
-------------------------------
-
-The result queue keeps bits 63:5 of each beat in seven store entries
-and the head register. Bits 20 and 19 are bits 15 and 14 of a stored
-beat, which plain beats fill with zeros in release 1.1 and compensated
-beats use for their cost. Both beats of a reference are packed in the
-same cycle from the best registers of cost selection, so both flags are
-known when the plain beat is written. Only the data inputs of the two
-store columns and of the head register change, which are 16 flops. No
-flop is added, so the scan chains, the clock tree and every register
-stay as built. The compares lie on the path from the best registers to
-the queue, which has a whole cycle.
-
-The head register's load select depends on ``res_ready``. The new data
-inputs join the existing select nets, so that no new gate reads
-``res_ready``.
-
-9.3 Steps
----------
-
-The ECO is a chain of make stages on the release 1.1 database
-(``make eco1``), each with its own script and database.
-
-===========  ===========================  ===============================================
-Stage        Script                       Work
-===========  ===========================  ===============================================
-cone         ``scripts/eco_cone.py``      registers whose next state differs between the
-                                          release 1.1 netlist and the synthesized patched
-                                          copy, and the gates of their fan-in that no
-                                          start net stands for
-1_edit       ``flow/eco1_edit.tcl``       fillers taken out, copied gates joined to the
-                                          start nets by their drivers, gates that drive
-                                          nothing swept, new gates legalized with every
-                                          start cell locked
-2_route      ``flow/eco1_route.tcl``      wires of the touched nets removed, incremental
-                                          global routing, which stops on overflow, and
-                                          detailed routing
-3_repair     ``flow/eco1_repair.tcl``     timing on extracted wires, repaired with new
-                                          buffers only, and their nets routed
-4_finish     ``flow/eco1_finish.tcl``     fill, DEF, netlist, SPEF and drop, then the GDS
-===========  ===========================  ===============================================
-
-Gate and net names differ between the two netlists, so nets are matched
-by function. Every register output, macro output and input port gets
-the same 16,384 random patterns in both netlists. A net of the patched
-cone whose patterns equal those of a start net is taken from the start
-netlist, where it is named by its driver. Random patterns can miss a
-difference that few states show, so the finished netlist is proved
-equal to the patched RTL and to the patched netlist (section 9.4).
-
-Repair is judged on extracted wires. On global routing estimates the
-whole block read 57 ps worse at SS, and a repair at that point buffered
-nets that the ECO never touched (runs/111-eco1-layout.rst).
-
-9.4 Targets
------------
-
-Synthesis of the patched copy with the same script gives 75,510 cells
-against 75,295 for release 1.1, a difference of 215. Most of it is not
-the compares but the different choices of a fresh synthesis, which the
-ECO does not take. The net change of the layout (cells added less cells
-removed) is bounded at twice the difference, 430 cells, and no start
-cell may move. The sign-off configuration ``signoff/ime_eco1.toml``
-holds these goals and a frozen table against the release 1.1 database
-(ports, placement, clock tree, pins, pin order, outline, and M8, M9 and
-their vias). Every limit of ``ime`` holds for the ECO layout as well.
-
-9.5 Range edge case
+7.1 Range edge case
 -------------------
 
 After the ``vectors`` case, the run ``test=vectors`` asserts a core reset
@@ -955,10 +829,89 @@ kind and reference, when two pasted blocks of a row overlap, or when a
 winner of the model differs from its place at 16 or 8 columns. The
 testbench compares bits 20 and 19 of every plain beat on their own and
 prints the number of flagged beats at the end of each run.
-``make eco1-columns8`` runs the ``vectors`` run, range edge case
-included, on the patched copy with the block built at 8 columns, so
-that the flags are also compared at the ports for that column count.
-The other runs are not run at 8 columns, since their search latency
-and run length limits are those of 16 columns.
-The patched copy's ``model/compare_cases.py`` shows that the regenerated cases of the other
-runs differ from those of release 1.1 only in these two bits.
+``make columns8`` runs the ``vectors`` run, range edge case included,
+with the block built at 8 columns, so that the flags are also compared
+at the ports for that column count. The other runs are not run at 8
+columns, since their search latency and run length limits are those of
+16 columns.
+
+8 Size
+======
+
+The requirements estimate about 50,000 cells, and the sign-off limits
+set a ceiling of 100,000, twice that estimate, because synthesis settings
+alone move the count by half. The planned size is the size as built,
+which the table below gives at 16 columns. The finished layout adds the
+clock tree, the hold cells and the buffers of placement and routing to
+the synthesized netlist. Its count is that of the standard cells in its
+netlist, the 16 SRAMs excluded (``make check-vt``).
+
+==========================================  ===========  ===========================
+Netlist                                     Cells        Run
+==========================================  ===========  ===========================
+First synthesis, full adder cell allowed    56,685       runs/000-first-synthesis.rst
+Frozen RTL, full adder cell barred          75,295       runs/006-placed-timing.rst
+Finished layout, release 1.1                82,337       runs/103-handoff-11.rst
+RTL of release 1.2                          75,510       runs/111-eco1-layout.rst
+Finished layout, release 1.2                82,353       runs/111-eco1-layout.rst
+==========================================  ===========  ===========================
+
+Synthesis bars the kit's full adder cell (FAx1). Its inverted sum output
+drove long adder chains with a slew of over 400 ps once placed, and the
+first placed path through such a chain missed the clock by 1.7 ns
+(runs/006-placed-timing.rst). The gates that replace it cost 18,600
+cells, about a third more, at the same macros and column count. The
+column count stays at 16, the value that the first synthesis fixed.
+
+9 ECO flow
+==========
+
+A functional change to a finished layout is made as an ECO, which keeps
+the floorplan, placement, clock tree and supply grid as drawn. A change
+is an RTL patch and a bench patch (model, testbench, cases and design
+file). The bench patch is written from this specification by an author
+other than the RTL patch's, so that one misreading cannot pass in both.
+The ECO is built with
+
+::
+
+    make eco ECO_NAME=... ECO_PATCHES=... ECO_START_DB=...
+
+which starts by default from the finished database of the mainline
+(``make final``). The steps are listed below.
+
+===========  ==================================================================
+Step         Work
+===========  ==================================================================
+Sources      the patches applied in order to a copy of the sources, stopping
+             on fuzz or a reject, and the cases written again by the patched
+             model
+Synthesis    the patched copy, with the same script as the mainline
+Cone         the fan-in of every register whose next state changed, copied
+             into the start database and joined to the start nets
+Edit         gates that drive nothing swept, new gates placed with every
+             start cell locked
+Route        the touched nets routed again incrementally, stopping on overflow
+Repair       timing on extracted wires, repaired with new buffers only
+Finish       fill, DEF, netlist, SPEF, drop and GDS
+===========  ==================================================================
+
+Register names match between the start and the patched netlist, but gate
+and net names do not, so nets are matched by function. Every register
+output, macro output and input port gets the same 16,384 random patterns
+in both netlists, and a patched net whose patterns equal those of a start
+net is taken from the start netlist. Random patterns can miss a
+difference that few states show, so the finished netlist is proved equal
+to the patched RTL.
+
+Each ECO is signed off by its own configuration, which includes the
+limits of the start release unchanged. Its ``[frozen]`` table holds the
+ports, placement, clock tree, pins, pin order, outline, M8, M9 and their
+vias to the start database. Its goals bound the net cell change (cells
+added less cells removed) at twice the difference between the patched
+and the start synthesis, and allow no start cell to move.
+
+Release 1.2 was the first ECO, the range edge flags of section 2.7 on
+release 1.1 (runs/111-eco1-layout.rst). It changed the data inputs of 16
+flops in the result queue, added 51 cells and removed 35. Its patches and
+sign-off configuration stand at commit 99c6823, from which it is rebuilt.
