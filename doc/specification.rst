@@ -14,9 +14,14 @@ candidate of each kind for each reference, together with the weighted
 prediction parameters (gain and offset) that it used.
 
 The block is one flat ASAP7 level named ``ime`` with the top module ``ime``.
-It runs at 1.125 GHz (888.9 ps) at the SS corner, 0.63 V and 100 C. The
-encoder carries eight engines side by side, and each passes its
-neighbour's result bus from west to east.
+It comes in two grades with the same function, outline, signal pins and
+supply straps, both timed at the SS corner, 0.63 V and 100 C. The
+mainline builds the 1.25 GHz grade (800 ps), which is release 2.0. The
+1.125 GHz part (888.9 ps) is release 1.2, which is built from its own
+commit (99c6823). The encoder hands each engine whole macroblock rows and
+carries its engines side by side, each passing its neighbour's result
+bus from west to east. Seven engines carry 4Kp60 at 1.25 GHz, and eight
+at 1.125 GHz (section 4.4).
 
 The sizing parameter is ``COLUMNS``, the number of candidate columns of
 the cost array. It is 16 or 8, the two values that divide the 64
@@ -407,6 +412,24 @@ cannot be done early, since its refined gain exists only after the last
 pass. The result queue stalls the engine only when it cannot take a
 macroblock's four beats at a boundary.
 
+A 4Kp60 frame is 135 rows of 240 macroblocks. The statistics are indexed
+within a row and the predictor starts at (0, 0) on each row, so an engine
+takes whole rows. The busiest engine's frame is its rows at the limit of
+4,296 cycles a macroblock, plus one row start fill for each row. The
+table below gives what a frame leaves for each fill.
+
+=========  =======  ============  ===================  ============  ==============
+Grade      Engines  Busiest rows  Cycles at the limit  Frame cycles  Left per fill
+=========  =======  ============  ===================  ============  ==============
+1.125 GHz  8        17            17,527,680           18,750,000    71,901
+1.25 GHz   7        20            20,620,800           20,833,333    10,626
+=========  =======  ============  ===================  ============  ==============
+
+The testbench measures the row start fill at
+@@FIGURE: row start fill in cycles, measured in the bench@@ cycles, and the
+README gives the busiest engine's frame time from the measured figures
+and from the limits.
+
 4.5 Port timing constants
 -------------------------
 
@@ -437,15 +460,16 @@ which the clock controller drives high in every second cycle. It is
 therefore a divide-by-2 clock, synchronous to ``clk`` (SDC edges 1, 2,
 5), and ``axi_phase`` is its phase at the boundary. ``test_mode`` holds
 the gate open. Paths between the two clocks are timed as synchronous
-paths, so no crossing needs a synchronizer.
+paths, so no crossing needs a synchronizer. The clocks of the grade are
+listed below.
 
-=========  ==============  =============  ===========
-Clock      Frequency       Source         Modes
-=========  ==============  =============  ===========
-clk        1.125 GHz       port ``clk``   func
-clk        100 MHz         port ``clk``   shift
-axi_clk    562.5 MHz       clock gate     func
-=========  ==============  =============  ===========
+=========  ==============  =========  =============  ===========
+Clock      Frequency       Period     Source         Modes
+=========  ==============  =========  =============  ===========
+clk        1.25 GHz        800 ps     port ``clk``   func
+clk        100 MHz         10 ns      port ``clk``   shift
+axi_clk    625 MHz         1,600 ps   clock gate     func
+=========  ==============  =========  =============  ===========
 
 The tree is grown by the tree builder from the ``clk`` pin at the south
 centre. Before it is built, the registers on port paths are moved to a
@@ -470,13 +494,14 @@ this tree (runs/012-clock-trunk.rst).
 Every flop and SRAM clock pin must be reached within 350 ps (420 ps for
 ``axi_clk``), with at most 80 ps of skew per clock, at every corner. The
 flow's clock check holds the skew to 70 ps at SS, TT and FF, which
-keeps 10 ps of the limit in hand for rebuilds. The registers on port paths must lie within 44.4 ps (5% of the period) of
-their own mean arrival at every corner. The arrival at a pin is taken
-midway between its early and late arrival. The finished layout gives
-the figures below (``make check-clock``, extracted wires, every flop and
-SRAM clock pin, runs/103-handoff-11.rst, layout of commit 5f5ecdf). The
-per-pin report is handed off with the views (``clock/`` in the hand-off
-folder).
+keeps 10 ps of the limit in hand for rebuilds. The registers on port
+paths must lie within 40 ps (5% of the period) of their own mean arrival
+at every corner. The arrival at a pin is taken midway between its early
+and late arrival. The per-pin report of ``make check-clock`` (extracted
+wires, every flop and SRAM clock pin) is handed off with the views
+(``clock/`` in the hand-off folder). The finished layout of release 1.1
+gave the figures below (runs/103-handoff-11.rst, layout of commit
+5f5ecdf).
 
 =========  ======  =================  ========  ==============
 Clock      Corner  Insertion          Skew      Port registers
@@ -766,6 +791,24 @@ reconvergence credit, as the standalone constraints of the hand-off time
 them. With the recovery and the smaller count of
 hold buffers, release 1.1 draws 120.2 mW at SS, 41.2 mW of it in the
 standard cells, 9.3% less than release 1.0 (runs/101-signoff.rst).
+
+The drop analysis counts each SRAM at the power below, which is the
+figure of the requirements at 1.125 GHz scaled by the access rate of the
+grade (10/9).
+
+===================  ======  ===========
+Macro                Count   Power
+===================  ======  ===========
+fakeram7_128x64      12      1.6667 mW
+fakeram7_64x256      2       3.3333 mW
+fakeram_256x64       2       2.2222 mW
+===================  ======  ===========
+
+The grid stays that of release 1.2, so the faster grade draws more
+through the same feed. Where the drop needs it, power is held back
+(fewer SLVT cells, the power recovery) rather than the grid made denser.
+Release 2.0 gives @@FIGURE: VDD and VSS drop at SS of release 2.0@@, and
+the integration notes restate the share that this leaves the top.
 
 The clock enters at the south centre, and its tree and limits are given
 in section 5.1. SLVT cells are at most 32% of the cells.
