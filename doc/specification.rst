@@ -291,7 +291,8 @@ The ports are listed with their timing in the interface document,
 section 2. Every port belongs to one interface and carries its prefix.
 All interfaces use valid/ready handshakes (a transfer happens at a rising
 edge of ``clk`` where both are high), apart from the AXI4-Lite slave on
-``axi_clk``.
+``axi_clk``. Every streaming input enters a register at its pins, and
+every streaming output comes from one (section 4.6).
 
 4 Architecture
 ==============
@@ -323,9 +324,14 @@ Module                 Macros                  Function
                                                registers of both kinds.
 ``search_control``     none                    Row command, fill, pass sequence, addresses, bank
                                                swap and stalls.
-``result_queue``       none                    Packs two beats per reference and drives the east
-                                               port. Holds eight beats.
-``crossing_slice``     none                    One 64-bit register slice, instantiated three times.
+``result_queue``       none                    Packs two beats per reference with the range edge
+                                               flags and drives the east port from its head
+                                               register. Holds eight beats.
+``stream_port``        none                    Pin registers of the reference and the current
+                                               stream, instantiated twice.
+``crossing_entry``     none                    West slice of the crossing bus, whose first
+                                               register is the pin register.
+``crossing_slice``     none                    One 64-bit register slice, for the centre and east.
 ``axi_regs``           none                    AXI4-Lite slave, registers, statistics read-back.
 ``sram_128x64``,       one each                Wrappers of the macros, the clock gate and the reset
 ``sram_64x256``,                               synchronizer. Every macro, clock gate and
@@ -357,9 +363,11 @@ estimator has refined reference 1 on that macroblock.
 4.3 Pipeline and latency
 ------------------------
 
-The bound is 13 cycles from the read address of a pass's last reference
-row to the best-candidate update. Cycle 0 is the edge that writes the
-read address register. The stations are listed below.
+The search latency is bound to 13 cycles. It is measured at the ports
+(section 4.5), where it counts one edge of the current block's pin
+register and the pipeline from the read address of a pass's last
+reference row to the best-candidate update. Cycle 0 is the edge that
+writes the read address register. The stations are listed below.
 
 =======  ====================  ======================================================
 Cycle    Place                 Work
@@ -374,16 +382,17 @@ Cycle    Place                 Work
 6, 7     cost selection        motion-vector cost and gain product
 8, 9     cost selection        16-to-1 minimum trees of both kinds
 10       cost selection        compare with the best so far, best registers written
-11-13    spare                 a station on the window read bus if placement needs it
+11, 12   spare                 a station on the window read bus if placement needs it
 =======  ====================  ======================================================
 
 The macro's own input register is a stage, so its read data is not
 registered before the stripe select. The stripe select and the
-distribution register share cycle 2, which leaves three spare stations
-for the window read bus. The current row follows its own address, one
-station ahead, and meets the reference row at cycle 3 after one station
-at the top of the array. An assertion in ``ime``
-checks the bound inside the RTL.
+distribution register share cycle 2. With the pin register's edge the
+search latency is 11 cycles, which leaves two spare stations for the
+window read bus. The current row follows its own address, one station
+ahead, and meets the reference row at cycle 3 after one station at the
+top of the array. An assertion in ``ime`` checks inside the RTL that the
+update follows the read address by at most 13 edges.
 
 4.4 Throughput
 --------------
@@ -435,18 +444,101 @@ and from the limits.
 
 The testbench measures the search latency at the ports. When the engine
 waits only for the last beat of a current block, the intervals below are
-fixed, and the search latency is the measured interval from that beat to
-the first result beat of reference 0, less these constants and the 2,047
-read cycles between the first and the last read address of reference 0.
+fixed. The search latency is the measured interval from the handshake
+edge of that beat to the edge raising ``res_valid`` for the first result
+beat of reference 0, less ``A``, ``B`` and the 2,047 read cycles between
+the first and the last read address of reference 0.
 
 ===========================================================  ==========
 Interval                                                     Cycles
 ===========================================================  ==========
-Last current beat (handshake edge) to first search read      ``A`` = 72
-address (edge writing it)
+Last current beat, from the edge that writes it from the     ``A`` = 72
+pin register into the current buffer path, to the first
+search read address (edge writing it)
 Best update of reference 0 (edge) to result beat 0 valid     ``B`` = 2
 (edge raising ``res_valid``), with an empty queue
 ===========================================================  ==========
+
+The handshake edge writes the beat into the pin register, and the next
+edge writes it into the current buffer path, which the handshake edge
+did before the pin register was added. ``A`` counts from that second
+edge as before, so the pin register's edge now counts in the measured
+search latency. The testbench computes it as the measured interval less 72,
+2,047 and 2, which gives 11 cycles (1 for the pin register and 10 from
+the read address to the best update).
+
+4.6 Port registers
+------------------
+
+Every input of the streaming interfaces enters a register placed at its
+pins, and every output, the ready outputs included, comes from a
+register placed at its pins. A ready or valid output is its register
+ANDed with port copies of the reset synchronizers, so it still falls as
+soon as a reset is asserted. The copies stand on the west, north and
+east sides and drive only these gates, because the main synchronizers
+drive the wide reset trees. Like the main pair they are off the scan
+chains. The registers to place at the pins are listed below.
+
+=================================  ===========================  =========================================
+Interface                          Instance                     Registers
+=================================  ===========================  =========================================
+``ref_*``                          ``u_ref_port``               ``pin_data[127:0]``, ``pin_valid``,
+                                                                ``pin_ready``
+``cur_*``                          ``u_cur_port``               ``pin_data[127:0]``, ``pin_valid``,
+                                                                ``pin_ready``
+``nbr_in_*``                       ``u_crossing_west``          ``entry_data[63:0]``, ``entry_valid``,
+                                                                ``ready``
+``res_*``                          ``u_result_queue``           ``head_beat[58:0]`` (``res_data[63:5]``,
+                                                                bits 4:0 tied to 0), ``head_valid``
+``res_ready`` loads                ``u_result_queue``           ``next_pick``, ``next_valid[1:0]``,
+                                                                ``popped``
+``nbr_out_*``                      ``u_crossing_east``          ``main_data[63:0]``, ``main_valid``
+``nbr_out_ready`` loads            ``u_crossing_east``          ``skid_valid``, ``ready``
+``ref_ready``, ``nbr_in_ready``    ``u_west_reset_sync``,       ``first_stage``, ``second_stage``
+                                   ``u_west_axi_reset_sync``
+``cur_ready``                      ``u_north_reset_sync``,      ``first_stage``, ``second_stage``
+                                   ``u_north_axi_reset_sync``
+``res_valid``, ``nbr_out_valid``   ``u_east_reset_sync``        ``first_stage``, ``second_stage``
+=================================  ===========================  =========================================
+
+The stream ports take the data in every cycle, and search control sets
+``ref_ready`` and ``cur_ready`` one edge ahead, counting the beat in the
+pin register and the beat that the port may take at that edge. The
+west crossing slice keeps a beat that cannot move on in a hold register
+behind its entry register, and its ready is high exactly when the hold
+register is empty.
+
+``res_ready`` cannot be registered, because a result beat leaves in the
+cycle in which it is high. It stays a live input and reaches the head
+register's load enable through one gate (the head is free when it is
+empty or ``res_ready`` is high). The head's next beat is chosen ahead of
+time from two next registers, which the five-entry store refills one
+edge after the head empties one, so the queue still holds eight beats.
+``nbr_out_ready`` likewise reaches the east slice's output register
+through one gate, and that register's next beat is chosen by the skid
+register's flag. ``res_ready`` reaches 64 register endpoints and
+``nbr_out_ready`` 67. The AXI ports keep their form, since their inputs
+had 284 ps of placed slack at 800 ps and their outputs are registers
+ANDed with the AXI reset.
+
+The cycles that the port registers add are listed below.
+
+=============  ======================================  =======  ===========================================
+Interface      Path                                    Added    Effect
+=============  ======================================  =======  ===========================================
+``cur_*``      pin register ahead of the bank          1        search latency 10 to 11 (limit 13)
+``cur_*``      ready from a register                   1        block load starts one edge later after a
+                                                                swap, hidden by the search (``mb_cycles``
+                                                                stays 4,182)
+``ref_*``      pin register and ready register         1        stripes load at least one macroblock
+                                                                ahead, so none
+``res_*``      head loaded from a next register        0        none
+``res_*``      pop into the reserve count              1        reserve count one edge late, felt only
+                                                                while the sink holds the queue full
+``nbr_in_*``   pin register replaces the first slice   0        crossing latency stays 3
+``nbr_out_*``  output register's next beat from        0        crossing latency stays 3
+               registers
+=============  ======================================  =======  ===========================================
 
 5 Clocks, resets and modes
 ==========================
@@ -476,8 +568,7 @@ centre. Before it is built, the registers on port paths are moved to a
 net under a root buffer of their own, so that they form one branch that
 is balanced within itself. A port register is a flop in the fan-out of
 an input or the fan-in of an output that has a delay in the functional
-mode, ``scan_in`` and ``scan_out`` included, which gives 897 registers
-on ``clk``. The registers behind the array, estimator and AXI clock
+mode, ``scan_in`` and ``scan_out`` included. The registers behind the array, estimator and AXI clock
 gates stay behind their gate. Each SRAM clock pin is driven by a copy
 of the buffer one level above the leaf nearest to it, so that the SRAM
 is clocked ahead of the flops that write it and its inputs need fewer
@@ -590,9 +681,9 @@ layout.
 Each is asserted asynchronously and released through a ``reset_sync`` on
 its own clock, two edges after the input rises. Every other register
 resets synchronously, because no ASAP7 scan flop has an asynchronous
-reset. Ready and valid outputs are gated by the synchronized reset, so
-they fall as soon as the reset input falls and no port accepts a
-transfer while the logic behind it is in reset.
+reset. Every ready and valid output is gated by port copies of the reset
+synchronizers (section 4.6), so it falls as soon as a reset input falls and no port accepts a transfer while the logic behind
+it is in reset.
 
 A core reset alone:
 
@@ -820,17 +911,18 @@ places in the bus plan document.
 ======================
 
 The testbench prints the figures below, which the sign-off limits bound.
+The RTL of release 2.0 gives the figures in the last column.
 
-=============================  =======================================================  =======
-Figure                         Measured as                                              Limit
-=============================  =======================================================  =======
-``mb_cycles``                  cycles between the first result beats of consecutive     4,296
+=============================  =======================================================  =======  ===========
+Figure                         Measured as                                              Limit    Release 2.0
+=============================  =======================================================  =======  ===========
+``mb_cycles``                  cycles between the first result beats of consecutive     4,296    4,182
                                macroblocks in a sustained row, sources and sink
                                always ready
-``search_latency_cycles``      section 4.5                                              13
-``crossing_latency_cycles``    edges from an ``nbr_in`` handshake to ``nbr_out_valid``    3
+``search_latency_cycles``      section 4.5                                              13       11
+``crossing_latency_cycles``    edges from an ``nbr_in`` handshake to ``nbr_out_valid``    3        3
                                of that beat, sink ready
-=============================  =======================================================  =======
+=============================  =======================================================  =======  ===========
 
 7.1 Range edge case
 -------------------
