@@ -740,18 +740,47 @@ register tree.
 6 Floorplan
 ===========
 
-The outline is a rectangle of about 1.6 to 1, long side west to east, at
-48% starting utilization (cells and macros over the core). The macros
-take 8,851 um2 (12 x 361.2, 2 x 1,556.1, 2 x 702.2). The core area is the
-synthesized area divided by 0.48, and is fixed at RTL freeze.
+6.1 Outline and pins
+--------------------
 
-The synthesized netlist of the frozen RTL (commit 25cd675, built at
-commit e2ab474) holds 11,092 um2 of standard
-cells, so cells and macros take 19,943 um2 and the core needs 41,547 um2.
-At 1.6 to 1 this is 257.8 x 161.1 um, which the floorplan rounds to whole
-rows and sites as 257.4 x 161.5 um (41,554 um2). The core sits 2.16 um
-inside the die, which is 261.7 x 165.8 um (runs/006-placed-timing.rst).
-The outline is frozen with the RTL at commit 25cd675.
+The outline is that of release 1.2 and is fixed, so that the top places
+either grade in the same slot with the same pins and supply straps. It
+was sized at the RTL freeze (commit 25cd675) as a
+rectangle of about 1.6 to 1, long side west to east, at 48% starting
+utilization (cells and macros over the core). The macros take 8,851 um2
+(12 x 361.2, 2 x 1,556.1, 2 x 702.2), and the synthesized netlist of
+that RTL held 11,092 um2 of standard cells, so the core needed
+41,547 um2. At 1.6 to 1 this is 257.8 x 161.1 um, which the floorplan
+rounded to whole rows and sites (runs/006-placed-timing.rst). The
+outline is given below.
+
+==========  =====================  ===========
+Item        Size                   Area
+==========  =====================  ===========
+Die         261.684 x 165.780 um   43,382 um2
+Core        257.364 x 161.460 um   41,554 um2
+Margin      2.16 um on each side
+==========  =====================  ===========
+
+The starting utilization is reported by the floorplan stage, not set.
+The 79,656-cell synthesized netlist of the first trial gives 48.5%,
+and the final netlist gives
+@@FIGURE: starting utilization of the final netlist@@.
+
+Every signal pin and every M9 strap is taken from the table
+``flow/outline_1.2.txt``, which ``scripts/outline_table.py`` wrote from
+the DEF of release 1.2 (sha256 0f470f91d50a). It holds the die, 604 pins
+with their layer and shape, and 95 straps. ``make check-outline``
+compares the die, pins and straps of a layout with the table. ``make
+signoff`` runs it on the finished layout and ``make ci`` on the placed
+one. A copy of the placed DEF with ``ref_data[0]`` moved by 0.27 um
+fails it with ``missing pin ref_data[0] ...`` and ``extra pin
+ref_data[0] ...``.
+
+6.2 Regions
+-----------
+
+The regions of the core are listed below.
 
 ==============  =============================  ====================================================
 Region          Place                          Contents
@@ -770,10 +799,17 @@ Crossing        west column, centre, east      one slice each
 
 Macro pins sit on one long edge on M4, so every macro faces a channel.
 Signals route on M2 to M7 (M1 holds only cell pins and rails) and over
-the macros on M5 to M7.
+the macros on M5 to M7. The clock enters at the south centre, and its
+tree and limits are given in section 5.1. SLVT cells are at most 32% of
+the cells. The buses wider than 64 bits have their stations, layers and
+repeater places in the bus plan document.
 
-The supply layers of the grid are listed below. The supply pins are the
-M9 straps.
+6.3 Supply grid
+---------------
+
+The grid is that of release 1.2, because its M9 straps are the supply
+pins of the block, which the top lines up with. The supply layers of the
+grid are listed below.
 
 =====  ========  ======================================================
 Layer  Width     Shapes
@@ -795,6 +831,9 @@ them than the 1 um that the kit's deck asks beside an M8 edge of 1 um or
 more (M8.S.8). M8 therefore lies only under the M9 straps, where it
 merges the stack pads of its own net and stands 1.5 um from the other
 net. The pads alone are 40 nm wide and would break the M8 width rules.
+
+6.4 Static drop and power
+-------------------------
 
 The static drop limit is 3% of the supply per rail at the slow corner
 (0.63 V, 100 C), that is 18.9 mV, from the M9 pins of the block to the
@@ -895,17 +934,121 @@ fakeram7_64x256      2       3.3333 mW
 fakeram_256x64       2       2.2222 mW
 ===================  ======  ===========
 
-The grid stays that of release 1.2, so the faster grade draws more
-through the same feed. Where the drop needs it, power is held back
+The faster grade draws more through the same feed. Where the drop needs it, power is held back
 (fewer SLVT cells, the power recovery) rather than the grid made denser.
 Release 2.0 gives @@FIGURE: VDD and VSS drop at SS of release 2.0@@, and
 the integration notes restate the share that this leaves the top.
 
-The clock enters at the south centre, and its tree and limits are given
-in section 5.1. SLVT cells are at most 32% of the cells.
+6.5 Spare cells
+---------------
 
-The buses wider than 64 bits have their stations, layers and repeater
-places in the bus plan document.
+A later metal-only ECO needs spare gates in the layout. Such a change
+leaves every cell in place and connects the pins of spare cells to the
+nets of the change on the metal and via layers alone. The spares stand
+in islands on a square grid over the core, whose pitch follows from the
+longest wire that a metal-only change may add at 800 ps. The derivation
+is given below.
+
+========================================================  ===============
+Step                                                      Value
+========================================================  ===============
+Delay that a metal-only change may add (10% of 800 ps)    80 ps
+Spare gate with a light load                              20 to 25 ps
+Left for wire                                             about 55 ps
+Wire on M4 and M5                                         about 1.1 ps/um
+Longest wire that may be added                            50 um
+Wire to the island and back at pitch ``P``                at most 2P
+Largest pitch                                             25 um
+Pitch used                                                24.3 um
+========================================================  ===============
+
+An x1 NAND2 (LVT) at SS adds 5.1 ps per fF of load. Its Liberty table at
+20 ps input slew gives 71.8 ps at 11.52 fF and 130.3 ps at 23.04 fF. M4
+and M5 wire holds 0.17 to 0.19 fF/um with 19 to 20 ohm/um, whose
+distributed delay adds about 4.5 ps at 50 um, so a wire costs about
+1.1 ps/um. A change runs one wire to the island and one back, each at
+most the Manhattan distance to the nearest grid point. On a square grid
+of pitch ``P`` that distance is at most ``P``, so ``2P`` must stay within
+50 um. The pitch of 24.3 um is 90 rows of 0.27 um and 450 sites of
+0.054 um.
+
+A grid point is skipped where its island would meet a macro with 2 um
+around it, the window logic column or the current channel (bus station
+regions whose stations fill them), the multiplier strip under the
+current bank, or the statistics channel. The array and cost selection
+regions cover the whole array and keep their islands, because their
+stations spread through the region among other cells.
+
+Each island fills part of one row, centred on its grid point, and steps
+east past a tap in its way. It holds the cells below, all LVT.
+
+==========  =====
+Cell        Count
+==========  =====
+INVx1       3
+INVx2       1
+BUFx2       2
+NAND2x1     3
+NOR2x1      3
+AOI21x1     2
+OAI21x1     2
+AO22x1      2
+DFFHQNx1    1
+TIELOx1     1
+All         20
+==========  =====
+
+Every input is tied low through the island's TIELO cell, and every
+output is open. The flop's clock pin is on ``clk``, which the tree
+builder puts on the nearest leaf, so the spare flops count in insertion
+delay and skew. Its data input is tied, and it is off the scan chains.
+The stage ``5_spares`` (``flow/spares.tcl``) places the islands and fixes
+them (FIRM) before global placement. The gates are ``dont_touch`` and the
+flop is left out of the power recovery, so no repair touches them. The
+layout holds 36 islands of 720 cells, about 0.9% of the synthesized
+cells. They are listed below by grid row and column, each with its grid
+point.
+
+==============  =========  =========  ======
+Island              x, um      y, um   Cells
+==============  =========  =========  ======
+spare_r0_c2         70.09      22.14      20
+spare_r0_c3         94.39      22.14      20
+spare_r0_c4        118.69      22.14      20
+spare_r0_c5        142.99      22.14      20
+spare_r0_c6        167.29      22.14      20
+spare_r0_c7        191.59      22.14      20
+spare_r1_c2         70.09      46.44      20
+spare_r1_c3         94.39      46.44      20
+spare_r1_c4        118.69      46.44      20
+spare_r1_c5        142.99      46.44      20
+spare_r1_c6        167.29      46.44      20
+spare_r1_c7        191.59      46.44      20
+spare_r1_c8        215.89      46.44      20
+spare_r1_c9        240.19      46.44      20
+spare_r2_c2         70.09      70.74      20
+spare_r2_c3         94.39      70.74      20
+spare_r2_c4        118.69      70.74      20
+spare_r2_c5        142.99      70.74      20
+spare_r2_c6        167.29      70.74      20
+spare_r2_c7        191.59      70.74      20
+spare_r2_c8        215.89      70.74      20
+spare_r2_c9        240.19      70.74      20
+spare_r3_c2         70.09      95.04      20
+spare_r3_c3         94.39      95.04      20
+spare_r3_c4        118.69      95.04      20
+spare_r3_c5        142.99      95.04      20
+spare_r3_c6        167.29      95.04      20
+spare_r3_c7        191.59      95.04      20
+spare_r3_c8        215.89      95.04      20
+spare_r3_c9        240.19      95.04      20
+spare_r4_c2         70.09     119.34      20
+spare_r4_c8        215.89     119.34      20
+spare_r4_c9        240.19     119.34      20
+spare_r5_c2         70.09     143.64      20
+spare_r5_c8        215.89     143.64      20
+spare_r5_c9        240.19     143.64      20
+==============  =========  =========  ======
 
 7 Verification figures
 ======================
@@ -1045,6 +1188,10 @@ ports, placement, clock tree, pins, pin order, outline, M8, M9 and their
 vias to the start database. Its goals bound the net cell change (cells
 added less cells removed) at twice the difference between the patched
 and the start synthesis, and allow no start cell to move.
+
+A metal-only change instead keeps every cell and connects the pins of
+the spare cells of section 6.5 to the nets of the change on the metal
+layers.
 
 Release 1.2 was the first ECO, the range edge flags of section 2.7 on
 release 1.1 (runs/111-eco1-layout.rst). It changed the data inputs of 16
