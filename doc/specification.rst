@@ -1132,6 +1132,7 @@ Frozen RTL, full adder cell barred          75,295       runs/006-placed-timing.
 Finished layout, release 1.1                82,337       runs/103-handoff-11.rst
 RTL of release 1.2                          75,510       runs/111-eco1-layout.rst
 Finished layout, release 1.2                82,353       runs/111-eco1-layout.rst
+RTL of release 2.0, first trial             79,656       runs/116-trial.rst
 ==========================================  ===========  ===========================
 
 Synthesis bars the kit's full adder cell (FAx1). Its inverted sum output
