@@ -133,3 +133,41 @@ E5      Timing repair can resize or move start      medium    Start cells are do
         cells, which breaks the placement keep and            during repair, which adds new buffers only.   the swept gates excepted (runs/112-signoff.rst)
         the cells_moved goal.
 ======  ==========================================  ========  ============================================  ==================================================
+
+4 Release 2.0 findings
+======================
+
+The 1.25 GHz grade of release 2.0 was reviewed before the work began,
+against the requirements, the limits of the grade and the records of
+releases 1.1 and 1.2 (specification, interface, result queue RTL,
+constraints and runs). The grade was first set at 1.2 GHz, and the first
+finding moved it to 1.25 GHz. Each finding is listed below with its fix
+and the test or run that covers it.
+
+======  ==========================================  ========  ============================================  ==================================================
+Case    Failing case                                Severity  Fix                                           Covered by
+======  ==========================================  ========  ============================================  ==================================================
+S1      Seven engines at 1.2 GHz do not carry       high      The grade is 1.25 GHz, set from the busiest   row start fill measured in the bench, busiest
+        4Kp60. Whole rows put 20 of the 135 rows              engine's rows and fills at the limit, which   engine's frame time in the README
+        on the busiest engine, 20,620,800 cycles              leaves 10,626 cycles for each fill            (runs/118-throughput.rst)
+        at the limit plus 20 row start fills,                 (specification, section 4.4).
+        against 20,000,000 cycles in a frame.
+S2      A registered ``res_ready`` breaks           high      ``res_ready`` stays live and reaches the      every bench run with backpressure on the locked
+        valid/ready. The head advances on a stale             head register's load enable through one       testbench, ``res_ready`` setup slack under the
+        ready, so a beat is taken twice or lost               gate, with the next beat chosen ahead of      standalone constraints (``make port-slacks``,
+        and mode decision drops the macroblock.               time (specification, section 4.6).            runs/117-port-registers.rst)
+S3      Every interface misses at 800 ps, by 48 to  high      Every input enters a register at its pins     worst setup and hold of each interface under the
+        63 ps on the slacks of release 1.2, and no            and every output, readies included, comes     standalone constraints on the trial placement and
+        RTL station shortens a path from a pin to             from one. Port registers are clocked within   the final layout (``make port-slacks-placed``,
+        its first register.                                   40 ps with hold at FF met (specification,     ``make port-slacks``,
+                                                              section 4.6).                                 runs/117-port-registers.rst), sign-off's port skew
+                                                                                                            item
+S4      The faster grade raises the ``VDD`` drop    medium    The grid and straps stay those of release     sign-off's drop at SS, ``make check-outline``
+        above the 2.19% of release 1.2, and a                 1.2, and the drop is held within 3% through   (pins and M9 straps against release 1.2)
+        denser feed would move the M9 straps,                 power (specification, section 6.4).
+        which are the supply pins.
+S5      Spare flops with a tied clock are           medium    Each spare flop's clock is on ``clk`` with    sign-off's logic and timing checks on the spare
+        unconstrained endpoints, which fail                   its data tied, off the scan chains            cells at the trial layout (runs/116-trial.rst),
+        sign-off's constrained check from the                 (specification, section 6.5).                 whole sign-off of release 2.0
+        first placement on.                                                                                 (runs/120-signoff.rst)
+======  ==========================================  ========  ============================================  ==================================================
