@@ -8,14 +8,29 @@ Bandoneon-IME interface
 This document gives what is seen at the ports and registers of the
 ``ime`` block, completely enough to verify the block from. The function
 behind it (search order, costs, estimation and result beats) is in the
-block specification, section 2.
+block specification, section 2. It describes release 2.0, the 1.25 GHz
+grade. The 1.125 GHz part, release 1.2, has the same ports, budgets,
+registers and protocol at its own clocks.
 
 2 Ports
 =======
 
+The clocks of the 1.25 GHz grade are listed below. The 1.125 GHz part
+runs ``clk`` at 888.9 ps and ``axi_clk`` at 1,777.8 ps.
+
+=========  ==============  =========  ===========
+Clock      Frequency       Period     Modes
+=========  ==============  =========  ===========
+clk        1.25 GHz        800 ps     func
+clk        100 MHz         10 ns      shift
+axi_clk    625 MHz         1,600 ps   func
+=========  ==============  =========  ===========
+
 Every port has a prefix by interface. Budgets count from the mean clock
 arrival at the registers, and each port is driven by a BUFx2_ASAP7_75t_L
-and loaded with 4 fF. The ports are listed below.
+and loaded with 4 fF. The budgets are the neighbours' clock-to-output
+delay and wire, so they are the same in picoseconds for both grades. The
+ports are listed below.
 
 ==================  =====  ======  =========  ============  ==================================
 Port                Dir.   Width   Clock      Budget (ps)   Function
@@ -54,6 +69,15 @@ All streaming ports use valid/ready. A transfer happens at a rising edge
 of ``clk`` where both are high. A source keeps its valid high and its data
 stable until the transfer. Ready outputs never depend combinationally on
 the valid inputs.
+
+Every streaming input enters a register at its pins, and every streaming
+output, the ready outputs included, comes from a register at its pins
+(block specification, section 4.6). A source therefore sees a ready one
+cycle after the state of the block changes, and a ready may fall
+although the block could still take a beat. The protocol is plain
+valid/ready and is unchanged. ``res_ready`` and ``nbr_out_ready`` act in
+the cycle in which they are high. Each ready and valid output still
+falls as soon as a reset input is asserted.
 
 The AXI4-Lite slave has no ``awprot`` or ``arprot``. It is clocked by
 ``axi_clk``, so its inputs are sampled, and its outputs change, only at
@@ -110,11 +134,10 @@ result queue holds eight beats, and the engine does not start a
 macroblock until the queue can take its four beats. ``res_valid`` falls
 only after a transfer or at a core reset.
 
-Release 1.2 adds two flags to the first beat of each reference (beats 0
-and 2), which tell mode decision that a best vector lies on the edge of
-the search range. Every other bit, the beat order, the latency and the
-throughput are those of release 1.1, which sends zeros in both bits. The
-flags are given below.
+The first beat of each reference (beats 0 and 2) carries two flags,
+which tell mode decision that a best vector lies on the edge of the
+search range. Release 1.1 sends zeros in bits 20 and 19. The flags are
+given below.
 
 =====  ================================  ===============================================
 Bit    Flag                              Set when
