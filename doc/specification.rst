@@ -14,9 +14,14 @@ candidate of each kind for each reference, together with the weighted
 prediction parameters (gain and offset) that it used.
 
 The block is one flat ASAP7 level named ``ime`` with the top module ``ime``.
-It runs at 1.125 GHz (888.9 ps) at the SS corner, 0.63 V and 100 C. The
-encoder carries eight engines side by side, and each passes its
-neighbour's result bus from west to east.
+It comes in two grades with the same function, outline, signal pins and
+supply straps, both timed at the SS corner, 0.63 V and 100 C. The
+mainline builds the 1.25 GHz grade (800 ps), which is release 2.0. The
+1.125 GHz part (888.9 ps) is release 1.2, which is built from its own
+commit (99c6823). The encoder hands each engine whole macroblock rows and
+carries its engines side by side, each passing its neighbour's result
+bus from west to east. Seven engines carry 4Kp60 at 1.25 GHz, and eight
+at 1.125 GHz (section 4.4).
 
 The sizing parameter is ``COLUMNS``, the number of candidate columns of
 the cost array. It is 16 or 8, the two values that divide the 64
@@ -232,8 +237,8 @@ Bits     Beats 0 and 2
 51:32    best plain cost
 31:26    best plain ``dx``
 25:21    best plain ``dy``
-20       plain edge flag (release 1.2)
-19       compensated edge flag (release 1.2)
+20       plain edge flag
+19       compensated edge flag
 =======  ====================================
 
 The edge flags tell mode decision that a best vector lies on the edge of
@@ -286,7 +291,8 @@ The ports are listed with their timing in the interface document,
 section 2. Every port belongs to one interface and carries its prefix.
 All interfaces use valid/ready handshakes (a transfer happens at a rising
 edge of ``clk`` where both are high), apart from the AXI4-Lite slave on
-``axi_clk``.
+``axi_clk``. Every streaming input enters a register at its pins, and
+every streaming output comes from one (section 4.6).
 
 4 Architecture
 ==============
@@ -318,9 +324,14 @@ Module                 Macros                  Function
                                                registers of both kinds.
 ``search_control``     none                    Row command, fill, pass sequence, addresses, bank
                                                swap and stalls.
-``result_queue``       none                    Packs two beats per reference and drives the east
-                                               port. Holds eight beats.
-``crossing_slice``     none                    One 64-bit register slice, instantiated three times.
+``result_queue``       none                    Packs two beats per reference with the range edge
+                                               flags and drives the east port from its head
+                                               register. Holds eight beats.
+``stream_port``        none                    Pin registers of the reference and the current
+                                               stream, instantiated twice.
+``crossing_entry``     none                    West slice of the crossing bus, whose first
+                                               register is the pin register.
+``crossing_slice``     none                    One 64-bit register slice, for the centre and east.
 ``axi_regs``           none                    AXI4-Lite slave, registers, statistics read-back.
 ``sram_128x64``,       one each                Wrappers of the macros, the clock gate and the reset
 ``sram_64x256``,                               synchronizer. Every macro, clock gate and
@@ -352,9 +363,11 @@ estimator has refined reference 1 on that macroblock.
 4.3 Pipeline and latency
 ------------------------
 
-The bound is 13 cycles from the read address of a pass's last reference
-row to the best-candidate update. Cycle 0 is the edge that writes the
-read address register. The stations are listed below.
+The search latency is bound to 13 cycles. It is measured at the ports
+(section 4.5), where it counts one edge of the current block's pin
+register and the pipeline from the read address of a pass's last
+reference row to the best-candidate update. Cycle 0 is the edge that
+writes the read address register. The stations are listed below.
 
 =======  ====================  ======================================================
 Cycle    Place                 Work
@@ -369,16 +382,17 @@ Cycle    Place                 Work
 6, 7     cost selection        motion-vector cost and gain product
 8, 9     cost selection        16-to-1 minimum trees of both kinds
 10       cost selection        compare with the best so far, best registers written
-11-13    spare                 a station on the window read bus if placement needs it
+11, 12   spare                 a station on the window read bus if placement needs it
 =======  ====================  ======================================================
 
 The macro's own input register is a stage, so its read data is not
 registered before the stripe select. The stripe select and the
-distribution register share cycle 2, which leaves three spare stations
-for the window read bus. The current row follows its own address, one
-station ahead, and meets the reference row at cycle 3 after one station
-at the top of the array. An assertion in ``ime``
-checks the bound inside the RTL.
+distribution register share cycle 2. With the pin register's edge the
+search latency is 11 cycles, which leaves two spare stations for the
+window read bus. The current row follows its own address, one station
+ahead, and meets the reference row at cycle 3 after one station at the
+top of the array. An assertion in ``ime`` checks inside the RTL that the
+update follows the read address by at most 13 edges.
 
 4.4 Throughput
 --------------
@@ -407,23 +421,124 @@ cannot be done early, since its refined gain exists only after the last
 pass. The result queue stalls the engine only when it cannot take a
 macroblock's four beats at a boundary.
 
+A 4Kp60 frame is 135 rows of 240 macroblocks. The statistics are indexed
+within a row and the predictor starts at (0, 0) on each row, so an engine
+takes whole rows. The busiest engine's frame is its rows at the limit of
+4,296 cycles a macroblock, plus one row start fill for each row. The
+table below gives what a frame leaves for each fill.
+
+=========  =======  ============  ===================  ============  ==============
+Grade      Engines  Busiest rows  Cycles at the limit  Frame cycles  Left per fill
+=========  =======  ============  ===================  ============  ==============
+1.125 GHz  8        17            17,527,680           18,750,000    71,901
+1.25 GHz   7        20            20,620,800           20,833,333    10,626
+=========  =======  ============  ===================  ============  ==============
+
+The testbench measures the row start fill at
+@@FIGURE: row start fill in cycles, measured in the bench@@ cycles, and the
+README gives the busiest engine's frame time from the measured figures
+and from the limits.
+
 4.5 Port timing constants
 -------------------------
 
 The testbench measures the search latency at the ports. When the engine
 waits only for the last beat of a current block, the intervals below are
-fixed, and the search latency is the measured interval from that beat to
-the first result beat of reference 0, less these constants and the 2,047
-read cycles between the first and the last read address of reference 0.
+fixed. The search latency is the measured interval from the handshake
+edge of that beat to the edge raising ``res_valid`` for the first result
+beat of reference 0, less ``A``, ``B`` and the 2,047 read cycles between
+the first and the last read address of reference 0.
 
 ===========================================================  ==========
 Interval                                                     Cycles
 ===========================================================  ==========
-Last current beat (handshake edge) to first search read      ``A`` = 72
-address (edge writing it)
+Last current beat, from the edge that writes it from the     ``A`` = 72
+pin register into the current buffer path, to the first
+search read address (edge writing it)
 Best update of reference 0 (edge) to result beat 0 valid     ``B`` = 2
 (edge raising ``res_valid``), with an empty queue
 ===========================================================  ==========
+
+The handshake edge writes the beat into the pin register, and the next
+edge writes it into the current buffer path, which the handshake edge
+did before the pin register was added. ``A`` counts from that second
+edge as before, so the pin register's edge now counts in the measured
+search latency. The testbench computes it as the measured interval less 72,
+2,047 and 2, which gives 11 cycles (1 for the pin register and 10 from
+the read address to the best update).
+
+4.6 Port registers
+------------------
+
+Every input of the streaming interfaces enters a register placed at its
+pins, and every output, the ready outputs included, comes from a
+register placed at its pins. A ready or valid output is its register
+ANDed with port copies of the reset synchronizers, so it still falls as
+soon as a reset is asserted. The copies stand on the west, north and
+east sides and drive only these gates, because the main synchronizers
+drive the wide reset trees. Like the main pair they are off the scan
+chains. The registers to place at the pins are listed below.
+
+=================================  ===========================  =========================================
+Interface                          Instance                     Registers
+=================================  ===========================  =========================================
+``ref_*``                          ``u_ref_port``               ``pin_data[127:0]``, ``pin_valid``,
+                                                                ``pin_ready``
+``cur_*``                          ``u_cur_port``               ``pin_data[127:0]``, ``pin_valid``,
+                                                                ``pin_ready``
+``nbr_in_*``                       ``u_crossing_west``          ``entry_data[63:0]``, ``entry_valid``,
+                                                                ``ready``
+``res_*``                          ``u_result_queue``           ``head_beat[58:0]`` (``res_data[63:5]``,
+                                                                bits 4:0 tied to 0), ``head_valid``
+``res_ready`` loads                ``u_result_queue``           ``next_pick``, ``next_valid[1:0]``,
+                                                                ``popped``
+``nbr_out_*``                      ``u_crossing_east``          ``main_data[63:0]``, ``main_valid``
+``nbr_out_ready`` loads            ``u_crossing_east``          ``skid_valid``, ``ready``
+``ref_ready``, ``nbr_in_ready``    ``u_west_reset_sync``,       ``first_stage``, ``second_stage``
+                                   ``u_west_axi_reset_sync``
+``cur_ready``                      ``u_north_reset_sync``,      ``first_stage``, ``second_stage``
+                                   ``u_north_axi_reset_sync``
+``res_valid``, ``nbr_out_valid``   ``u_east_reset_sync``        ``first_stage``, ``second_stage``
+=================================  ===========================  =========================================
+
+The stream ports take the data in every cycle, and search control sets
+``ref_ready`` and ``cur_ready`` one edge ahead, counting the beat in the
+pin register and the beat that the port may take at that edge. The
+west crossing slice keeps a beat that cannot move on in a hold register
+behind its entry register, and its ready is high exactly when the hold
+register is empty.
+
+``res_ready`` cannot be registered, because a result beat leaves in the
+cycle in which it is high. It stays a live input and reaches the head
+register's load enable through one gate (the head is free when it is
+empty or ``res_ready`` is high). The head's next beat is chosen ahead of
+time from two next registers, which the five-entry store refills one
+edge after the head empties one, so the queue still holds eight beats.
+``nbr_out_ready`` likewise reaches the east slice's output register
+through one gate, and that register's next beat is chosen by the skid
+register's flag. ``res_ready`` reaches 64 register endpoints and
+``nbr_out_ready`` 67. The AXI ports keep their form, since their inputs
+had 284 ps of placed slack at 800 ps and their outputs are registers
+ANDed with the AXI reset.
+
+The cycles that the port registers add are listed below.
+
+=============  ======================================  =======  ===========================================
+Interface      Path                                    Added    Effect
+=============  ======================================  =======  ===========================================
+``cur_*``      pin register ahead of the bank          1        search latency 10 to 11 (limit 13)
+``cur_*``      ready from a register                   1        block load starts one edge later after a
+                                                                swap, hidden by the search (``mb_cycles``
+                                                                stays 4,182)
+``ref_*``      pin register and ready register         1        stripes load at least one macroblock
+                                                                ahead, so none
+``res_*``      head loaded from a next register        0        none
+``res_*``      pop into the reserve count              1        reserve count one edge late, felt only
+                                                                while the sink holds the queue full
+``nbr_in_*``   pin register replaces the first slice   0        crossing latency stays 3
+``nbr_out_*``  output register's next beat from        0        crossing latency stays 3
+               registers
+=============  ======================================  =======  ===========================================
 
 5 Clocks, resets and modes
 ==========================
@@ -437,23 +552,23 @@ which the clock controller drives high in every second cycle. It is
 therefore a divide-by-2 clock, synchronous to ``clk`` (SDC edges 1, 2,
 5), and ``axi_phase`` is its phase at the boundary. ``test_mode`` holds
 the gate open. Paths between the two clocks are timed as synchronous
-paths, so no crossing needs a synchronizer.
+paths, so no crossing needs a synchronizer. The clocks of the grade are
+listed below.
 
-=========  ==============  =============  ===========
-Clock      Frequency       Source         Modes
-=========  ==============  =============  ===========
-clk        1.125 GHz       port ``clk``   func
-clk        100 MHz         port ``clk``   shift
-axi_clk    562.5 MHz       clock gate     func
-=========  ==============  =============  ===========
+=========  ==============  =========  =============  ===========
+Clock      Frequency       Period     Source         Modes
+=========  ==============  =========  =============  ===========
+clk        1.25 GHz        800 ps     port ``clk``   func
+clk        100 MHz         10 ns      port ``clk``   shift
+axi_clk    625 MHz         1,600 ps   clock gate     func
+=========  ==============  =========  =============  ===========
 
 The tree is grown by the tree builder from the ``clk`` pin at the south
 centre. Before it is built, the registers on port paths are moved to a
 net under a root buffer of their own, so that they form one branch that
 is balanced within itself. A port register is a flop in the fan-out of
 an input or the fan-in of an output that has a delay in the functional
-mode, ``scan_in`` and ``scan_out`` included, which gives 897 registers
-on ``clk``. The registers behind the array, estimator and AXI clock
+mode, ``scan_in`` and ``scan_out`` included. The registers behind the array, estimator and AXI clock
 gates stay behind their gate. Each SRAM clock pin is driven by a copy
 of the buffer one level above the leaf nearest to it, so that the SRAM
 is clocked ahead of the flops that write it and its inputs need fewer
@@ -470,13 +585,14 @@ this tree (runs/012-clock-trunk.rst).
 Every flop and SRAM clock pin must be reached within 350 ps (420 ps for
 ``axi_clk``), with at most 80 ps of skew per clock, at every corner. The
 flow's clock check holds the skew to 70 ps at SS, TT and FF, which
-keeps 10 ps of the limit in hand for rebuilds. The registers on port paths must lie within 44.4 ps (5% of the period) of
-their own mean arrival at every corner. The arrival at a pin is taken
-midway between its early and late arrival. The finished layout gives
-the figures below (``make check-clock``, extracted wires, every flop and
-SRAM clock pin, runs/103-handoff-11.rst, layout of commit 5f5ecdf). The
-per-pin report is handed off with the views (``clock/`` in the hand-off
-folder).
+keeps 10 ps of the limit in hand for rebuilds. The registers on port
+paths must lie within 40 ps (5% of the period) of their own mean arrival
+at every corner. The arrival at a pin is taken midway between its early
+and late arrival. The per-pin report of ``make check-clock`` (extracted
+wires, every flop and SRAM clock pin) is handed off with the views
+(``clock/`` in the hand-off folder). The finished layout of release 1.1
+gave the figures below (runs/103-handoff-11.rst, layout of commit
+5f5ecdf).
 
 =========  ======  =================  ========  ==============
 Clock      Corner  Insertion          Skew      Port registers
@@ -565,9 +681,9 @@ layout.
 Each is asserted asynchronously and released through a ``reset_sync`` on
 its own clock, two edges after the input rises. Every other register
 resets synchronously, because no ASAP7 scan flop has an asynchronous
-reset. Ready and valid outputs are gated by the synchronized reset, so
-they fall as soon as the reset input falls and no port accepts a
-transfer while the logic behind it is in reset.
+reset. Every ready and valid output is gated by port copies of the reset
+synchronizers (section 4.6), so it falls as soon as a reset input falls and no port accepts a transfer while the logic behind
+it is in reset.
 
 A core reset alone:
 
@@ -624,18 +740,47 @@ register tree.
 6 Floorplan
 ===========
 
-The outline is a rectangle of about 1.6 to 1, long side west to east, at
-48% starting utilization (cells and macros over the core). The macros
-take 8,851 um2 (12 x 361.2, 2 x 1,556.1, 2 x 702.2). The core area is the
-synthesized area divided by 0.48, and is fixed at RTL freeze.
+6.1 Outline and pins
+--------------------
 
-The synthesized netlist of the frozen RTL (commit 25cd675, built at
-commit e2ab474) holds 11,092 um2 of standard
-cells, so cells and macros take 19,943 um2 and the core needs 41,547 um2.
-At 1.6 to 1 this is 257.8 x 161.1 um, which the floorplan rounds to whole
-rows and sites as 257.4 x 161.5 um (41,554 um2). The core sits 2.16 um
-inside the die, which is 261.7 x 165.8 um (runs/006-placed-timing.rst).
-The outline is frozen with the RTL at commit 25cd675.
+The outline is that of release 1.2 and is fixed, so that the top places
+either grade in the same slot with the same pins and supply straps. It
+was sized at the RTL freeze (commit 25cd675) as a
+rectangle of about 1.6 to 1, long side west to east, at 48% starting
+utilization (cells and macros over the core). The macros take 8,851 um2
+(12 x 361.2, 2 x 1,556.1, 2 x 702.2), and the synthesized netlist of
+that RTL held 11,092 um2 of standard cells, so the core needed
+41,547 um2. At 1.6 to 1 this is 257.8 x 161.1 um, which the floorplan
+rounded to whole rows and sites (runs/006-placed-timing.rst). The
+outline is given below.
+
+==========  =====================  ===========
+Item        Size                   Area
+==========  =====================  ===========
+Die         261.684 x 165.780 um   43,382 um2
+Core        257.364 x 161.460 um   41,554 um2
+Margin      2.16 um on each side
+==========  =====================  ===========
+
+The starting utilization is reported by the floorplan stage, not set.
+The 79,656-cell synthesized netlist of the first trial gives 48.5%,
+and the final netlist gives
+@@FIGURE: starting utilization of the final netlist@@.
+
+Every signal pin and every M9 strap is taken from the table
+``flow/outline_1.2.txt``, which ``scripts/outline_table.py`` wrote from
+the DEF of release 1.2 (sha256 0f470f91d50a). It holds the die, 604 pins
+with their layer and shape, and 95 straps. ``make check-outline``
+compares the die, pins and straps of a layout with the table. ``make
+signoff`` runs it on the finished layout and ``make ci`` on the placed
+one. A copy of the placed DEF with ``ref_data[0]`` moved by 0.27 um
+fails it with ``missing pin ref_data[0] ...`` and ``extra pin
+ref_data[0] ...``.
+
+6.2 Regions
+-----------
+
+The regions of the core are listed below.
 
 ==============  =============================  ====================================================
 Region          Place                          Contents
@@ -654,10 +799,17 @@ Crossing        west column, centre, east      one slice each
 
 Macro pins sit on one long edge on M4, so every macro faces a channel.
 Signals route on M2 to M7 (M1 holds only cell pins and rails) and over
-the macros on M5 to M7.
+the macros on M5 to M7. The clock enters at the south centre, and its
+tree and limits are given in section 5.1. SLVT cells are at most 32% of
+the cells. The buses wider than 64 bits have their stations, layers and
+repeater places in the bus plan document.
 
-The supply layers of the grid are listed below. The supply pins are the
-M9 straps.
+6.3 Supply grid
+---------------
+
+The grid is that of release 1.2, because its M9 straps are the supply
+pins of the block, which the top lines up with. The supply layers of the
+grid are listed below.
 
 =====  ========  ======================================================
 Layer  Width     Shapes
@@ -679,6 +831,9 @@ them than the 1 um that the kit's deck asks beside an M8 edge of 1 um or
 more (M8.S.8). M8 therefore lies only under the M9 straps, where it
 merges the stack pads of its own net and stands 1.5 um from the other
 net. The pads alone are 40 nm wide and would break the M8 width rules.
+
+6.4 Static drop and power
+-------------------------
 
 The static drop limit is 3% of the supply per rail at the slow corner
 (0.63 V, 100 C), that is 18.9 mV, from the M9 pins of the block to the
@@ -767,155 +922,152 @@ them. With the recovery and the smaller count of
 hold buffers, release 1.1 draws 120.2 mW at SS, 41.2 mW of it in the
 standard cells, 9.3% less than release 1.0 (runs/101-signoff.rst).
 
-The clock enters at the south centre, and its tree and limits are given
-in section 5.1. SLVT cells are at most 32% of the cells.
+The drop analysis counts each SRAM at the power below, which is the
+figure of the requirements at 1.125 GHz scaled by the access rate of the
+grade (10/9).
 
-The buses wider than 64 bits have their stations, layers and repeater
-places in the bus plan document.
+===================  ======  ===========
+Macro                Count   Power
+===================  ======  ===========
+fakeram7_128x64      12      1.6667 mW
+fakeram7_64x256      2       3.3333 mW
+fakeram_256x64       2       2.2222 mW
+===================  ======  ===========
+
+The faster grade draws more through the same feed. Where the drop needs it, power is held back
+(fewer SLVT cells, the power recovery) rather than the grid made denser.
+Release 2.0 gives @@FIGURE: VDD and VSS drop at SS of release 2.0@@, and
+the integration notes restate the share that this leaves the top.
+
+6.5 Spare cells
+---------------
+
+A later metal-only ECO needs spare gates in the layout. Such a change
+leaves every cell in place and connects the pins of spare cells to the
+nets of the change on the metal and via layers alone. The spares stand
+in islands on a square grid over the core, whose pitch follows from the
+longest wire that a metal-only change may add at 800 ps. The derivation
+is given below.
+
+========================================================  ===============
+Step                                                      Value
+========================================================  ===============
+Delay that a metal-only change may add (10% of 800 ps)    80 ps
+Spare gate with a light load                              20 to 25 ps
+Left for wire                                             about 55 ps
+Wire on M4 and M5                                         about 1.1 ps/um
+Longest wire that may be added                            50 um
+Wire to the island and back at pitch ``P``                at most 2P
+Largest pitch                                             25 um
+Pitch used                                                24.3 um
+========================================================  ===============
+
+An x1 NAND2 (LVT) at SS adds 5.1 ps per fF of load. Its Liberty table at
+20 ps input slew gives 71.8 ps at 11.52 fF and 130.3 ps at 23.04 fF. M4
+and M5 wire holds 0.17 to 0.19 fF/um with 19 to 20 ohm/um, whose
+distributed delay adds about 4.5 ps at 50 um, so a wire costs about
+1.1 ps/um. A change runs one wire to the island and one back, each at
+most the Manhattan distance to the nearest grid point. On a square grid
+of pitch ``P`` that distance is at most ``P``, so ``2P`` must stay within
+50 um. The pitch of 24.3 um is 90 rows of 0.27 um and 450 sites of
+0.054 um.
+
+A grid point is skipped where its island would meet a macro with 2 um
+around it, the window logic column or the current channel (bus station
+regions whose stations fill them), the multiplier strip under the
+current bank, or the statistics channel. The array and cost selection
+regions cover the whole array and keep their islands, because their
+stations spread through the region among other cells.
+
+Each island fills part of one row, centred on its grid point, and steps
+east past a tap in its way. It holds the cells below, all LVT.
+
+==========  =====
+Cell        Count
+==========  =====
+INVx1       3
+INVx2       1
+BUFx2       2
+NAND2x1     3
+NOR2x1      3
+AOI21x1     2
+OAI21x1     2
+AO22x1      2
+DFFHQNx1    1
+TIELOx1     1
+All         20
+==========  =====
+
+Every input is tied low through the island's TIELO cell, and every
+output is open. The flop's clock pin is on ``clk``, which the tree
+builder puts on the nearest leaf, so the spare flops count in insertion
+delay and skew. Its data input is tied, and it is off the scan chains.
+The stage ``5_spares`` (``flow/spares.tcl``) places the islands and fixes
+them (FIRM) before global placement. The gates are ``dont_touch`` and the
+flop is left out of the power recovery, so no repair touches them. The
+layout holds 36 islands of 720 cells, about 0.9% of the synthesized
+cells. They are listed below by grid row and column, each with its grid
+point.
+
+==============  =========  =========  ======
+Island              x, um      y, um   Cells
+==============  =========  =========  ======
+spare_r0_c2         70.09      22.14      20
+spare_r0_c3         94.39      22.14      20
+spare_r0_c4        118.69      22.14      20
+spare_r0_c5        142.99      22.14      20
+spare_r0_c6        167.29      22.14      20
+spare_r0_c7        191.59      22.14      20
+spare_r1_c2         70.09      46.44      20
+spare_r1_c3         94.39      46.44      20
+spare_r1_c4        118.69      46.44      20
+spare_r1_c5        142.99      46.44      20
+spare_r1_c6        167.29      46.44      20
+spare_r1_c7        191.59      46.44      20
+spare_r1_c8        215.89      46.44      20
+spare_r1_c9        240.19      46.44      20
+spare_r2_c2         70.09      70.74      20
+spare_r2_c3         94.39      70.74      20
+spare_r2_c4        118.69      70.74      20
+spare_r2_c5        142.99      70.74      20
+spare_r2_c6        167.29      70.74      20
+spare_r2_c7        191.59      70.74      20
+spare_r2_c8        215.89      70.74      20
+spare_r2_c9        240.19      70.74      20
+spare_r3_c2         70.09      95.04      20
+spare_r3_c3         94.39      95.04      20
+spare_r3_c4        118.69      95.04      20
+spare_r3_c5        142.99      95.04      20
+spare_r3_c6        167.29      95.04      20
+spare_r3_c7        191.59      95.04      20
+spare_r3_c8        215.89      95.04      20
+spare_r3_c9        240.19      95.04      20
+spare_r4_c2         70.09     119.34      20
+spare_r4_c8        215.89     119.34      20
+spare_r4_c9        240.19     119.34      20
+spare_r5_c2         70.09     143.64      20
+spare_r5_c8        215.89     143.64      20
+spare_r5_c9        240.19     143.64      20
+==============  =========  =========  ======
 
 7 Verification figures
 ======================
 
 The testbench prints the figures below, which the sign-off limits bound.
+The RTL of release 2.0 gives the figures in the last column.
 
-=============================  =======================================================  =======
-Figure                         Measured as                                              Limit
-=============================  =======================================================  =======
-``mb_cycles``                  cycles between the first result beats of consecutive     4,296
+=============================  =======================================================  =======  ===========
+Figure                         Measured as                                              Limit    Release 2.0
+=============================  =======================================================  =======  ===========
+``mb_cycles``                  cycles between the first result beats of consecutive     4,296    4,182
                                macroblocks in a sustained row, sources and sink
                                always ready
-``search_latency_cycles``      section 4.5                                              13
-``crossing_latency_cycles``    edges from an ``nbr_in`` handshake to ``nbr_out_valid``    3
+``search_latency_cycles``      section 4.5                                              13       11
+``crossing_latency_cycles``    edges from an ``nbr_in`` handshake to ``nbr_out_valid``    3        3
                                of that beat, sink ready
-=============================  =======================================================  =======
+=============================  =======================================================  =======  ===========
 
-8 Size
-======
-
-The requirements estimate about 50,000 cells, and the sign-off limits
-set a ceiling of 100,000, twice that estimate, because synthesis settings
-alone move the count by half. The planned size is the size as built,
-which the table below gives at 16 columns. The finished layout adds the
-clock tree, the hold cells and the buffers of placement and routing to
-the synthesized netlist. Its count is that of the standard cells in its
-netlist, the 16 SRAMs excluded (``make check-vt``).
-
-==========================================  ===========  ===========================
-Netlist                                     Cells        Run
-==========================================  ===========  ===========================
-First synthesis, full adder cell allowed    56,685       runs/000-first-synthesis.rst
-Frozen RTL, full adder cell barred          75,295       runs/006-placed-timing.rst
-Finished layout, release 1.1                82,337       runs/103-handoff-11.rst
-Patched RTL of release 1.2                  75,510       runs/111-eco1-layout.rst
-Finished layout, release 1.2 (ECO)          82,353       runs/111-eco1-layout.rst
-==========================================  ===========  ===========================
-
-Synthesis bars the kit's full adder cell (FAx1). Its inverted sum output
-drove long adder chains with a slew of over 400 ps once placed, and the
-first placed path through such a chain missed the clock by 1.7 ns
-(runs/006-placed-timing.rst). The gates that replace it cost 18,600
-cells, about a third more, at the same macros and column count. The
-column count stays at 16, the value that the first synthesis fixed.
-
-9 Range edge ECO
-================
-
-Release 1.2 adds the range edge flags of section 2.7 to the layout of
-release 1.1 (commit 1441981) as an ECO. The RTL, testbench, cases,
-design file and layout scripts of release 1.1 stay as they are, so
-``make final`` still builds the release 1.1 database, which is where the
-ECO starts.
-
-9.1 Patches
------------
-
-The change is made by two patches in ``eco/``, which ``make eco1-sources``
-applies in order to a copy of the frozen sources in ``build/eco1/``. A
-patch that needs fuzz or leaves a reject stops the build.
-
-==================================  ==================================================
-Patch                               Changes
-==================================  ==================================================
-``eco1_range_edge_rtl.patch``       the edge compares and bits 20 and 19 of the plain
-                                    beat in ``result_queue.v``
-``eco1_range_edge_bench.patch``     the reference model, the testbench and the ECO's
-                                    design file
-==================================  ==================================================
-
-The bench patch is written from this specification by an author other
-than the RTL patch's, so that one misreading of an edge cannot pass in
-both. The patched model then writes every case again into the copy,
-because the locked expected beats carry zero flags.
-
-9.2 Where the flags are formed
-------------------------------
-
-The result queue keeps bits 63:5 of each beat in seven store entries
-and the head register. Bits 20 and 19 are bits 15 and 14 of a stored
-beat, which plain beats fill with zeros in release 1.1 and compensated
-beats use for their cost. Both beats of a reference are packed in the
-same cycle from the best registers of cost selection, so both flags are
-known when the plain beat is written. Only the data inputs of the two
-store columns and of the head register change, which are 16 flops. No
-flop is added, so the scan chains, the clock tree and every register
-stay as built. The compares lie on the path from the best registers to
-the queue, which has a whole cycle.
-
-The head register's load select depends on ``res_ready``. The new data
-inputs join the existing select nets, so that no new gate reads
-``res_ready``.
-
-9.3 Steps
----------
-
-The ECO is a chain of make stages on the release 1.1 database
-(``make eco1``), each with its own script and database.
-
-===========  ===========================  ===============================================
-Stage        Script                       Work
-===========  ===========================  ===============================================
-cone         ``scripts/eco_cone.py``      registers whose next state differs between the
-                                          release 1.1 netlist and the synthesized patched
-                                          copy, and the gates of their fan-in that no
-                                          start net stands for
-1_edit       ``flow/eco1_edit.tcl``       fillers taken out, copied gates joined to the
-                                          start nets by their drivers, gates that drive
-                                          nothing swept, new gates legalized with every
-                                          start cell locked
-2_route      ``flow/eco1_route.tcl``      wires of the touched nets removed, incremental
-                                          global routing, which stops on overflow, and
-                                          detailed routing
-3_repair     ``flow/eco1_repair.tcl``     timing on extracted wires, repaired with new
-                                          buffers only, and their nets routed
-4_finish     ``flow/eco1_finish.tcl``     fill, DEF, netlist, SPEF and drop, then the GDS
-===========  ===========================  ===============================================
-
-Gate and net names differ between the two netlists, so nets are matched
-by function. Every register output, macro output and input port gets
-the same 16,384 random patterns in both netlists. A net of the patched
-cone whose patterns equal those of a start net is taken from the start
-netlist, where it is named by its driver. Random patterns can miss a
-difference that few states show, so the finished netlist is proved
-equal to the patched RTL and to the patched netlist (section 9.4).
-
-Repair is judged on extracted wires. On global routing estimates the
-whole block read 57 ps worse at SS, and a repair at that point buffered
-nets that the ECO never touched (runs/111-eco1-layout.rst).
-
-9.4 Targets
------------
-
-Synthesis of the patched copy with the same script gives 75,510 cells
-against 75,295 for release 1.1, a difference of 215. Most of it is not
-the compares but the different choices of a fresh synthesis, which the
-ECO does not take. The net change of the layout (cells added less cells
-removed) is bounded at twice the difference, 430 cells, and no start
-cell may move. The sign-off configuration ``signoff/ime_eco1.toml``
-holds these goals and a frozen table against the release 1.1 database
-(ports, placement, clock tree, pins, pin order, outline, and M8, M9 and
-their vias). Every limit of ``ime`` holds for the ECO layout as well.
-
-9.5 Range edge case
+7.1 Range edge case
 -------------------
 
 After the ``vectors`` case, the run ``test=vectors`` asserts a core reset
@@ -955,10 +1107,94 @@ kind and reference, when two pasted blocks of a row overlap, or when a
 winner of the model differs from its place at 16 or 8 columns. The
 testbench compares bits 20 and 19 of every plain beat on their own and
 prints the number of flagged beats at the end of each run.
-``make eco1-columns8`` runs the ``vectors`` run, range edge case
-included, on the patched copy with the block built at 8 columns, so
-that the flags are also compared at the ports for that column count.
-The other runs are not run at 8 columns, since their search latency
-and run length limits are those of 16 columns.
-The patched copy's ``model/compare_cases.py`` shows that the regenerated cases of the other
-runs differ from those of release 1.1 only in these two bits.
+``make columns8`` runs the ``vectors`` run, range edge case included,
+with the block built at 8 columns, so that the flags are also compared
+at the ports for that column count. The other runs are not run at 8
+columns, since their search latency and run length limits are those of
+16 columns.
+
+8 Size
+======
+
+The requirements estimate about 50,000 cells, and the sign-off limits
+set a ceiling of 100,000, twice that estimate, because synthesis settings
+alone move the count by half. The planned size is the size as built,
+which the table below gives at 16 columns. The finished layout adds the
+clock tree, the hold cells and the buffers of placement and routing to
+the synthesized netlist. Its count is that of the standard cells in its
+netlist, the 16 SRAMs excluded (``make check-vt``).
+
+==========================================  ===========  ===========================
+Netlist                                     Cells        Run
+==========================================  ===========  ===========================
+First synthesis, full adder cell allowed    56,685       runs/000-first-synthesis.rst
+Frozen RTL, full adder cell barred          75,295       runs/006-placed-timing.rst
+Finished layout, release 1.1                82,337       runs/103-handoff-11.rst
+RTL of release 1.2                          75,510       runs/111-eco1-layout.rst
+Finished layout, release 1.2                82,353       runs/111-eco1-layout.rst
+RTL of release 2.0, first trial             79,656       runs/116-trial.rst
+==========================================  ===========  ===========================
+
+Synthesis bars the kit's full adder cell (FAx1). Its inverted sum output
+drove long adder chains with a slew of over 400 ps once placed, and the
+first placed path through such a chain missed the clock by 1.7 ns
+(runs/006-placed-timing.rst). The gates that replace it cost 18,600
+cells, about a third more, at the same macros and column count. The
+column count stays at 16, the value that the first synthesis fixed.
+
+9 ECO flow
+==========
+
+A functional change to a finished layout is made as an ECO, which keeps
+the floorplan, placement, clock tree and supply grid as drawn. A change
+is an RTL patch and a bench patch (model, testbench, cases and design
+file). The bench patch is written from this specification by an author
+other than the RTL patch's, so that one misreading cannot pass in both.
+The ECO is built with
+
+::
+
+    make eco ECO_NAME=... ECO_PATCHES=... ECO_START_DB=...
+
+which starts by default from the finished database of the mainline
+(``make final``). The steps are listed below.
+
+===========  ==================================================================
+Step         Work
+===========  ==================================================================
+Sources      the patches applied in order to a copy of the sources, stopping
+             on fuzz or a reject, and the cases written again by the patched
+             model
+Synthesis    the patched copy, with the same script as the mainline
+Cone         the fan-in of every register whose next state changed, copied
+             into the start database and joined to the start nets
+Edit         gates that drive nothing swept, new gates placed with every
+             start cell locked
+Route        the touched nets routed again incrementally, stopping on overflow
+Repair       timing on extracted wires, repaired with new buffers only
+Finish       fill, DEF, netlist, SPEF, drop and GDS
+===========  ==================================================================
+
+Register names match between the start and the patched netlist, but gate
+and net names do not, so nets are matched by function. Every register
+output, macro output and input port gets the same 16,384 random patterns
+in both netlists, and a patched net whose patterns equal those of a start
+net is taken from the start netlist. Random patterns can miss a
+difference that few states show, so the finished netlist is proved equal
+to the patched RTL.
+
+Each ECO is signed off by its own configuration, which includes the
+limits of the start release unchanged. Its ``[frozen]`` table holds the
+ports, placement, clock tree, pins, pin order, outline, M8, M9 and their
+vias to the start database. Its goals bound the net cell change (cells
+added less cells removed) at twice the difference between the patched
+and the start synthesis, and allow no start cell to move.
+
+A metal-only change instead keeps every cell and connects the pins of
+the spare cells of section 6.5 to the nets of the change on the metal
+layers.
+
+Release 1.2 was the first ECO, the range edge flags of section 2.7 on
+release 1.1 (runs/111-eco1-layout.rst). It changed the data inputs of 16
+flops in the result queue, added 51 cells and removed 35. Its patches and
+sign-off configuration stand at commit 99c6823, from which it is rebuilt.
