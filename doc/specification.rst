@@ -434,9 +434,9 @@ Grade      Engines  Busiest rows  Cycles at the limit  Frame cycles  Left per fi
 1.25 GHz   7        20            20,620,800           20,833,333    10,626
 =========  =======  ============  ===================  ============  ==============
 
-The testbench measures the row start fill at
-@@FIGURE: row start fill in cycles, measured in the bench@@ cycles, and the
-README gives the busiest engine's frame time from the measured figures
+``make row-fill`` measures the row start fill in the bench at 518
+cycles on a frame-start row and 481 cycles on the rows after it
+(runs/118-throughput.rst), and the README gives the busiest engine's frame time from the measured figures
 and from the limits.
 
 4.5 Port timing constants
@@ -764,8 +764,7 @@ Margin      2.16 um on each side
 
 The starting utilization is reported by the floorplan stage, not set.
 The 79,656-cell synthesized netlist of the first trial gives 48.5%,
-and the final netlist gives
-@@FIGURE: starting utilization of the final netlist@@.
+and the 79,062-cell netlist of release 2.0 gives 48.7% (run 120).
 
 Every signal pin and every M9 strap is taken from the table
 ``flow/outline_1.2.txt``, which ``scripts/outline_table.py`` wrote from
@@ -936,7 +935,8 @@ fakeram_256x64       2       2.2222 mW
 
 The faster grade draws more through the same feed. Where the drop needs it, power is held back
 (fewer SLVT cells, the power recovery) rather than the grid made denser.
-Release 2.0 gives @@FIGURE: VDD and VSS drop at SS of release 2.0@@, and
+Release 2.0 gives 1.08% (6.80 mV) on ``VDD`` and 0.96% (6.06 mV) on
+``VSS`` at SS (run 120), and
 the integration notes restate the share that this leaves the top.
 
 6.5 Spare cells
