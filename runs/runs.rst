@@ -49,7 +49,15 @@ sign-off ran in a layout part and a function part. The two rows of run
 a clean checkout. Record 113 repeats that sign-off from a clean checkout
 of commit 534616a, with equal figures, and is the release run of
 release 1.2; it has no row, nor has record 114, which simulates the
-range edge case at 8 columns.
+range edge case at 8 columns. From run 115 on the rows are those of
+the 1.25 GHz grade at 800 ps. Record 115 folds release 1.2 into the
+sources and has no row. The two placement rows of run 116 are the
+trial synthesized at 15% and at 25% beyond the derate, its final row
+is the flow's own timing and its timing row the sign-off's logic and
+timing checks alone. Run 117 is the placement with the port registers,
+and record 118 measures the row start fill. The rows of run 120 are
+the flow's final timing and the whole sign-off of release 2.0, whose
+area is sign-off's cell area plus the SRAMs.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
@@ -91,4 +99,11 @@ Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC 
 111  2026-12-22  05e0739  sign-off      +17.8    0.0       +7.4   0         0     21,432
 112  2026-12-22  aaf5a59  sign-off      +17.8    0.0       +7.4   0         0     21,430
 112  2026-12-22  aaf5a59  sign-off      +17.8    0.0       +7.4   0         0     21,432
+116  2026-12-22  9242a4f  placement     +24.0    0.0       n/a    n/a       n/a   n/a
+116  2026-12-22  67ee027  placement     +20.6    0.0       n/a    n/a       n/a   n/a
+116  2026-12-22  93baa10  final         +8.2     0.0       +8.2   0         0     n/a
+116  2026-12-22  93baa10  timing        +13.1    0.0       +7.9   0         0     n/a
+117  2026-12-22  c5e76a8  placement     +56.0    0.0       n/a    n/a       n/a   n/a
+120  2026-12-22  1d1deec  final         +20.0    0.0       +7.9   0         0     n/a
+120  2026-12-22  1d1deec  sign-off      +5.8     0.0       +7.4   0         0     21,695
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
