@@ -6,52 +6,94 @@ Bandoneon-IME integration notes
 =======
 
 The ``ime`` block is one flat ASAP7 hard macro of 261.684 x 165.780 um
-with its core 2.16 um inside the die. It runs on ``clk`` at 1.125 GHz
-(888.9 ps) at SS and makes its own register interface clock ``axi_clk`` from
-it. Eight engines stand side by side in the encoder, and each passes its
-west neighbour's result bus to its east neighbour on the crossing bus.
+with its core 2.16 um inside the die. Release 2.0 is the 1.25 GHz grade.
+It runs on ``clk`` at 800 ps at SS and makes its own register interface
+clock ``axi_clk`` (1,600 ps) from it. The encoder stands its engines side
+by side, and each passes its west neighbour's result bus to its east
+neighbour on the crossing bus. Seven engines carry 4Kp60 at this grade
+(specification, section 4.4).
 
-The block is built by ``make final`` and ``make eco1``, and its views by
-``make handoff``, which writes them to ``build/eco1/handoff`` and checks
-them. ``make check-handoff`` then reads them back in fresh timing
-sessions and holds the slacks to a sign-off of the same layout.
+The block is built by ``make final``, and its views by ``make handoff``,
+which writes them to ``build/handoff`` and reads them back. ``make
+check-handoff`` then times them in fresh sessions and holds the slacks to
+a sign-off of the same layout. The 1.125 GHz part is release 1.2, which
+is built from its own commit 99c6823 by ``make signoff`` there.
 
-The layout of release 1.2 is the release 1.1 layout of commit 1441981
-with the range edge ECO of the specification (section 9). The ECO adds
-51 gates and removes 35 in the result queue. No other cell moved, and
-the clock tree, pins, scan chains and supply grid are those of release
-1.1. The ECO layout, its views, its own checks and the layout checks of
-sign-off are run 111 (runs/111-eco1-layout.rst). The measured figures
-below come from that run. Where its record does not list a figure, the
-figure was read from the files of run 111 by the scripts and timing
-sessions that made it for release 1.1 (runs/103-handoff-11.rst and
-runs/104-handoff-outputs.rst). Figures of release 1.1 are marked as
-such and come from run 104 (views and port slacks) or run 106
-(sign-off, runs/106-signoff.rst).
+Release 2.0 has the function of release 1.2, with registers at the
+streaming pins (section 3.4) and spare cells for later changes (section
+12). Its layout was built anew at 800 ps. The layout, its views, its own
+checks and its whole sign-off are run 120 (runs/120-signoff.rst), and
+every figure of release 2.0 below comes from that run. Figures of
+release 1.2 come from its layout and views of run 111
+(runs/111-eco1-layout.rst) and its sign-off of run 112
+(runs/112-signoff.rst).
+
+1.1 Changes against release 1.2
+-------------------------------
+
+The changes that the top sees are listed below.
+
+===============================  ==========================  ==========================  =======
+Item                             Release 1.2                 Release 2.0                 Section
+===============================  ==========================  ==========================  =======
+``clk``, ``axi_clk``             888.9 ps, 1,777.8 ps        800 ps, 1,600 ps            4
+Timing views                     Liberty and constraints of  new Liberty at SS, TT and   2, 10
+                                 run 111                     FF, new constraints
+Worst port setup slack, SS       28.4 ps (``nbr_in_*``)      23.5 ps (``nbr_in_*``)      5
+Worst port hold slack, FF        14.9 ps (``nbr_in_*``)      13.9 ps (``s_axi_*``)       5
+Sign-off setup slack, SS         +17.8 ps                    +5.8 ps                     10
+Sign-off hold slack, FF          +7.4 ps                     +7.4 ps                     10
+Workload power at SS             120.2 mW                    133.6 mW                    8
+Standard cells of that power     41.2 mW                     46.2 mW                     8
+Static drop at SS, ``VDD``       2.19%, top keeps 0.81%      1.08%, top keeps 1.92%      8
+Static drop at SS, ``VSS``       1.02%, top keeps 1.98%      0.96%, top keeps 2.04%      8
+Registers at the streaming pins  none placed at the pins     every input and output      3.4
+Search latency at the ports      10 cycles                   11 cycles                   3.4
+Spare cells                      none                        36 islands of 20 cells      12
+Standard cells of the layout     82,353                      85,723                      .
+===============================  ==========================  ==========================  =======
+
+The standard cells are counted in the finished netlist without fill and
+taps (``make check-vt``). The power figures are those of the workload
+run at SS in sign-off, split by ``scripts/power_split.py``.
+
+1.2 What stays the same
+-----------------------
+
+The outline, every signal pin with its layer, direction and box, and
+the M9 supply straps are those of release 1.2. ``make check-outline``
+compares them with ``flow/outline_1.2.txt`` (the die, 604 pins and 95
+straps), and the finished layout of run 120 has none missing and none
+extra. The beat format, with the range edge flags in bits 20 and 19
+(section 3.3), the protocol of every interface, the port budgets in
+picoseconds, the effect of each reset and the 16 scan chains are also
+the same. A top
+can therefore hold either grade in the same slot with the same wiring,
+and only the clocks and the timing views differ.
 
 2 Views
 =======
 
 The hand-off views are listed below. Every view is made by make from the
-committed flow and the finished database in ``build/eco1/final``.
+committed flow and the finished database in ``build/final``.
 
-===============================  ================================================================
-File                             Contents
-===============================  ================================================================
-``ime.gds``                      Layout, with the SRAM macros as empty cells
-``ime.lef``                      Abstract with pin shapes, supply straps and obstructions
-``ime_ss.lib``                   Timing view at SS (0.63 V, 100 C), likewise ``ime_tt.lib`` and
-                                 ``ime_ff.lib``
-``ime.v``                        Flat netlist of the finished layout
-``ime.spef``                     Parasitics of the finished layout, one set for all corners
-``ime_MODE_CORNER.sdc``          Standalone constraints of mode ``func`` or ``shift`` at corner
-                                 ``ss``, ``tt`` or ``ff``
-``clock/clock_4_finish_*.txt``   Clock insertion delay, skew and port register spread at
-                                 ``slow``, ``typical`` and ``fast``, with the clock pin of
-                                 every sink in ``clock/clock_pins_4_finish_*.txt``
-``bus_plan.rst``                 Bus plan of the block
-``integration.rst``              This document
-===============================  ================================================================
+================================  ================================================================
+File                              Contents
+================================  ================================================================
+``ime.gds``                       Layout, with the SRAM macros as empty cells
+``ime.lef``                       Abstract with pin shapes, supply straps and obstructions
+``ime_ss.lib``                    Timing view at SS (0.63 V, 100 C), likewise ``ime_tt.lib`` and
+                                  ``ime_ff.lib``
+``ime.v``                         Flat netlist of the finished layout
+``ime.spef``                      Parasitics of the finished layout, one set for all corners
+``ime_MODE_CORNER.sdc``           Standalone constraints of mode ``func`` or ``shift`` at corner
+                                  ``ss``, ``tt`` or ``ff``
+``clock/clock_12_finish_*.txt``   Clock insertion delay, skew and port register spread at
+                                  ``slow``, ``typical`` and ``fast``, with the clock pin of
+                                  every sink in ``clock/clock_pins_12_finish_*.txt``
+``bus_plan.rst``                  Bus plan of the block
+``integration.rst``               This document
+================================  ================================================================
 
 The kit's extraction rules exist for one corner, so one SPEF serves all
 three. The constraints are generated by ``scripts/handoff_sdc.tcl`` from
@@ -67,8 +109,8 @@ the finished database and ``constraints/func.sdc`` or
 The pins sit on the die edge on M6 (west and east) and M5 (north and
 south), and every interface keeps to one side. The sides are given below
 with the pin counts of the abstract and the span of the pin centres
-(abstract of run 111). Every signal pin has the same layer, direction
-and box as in releases 1.0 and 1.1.
+(abstract of run 120). Every signal pin has the same layer, direction
+and box as in releases 1.0 to 1.2.
 
 =====  ====  =====  ============================================  ====================
 Side   Pins  Layer  Ports                                         Along the edge (um)
@@ -102,7 +144,7 @@ of both ports (section 5).
 
 Each macroblock leaves the east port as four 64-bit beats on
 ``res_data``, two for each reference (specification, section 2.7).
-Release 1.2 sets two range edge flags in the first beat of each
+Releases 1.2 and 2.0 set two range edge flags in the first beat of each
 reference (beats 0 and 2), which tell mode decision that a best vector
 lies on the edge of the search range. The flags are given below.
 
@@ -116,9 +158,55 @@ Bit    Flag              Set when
 =====  ================  ====================================================
 
 Release 1.1 sends zeros in bits 20 and 19. Every other bit, the beat
-order, the latency and the port budgets are the same in both releases,
-so a beat whose flags are zero reads the same in both. The crossing bus
-passes the west neighbour's beats unchanged, flags included.
+order and the port budgets are the same in all three releases, so a beat
+whose flags are zero reads the same in each. The crossing bus passes the
+west neighbour's beats unchanged, flags included.
+
+3.4 Port registers
+------------------
+
+Every input of the streaming interfaces enters a register placed at its
+pins, and every output comes from a register placed at its pins. The
+ready and valid outputs are their register ANDed with port copies of the
+reset synchronizers on the same side, so they still fall as soon as a
+reset is asserted. ``res_ready`` and ``nbr_out_ready`` stay live inputs,
+because a beat leaves in the cycle in which its ready is high, and each
+reaches the load enable of its output register through one gate. The
+AXI ports keep the form of release 1.2. The registers are listed below
+(specification, section 4.6).
+
+=================  ===================================  =======================================
+Interface          Registers at the pins                Ready or valid output
+=================  ===================================  =======================================
+``ref_*``          ``u_ref_port/pin_data``,             ``pin_ready``, west reset copies
+                   ``pin_valid``
+``cur_*``          ``u_cur_port/pin_data``,             ``pin_ready``, north reset copies
+                   ``pin_valid``
+``nbr_in_*``       ``u_crossing_west/entry_data``,      ``ready``, west reset copies
+                   ``entry_valid``
+``res_*``          ``u_result_queue/head_beat``         ``head_valid``, east reset copy
+``nbr_out_*``      ``u_crossing_east/main_data``        ``main_valid``, east reset copy
+=================  ===================================  =======================================
+
+The registers lengthen only the current block's path into the search,
+by one cycle. The result queue counts a pop one edge late, which is
+felt only while the sink holds the queue full. The figures that the
+testbench measures at the ports are given below (sign-off bench of run
+120, release 1.2 from the specification, section 4.6).
+
+==============================================  ===========  ===========
+Figure                                          Release 1.2  Release 2.0
+==============================================  ===========  ===========
+Search latency (``search_latency_cycles``)      10           11
+Cycles a macroblock (``mb_cycles``)             4,182        4,182
+Crossing latency (``crossing_latency_cycles``)  3            3
+==============================================  ===========  ===========
+
+Search control sets ``ref_ready`` and ``cur_ready`` one edge ahead,
+counting the beat in the pin register. The west crossing slice
+holds a beat that cannot move on in a hold register behind its entry
+register, and ``nbr_in_ready`` is high exactly when that register is
+empty.
 
 4 Clocks
 ========
@@ -127,48 +215,49 @@ passes the west neighbour's beats unchanged, flags included.
 --------------
 
 ``clk`` drives every register through the block's own tree, which grows
-from the pin. The 897 registers on port paths hang on a branch of their
-own under a root buffer. Each SRAM clock pin is driven by a copy of the
-buffer one level above the leaf nearest to it. The copy is of the leaf
-itself only where the SRAM pin, its wire included, would otherwise be
-reached more than 50 ps before the latest leaf. In the finished layout
-every one of the 16 SRAMs is driven from the level above. The top must
-balance the registers that talk to the block to the mean insertion delay
-given below. That mean is the reference of every port budget.
+from the pin. The registers on port paths hang on a branch of their own
+under a root buffer, except those behind a clock gate. Each SRAM clock
+pin is driven by a copy of the buffer one level above the leaf nearest
+to it. The copy is of the leaf itself only where the SRAM pin, its wire
+included, would otherwise be reached more than 50 ps before the latest
+leaf. In the finished layout every one of the 16 SRAMs is driven from
+the level above. The top must balance the registers that talk to the
+block to the mean insertion delay given below. That mean is the
+reference of every port budget.
 
 The figures below come from the clock reports of the finished layout,
-which are handed off in ``build/eco1/handoff/clock`` (``make
-eco1-check-clock``, run 111). They are read on the extracted wires
-with the functional constraints, and they will change when the layout
-is rebuilt. The clock check holds the skew of each clock to 70 ps at
-SS, TT and FF.
+which are handed off in ``build/handoff/clock`` (``make check-clock``,
+run 120). They are read on the extracted wires with the functional
+constraints, and they will change when the layout is rebuilt. The clock
+check holds the skew of each clock to 70 ps at SS, TT and FF, and the
+registers on port paths to 40 ps of their own mean.
 
-======  =======  ======  ==========  =========  =============  ==============
-Corner  Clock    Sinks   Least (ps)  Mean (ps)  Greatest (ps)  Port mean (ps)
-======  =======  ======  ==========  =========  =============  ==============
-SS      clk      10,638  221.8       253.9      271.0          255.2
-SS      axi_clk  107     249.6       251.9      253.2          251.9
-TT      clk      10,638  167.3       187.7      202.8          190.8
-TT      axi_clk  107     184.1       185.8      186.8          185.8
-FF      clk      10,638  135.3       150.3      169.8          154.3
-FF      axi_clk  107     147.0       148.3      149.1          148.3
-======  =======  ======  ==========  =========  =============  ==============
+======  =======  ======  ==========  =========  =============  =========  ==============  ===========
+Corner  Clock    Sinks   Least (ps)  Mean (ps)  Greatest (ps)  Skew (ps)  Port mean (ps)  Ports (ps)
+======  =======  ======  ==========  =========  =============  =========  ==============  ===========
+SS      clk      10,940  214.1       257.8      272.1          57.9       260.3           6.1
+SS      axi_clk  111     248.1       250.1      258.1          10.0       250.1           8.0
+TT      clk      10,940  157.4       190.4      205.5          48.1       196.9           8.4
+TT      axi_clk  111     183.0       184.8      193.4          10.4       184.7           8.7
+FF      clk      10,940  125.8       152.5      167.2          41.5       160.7           9.9
+FF      axi_clk  111     146.1       147.7      156.2          10.1       147.6           8.6
+======  =======  ======  ==========  =========  =============  =========  ==============  ===========
 
-The sinks are the clock pins of the flops and SRAM macros, 16 of them
-SRAMs on ``clk``. The arrival at a sink is taken midway between its
-early and late arrival under the 5% derates, so the derates do not count
-as skew. The mean is that of every sink of the clock. The port mean is
-that of the registers on port paths (897 on ``clk`` and 105 on
-``axi_clk``), each of which lies within 12.5 ps of it at every corner.
-The earliest sinks at every corner are SRAMs, among them those of
-window slot 5 and the first macro of the current bank. At FF the latest
-sink is an SRAM too (window slot 0, west), 5.8 ps after the latest
-flop.
+The sinks are the clock pins of the flops and SRAM macros. On ``clk``
+16 of them are SRAMs and 36 are the spare flops (section 12). The
+arrival at a sink is taken midway between its early and late arrival
+under the 5% derates, so the derates do not count as skew. The mean is
+that of every sink of the clock, taken from the per-pin reports. The
+port mean is that of the registers on port paths (485 on ``clk`` and
+107 on ``axi_clk``), and the last column gives how far the farthest of
+them lies from it. The earliest sink of ``clk`` at every corner is an
+SRAM of the statistics bank, and the latest is a flop of the west
+crossing slice's hold register.
 
 The timing views hold the tree as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk``, which give 207.1 to 264.8 ps at
-SS, 157.2 to 198.6 ps at TT and 127.6 to 165.7 ps at FF for a sharp
-clock edge (views of run 111).
+``max_clock_tree_path`` arcs of ``clk``, which give 199.0 to 264.5 ps at
+SS, 147.0 to 200.8 ps at TT and 117.9 to 163.9 ps at FF for a sharp
+rising clock edge (views of run 120).
 
 4.2 Register interface clock
 ----------------------------
@@ -176,7 +265,7 @@ clock edge (views of run 111).
 ``axi_clk`` is ``clk`` through the clock gate ``u_axi_clock_gate``, whose
 enable is the input ``axi_phase``. The top must drive ``axi_phase`` high
 in every second ``clk`` cycle from a register on ``clk``, within a 400 ps
-budget. ``axi_clk`` then has the SDC edges 1, 2 and 5 of ``clk`` (562.5
+budget. ``axi_clk`` then has the SDC edges 1, 2 and 5 of ``clk`` (625
 MHz). The AXI master of the top must be clocked by a clock whose rising
 edges are those same ``clk`` edges, since the block samples and drives
 the AXI ports only at rising edges of ``clk`` that follow a cycle with
@@ -190,9 +279,12 @@ open.
 
 Every budget counts from the mean clock arrival at the block's
 registers. It is the time that the top takes for its part of the path,
-from that arrival on the launch side to the capture edge. Each input and
-output has a load of 4 fF and a BUFx2_ASAP7_75t_L driver in the
-constraints. The budgets of the functional mode are listed below.
+from that arrival on the launch side to the capture edge. The budgets
+are the same in picoseconds as in release 1.2, so the block's own part
+of each path is 88.9 ps shorter on ``clk`` and 177.8 ps shorter on
+``axi_clk``. Each input and output has a load
+of 4 fF and a BUFx2_ASAP7_75t_L driver in the constraints. The budgets
+of the functional mode are listed below.
 
 ==============================================  =========  ===========
 Ports                                           Clock      Budget (ps)
@@ -218,18 +310,18 @@ ideal clock edge. An input delay is the budget plus the late arrival of
 the reference register for -max and its early arrival for -min, and an
 output delay is the budget less the early arrival for -max and less the
 late arrival for -min. The reference register is the one nearest the
-mean arrival. Its arrivals are given below (constraints of run 111),
+mean arrival. Its arrivals are given below (constraints of run 120),
 and ``make handoff`` writes them anew for every layout.
 
 ======  =======  ==========  =========
 Corner  Clock    Early (ps)  Late (ps)
 ======  =======  ==========  =========
-SS      clk      235.1       272.7
-SS      axi_clk  37.5        106.6
-TT      clk      172.7       202.7
-TT      axi_clk  28.6        77.9
-FF      clk      139.7       160.8
-FF      axi_clk  23.6        62.0
+SS      clk      236.4       279.2
+SS      axi_clk  72.1        134.2
+TT      clk      175.1       205.7
+TT      axi_clk  52.8        98.8
+FF      clk      140.6       164.4
+FF      axi_clk  42.2        77.9
 ======  =======  ==========  =========
 
 For ``axi_clk`` the numbers leave out the latency up to the clock gate,
@@ -239,77 +331,69 @@ The numbers of the functional mode that result are listed below.
 ===============================================  =======  ========  ========  ========
 Ports                                            Delay    SS (ps)   TT (ps)   FF (ps)
 ===============================================  =======  ========  ========  ========
-``ref_data``, ``ref_valid``                      in max   752.7     682.7     640.8
-``nbr_in_data``, ``nbr_in_valid``,               in max   717.7     647.7     605.8
+``ref_data``, ``ref_valid``                      in max   759.2     685.7     644.4
+``nbr_in_data``, ``nbr_in_valid``,               in max   724.2     650.7     609.4
 ``nbr_out_ready``
-``cur_data``, ``cur_valid``                      in max   627.7     557.7     515.8
-``res_ready``, ``axi_phase``, ``scan_in``,       in max   672.7     602.7     560.8
+``cur_data``, ``cur_valid``                      in max   634.2     560.7     519.4
+``res_ready``, ``axi_phase``, ``scan_in``,       in max   679.2     605.7     564.4
 ``scan_en``, ``test_mode``
-Inputs on ``clk``                                in min   235.1     172.7     139.7
-``s_axi_*`` inputs                               in max   816.6     787.9     772.0
-``s_axi_*`` inputs                               in min   37.5      28.6      23.6
-``ref_ready``                                    out max  244.9     307.3     340.3
-``nbr_in_ready``, ``nbr_out_data``,              out max  209.9     272.3     305.3
+Inputs on ``clk``                                in min   236.4     175.1     140.6
+``s_axi_*`` inputs                               in max   844.2     808.8     787.9
+``s_axi_*`` inputs                               in min   72.1      52.8      42.2
+``ref_ready``                                    out max  243.6     304.9     339.4
+``nbr_in_ready``, ``nbr_out_data``,              out max  208.6     269.9     304.4
 ``nbr_out_valid``
-``cur_ready``                                    out max  119.9     182.3     215.3
-``res_data``, ``res_valid``, ``scan_out``        out max  164.9     227.3     260.3
-Outputs on ``clk``                               out min  -272.7    -202.7    -160.8
-``s_axi_*`` outputs                              out max  672.5     681.4     686.4
-``s_axi_*`` outputs                              out min  -106.6    -77.9     -62.0
+``cur_ready``                                    out max  118.6     179.9     214.4
+``res_data``, ``res_valid``, ``scan_out``        out max  163.6     224.9     259.4
+Outputs on ``clk``                               out min  -279.2    -205.7    -164.4
+``s_axi_*`` outputs                              out max  637.9     657.2     667.8
+``s_axi_*`` outputs                              out min  -134.2    -98.8     -77.9
 ===============================================  =======  ========  ========  ========
 
 The shift-mode files are built in the same way from the 4,000 ps budget.
 A number carries no reconvergence credit between the outside and the
 block's tree, so the output slacks are lower than with the reference
 pins of the project's own constraints, while the input slacks are the
-same. The power recovery after routing keeps its setup margin on every
-path to an output without that credit, so that the standalone
-constraints give the same worst setup slack as sign-off within 5 ps
-(section 10).
+same. The power recovery after routing judges every path to an output
+without that credit, as these constraints time it.
 
 The spare time on each interface beyond its budget is given below as
 the worst port slack of the netlist and SPEF under the standalone
-constraints (``scripts/port_slacks.tcl`` through ``make
+constraints (``scripts/port_slacks.tcl`` through ``make port-slacks``,
+run 120). Setup counts at SS and hold at FF, with the other corner
+beside each. Release 1.2 is given at 888.9 ps (``make
 eco1-port-slacks``, run 111). A top that misses a budget by less than
 this still meets timing at the block's registers.
 
-====================================  ==============  =============
-Ports                                 Setup, SS (ps)  Hold, FF (ps)
-====================================  ==============  =============
-``ref_*``                             35.8            22.0
-``nbr_in_*``                          28.4            14.9
-``cur_*``                             31.8            17.5
-``res_*``                             40.3            26.3
-``nbr_out_*``                         29.1            20.9
-``s_axi_*`` except ``s_axi_aresetn``  142.4           16.4
-``axi_phase``                         263.1           52.0
-``scan_in``, ``scan_out``             175.9           18.5
-====================================  ==============  =============
+====================================  ========  ========  ========  ========  ===========  ===========
+Ports                                 Setup SS  Setup FF  Hold FF   Hold SS   Release 1.2  Release 1.2
+                                      (ps)      (ps)      (ps)      (ps)      setup SS     hold FF
+====================================  ========  ========  ========  ========  ===========  ===========
+``ref_*``                             31.3      154.5     21.4      75.6      35.8         22.0
+``nbr_in_*``                          23.5      165.9     14.7      53.4      28.4         14.9
+``cur_*``                             30.6      214.9     29.1      87.8      31.8         17.5
+``res_*``                             37.2      203.6     26.9      62.0      40.3         26.3
+``nbr_out_*``                         35.7      174.0     25.0      46.6      29.1         20.9
+``s_axi_*`` except ``s_axi_aresetn``  146.1     516.9     13.9      30.6      142.4        16.4
+``axi_phase``                         123.9     230.6     74.1      139.8     263.1        52.0
+``scan_in``, ``scan_out``             90.6      214.0     14.8      48.2      175.9        18.5
+====================================  ========  ========  ========  ========  ===========  ===========
 
 The hold slacks count beyond the 10 ps hold uncertainty of the
-constraints, so every port keeps at least 14.9 ps of hold at FF on top
-of it. The setup slacks are lower than in release 1.0, which had no
-power recovery after routing. The recovery gives cells with setup slack
-to spare the regular threshold flavour. A top that needs more time on
-these ports must take it from its own part of the budget.
-
-The ECO changed the logic behind ``res_*`` only. Their worst port,
-``res_ready``, had 39.2 ps of setup at SS and 25.5 ps of hold at FF in
-release 1.1 (run 104), and has 40.3 and 26.3 ps in release 1.2 (run
-111). The reference register of ``clk`` is another one in release 1.2
-at SS and FF, so the numbers above moved by 2.2 ps at SS and 1.1 ps at
-FF. The ``clk`` ports of the other interfaces gained 1.8 to 2.2 ps of
-setup at SS and 1.0 to 1.1 ps of hold at FF, nearly all of it from that
-shift. Net of the shift, ``res_ready`` lost about 1.1 ps of setup and
-0.3 ps of hold, where the new gates load the select nets of the result
-queue's head register.
+constraints, so every port keeps at least 13.9 ps of hold at FF on top
+of it. The worst setup port of the streaming interfaces is a data input
+on ``ref_*`` and ``nbr_in_*`` and the ready on ``cur_*``, ``res_*`` and
+``nbr_out_*``. A top that needs more time on these ports must take it
+from its own part of the budget.
 
 6 Resets
 ========
 
 Both resets are active low, asserted asynchronously and released through
 a two-stage synchronizer on their own clock, two edges after the input
-rises. Their assertion is bounded to one core period from the port
+rises. Each ready and valid output is gated by a copy of these
+synchronizers on its own side of the block (section 3.4). Their
+assertion is bounded to one core period from the port
 (``set_max_delay -ignore_clock_latency``), and their release needs no hold
 check. What each reset does alone is listed below.
 
@@ -337,12 +421,12 @@ while ``ref_ready`` and ``cur_ready`` wait for the next row command.
 The timing views hold each reset as a setup arc to ``clk``, which
 includes the block's clock latency, and not as the one-period bound. A
 top that times against the views must keep the bound with a
-``set_max_delay`` of its own to the block's reset pins. Of that period
-the block takes 83.7 ps from ``rst_n`` and 82.2 ps from
-``s_axi_aresetn`` to the clear pin of the synchronizer at SS, which
-leaves recovery slacks of 817.9 and 820.2 ps. These were read on the
-netlist, SPEF and ``ime_func_ss.sdc`` of run 111 by the timer, as for
-release 1.1, which gives the same figures.
+``set_max_delay`` of its own to the block's reset pins. Of the 800 ps
+the block takes 400.1 ps from ``rst_n`` and 243.7 ps from
+``s_axi_aresetn`` at SS, in both cases to the west copy of the
+synchronizer, which leaves recovery slacks of 423.6 and 584.7 ps
+(sign-off timing of run 120). In release 1.2, which had no port copies,
+the same paths took 83.7 and 82.2 ps (run 111).
 
 7 Scan and test mode
 ====================
@@ -351,17 +435,17 @@ Full scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``, stitched
 by location after global placement. The shift mode runs ``clk`` at 100
 MHz with ``scan_en`` and ``test_mode`` high, and ``test_mode`` holds every
 clock gate open, so the AXI registers shift on ``clk`` too. The reset
-synchronizers are off the chains. The chains of the finished layout are
-listed below (``build/place/scan_chains.txt``, which the ECO kept and
-``make eco1-scan-shift`` shifted through the netlist of run 111 with 0
-of 353,925 flop states wrong).
+synchronizers, their port copies and the spare flops are off the chains.
+The chains of the finished layout are listed below
+(``build/place/scan_chains.txt``, which ``make scan-shift`` shifted
+through the netlist of run 120 with 0 of 362,505 flop states wrong).
 
-==========================  =========  =====================
-Chains                      Flops      Output
-==========================  =========  =====================
-3, 6, 9, 12 and 15          671 each   inverted
-The other 11                670 each   as shifted in
-==========================  =========  =====================
+=================================  =========  =====================
+Chains                             Flops      Output
+=================================  =========  =====================
+1, 3, 5, 7, 8, 10, 12, 14 and 15   687 each   inverted
+0, 2, 4, 6, 9, 11 and 13           686 each   as shifted in
+=================================  =========  =====================
 
 Every scan flop drives QN, so a bit inverts once at each flop of its
 chain. The chains are stitched anew when the layout is rebuilt, and
@@ -376,8 +460,9 @@ south from y = 2.15 um to 163.63 um. ``VSS`` has 47 straps at a 5.4 um
 pitch, the first starting at x = 6.215 um. ``VDD`` has 48 straps, 47 of
 them 2.7 um east of the ``VSS`` straps with the first starting at x =
 8.915 um, and one more on the west core edge from x = 2.16 um to 3.36
-um (abstract of run 111). The top feeds them by M9 straps that continue
-them at the same places, or by bumps on them.
+um. They are those of release 1.2 (``make check-outline``, run 120).
+The top feeds them by M9 straps that continue them at the same places,
+or by bumps on them.
 
 Below each M9 strap the block carries an M8 strap of the same outline and
 net. Every rail and SRAM supply stripe is joined by a via stack to each
@@ -385,26 +470,31 @@ strap of its net that crosses it, so a rail is fed every 5.4 um.
 
 The static drop limit is 3% of the supply per rail at SS (0.63 V, 100
 C), that is 18.9 mV. Sign-off fed the block over its own M9 pins with
-the workload's activity, which draws 120.2 mW at SS, and measured the
-drops below (run 111). What remains of the 3% is the share of the
-top's grid up to the block's pins, the straps above the block included.
+the workload's activity, which draws 133.6 mW at SS (46.2 mW of it in
+the standard cells and 87.4 mW in the SRAMs), and measured the drops
+below (run 120). What remains of the 3% is the share of the top's grid
+up to the block's pins, the straps above the block included.
 
-=====  ===================  ==================================  ===================
-Rail   Block, at SS         Worst point                         Top's share, at SS
-=====  ===================  ==================================  ===================
-VDD    2.19% (13.8 mV)      ``_098565_`` at (29.538, 64.53)      0.81% (5.1 mV)
-VSS    1.02% (6.43 mV)      ``input6126`` at (2.43, 138.78)      1.98% (12.5 mV)
-=====  ===================  ==================================  ===================
+=====  ===================  ====================================  ===================
+Rail   Block, at SS         Worst point                           Top's share, at SS
+=====  ===================  ====================================  ===================
+VDD    1.08% (6.80 mV)      ``clkbuf_sram_10`` at (29.268,        1.92% (12.1 mV)
+                            125.01)
+VSS    0.96% (6.06 mV)      ``clkbuf_sram_7`` at (25.974, 99.36)  2.04% (12.8 mV)
+=====  ===================  ====================================  ===================
 
-The VDD point lies at a rail end beside window slot 3 and the VSS point
-at the west core edge. The straps over the window bank carry the most
-current at SS. Summed over the M9 to M8 vias of each strap in the
-sign-off current maps of run 111, the most on each net is 21.7 mA on
-the ``VDD`` strap at x = 8.915 um (135 uA per um of strap) and 24.2 mA
-on the ``VSS`` strap at x = 38.615 um (150 uA per um), of 190.8 mA in
-all. With M8 under M9 a strap has 0.167 ohm/um. A strap fed by the top
-every 20 um therefore drops up to 1.12 mV on ``VDD`` and 1.25 mV on
-``VSS`` at SS between its feeds.
+Both points are SRAM clock buffers in the window logic column. Release
+1.2 gave 2.19% on ``VDD`` and 1.02% on ``VSS`` at 120.2 mW (run 111),
+which left the top 0.81% and 1.98%.
+
+The straps over the window bank carry the most current at SS. Summed
+over the M9 to M8 vias of each strap in the sign-off current maps of
+run 120, the most on each net is 24.0 mA on the ``VDD`` strap at x =
+8.915 um (149 uA per um of strap) and 26.9 mA on the ``VSS`` strap at
+x = 38.615 um (166 uA per um), of 212.0 mA in all. With M8 under M9 a
+strap has 0.167 ohm/um. A strap fed by the top every 20 um therefore
+drops up to 1.24 mV on ``VDD`` and 1.39 mV on ``VSS`` at SS between its
+feeds.
 
 9 Keep-outs and layers
 ======================
@@ -416,27 +506,25 @@ around the block, and the top must place a routing blockage of its own
 over the die on M1 to M9. The abstract alone does not keep them out,
 because it obstructs each layer only where the block has metal, with
 gaps between the shapes. Its obstructions cover the share of the die
-given below (abstract of run 111).
+given below (abstract of run 120).
 
 ======  ======  ========
 Layer   Shapes  Coverage
 ======  ======  ========
 M1      38      92%
-M2      281     93%
-M3      4,750   73%
-M4      2,236   78%
-M5      4,944   58%
-M6      2,866   61%
-M7      4,080   47%
+M2      371     94%
+M3      5,893   75%
+M4      2,199   82%
+M5      6,851   61%
+M6      2,929   65%
+M7      5,235   48%
 M8      84      94%
 M9      65      94%
 ======  ======  ========
 
 The coverage is the area of the union of each layer's obstruction
-shapes over the die area. The earlier count on a 0.1 um raster could
-not be repeated, because no script of it was kept. On the release 1.1
-abstract the union area lies within one point of that count on every
-layer, and within 0.1 point of release 1.2.
+shapes over the die area. The same count on the abstract of run 111
+gives the figures of release 1.2 on every layer.
 
 The block has no halo of its own, and the 2.16 um between its core and
 its die edge holds no cells.
@@ -458,37 +546,40 @@ the earliest paths to ``cur_ready`` and ``ref_ready`` start on
 ``axi_clk``. The clock-to-output arcs of the views therefore come from a
 second model of the same session, in which ``axi_clk`` is deleted and
 its registers are timed on ``clk`` through their gate. Every other arc
-comes from the first model (runs/104-handoff-outputs.rst). Under the
-same constraints the views agree with the routed netlist within 0.9 ps
-at all 567 ports that are timed against a clock, and within 0.1 ps in
-every slack (run 111).
+comes from the first model (runs/104-handoff-outputs.rst). In run 120
+the second model changed the arcs of at most two of the 190 outputs at
+each corner, by up to 8.65 ps (``cur_ready`` at FF).
 
-The netlist with the SPEF and the standalone constraints gives the
-slacks below, against those of sign-off on the same layout (run 111).
-The slacks were read by the six slack sessions of ``make
-check-handoff`` on the hand-off of run 111. The target itself was not
-run on release 1.2, because it reads the sign-off record of a whole
-sign-off, and the comparison with sign-off was made by hand from the
-report of run 111.
+``make handoff`` reads each view back under the same constraints and
+compares it with the routed netlist at all 567 ports that are timed
+against a clock, within 2 ps. The arrivals agree within 0.7 ps at every
+corner. Every slack agrees within the 2 ps but one. At the input
+``s_axi_arvalid`` the views give 3.1, 2.4 and 2.0 ps less hold slack
+than the netlist at SS, TT and FF (77.2 against 80.3 ps at SS), so the
+read-back fails on it at each corner (``build/handoff/read/model_*.log``,
+run 120). The views are pessimistic there, and a top that meets hold on
+them also meets it on the netlist.
 
-======  ======  ==========  ==========  =========  =========
-Mode    Corner  Setup (ps)  Sign-off    Hold (ps)  Sign-off
-======  ======  ==========  ==========  =========  =========
-func    SS      +14.7       +17.8       +25.4      +26.1
-func    TT      +133.6      +135.1      +14.6      +14.0
-func    FF      +187.7      +187.4      +8.0       +7.4
-shift   SS      +817.9      +820.6      +25.4      +26.1
-shift   TT      +841.1      +843.0      +14.6      +14.0
-shift   FF      +852.3      +853.6      +8.0       +7.4
-======  ======  ==========  ==========  =========  =========
+Because the read-back failed, ``make check-handoff`` stopped before its
+slack sessions, and the netlist with the SPEF and the standalone
+constraints was not compared with sign-off on release 2.0. The slacks of
+sign-off are listed below (run 120).
 
-Hold agrees within 0.7 ps at every corner, and the worst setup slack
-within 3.1 ps, inside the 5 ps that ``make check-handoff`` allows. The
-worst functional setup path of the hand-off at SS lies inside the block,
-in cost selection, and every output keeps more. Release 1.1 read 15.3
-ps there (run 104) against the same 17.8 ps of sign-off (run 106). The
-shift-mode figures are the recovery of ``rst_n`` and differ by 2.7 ps at
-most.
+======  ======  ==========  =========
+Mode    Corner  Setup (ps)  Hold (ps)
+======  ======  ==========  =========
+func    SS      +5.8        +18.6
+func    TT      +114.4      +13.5
+func    FF      +161.7      +7.4
+shift   SS      +423.6      +18.6
+shift   TT      +550.1      +13.5
+shift   FF      +619.9      +7.4
+======  ======  ==========  =========
+
+The worst functional setup path at SS lies inside the block, from search
+control to the ready register of the reference port, and every port
+keeps more (section 5). The shift-mode setup figures are the recovery
+of ``rst_n``.
 
 11 Estimates
 ============
