@@ -590,3 +590,57 @@ and the constraints derate the SRAM cells by 10% each way to cover the
 corners that they lack. Paths that start or end at a macro are
 estimates at every corner, and so are the macro power and its share of
 the static drop.
+
+12 Later changes and spare cells
+================================
+
+A functional change to release 2.0 is made as an ECO on its finished
+layout (``make eco``, specification section 9). An ECO keeps the
+floorplan, placement, clock tree, pins and supply grid, so sections 3
+and 8 hold for it unchanged, while its views, constraints and figures
+are handed off anew. Release 1.2 was the first ECO, the range edge flags
+on the layout of release 1.1.
+
+A metal-only change keeps every cell and connects the pins of spare
+cells to the nets of the change on the metal and via layers alone. The
+spares stand in islands on a square grid of 24.3 um, so that a change
+adds at most 50 um of wire (about 55 ps), which keeps it within the
+80 ps, a tenth of the period, that a metal-only change may add
+(specification, section 6.5). Each island fills part of one row around
+its grid point and holds the cells below, all LVT.
+
+==========  =====
+Cell        Count
+==========  =====
+INVx1       3
+INVx2       1
+BUFx2       2
+NAND2x1     3
+NOR2x1      3
+AOI21x1     2
+OAI21x1     2
+AO22x1      2
+DFFHQNx1    1
+TIELOx1     1
+All         20
+==========  =====
+
+Every input is tied low through the island's TIELO cell and every output
+is open. The flop's clock pin is on ``clk`` and its data input is tied.
+The islands are fixed before global placement and no repair touches
+them. The 36 islands (720 cells) of run 120 are listed below by grid row
+(``build/place/reports/spares.txt``), and within a row their grid
+points lie 24.3 um apart. No island stands where it would
+meet a macro, the window logic column, the current channel, the
+multiplier strip or the statistics channel.
+
+=====  ========  =============================================  =======
+Row    y (um)    Grid points, x (um)                            Islands
+=====  ========  =============================================  =======
+0      22.14     70.09 to 191.59                                6
+1      46.44     70.09 to 240.19                                8
+2      70.74     70.09 to 240.19                                8
+3      95.04     70.09 to 240.19                                8
+4      119.34    70.09, 215.89 and 240.19                       3
+5      143.64    70.09, 215.89 and 240.19                       3
+=====  ========  =============================================  =======
