@@ -282,9 +282,9 @@ registers. It is the time that the top takes for its part of the path,
 from that arrival on the launch side to the capture edge. The budgets
 are the same in picoseconds as in release 1.2, so the block's own part
 of each path is 88.9 ps shorter on ``clk`` and 177.8 ps shorter on
-``axi_clk``. Each input and output has a load
-of 4 fF and a BUFx2_ASAP7_75t_L driver in the constraints. The budgets
-of the functional mode are listed below.
+``axi_clk``. Each input and output has a load of 4 fF and a
+BUFx2_ASAP7_75t_L driver in the constraints. The budgets of the
+functional mode are listed below.
 
 ==============================================  =========  ===========
 Ports                                           Clock      Budget (ps)
