@@ -15,6 +15,22 @@ ime,setup_slack_ns,0.017848
 ime,synth_cells,75295
 ime,timed_endpoints,46356
 ime,wire_length_um,675749
+ime_1250,bench_crossing_latency_cycles,3
+ime_1250,bench_mb_cycles,4182
+ime_1250,bench_search_latency_cycles,11
+ime_1250,cell_area_um2,12844.8
+ime_1250,core_area_um2,41554
+ime_1250,die_area_um2,43382
+ime_1250,excepted_endpoints,56
+ime_1250,exceptions,8
+ime_1250,hold_slack_ns,0.007366
+ime_1250,max_delays_ns,0.8
+ime_1250,period_ns,0.8
+ime_1250,power_mw,133.572
+ime_1250,setup_slack_ns,0.005823
+ime_1250,synth_cells,79062
+ime_1250,timed_endpoints,47426
+ime_1250,wire_length_um,705978
 ime_eco1,bench_crossing_latency_cycles,3
 ime_eco1,bench_mb_cycles,4182
 ime_eco1,bench_search_latency_cycles,10
