@@ -106,4 +106,4 @@ cause was not found. ``make check-handoff`` therefore did not compare
 the views' slacks with the sign-off record.
 
 Both misses stand in ``signoff/pending``, and ``make signoff`` exited
-with status 1.
+with status 2.
