@@ -18,7 +18,7 @@ HANDOFF_LOG_DIR    = $(HANDOFF_DIR)/log
 HANDOFF_READ_DIR   = $(HANDOFF_DIR)/read
 HANDOFF_DB         = $(HANDOFF_FINAL_DIR)/$(DESIGN).odb
 HANDOFF_DEF        = $(HANDOFF_FINAL_DIR)/$(DESIGN).def
-HANDOFF_SPEF       = $(HANDOFF_FINAL_DIR)/$(DESIGN).spef
+HANDOFF_SPEF       = $(HANDOFF_DIR)/$(DESIGN).spef
 
 HANDOFF_CORNERS    = ss tt ff
 HANDOFF_MODES      = func shift
@@ -30,13 +30,13 @@ handoff_sdc_shift  = $(HANDOFF_SHIFT_SDC)
 
 handoff_upper      = $(shell echo $(1) | tr a-z A-Z)
 
-HANDOFF_COPIES     = $(DESIGN).gds $(DESIGN).v $(DESIGN).spef
+HANDOFF_COPIES     = $(DESIGN).gds $(DESIGN).v
 HANDOFF_DOCS       = bus_plan.rst integration.rst
 HANDOFF_LIB_FILES  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
 HANDOFF_SDC_FILES  = $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
                        $(HANDOFF_DIR)/$(DESIGN)_$(mode)_$(corner).sdc))
 HANDOFF_VIEW_SDC   = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_LOG_DIR)/views_func_$(corner).sdc)
-HANDOFF_FILES      = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(HANDOFF_DOCS) $(DESIGN).lef) \
+HANDOFF_FILES      = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(HANDOFF_DOCS) $(DESIGN).lef $(DESIGN).spef) \
                      $(HANDOFF_LIB_FILES) $(HANDOFF_SDC_FILES)
 
 # ----------------------------------------------------------------------
@@ -51,7 +51,7 @@ HANDOFF_FILES      = $(addprefix $(HANDOFF_DIR)/,$(HANDOFF_COPIES) $(HANDOFF_DOC
 $(HANDOFF_LOG_DIR)/database.sha: FORCE
 	@$(STAMP) $@ $(HANDOFF_DB)
 
-$(HANDOFF_LOG_DIR)/spef.sha: FORCE
+$(HANDOFF_LOG_DIR)/spef.sha: $(HANDOFF_SPEF) FORCE
 	@$(STAMP) $@ $(HANDOFF_SPEF)
 
 HANDOFF_LAYOUT_SHA = $(HANDOFF_LOG_DIR)/database.sha $(HANDOFF_LOG_DIR)/spef.sha
@@ -74,6 +74,30 @@ $(foreach file,$(HANDOFF_COPIES),\
     $(eval $(call handoff_copy,$(file),$(HANDOFF_FINAL_DIR)/$(file))))
 $(foreach file,$(HANDOFF_DOCS),\
     $(eval $(call handoff_copy,$(file),$(HANDOFF_DOC_DIR)/$(file))))
+
+# ----------------------------------------------------------------------
+# Parasitics
+# ----------------------------------------------------------------------
+
+# The hand-off parasitics are extracted from the finished DEF with the
+# platform's rules and cut resistances by the open extractor, as
+# sign-off extracts them. The layout tool's own extraction, which the
+# flow repairs on, read the worst setup path of release 2.0 14.2 ps
+# better than sign-off (runs/122-handoff.rst), and the top must see the
+# sign-off figures.
+HANDOFF_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
+
+$(HANDOFF_LOG_DIR)/extract.sha: FORCE
+	@mkdir -p $(HANDOFF_LOG_DIR)
+	@$(STAMP) $@ -v "$(HANDOFF_READ_LEFS)" $(HANDOFF_DEF) $(HANDOFF_RULES) scripts/handoff_extract.tcl
+
+$(HANDOFF_SPEF): $(HANDOFF_LOG_DIR)/extract.sha
+	@echo "handoff: parasitics $@"
+	@EXTRACT_LEFS="$(HANDOFF_READ_LEFS)" EXTRACT_DEF=$(HANDOFF_DEF) EXTRACT_RULES=$(HANDOFF_RULES) \
+	EXTRACT_SPEF=$@.part \
+	    $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/handoff_extract.tcl \
+	    > $(HANDOFF_LOG_DIR)/extract.log 2>&1 || { tail -n 20 $(HANDOFF_LOG_DIR)/extract.log; exit 1; }
+	@mv $@.part $@
 
 # ----------------------------------------------------------------------
 # Abstract
@@ -177,7 +201,7 @@ $(HANDOFF_LOG_DIR)/read.sha: $(HANDOFF_FILES) FORCE
 	    $(addprefix $(HANDOFF_DIR)/,$(DESIGN).lef $(DESIGN).gds $(DESIGN).v $(DESIGN).spef) \
 	    $(HANDOFF_LIB_FILES) $(HANDOFF_VIEW_SDC) $(HANDOFF_DEF) scripts/handoff_pins.py scripts/handoff_read.tcl
 
-$(HANDOFF_READ_DIR)/pass: $(HANDOFF_LOG_DIR)/read.sha
+$(HANDOFF_READ_DIR)/done: $(HANDOFF_LOG_DIR)/read.sha
 	@for file in $(HANDOFF_FILES); do \
 	    if [ ! -s $$file ]; then echo "handoff: $$file is empty"; exit 1; fi; \
 	done
@@ -194,7 +218,16 @@ $(HANDOFF_READ_DIR)/pass: $(HANDOFF_LOG_DIR)/read.sha
 	    $(call handoff_read,model,func,$(corner),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib,\
 	        $(HANDOFF_LOG_DIR)/views_func_$(corner).sdc,model_$(corner)); \
 	    grep -q -E '^(worst|ports)' $(HANDOFF_READ_DIR)/model_$(corner).txt || status=1; ) \
-	exit $$status
+	echo $$status > $(HANDOFF_READ_DIR)/status
+	@touch $@
+
+# The comparison with sign-off needs the read-back to have run, not to
+# have passed, so that a view outside its tolerance still shows how the
+# netlist's slacks stand against the record.
+$(HANDOFF_READ_DIR)/pass: $(HANDOFF_READ_DIR)/done
+	@test "$$(cat $(HANDOFF_READ_DIR)/status)" = 0 || \
+	    { echo "handoff: the read-back failed"; cat $(HANDOFF_READ_DIR)/pins.txt; \
+	      grep -h -E '^(over|missing|unmatched)' $(HANDOFF_MODEL_FILES); exit 1; }
 	@touch $@
 
 # ----------------------------------------------------------------------
@@ -203,7 +236,7 @@ $(HANDOFF_READ_DIR)/pass: $(HANDOFF_LOG_DIR)/read.sha
 
 HANDOFF_MODEL_FILES = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_READ_DIR)/model_$(corner).txt)
 
-$(HANDOFF_LOG_DIR)/check.sha: $(HANDOFF_READ_DIR)/pass $(HANDOFF_SIGNOFF) FORCE
+$(HANDOFF_LOG_DIR)/check.sha: $(HANDOFF_READ_DIR)/done $(HANDOFF_SIGNOFF) FORCE
 	@$(STAMP) $@ -v "$(foreach corner,$(HANDOFF_CORNERS),$(handoff_libs_$(corner)))" \
 	    -v "record $(HANDOFF_RECORD), slacks $(HANDOFF_SLACK_PS) ps" \
 	    $(HANDOFF_SDC_FILES) $(addprefix $(HANDOFF_DIR)/,$(DESIGN).v $(DESIGN).spef) $(HANDOFF_MODEL_FILES) \
@@ -238,5 +271,5 @@ handoff: $(HANDOFF_READ_DIR)/pass
 
 # Run after a whole sign-off of the layout in HANDOFF_FINAL_DIR, whose
 # figures stand in HANDOFF_SIGNOFF under HANDOFF_RECORD.
-check-handoff: handoff $(HANDOFF_READ_DIR)/checked
+check-handoff: $(HANDOFF_READ_DIR)/checked
 	@cat $(HANDOFF_READ_DIR)/summary.txt
