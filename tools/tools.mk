@@ -185,6 +185,40 @@ row-fill:
 	    echo "run $$run"; grep -E '^(row |FIGURE mb_cycles)' $(ROW_FILL_DIR)/$$run.log; \
 	done
 
+# The backpressure run with six more long sink stops from result beat 14,
+# built by a top around the bench (tests/late_stop_tb.sv). It must pass
+# on the RTL, and fail on each of five copies whose result store drops
+# bit 50 (bit 2 of the macroblock index) when one slot is read, which
+# the bench's own stops at macroblocks 0 to 3 never show.
+LATE_STOP_DIR   ?= $(BUILD)/late_stop
+LATE_STOP_ARGS   = +test=backpressure +cases=tests/cases/ +period_ns=0.8
+LATE_STOP_SLOTS  = 0 1 2 3 4
+LATE_STOP_FAULT  = s/(store\[slot\] & {BEAT_BITS/(store[slot] \& ~((slot == SLOT) ? (59'd1 << 50) : 59'd0) \& {BEAT_BITS/
+
+.PHONY: late-stop
+late-stop:
+	rm -rf $(LATE_STOP_DIR)
+	mkdir -p $(LATE_STOP_DIR)
+	$(SIM4) $(RTL_FILES) $(SIM_MODELS) tb/ime_tb.sv tests/late_stop_tb.sv --top late_stop_tb \
+	    $(LATE_STOP_ARGS) > $(LATE_STOP_DIR)/sim.log 2>&1 \
+	    || { grep -v warning $(LATE_STOP_DIR)/sim.log | tail -20; exit 1; }
+	@grep '^late stop' $(LATE_STOP_DIR)/sim.log || { echo "late-stop: the sink was not stopped"; exit 1; }
+	@grep -q '^BENCH PASS' $(LATE_STOP_DIR)/sim.log || { echo "late-stop: BENCH FAIL on the RTL"; exit 1; }
+	@for slot in $(LATE_STOP_SLOTS); do \
+	    fault=$(LATE_STOP_DIR)/slot$$slot; \
+	    mkdir -p $$fault; \
+	    cp $(RTL_FILES) $$fault/; \
+	    sed -i -e "$(subst SLOT,$$slot,$(LATE_STOP_FAULT))" $$fault/result_queue.v; \
+	    grep -q "slot == $$slot" $$fault/result_queue.v || { echo "late-stop: the fault of slot $$slot was not applied"; exit 1; }; \
+	    $(SIM4) $(addprefix $$fault/,$(notdir $(RTL_FILES))) $(SIM_MODELS) tb/ime_tb.sv tests/late_stop_tb.sv \
+	        --top late_stop_tb $(LATE_STOP_ARGS) > $$fault/sim.log 2>&1 \
+	        || { grep -v warning $$fault/sim.log | tail -20; exit 1; }; \
+	    grep -q '^BENCH FAIL' $$fault/sim.log || { echo "late-stop: the fault of slot $$slot passed"; exit 1; }; \
+	    echo "slot $$slot: $$(grep -m 1 'result beat .*(mb [45] ' $$fault/sim.log)"; \
+	    grep -q 'result beat .*(mb [45] ' $$fault/sim.log || { echo "late-stop: no beat of macroblock 4 or 5 differed"; exit 1; }; \
+	done
+	@echo "late-stop: passes on the RTL and fails on the fault of each store slot"
+
 # ----------------------------------------------------------------------
 # Scan shift on the finished netlist
 # ----------------------------------------------------------------------
