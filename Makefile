@@ -135,8 +135,8 @@ early-place: $(PLACE_DIR)/8_detail_place.odb
 
 # The test command of the project
 .PHONY: ci
-ci: function columns8 reset-x place check-place check-outline-placed early-place equivalence
-	@echo "ci: 8 passed, 0 failed"
+ci: function columns8 late-stop reset-x place check-place check-outline-placed early-place equivalence
+	@echo "ci: 9 passed, 0 failed"
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -247,6 +247,7 @@ signoff: final
 	$(MAKE) hold-buffers                              || status=1; \
 	$(MAKE) reset-x                                   || status=1; \
 	$(MAKE) columns8                                  || status=1; \
+	$(MAKE) late-stop                                 || status=1; \
 	$(MAKE) scan-shift                                || status=1; \
 	$(MAKE) equivalence-finished                      || status=1; \
 	$(MAKE) check-bus                                 || status=1; \

@@ -25,6 +25,18 @@ gds   = "$final/ime.gds"
 own = ["scripts/supply_rules.drc"]
 
 # ----------------------------------------------------------------------
+# Benches
+# ----------------------------------------------------------------------
+
+# The backpressure run again, with a second long sink stop from result
+# beat 14, so that beats of macroblocks 4 and 5 wait in the result store
+[[extra_bench]]
+top       = "late_stop_tb"
+files     = ["tb/ime_tb.sv", "tests/late_stop_tb.sv"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=backpressure"]
+
+# ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
 
