@@ -317,13 +317,14 @@ def main():
 
     # Repair may buffer a scan net, with buffers or inverter pairs, so
     # every net is traced back to the one that a flop or a port drives.
-    # An odd count of inverters on the way is a break.
+    # An odd count of inverters on the way is a break. Repair also picks
+    # the kit's CKINVDC cells as strong inverters, so they count as INV.
     def source(net):
         inverted = False
         for _ in range(64):
             driver = driver_of.get(net)
             master = placed["components"].get(driver, {}).get("master", "")
-            if master.startswith("INV"):
+            if master.startswith(("INV", "CKINVDC")):
                 inverted = not inverted
             elif not master.startswith(("BUF", "HB")):
                 return None if inverted else net
