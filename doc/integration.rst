@@ -39,8 +39,8 @@ Item                             Release 1.2                 Release 2.0        
 ``clk``, ``axi_clk``             888.9 ps, 1,777.8 ps        800 ps, 1,600 ps            4
 Timing views                     Liberty and constraints of  new Liberty at SS, TT and   2, 10
                                  run 111                     FF, new constraints
-Worst port setup slack, SS       28.4 ps (``nbr_in_*``)      23.5 ps (``nbr_in_*``)      5
-Worst port hold slack, FF        14.9 ps (``nbr_in_*``)      13.9 ps (``s_axi_*``)       5
+Worst port setup slack, SS       28.4 ps (``nbr_in_*``)      27.2 ps (``nbr_in_*``)      5
+Worst port hold slack, FF        14.9 ps (``nbr_in_*``)      11.5 ps (``nbr_in_*``)      5
 Sign-off setup slack, SS         +17.8 ps                    +5.8 ps                     10
 Sign-off hold slack, FF          +7.4 ps                     +7.4 ps                     10
 Workload power at SS             120.2 mW                    133.6 mW                    8
@@ -259,9 +259,9 @@ SRAM of the statistics bank, and the latest is a flop of the west
 crossing slice's hold register.
 
 The timing views hold the tree as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk``, which give 199.0 to 264.5 ps at
-SS, 147.0 to 200.8 ps at TT and 117.9 to 163.9 ps at FF for a sharp
-rising clock edge (views of run 120).
+``max_clock_tree_path`` arcs of ``clk``, which give 203.4 to 270.2 ps at
+SS, 150.4 to 205.9 ps at TT and 120.8 to 169.1 ps at FF for a sharp
+rising clock edge (views of run 126).
 
 4.2 Register interface clock
 ----------------------------
@@ -314,18 +314,18 @@ ideal clock edge. An input delay is the budget plus the late arrival of
 the reference register for -max and its early arrival for -min, and an
 output delay is the budget less the early arrival for -max and less the
 late arrival for -min. The reference register is the one nearest the
-mean arrival. Its arrivals are given below (constraints of run 120),
+mean arrival. Its arrivals are given below (constraints of run 126),
 and ``make handoff`` writes them anew for every layout.
 
 ======  =======  ==========  =========
 Corner  Clock    Early (ps)  Late (ps)
 ======  =======  ==========  =========
-SS      clk      236.4       279.2
-SS      axi_clk  72.1        134.2
-TT      clk      175.1       205.7
-TT      axi_clk  52.8        98.8
-FF      clk      140.6       164.4
-FF      axi_clk  42.2        77.9
+SS      clk      239.2       282.3
+SS      axi_clk  72.0        135.9
+TT      clk      177.6       208.3
+TT      axi_clk  53.4        99.4
+FF      clk      142.8       166.7
+FF      axi_clk  42.6        78.9
 ======  =======  ==========  =========
 
 For ``axi_clk`` the numbers leave out the latency up to the clock gate,
@@ -335,23 +335,23 @@ The numbers of the functional mode that result are listed below.
 ===============================================  =======  ========  ========  ========
 Ports                                            Delay    SS (ps)   TT (ps)   FF (ps)
 ===============================================  =======  ========  ========  ========
-``ref_data``, ``ref_valid``                      in max   759.2     685.7     644.4
-``nbr_in_data``, ``nbr_in_valid``,               in max   724.2     650.7     609.4
+``ref_data``, ``ref_valid``                      in max   762.3     688.3     646.7
+``nbr_in_data``, ``nbr_in_valid``,               in max   727.3     653.3     611.7
 ``nbr_out_ready``
-``cur_data``, ``cur_valid``                      in max   634.2     560.7     519.4
-``res_ready``, ``axi_phase``, ``scan_in``,       in max   679.2     605.7     564.4
+``cur_data``, ``cur_valid``                      in max   637.3     563.3     521.7
+``res_ready``, ``axi_phase``, ``scan_in``,       in max   682.3     608.3     566.7
 ``scan_en``, ``test_mode``
-Inputs on ``clk``                                in min   236.4     175.1     140.6
-``s_axi_*`` inputs                               in max   844.2     808.8     787.9
-``s_axi_*`` inputs                               in min   72.1      52.8      42.2
-``ref_ready``                                    out max  243.6     304.9     339.4
-``nbr_in_ready``, ``nbr_out_data``,              out max  208.6     269.9     304.4
+Inputs on ``clk``                                in min   239.2     177.6     142.8
+``s_axi_*`` inputs                               in max   845.9     809.4     788.9
+``s_axi_*`` inputs                               in min   72.0      53.4      42.6
+``ref_ready``                                    out max  240.8     302.4     337.2
+``nbr_in_ready``, ``nbr_out_data``,              out max  205.8     267.4     302.2
 ``nbr_out_valid``
-``cur_ready``                                    out max  118.6     179.9     214.4
-``res_data``, ``res_valid``, ``scan_out``        out max  163.6     224.9     259.4
-Outputs on ``clk``                               out min  -279.2    -205.7    -164.4
-``s_axi_*`` outputs                              out max  637.9     657.2     667.8
-``s_axi_*`` outputs                              out min  -134.2    -98.8     -77.9
+``cur_ready``                                    out max  115.8     177.4     212.2
+``res_data``, ``res_valid``, ``scan_out``        out max  160.8     222.4     257.2
+Outputs on ``clk``                               out min  -282.3    -208.3    -166.7
+``s_axi_*`` outputs                              out max  638.0     656.6     667.4
+``s_axi_*`` outputs                              out min  -135.9    -99.4     -78.9
 ===============================================  =======  ========  ========  ========
 
 The shift-mode files are built in the same way from the 4,000 ps budget.
@@ -362,10 +362,10 @@ same. The power recovery after routing judges every path to an output
 without that credit, as these constraints time it.
 
 The spare time on each interface beyond its budget is given below as
-the worst port slack of the netlist and SPEF under the standalone
-constraints (``scripts/port_slacks.tcl`` through ``make port-slacks``,
-run 120). Setup counts at SS and hold at FF, with the other corner
-beside each. Release 1.2 is given at 888.9 ps (``make
+the worst port slack of the hand-off netlist and SPEF under the
+standalone constraints (``scripts/port_slacks.tcl`` through ``make
+port-slacks``, run 126). Setup counts at SS and hold at FF, with the
+other corner beside each. Release 1.2 is given at 888.9 ps (``make
 eco1-port-slacks``, run 111). A top that misses a budget by less than
 this still meets timing at the block's registers.
 
@@ -373,18 +373,18 @@ this still meets timing at the block's registers.
 Ports                                 Setup SS  Setup FF  Hold FF   Hold SS   Release 1.2  Release 1.2
                                       (ps)      (ps)      (ps)      (ps)      setup SS     hold FF
 ====================================  ========  ========  ========  ========  ===========  ===========
-``ref_*``                             31.3      154.5     21.4      75.6      35.8         22.0
-``nbr_in_*``                          23.5      165.9     14.7      53.4      28.4         14.9
-``cur_*``                             30.6      214.9     29.1      87.8      31.8         17.5
-``res_*``                             37.2      203.6     26.9      62.0      40.3         26.3
-``nbr_out_*``                         35.7      174.0     25.0      46.6      29.1         20.9
-``s_axi_*`` except ``s_axi_aresetn``  146.1     516.9     13.9      30.6      142.4        16.4
-``axi_phase``                         123.9     230.6     74.1      139.8     263.1        52.0
-``scan_in``, ``scan_out``             90.6      214.0     14.8      48.2      175.9        18.5
+``ref_*``                             37.0      152.3     16.2      68.4      35.8         22.0
+``nbr_in_*``                          27.2      161.8     11.5      48.0      28.4         14.9
+``cur_*``                             30.2      213.2     27.6      85.7      31.8         17.5
+``res_*``                             40.8      205.7     25.3      62.6      40.3         26.3
+``nbr_out_*``                         40.0      176.5     26.1      47.3      29.1         20.9
+``s_axi_*`` except ``s_axi_aresetn``  144.5     515.9     14.8      30.1      142.4        16.4
+``axi_phase``                         124.0     230.4     73.9      138.8     263.1        52.0
+``scan_in``, ``scan_out``             84.0      208.3     15.2      44.8      175.9        18.5
 ====================================  ========  ========  ========  ========  ===========  ===========
 
 The hold slacks count beyond the 10 ps hold uncertainty of the
-constraints, so every port keeps at least 13.9 ps of hold at FF on top
+constraints, so every port keeps at least 11.5 ps of hold at FF on top
 of it. The worst setup port of the streaming interfaces is a data input
 on ``ref_*`` and ``nbr_in_*`` and the ready on ``cur_*``, ``res_*`` and
 ``nbr_out_*``. A top that needs more time on these ports must take it
@@ -550,9 +550,9 @@ the earliest paths to ``cur_ready`` and ``ref_ready`` start on
 ``axi_clk``. The clock-to-output arcs of the views therefore come from a
 second model of the same session, in which ``axi_clk`` is deleted and
 its registers are timed on ``clk`` through their gate. Every other arc
-comes from the first model (runs/104-handoff-outputs.rst). In run 120
+comes from the first model (runs/104-handoff-outputs.rst). In run 126
 the second model changed the arcs of at most two of the 190 outputs at
-each corner, by up to 8.65 ps (``cur_ready`` at FF).
+each corner, by up to 9.64 ps (``cur_ready`` at FF).
 
 ``make handoff`` reads each view back under the same constraints and
 compares it with the routed netlist at all 567 ports that are timed
@@ -560,15 +560,15 @@ against a clock, within 2 ps. The arrivals agree within 0.8 ps at every
 corner, and every slack agrees within the 2 ps but one. At the input
 ``s_axi_arvalid`` the views give 3.0 and 2.3 ps less hold slack than the
 netlist at SS and TT (76.1 against 79.1 ps at SS), so the read-back
-fails on it (run 122). The view writer states this port's hold arcs
-more pessimistically than its own timer times the same paths, and a top
-that meets hold on the views also meets it on the netlist.
+fails on it (runs 122 and 126). The view writer states this port's
+hold arcs more pessimistically than its own timer times the same paths,
+and a top that meets hold on the views also meets it on the netlist.
 
 ``make check-handoff`` then times the netlist with the SPEF under the
 standalone constraints of each mode and corner and compares the worst
 slacks with the sign-off record, within 5 ps. Its figures are listed
-below (run 122). The worst setup slack is 0.1 ps above sign-off's and
-the worst hold slack equal to it.
+below (runs 122 and 126). The worst setup slack is 0.1 ps above
+sign-off's and the worst hold slack equal to it.
 
 ======  ======  ==========  =========
 Mode    Corner  Setup (ps)  Hold (ps)

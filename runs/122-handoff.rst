@@ -34,14 +34,14 @@ platform's cut resistances. Over all nets sign-off's capacitance is
 7% lower, but on nets above 8 fF it ranges up to 1.31 times the
 flow's. The long nets of the worst path are listed below.
 
-===============  ==========  ==============  ===================
-Driver           Net         Flow (fF)       Sign-off (fF)
-===============  ==========  ==============  ===================
-``_128107_``     _060069_    12.44           14.04
-``_128108_``     _060070_    10.34           11.19
-``_135448_``     _067410_    5.43            5.75
-``load_slew5929``  net5913   15.51           16.50
-===============  ==========  ==============  ===================
+=================  ============  ==========  =============
+Driver             Net           Flow (fF)   Sign-off (fF)
+=================  ============  ==========  =============
+``_128107_``       ``_060069_``  12.44       14.04
+``_128108_``       ``_060070_``  10.34       11.19
+``_135448_``       ``_067410_``  5.43        5.75
+``load_slew5929``  ``net5913``   15.51       16.50
+=================  ============  ==========  =============
 
 Setting the cut resistances before the layout tool's extraction left its
 result unchanged (+20.0 ps). The hand-off SPEF is therefore extracted
@@ -73,8 +73,8 @@ TT      52.0            49.7            -2.3
 FF      37.8            35.7            -2.0 (within)
 ======  ==============  ==============  ===========
 
-In a session of the view's own (the layout tool at SS, the flow's
-parasitics), the port was given an input delay of 0 on ``clk`` and no
+In a session of the view's own (the layout tool at SS, first with the
+flow's parasitics), the port was given an input delay of 0 on ``clk`` and no
 hold uncertainty, which is the frame in which the view states its hold
 arcs. The timer's worst margins were 126.29 ps for a falling input
 (``u_axi_regs/read_data[3]``) and 66.00 ps for a rising one
@@ -86,10 +86,20 @@ did not change the written arcs or explain the gap:
 - views written from the netlist instead of the database, and with
   every input transition set to 0,
 - false paths and disabled data pins that left one endpoint,
-- the derates removed (3.2 and 15.2 ps then), and the case analysis
-  of ``scan_en`` and ``test_mode`` removed,
+- the derates removed, and the case analysis of ``scan_en`` and
+  ``test_mode`` removed,
 - the slews at the data pins, which differ by about 10 ps between the
-  earliest and the latest arrival there.
+  earliest and the latest arrival there,
+- the side inputs of the gates on the two paths disabled, which moved
+  the written arcs by at most 1.5 ps.
+
+A 20 fF load on the data net of ``read_data[5]`` or ``read_data[3]``
+lowered the written rising or falling arc, so the view binds on the
+same endpoints as the timer, and the next endpoint in the view again
+stood 15.3 ps (rising) and 1.7 ps (falling) above the timer. The gap
+thus lies on the data side of each path rather than in one endpoint's
+clock. With the hand-off parasitics the gaps at the binding endpoints
+were 14.4 and 3.0 ps, and 15.1 and 3.1 ps with the derates removed.
 
 The cause lies inside the view writer and was not found. The view is
 pessimistic, so the top can only over-fix hold at this port. The

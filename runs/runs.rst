@@ -57,7 +57,12 @@ is the flow's own timing and its timing row the sign-off's logic and
 timing checks alone. Run 117 is the placement with the port registers,
 and record 118 measures the row start fill. The rows of run 120 are
 the flow's final timing and the whole sign-off of release 2.0, whose
-area is sign-off's cell area plus the SRAMs.
+area is sign-off's cell area plus the SRAMs. Record 121 is its release
+run. Records 122 (hand-off parasitics and the views' read-back), 123
+(the DRC markers against release 1.2), 124 (the late sink stops) and
+125 (the scan link tracer) are no layout runs and have no row. Run 126
+repeats the whole sign-off of release 2.0 from a clean checkout, with
+the layout of run 120, and record 127 is its release run.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
