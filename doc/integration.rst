@@ -562,7 +562,8 @@ corner, and every slack agrees within the 2 ps but one. At the input
 netlist at SS and TT (76.1 against 79.1 ps at SS), so the read-back
 fails on it (runs 122 and 126). The view writer states this port's
 hold arcs more pessimistically than its own timer times the same paths,
-and a top that meets hold on the views also meets it on the netlist.
+and sign-off's timer gives the port 96.9 ps at SS, so a top that meets
+hold on the views also meets it on the netlist.
 
 ``make check-handoff`` then times the netlist with the SPEF under the
 standalone constraints of each mode and corner and compares the worst

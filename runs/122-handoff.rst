@@ -101,7 +101,15 @@ thus lies on the data side of each path rather than in one endpoint's
 clock. With the hand-off parasitics the gaps at the binding endpoints
 were 14.4 and 3.0 ps, and 15.1 and 3.1 ps with the derates removed.
 
-The cause lies inside the view writer and was not found. The view is
+Sign-off's timer, run by hand on the same netlist, hand-off SPEF and
+constraints at SS, gives this port 96.9 ps of hold on the same path to
+``read_data[3]``. The layout tool's timer gives 79.1 ps, mainly because
+it times the falling arc of ``_081148_`` (AO332x1, B2 to Y) at 22.0 ps,
+where sign-off's timer takes 38.6 ps, the fastest conditional arc of the
+library derated by 5%. The view, at 76.1 ps, thus stands 20.8 ps below
+sign-off's timing of the port.
+
+The cause inside the view writer was not found. The view is
 pessimistic, so the top can only over-fix hold at this port. The
 read-back keeps its 2 ps tolerance and fails, and the item stays in
 ``signoff/pending``.
