@@ -36,6 +36,14 @@ files     = ["tb/ime_tb.sv", "tests/late_stop_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=backpressure"]
 
+# The late stops must catch a store that loses the macroblock index bit
+# 2 in one slot, which the locked bench alone lets pass
+[[fault]]
+name    = "store_slot"
+patch   = "tests/faults/store_slot.patch"
+command = "make late-stop"
+says    = "late-stop: BENCH FAIL on the RTL"
+
 # ----------------------------------------------------------------------
 # Macros
 # ----------------------------------------------------------------------
