@@ -111,4 +111,6 @@ Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC 
 117  2026-12-22  c5e76a8  placement     +56.0    0.0       n/a    n/a       n/a   n/a
 120  2026-12-22  1d1deec  final         +20.0    0.0       +7.9   0         0     n/a
 120  2026-12-22  1d1deec  sign-off      +5.8     0.0       +7.4   0         0     21,695
+126  2026-12-23  7ced63f  final         +20.0    0.0       +7.9   0         0     n/a
+126  2026-12-23  7ced63f  sign-off      +5.8     0.0       +7.4   0         0     21,695
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
