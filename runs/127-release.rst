@@ -27,7 +27,7 @@ check passed as in run 126. The full output is in
 
 The figures equal those of runs 120 and 126. The drop is 1.08% on
 ``VDD`` (6.80 mV at ``clkbuf_sram_10``) and 0.96% on ``VSS``, and the
-port registers lie within 17.1 ps of their mean at FF.
+port registers lie within 17.2 ps of their mean at FF (shift mode).
 
 3. Not counted
 ==============
