@@ -43,28 +43,28 @@ synthesized cells and 4,182 cycles per macroblock.
 
 The own checks gave the results below.
 
-=======================  ==================================================
-Check                    Result
-=======================  ==================================================
-``check-place``          17 passed, every scan link in the netlist
-``check-outline``        604 pins and 95 straps equal to release 1.2
-``check-clock``          skew 57.9, 48.1 and 41.5 ps, port registers within
-                         9.9 ps of their mean
-``check-vt``             1.7% SLVT
-``hold-buffers``         2,142
-``reset-x``              pass
-``columns8``             pass
-``late-stop``            pass on the RTL, fail on each of the five faults
-``scan-shift``           every chain shifts in order
-``equivalence-finished`` equivalent
-``check-bus``            pass
-``handoff``              FAIL, ``s_axi_arvalid`` hold 3.0 and 2.3 ps below
-                         the netlist at SS and TT
-``port-slacks``          worst setup +27.2 ps (``nbr_in``) at SS, worst hold
-                         +11.5 ps (``nbr_in``) at FF
-``check-drc-cells``      FAIL, 6 figures rose over 16 rules
-``check-handoff``        slacks within 0.1 ps of sign-off, FAIL on the views
-=======================  ==================================================
+========================  ==================================================
+Check                     Result
+========================  ==================================================
+``check-place``           17 passed, every scan link in the netlist
+``check-outline``         604 pins and 95 straps equal to release 1.2
+``check-clock``           skew 57.9, 48.1 and 41.5 ps, port registers within
+                          9.9 ps of their mean
+``check-vt``              1.7% SLVT
+``hold-buffers``          2,142
+``reset-x``               pass
+``columns8``              pass
+``late-stop``             pass on the RTL, fail on each of the five faults
+``scan-shift``            every chain shifts in order
+``equivalence-finished``  equivalent
+``check-bus``             pass
+``handoff``               FAIL, ``s_axi_arvalid`` hold 3.0 and 2.3 ps below
+                          the netlist at SS and TT
+``port-slacks``           worst setup +27.2 ps (``nbr_in``) at SS, worst hold
+                          +11.5 ps (``nbr_in``) at FF
+``check-drc-cells``       FAIL, 6 figures rose over 16 rules
+``check-handoff``         slacks within 0.1 ps of sign-off, FAIL on the views
+========================  ==================================================
 
 ``make signoff`` therefore exited with status 2. The two failures are
 those of runs 122 and 123 and stay in ``signoff/pending``. The port
