@@ -8,9 +8,12 @@ Bandoneon-IME interface
 This document gives what is seen at the ports and registers of the
 ``ime`` block, completely enough to verify the block from. The function
 behind it (search order, costs, estimation and result beats) is in the
-block specification, section 2. It describes release 2.0, the 1.25 GHz
-grade. The 1.125 GHz part, release 1.2, has the same ports, budgets,
-registers and protocol at its own clocks.
+block specification, section 2. It describes the 1.25 GHz grade,
+releases 2.0 and 2.1. Release 2.1 adds two result stall flags to
+``STATUS`` and reads 0x02 in the revision field of ``ID`` (section 4.3),
+and is otherwise release 2.0. The 1.125 GHz part, release 1.2, has the
+same ports, budgets, registers and protocol as release 2.0 at its own
+clocks.
 
 2 Ports
 =======
@@ -171,10 +174,11 @@ below.
 ========  ================  ======  ==========  ========================================================
 Address   Name              Access  Reset       Fields
 ========  ================  ======  ==========  ========================================================
-0x000     ``ID``            RO      0x494D4501  block identifier
+0x000     ``ID``            RO      see 4.3     block identifier, bits 7:0 revision
 0x004     ``CONFIG``        RO      COLUMNS     bits 7:0 ``COLUMNS``
 0x008     ``STATUS``        RO      0           bit 0 row active, bit 1 command pending, bit 2 core
-                                                in reset, bits 15:8 index of the macroblock in search
+                                                in reset, bits 4:3 result stall flags (4.3), bits
+                                                15:8 index of the macroblock in search
 0x00C     ``ROW_CMD``       WO      .           bits 8:0 row length ``L`` (1 to 256), bit 16 frame start
 0x010     ``LAMBDA``        RW      4           bits 7:0 motion-vector cost weight
 0x014     ``GAIN_SEED0``    RW      64          bits 7:0 gain seed of reference 0
@@ -221,6 +225,76 @@ cycle. A statistics read waits for a free cycle of its memory and gives
 ``s_axi_rvalid`` after at most 8 ``axi_clk`` cycles. While the AXI domain
 is in reset every AXI ready and valid output is low.
 
+4.3 Revision and result stall flags
+------------------------------------
+
+The parts differ only in ``ID`` and in ``STATUS`` bits 4 and 3, as given
+below.
+
+=========  =========  ==========  ===================================
+Release    Clock      ``ID``      ``STATUS`` bits 4 and 3
+=========  =========  ==========  ===================================
+1.2        1.125 GHz  0x494D4501  read as zero
+2.0        1.25 GHz   0x494D4501  read as zero
+2.1        1.25 GHz   0x494D4502  result stall flags
+=========  =========  ==========  ===================================
+
+Firmware tells from the revision (``ID`` bits 7:0) whether the flags
+exist. A stall at the east port, where mode decision holds ``res_ready``
+low, is the one loss of engine cycles that firmware cannot otherwise see.
+In release 2.1 the two flags report it, as given below. Both are
+registers of the core domain, clocked by ``clk``.
+
+=====  =========================  ==================================================  =========================
+Bit    Flag                       Set                                                 Cleared
+=====  =========================  ==================================================  =========================
+3      result stall in this       at every ``clk`` edge that ends a cycle in which     by a core reset, and by
+       frame                      the next macroblock of the running row is ready      the take of a frame-start
+                                  to start and the result queue cannot take its        row command
+                                  four beats
+4      result stall in the        at the take of a frame-start row command, to the    by a core reset
+       previous frame             value that bit 3 has in that cycle
+=====  =========================  ==================================================  =========================
+
+The next macroblock is ready to start when its current block has been
+compensated for both references and its stripes are loaded, while the
+row is not aborting. The engine then waits for room in the result queue,
+which holds eight beats and must have room for all four beats of the
+macroblock (section 3.3). Bit 3 stays set until it is cleared, so it
+records whether the engine waited for the queue at any time since the
+last frame-start take. A row command without the frame-start bit leaves
+both flags as they are.
+
+A frame-start row command is taken from the command buffer at the
+``clk`` edge at which its row starts. At that edge bit 4 takes the value
+of bit 3 (a flag already set, or its set condition in the cycle before
+the edge) and bit 3 clears. The set condition cannot hold at a take,
+because a row starts only while no row is active. Bit 4 then holds until
+the next frame-start take. Firmware that writes the next frame-start
+command while the last row of a frame runs therefore finds the stall
+record of that frame in bit 4 throughout the next frame, while bit 3
+starts again from zero.
+
+The flags follow the resets as given below.
+
+======================  ======================================================
+Reset                   Flags
+======================  ======================================================
+Core reset (``rst_n``)  both clear at the first rising edge of ``clk`` after
+                        ``rst_n`` falls, and stay clear until the release and
+                        a new set or take
+AXI reset alone         both keep their value. A row that the AXI reset
+                        ends is aborting, so it sets bit 3 no more
+======================  ======================================================
+
+Both flags have no value before the first core reset. A ``STATUS`` read
+returns the flags as they stand before the ``axi_clk`` edge at which the
+read address is taken (``s_axi_arvalid`` and ``s_axi_arready`` high). A
+set, clear or frame-start take at that same edge is seen by the next read
+and not by this one. A read in the first ``axi_clk`` cycle after a core
+reset ends returns both flags clear, and one after an AXI reset ends
+returns the flags as they were before it.
+
 5 Requests that meet
 ====================
 
@@ -239,6 +313,8 @@ Write of a seed during a row                           acts from the next frame-
 Write of ``ROW_CMD`` while a row runs                  waits in the command buffer, then starts the
                                                        next row
 Statistics read during a core reset                    SLVERR, data 0, never a hang
+``STATUS`` read taken at the edge of a flag's set,     returns the flags before that edge
+clear or frame-start take (release 2.1)
 ``ref`` or ``cur`` beat offered during a core reset    not taken (ready low), and after the reset
                                                        not taken until the next row command
 ``ref`` or ``cur`` beat offered during an AXI reset    not taken from the first ``clk`` edge that
