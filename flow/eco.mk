@@ -7,8 +7,8 @@
 # Change and start layout
 # ----------------------------------------------------------------------
 
-ECO_NAME           ?= eco
-ECO_PATCHES        ?=
+ECO_NAME           ?= eco1
+ECO_PATCHES        ?= eco/eco1_stall_flags_rtl.patch eco/eco1_stall_flags_bench.patch
 ECO_START_DB       ?= $(FINAL_DIR)/$(DESIGN).odb
 ECO_START_NETLIST  ?= $(FINAL_DIR)/$(DESIGN).v
 ECO_START_PLACE    ?= $(PLACE_DIR)
@@ -16,7 +16,7 @@ ECO_START_HANDOFF  ?= $(BUILD)/handoff
 ECO_GUARDED        ?= res_ready
 ECO_CASE_CHECK     ?=
 ECO_COLUMNS8_CASE  ?=
-ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_$(ECO_NAME).toml
+ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_1250_$(ECO_NAME).toml
 
 ECO_DIR     = $(BUILD)/$(ECO_NAME)
 ECO_PREFIX  = $(ECO_NAME)_
