@@ -87,3 +87,45 @@ from which release 1.2 is rebuilt. Its case check
 (``model/compare_cases.py``) allowed the regenerated cases to differ
 from the locked ones only in the two range edge flag bits, and its
 8-column run had to reach the case ``range_edges``.
+
+4. Release 2.1
+==============
+
+Release 2.1 is the result stall flags ECO on release 2.0. Its patches
+(``eco1_stall_flags_rtl.patch`` and ``eco1_stall_flags_bench.patch``)
+apply in that order, and its configuration is
+``signoff/ime_1250_eco1.toml``. The build folder must be named on the
+command line, because ``tools/tools.mk`` sets the default ``ECO_NAME``
+to ``eco`` before ``flow/eco.mk`` is read::
+
+    make eco-function ECO_NAME=eco1 ECO_PATCHES="eco/eco1_stall_flags_rtl.patch eco/eco1_stall_flags_bench.patch"
+
+The bench patch changes ``tb/ime_tb.sv`` and ``model/make_cases.py``,
+and its ``design.json`` names the copy in ``build/eco1``. The range edge
+case has a core reset before its second row, so its regenerated files
+differ from the locked ones in that row's sequence bits, its core reset
+word and the final ``MB_COUNT`` (4). No other case changes. Each stop of
+the result sink leaves at least two beats of a group waiting and lasts
+two macroblocks at the bound (8,592 cycles at 16 columns), which is
+long enough that the engine waits for queue room.
+
+The checks that the bench patch adds to the existing runs are listed
+below. Flags are given as bits 4 and 3 of ``STATUS``.
+
+================  ============================================================
+Run               Checks
+================  ============================================================
+every run         flags at the end of the case, 00 where the sink was never
+                  held back
+``registers``     ``ID`` reads 0x494D4502
+``backpressure``  01 after the long sink stop, kept through the next row,
+                  which is no frame start
+``axi_reset``     00 after an AXI reset cuts a row with the queue full, 01
+                  after a stall in the next frame-start row and in the
+                  first cycle after an AXI reset during its last macroblock
+``vectors``       in the range edge case, 01 after a stall in the first row,
+                  10 during the second row, whose command was written while
+                  the first ran, 11 after its stall and in the first cycle
+                  after an AXI reset, 11 from a read taken at the edge that
+                  sees the core reset, and 00 during and after that reset
+================  ============================================================
