@@ -106,7 +106,7 @@ $(eval $(call eq_rules,finished,FINAL_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out
 # The finished ECO layout against its patched RTL. ECO_NAME gets its
 # default here as well as in flow/eco.mk, because this file is read first
 # and the rule's folders are fixed when it is read.
-ECO_NAME          ?= eco
+ECO_NAME          ?= eco1
 ECO_FINAL_NETLIST ?= $(BUILD)/$(ECO_NAME)/final/$(DESIGN).v
 $(eval $(call eq_rules,$(ECO_NAME)_finished,ECO_FINAL_NETLIST,$(BUILD)/$(ECO_NAME)/synth/ref_noscan.v,scan_out,unbuilt,$(BUILD)/$(ECO_NAME)/synth))
 
