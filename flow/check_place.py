@@ -174,8 +174,10 @@ def main():
                 max(r[2] for r in rows), max(r[1] for r in rows))
         row_height = masters[settings["tap_master"]]["size"][1] * units
         core_area = (core[2] - core[0]) * (core[3] + row_height - core[1]) / units ** 2
+        # Fillers of a finished layout (an ECO's) fill the rows and are
+        # no placed logic.
         used = sum(masters[c["master"]]["size"][0] * masters[c["master"]]["size"][1]
-                   for c in design["components"].values())
+                   for c in design["components"].values() if not c["master"].startswith("FILLER"))
         return 100.0 * used / core_area
 
     # The outline is that of release 1.2, so the starting utilization
@@ -298,14 +300,6 @@ def main():
     checker.check("chain balance", lengths and max(lengths) - min(lengths) <= 1,
                   "%d to %d flops" % (min(lengths or [0]), max(lengths or [0])))
 
-    scan_flops = {n for n, c in placed["components"].items()
-                  if c["master"].startswith(settings["scan_master_to"] + "x")}
-    listed = [i for chain in chains.values() for i in chain]
-    checker.check("chain cover", set(listed) == scan_flops and len(listed) == len(scan_flops),
-                  "%d of %d scan flops, each once" % (len(set(listed) & scan_flops), len(scan_flops)))
-    excluded = [i for i in listed if any(i.startswith(prefix + "/") or i.startswith(prefix + ".")
-                                         for prefix in words(settings["scan_excluded"]))]
-    checker.check("synchronizers", not excluded, "%d synchronizer flops on chains" % len(excluded))
 
     net_of = {}
     driver_of = {}
@@ -319,7 +313,7 @@ def main():
     # every net is traced back to the one that a flop or a port drives.
     # An odd count of inverters on the way is a break. Repair also picks
     # the kit's CKINVDC cells as strong inverters, so they count as INV.
-    def source(net):
+    def traced(net):
         inverted = False
         for _ in range(64):
             driver = driver_of.get(net)
@@ -327,29 +321,71 @@ def main():
             if master.startswith(("INV", "CKINVDC")):
                 inverted = not inverted
             elif not master.startswith(("BUF", "HB")):
-                return None if inverted else net
+                return net, inverted
             net = net_of.get((driver, "A"))
+        return None, False
+
+    def source(net):
+        root, inverted = traced(net)
+        return None if inverted else root
+
+    enable_net = placed["pins"].get("scan_en", {}).get("net")
+
+    # A plain flop (an ECO's spare) joins a chain through an AO22 in
+    # front of its D pin. One leg is scan_en and the chain's data, the
+    # other scan_en inverted and the function. The net of the chain's
+    # data is returned, or None for any other structure.
+    def scan_leg(flop):
+        mux = driver_of.get(net_of.get((flop, "D")))
+        if not placed["components"].get(mux, {}).get("master", "").startswith("AO22"):
+            return None
+        legs = [("A1", "A2"), ("B1", "B2")]
+        for scan, function in (legs, legs[::-1]):
+            data = None
+            for enable, other in (scan, scan[::-1]):
+                if enable_net is not None and traced(net_of.get((mux, enable))) == (enable_net, False):
+                    data = net_of.get((mux, other))
+            inverse = any(traced(net_of.get((mux, pin))) == (enable_net, True) for pin in function)
+            if data is not None and inverse:
+                return data
         return None
+
+    plain_master = settings["scan_master_from"] + "x"
+    plain = {i for chain in chains.values() for i in chain
+             if placed["components"].get(i, {}).get("master", "").startswith(plain_master)}
+    scan_flops = {n for n, c in placed["components"].items()
+                  if c["master"].startswith(settings["scan_master_to"] + "x")}
+    listed = [i for chain in chains.values() for i in chain]
+    muxed = {i for i in plain if scan_leg(i) is not None}
+    checker.check("chain cover",
+                  set(listed) == scan_flops | muxed and len(listed) == len(scan_flops) + len(muxed),
+                  "%d of %d scan flops, each once, and %d of %d plain flops behind a scan multiplexer"
+                  % (len(set(listed) & scan_flops), len(scan_flops), len(muxed), len(plain)))
+    excluded = [i for i in listed if any(i.startswith(prefix + "/") or i.startswith(prefix + ".")
+                                         for prefix in words(settings["scan_excluded"]))]
+    checker.check("synchronizers", not excluded, "%d synchronizer flops on chains" % len(excluded))
 
     broken = []
     for k in range(count):
         order = chains.get(k, [])
         if not order:
             continue
-        if placed["pins"].get("scan_in[%d]" % k, {}).get("net") != source(net_of.get((order[0], "SI"))):
+        first_in = scan_leg(order[0]) if order[0] in plain else net_of.get((order[0], "SI"))
+        if placed["pins"].get("scan_in[%d]" % k, {}).get("net") != source(first_in):
             broken.append("scan_in[%d]" % k)
         for previous, current in zip(order, order[1:]):
-            if net_of.get((previous, "QN")) != source(net_of.get((current, "SI"))):
+            scan_in = scan_leg(current) if current in plain else net_of.get((current, "SI"))
+            if net_of.get((previous, "QN")) != source(scan_in):
                 broken.append(current)
         if source(placed["pins"].get("scan_out[%d]" % k, {}).get("net")) != net_of.get((order[-1], "QN")):
             broken.append("scan_out[%d]" % k)
     checker.check("chain wiring", not broken,
                   "%d breaks, first %s" % (len(broken), broken[:3]) if broken else "every link in the netlist")
 
-    enable_net = placed["pins"].get("scan_en", {}).get("net")
     unreached = sum(1 for flop in scan_flops if source(net_of.get((flop, "SE"))) != enable_net)
+    unreached += len(plain - muxed)
     checker.check("scan enable", enable_net is not None and unreached == 0,
-                  "%d SE pins not reached from scan_en through buffers" % unreached)
+                  "%d SE pins or plain flop multiplexers not reached from scan_en through buffers" % unreached)
 
     print("%d passed, %d failed" % (checker.passes, checker.misses))
     return 1 if checker.misses else 0
