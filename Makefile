@@ -216,13 +216,14 @@ DRC_BASE_TABLE ?= flow/drc_base_1.2.txt
 DRC_BASE       ?=
 DRC_BASE_DEF   ?=
 DRC_BASE_LABEL ?= the sign-off DRC of release 1.2
+DRC_REPORT     ?= $(BUILD)/reports/drc_cells.txt
 
 .PHONY: check-drc-cells drc-base-table
 check-drc-cells:
-	@mkdir -p $(BUILD)/reports
+	@mkdir -p $(dir $(DRC_REPORT))
 	python3 scripts/drc_cells.py --drc $(DRC_NEW)/drc --def $(DRC_NEW_DEF) \
 	    $(if $(DRC_BASE),--base-drc $(DRC_BASE)/drc --base-def $(DRC_BASE_DEF),--base-table $(DRC_BASE_TABLE)) \
-	    --lef $(SC_LEF) $(MACRO_LEF) --cell-gds $(CELL_GDS) | tee $(BUILD)/reports/drc_cells.txt
+	    --lef $(SC_LEF) $(MACRO_LEF) --cell-gds $(CELL_GDS) | tee $(DRC_REPORT)
 
 # The base table from a sign-off output folder and its DEF
 drc-base-table:
@@ -233,10 +234,15 @@ drc-base-table:
 	    --lef $(SC_LEF) $(MACRO_LEF) --cell-gds $(CELL_GDS)
 
 # The 1.25 GHz grade from a clean checkout to GDS, the project's own
-# checks on its layout, its hand-off and the sign-off command. Each part
-# runs even when an earlier one fails, and the target fails if any did.
-# The M8 and M9 rules over the whole die run inside the sign-off command
-# as its own deck.
+# checks on its layout, its hand-off and the sign-off command, then the
+# same for the result stall flags ECO drawn on that layout (release
+# 2.1). Each part runs even when an earlier one fails, and the target
+# fails if any did. The M8 and M9 rules over the whole die run inside
+# the sign-off command as its own deck.
+ECO_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_1250_$(ECO_NAME)
+ECO_HANDOFF     = HANDOFF_FINAL_DIR=$(BUILD)/$(ECO_NAME)/final HANDOFF_DIR=$(BUILD)/$(ECO_NAME)/handoff \
+                  HANDOFF_RECORD=$(DESIGN)_1250_$(ECO_NAME)
+
 .PHONY: signoff
 signoff: final
 	status=0; \
@@ -256,4 +262,21 @@ signoff: final
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-drc-cells                           || status=1; \
 	$(MAKE) check-handoff                             || status=1; \
+	$(MAKE) -j 3 eco                                  || status=1; \
+	$(MAKE) eco-check-place                           || status=1; \
+	$(MAKE) eco-check-outline                         || status=1; \
+	$(MAKE) eco-check-clock                           || status=1; \
+	$(MAKE) eco-check-vt                              || status=1; \
+	$(MAKE) eco-reset-x                               || status=1; \
+	$(MAKE) eco-columns8                              || status=1; \
+	$(MAKE) eco-scan-shift                            || status=1; \
+	$(MAKE) equivalence-eco-finished                  || status=1; \
+	$(MAKE) eco-check-bus                             || status=1; \
+	$(MAKE) handoff $(ECO_HANDOFF)                    || status=1; \
+	$(MAKE) eco-port-slacks                           || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-drc-cells DRC_NEW=$(ECO_SIGNOFF_DIR) DRC_NEW_DEF=$(BUILD)/$(ECO_NAME)/final/$(DESIGN).def \
+	    DRC_REPORT=$(BUILD)/$(ECO_NAME)/reports/drc_cells_1.2.txt || status=1; \
+	$(MAKE) eco-drc-start                             || status=1; \
+	$(MAKE) check-handoff $(ECO_HANDOFF)              || status=1; \
 	exit $$status

@@ -15,7 +15,7 @@ ECO_START_PLACE    ?= $(PLACE_DIR)
 ECO_START_HANDOFF  ?= $(BUILD)/handoff
 ECO_GUARDED        ?= res_ready
 ECO_CASE_CHECK     ?=
-ECO_COLUMNS8_CASE  ?=
+ECO_COLUMNS8_CASE  ?= range_edges
 ECO_SIGNOFF_CONFIG ?= signoff/$(DESIGN)_1250_$(ECO_NAME).toml
 
 ECO_DIR     = $(BUILD)/$(ECO_NAME)
@@ -76,22 +76,14 @@ $(eval $(call synth_rules,$(ECO_SYNTH_DIR),$(COLUMNS),$(ECO_RTL)))
 eco-synth: $(ECO_SYNTH_DIR)/$(DESIGN).v
 
 # ----------------------------------------------------------------------
-# Copied cones
+# Start layout
 # ----------------------------------------------------------------------
 
-ECO_CONE_DIR = $(ECO_DIR)/cone
-
-$(ECO_CONE_DIR)/inputs.sha: $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_START_NETLIST) FORCE
-	@$(STAMP) $@ -v "$(LIB_SLOW)" -v "$(ECO_PREFIX) $(ECO_GUARDED)" \
-	    scripts/eco_cone.py $(ECO_SYNTH_DIR)/$(DESIGN).v $(ECO_START_NETLIST)
-
-$(ECO_CONE_DIR)/edits.txt: $(ECO_CONE_DIR)/inputs.sha
-	python3 scripts/eco_cone.py --start $(ECO_START_NETLIST) --patched $(ECO_SYNTH_DIR)/$(DESIGN).v \
-	    --liberty $(LIB_SLOW) --prefix $(ECO_PREFIX) --guard $(ECO_GUARDED) \
-	    --edits $@ --report $(ECO_CONE_DIR)/report.txt > $(ECO_CONE_DIR)/cone.log 2>&1 \
-	    || { rm -f $@; tail -n 5 $(ECO_CONE_DIR)/cone.log; exit 1; }
-	@head -n 1 $(ECO_CONE_DIR)/report.txt
-	@grep -E '^(copied|joined|gates)' $(ECO_CONE_DIR)/report.txt
+# The ECO is drawn on release 2.0 as made, so the stage stops unless
+# the start DEF is that of runs 120 and 126.
+ECO_START_DEF    ?= $(FINAL_DIR)/$(DESIGN).def
+ECO_START_SHA256 ?= 5ba4fa3b48559d9b88dad547dc891b453ff56dfc60cfbda722ad44975a9a4de8
+ECO_EDITS        ?= flow/$(ECO_NAME)_edits.tcl
 
 # ----------------------------------------------------------------------
 # Layout steps
@@ -99,43 +91,112 @@ $(ECO_CONE_DIR)/edits.txt: $(ECO_CONE_DIR)/inputs.sha
 
 ECO_ROUTE_DIR = $(ECO_DIR)/route
 ECO_FINAL_DIR = $(ECO_DIR)/final
+ECO_COMMON   := flow/settings.tcl flow/stage.tcl $(LAYOUT_STEPS)
+ECO_ENV       = STAGE_DIR=$(ECO_ROUTE_DIR) PLACE_DIR=$(PLACE_DIR) FINAL_DIR=$(ECO_FINAL_DIR) \
+                PLATFORM_DIR=$(PLATFORM_DIR) LIB_SLOW="$(LIB_SLOW)" LIB_FAST="$(LIB_FAST)" \
+                SYNTH_SDC=$(SYNTH_SDC) PNR_THREADS=$(PNR_THREADS) ECO_START_DB=$(ECO_START_DB) \
+                ECO_EDITS=$(ECO_EDITS) TECH_LEF="$(TECH_LEF)" SC_LEF="$(SC_LEF)" MACRO_LEF="$(MACRO_LEF)"
 
-eco_script_1_edit   := flow/eco_edit.tcl
-eco_script_2_route  := flow/eco_route.tcl
-eco_script_3_repair := flow/eco_repair.tcl
-eco_script_4_finish := flow/eco_finish.tcl
+$(ECO_ROUTE_DIR)/start.done: FORCE
+	@mkdir -p $(ECO_ROUTE_DIR)
+	@sum=$$(sha256sum $(ECO_START_DEF) | cut -d' ' -f1); \
+	if [ "$$sum" != "$(ECO_START_SHA256)" ]; then \
+	    echo "$(ECO_NAME): the start DEF $(ECO_START_DEF) has sha256 $$sum, not that of release 2.0"; \
+	    rm -f $@; exit 1; fi; \
+	test -f $@ || touch $@
 
-ECO_COMMON := $(FLOW_COMMON) flow/eco_steps.tcl $(SYNTH_SDC) $(SHIFT_SDC)
+$(ECO_ROUTE_DIR)/1_edit.stamp: $(ECO_ROUTE_DIR)/start.done FORCE
+	@$(STAMP) $@ -v "$(LIB_SLOW)" flow/eco_edit.tcl flow/eco_steps.tcl $(ECO_COMMON) \
+	    $(ECO_EDITS) $(ECO_START_DB)
 
-$(ECO_ROUTE_DIR)/1_edit.stamp: $(ECO_CONE_DIR)/edits.txt $(ECO_START_DB) FORCE
-	@$(STAMP) $@ -v "$(LIB_SLOW) $(LIB_FAST)" $(eco_script_1_edit) $(ECO_COMMON) \
-	    $(ECO_CONE_DIR)/edits.txt $(ECO_START_DB)
+$(ECO_ROUTE_DIR)/1_edit.odb: $(ECO_ROUTE_DIR)/1_edit.stamp
+	@echo "$(ECO_NAME): edit"
+	@$(ECO_ENV) $(PNR) flow/eco_edit.tcl > $(ECO_ROUTE_DIR)/1_edit.log 2>&1 || \
+	    { tail -n 30 $(ECO_ROUTE_DIR)/1_edit.log; exit 1; }
+	@grep '^eco:' $(ECO_ROUTE_DIR)/1_edit.log
 
-define eco_stage
-$(ECO_ROUTE_DIR)/$(2).stamp: $(ECO_ROUTE_DIR)/$(1).odb FORCE
-	@$(STAMP) $$@ -v "$(LIB_SLOW) $(LIB_FAST)" $(eco_script_$(2)) $(ECO_COMMON) $$<
+$(ECO_ROUTE_DIR)/2_route.stamp: $(ECO_ROUTE_DIR)/1_edit.odb FORCE
+	@$(STAMP) $@ flow/eco_route.tcl $(ECO_COMMON) scripts/eco_splice.py \
+	    $(ECO_ROUTE_DIR)/1_edit.odb $(ECO_ROUTE_DIR)/1_edit.nets
+
+# The changed nets are routed in a session of their own, in which every
+# other wire is held, and their routes are then spliced into the edited
+# DEF. A route left with a rule violation stops the ECO.
+$(ECO_ROUTE_DIR)/2_route.def: $(ECO_ROUTE_DIR)/2_route.stamp
+	@echo "$(ECO_NAME): route"
+	@$(ECO_ENV) $(PNR) flow/eco_route.tcl > $(ECO_ROUTE_DIR)/2_route.log 2>&1 || \
+	    { tail -n 30 $(ECO_ROUTE_DIR)/2_route.log; exit 1; }
+	@grep '^eco route:' $(ECO_ROUTE_DIR)/2_route.log
+	@if grep -E 'GRT-(0232|1276|1288)' $(ECO_ROUTE_DIR)/2_route.log; then \
+	    echo "$(ECO_NAME): routed on guides with overflow"; exit 1; fi
+	@test ! -s $(ECO_ROUTE_DIR)/reports/route_drc.rpt || \
+	    { echo "$(ECO_NAME): the changed nets left rule violations"; head -n 20 $(ECO_ROUTE_DIR)/reports/route_drc.rpt; exit 1; }
+	python3 scripts/eco_splice.py --edited $(ECO_ROUTE_DIR)/1_edit.def \
+	    --routed $(ECO_ROUTE_DIR)/2_route_scratch.def --nets $(ECO_ROUTE_DIR)/1_edit.nets --out $@.part
+	@mv $@.part $@
+
+# ----------------------------------------------------------------------
+# Timing on sign-off's parasitics
+# ----------------------------------------------------------------------
+
+# The spliced layout is extracted and timed as sign-off does, with the
+# open extractor and timer, before it becomes the finished layout: setup
+# in the functional mode at SS, hold in both modes at FF.
+ECO_TIMING_DIR  = $(ECO_DIR)/timing
+ECO_TIMING_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
+
+$(ECO_TIMING_DIR)/$(DESIGN).spef: $(ECO_ROUTE_DIR)/2_route.def
+	@mkdir -p $(ECO_TIMING_DIR)
+	@EXTRACT_LEFS="$(ECO_TIMING_LEFS)" EXTRACT_DEF=$< EXTRACT_RULES=$(PLATFORM_DIR)/rcx_patterns.rules \
+	EXTRACT_SPEF=$@.part \
+	    $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/handoff_extract.tcl \
+	    > $(ECO_TIMING_DIR)/extract.log 2>&1 || { tail -n 20 $(ECO_TIMING_DIR)/extract.log; exit 1; }
+	@mv $@.part $@
+
+# eco_timing NAME LIBS SDC CHECK
+define eco_timing
+	@TIMING_LEFS="$(ECO_TIMING_LEFS)" TIMING_DEF=$(ECO_ROUTE_DIR)/2_route.def \
+	TIMING_SPEF=$(ECO_TIMING_DIR)/$(DESIGN).spef TIMING_LIBS="$(2)" TIMING_SDC=$(3) TIMING_CHECK=$(4) \
+	TIMING_NETS=$(ECO_ROUTE_DIR)/1_edit.nets TIMING_REPORT=$(ECO_TIMING_DIR)/$(1).txt \
+	    $(OPENROAD) -no_splash -no_init -exit scripts/eco_timing.tcl > $(ECO_TIMING_DIR)/$(1).log 2>&1 \
+	    || { rm -f $(ECO_TIMING_DIR)/$(1).txt; tail -n 20 $(ECO_TIMING_DIR)/$(1).log; exit 1; }
+	@echo "$(1): $$(head -n 1 $(ECO_TIMING_DIR)/$(1).txt)"
+	@awk '$$1 == "worst" && $$3 < 0 { exit 1 }' $(ECO_TIMING_DIR)/$(1).txt || \
+	    { echo "$(ECO_NAME): $(1) has negative slack"; mv $(ECO_TIMING_DIR)/$(1).txt $(ECO_TIMING_DIR)/$(1).failed; exit 1; }
 endef
 
-$(eval $(call eco_stage,1_edit,2_route))
-$(eval $(call eco_stage,2_route,3_repair))
-$(eval $(call eco_stage,3_repair,4_finish))
+$(ECO_TIMING_DIR)/func_ss_setup.txt: $(ECO_TIMING_DIR)/$(DESIGN).spef scripts/eco_timing.tcl
+	$(call eco_timing,func_ss_setup,$(LIB_SLOW),$(SYNTH_SDC),max)
 
-$(ECO_ROUTE_DIR)/%.odb: $(ECO_ROUTE_DIR)/%.stamp
-	@echo "$(ECO_NAME): $*"
-	@STAGE_DIR=$(ECO_ROUTE_DIR) FINAL_DIR=$(ECO_FINAL_DIR) LIB_SLOW="$(LIB_SLOW)" LIB_FAST="$(LIB_FAST)" \
-	ECO_START_DB=$(ECO_START_DB) ECO_EDITS=$(ECO_CONE_DIR)/edits.txt \
-	    $(PNR) $(eco_script_$*) > $(ECO_ROUTE_DIR)/$*.log 2>&1 || \
-	    { tail -n 30 $(ECO_ROUTE_DIR)/$*.log; exit 1; }
-	@if grep -E 'GRT-(0232|1276|1288)' $(ECO_ROUTE_DIR)/$*.log; then \
-	    echo "$(ECO_NAME): $* routed on guides with overflow"; exit 1; fi
+$(ECO_TIMING_DIR)/func_ff_hold.txt: $(ECO_TIMING_DIR)/$(DESIGN).spef scripts/eco_timing.tcl
+	$(call eco_timing,func_ff_hold,$(LIB_FAST),$(SYNTH_SDC),min)
+
+$(ECO_TIMING_DIR)/shift_ff_hold.txt: $(ECO_TIMING_DIR)/$(DESIGN).spef scripts/eco_timing.tcl
+	$(call eco_timing,shift_ff_hold,$(LIB_FAST),$(SHIFT_SDC),min)
+
+# The three sessions are independent, so make -j runs them side by side.
+$(ECO_TIMING_DIR)/done: $(addprefix $(ECO_TIMING_DIR)/,func_ss_setup.txt func_ff_hold.txt shift_ff_hold.txt)
+	@touch $@
+
+.PHONY: eco-timing
+eco-timing: $(ECO_TIMING_DIR)/done
 
 # ----------------------------------------------------------------------
 # Finished ECO layout
 # ----------------------------------------------------------------------
 
-ECO_FINAL_FILES := $(addprefix $(ECO_FINAL_DIR)/$(DESIGN).,odb def v spef)
+$(ECO_ROUTE_DIR)/3_finish.stamp: $(ECO_ROUTE_DIR)/2_route.def $(ECO_TIMING_DIR)/done FORCE
+	@$(STAMP) $@ -v "$(LIB_SLOW) $(LIB_FAST)" flow/eco_finish.tcl $(ECO_COMMON) $(ECO_ROUTE_DIR)/2_route.def
 
-$(ECO_FINAL_FILES): $(ECO_ROUTE_DIR)/4_finish.odb
+$(ECO_ROUTE_DIR)/3_finish.odb: $(ECO_ROUTE_DIR)/3_finish.stamp
+	@echo "$(ECO_NAME): finish"
+	@$(ECO_ENV) $(PNR) flow/eco_finish.tcl > $(ECO_ROUTE_DIR)/3_finish.log 2>&1 || \
+	    { tail -n 30 $(ECO_ROUTE_DIR)/3_finish.log; exit 1; }
+	@grep '^finish:' $(ECO_ROUTE_DIR)/3_finish.log
+
+ECO_FINAL_FILES := $(addprefix $(ECO_FINAL_DIR)/$(DESIGN).,odb def v)
+
+$(ECO_FINAL_FILES): $(ECO_ROUTE_DIR)/3_finish.odb
 
 $(ECO_FINAL_DIR)/$(DESIGN).lyt: $(ECO_FINAL_DIR)/$(DESIGN).def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \
@@ -166,21 +227,22 @@ eco: $(ECO_FINAL_FILES) $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN
 .PHONY: eco-check-place eco-check-clock eco-check-vt eco-check-supply eco-reset-x \
         eco-columns8 eco-scan-shift eco-check-bus eco-port-slacks
 
+# The ECO's own chain file holds each flag flop at its place.
 eco-check-place:
-	$(PYTHON) flow/check_place.py --def $(ECO_ROUTE_DIR)/3_repair.def \
+	$(PYTHON) flow/check_place.py --def $(ECO_FINAL_DIR)/$(DESIGN).def \
 	    --floorplan-def $(ECO_START_PLACE)/1_floorplan.def \
-	    --settings flow/settings.tcl --chains $(ECO_START_PLACE)/scan_chains.txt
+	    --settings flow/settings.tcl --chains $(ECO_ROUTE_DIR)/scan_chains.txt
 
 eco-check-clock: ROUTE_DIR = $(ECO_ROUTE_DIR)
 eco-check-clock: HANDOFF_DIR = $(ECO_DIR)/handoff
 eco-check-clock:
-	@test -f $(ECO_ROUTE_DIR)/4_finish.odb || { echo "eco-check-clock: no $(ECO_ROUTE_DIR)/4_finish.odb"; exit 1; }
+	@test -f $(ECO_ROUTE_DIR)/3_finish.odb || { echo "eco-check-clock: no $(ECO_ROUTE_DIR)/3_finish.odb"; exit 1; }
 	@mkdir -p $(ECO_ROUTE_DIR)/reports $(ECO_DIR)/handoff/clock
-	$(call check_clock,4_finish,extraction,slow,$(LIB_SLOW))
-	$(call check_clock,4_finish,extraction,typical,$(LIB_TYPICAL))
-	$(call check_clock,4_finish,extraction,fast,$(LIB_FAST))
-	cp $(foreach corner,slow typical fast,$(ECO_ROUTE_DIR)/reports/clock_pins_4_finish_$(corner).txt \
-	    $(ECO_ROUTE_DIR)/reports/clock_4_finish_$(corner).txt) $(ECO_DIR)/handoff/clock/
+	$(call check_clock,3_finish,extraction,slow,$(LIB_SLOW))
+	$(call check_clock,3_finish,extraction,typical,$(LIB_TYPICAL))
+	$(call check_clock,3_finish,extraction,fast,$(LIB_FAST))
+	cp $(foreach corner,slow typical fast,$(ECO_ROUTE_DIR)/reports/clock_pins_3_finish_$(corner).txt \
+	    $(ECO_ROUTE_DIR)/reports/clock_3_finish_$(corner).txt) $(ECO_DIR)/handoff/clock/
 
 eco-check-vt:
 	tclsh scripts/cell_mix.tcl $(ECO_FINAL_DIR)/$(DESIGN).v - 32
@@ -202,10 +264,34 @@ eco-columns8: $(ECO_DIR)/sources.done
 
 eco-scan-shift:
 	$(MAKE) --no-print-directory scan-shift SCAN_NETLIST=$(ECO_FINAL_DIR)/$(DESIGN).v \
-	    SCAN_CHAINS=$(ECO_START_PLACE)/scan_chains.txt SCAN_DIR=$(ECO_DIR)/scan_shift
+	    SCAN_CHAINS=$(ECO_ROUTE_DIR)/scan_chains.txt SCAN_DIR=$(ECO_DIR)/scan_shift
 
 eco-check-bus:
 	$(MAKE) --no-print-directory check-bus BUS_DIR=$(ECO_DIR)/bus BUS_FINAL_DIR=$(ECO_FINAL_DIR)
+
+eco-check-outline:
+	$(MAKE) --no-print-directory check-outline OUTLINE_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def
+
+# The ECO's own DRC criterion: against its start on the windows that
+# both drew, no rule may gain markers outside the kit's cells. eco-drc
+# runs the kit's deck on both layouts by itself, before the ECO is
+# signed off. eco-drc-start reads the whole sign-off runs of make
+# signoff instead.
+ECO_DRC_DIR      = $(ECO_DIR)/drc
+ECO_DRC_START    = DRC_BASE_DEF=$(FINAL_DIR)/$(DESIGN).def DRC_BASE_LABEL="the sign-off DRC of release 2.0" \
+                   DRC_NEW_DEF=$(ECO_FINAL_DIR)/$(DESIGN).def DRC_REPORT=$(ECO_DIR)/reports/drc_cells_start.txt
+
+.PHONY: eco-check-outline eco-drc eco-drc-start
+eco-drc:
+	@test -f $(ECO_FINAL_DIR)/$(DESIGN).gds || { echo "eco-drc: no $(ECO_FINAL_DIR)/$(DESIGN).gds"; exit 1; }
+	signoff run $(SIGNOFF_CONFIG) --only drc --out $(ECO_DRC_DIR)/start -j $(SIGNOFF_THREADS)
+	signoff run $(ECO_SIGNOFF_CONFIG) --only drc --out $(ECO_DRC_DIR)/$(ECO_NAME) -j $(SIGNOFF_THREADS)
+	$(MAKE) --no-print-directory check-drc-cells $(ECO_DRC_START) \
+	    DRC_BASE=$(ECO_DRC_DIR)/start DRC_NEW=$(ECO_DRC_DIR)/$(ECO_NAME)
+
+eco-drc-start:
+	$(MAKE) --no-print-directory check-drc-cells $(ECO_DRC_START) \
+	    DRC_BASE=$(BUILD)/signoff/$(DESIGN)_1250 DRC_NEW=$(BUILD)/signoff/$(DESIGN)_1250_$(ECO_NAME)
 
 # Worst slack of each interface under the standalone constraints, on
 # the start layout's hand-off and on the ECO's, at SS and FF

@@ -1,40 +1,36 @@
 # ----------------------------------------------------------------------
 # eco_finish.tcl
-# Fill, checks and hand-off database of the ECO
+# Spliced ECO layout read back, checked and written
 # ----------------------------------------------------------------------
 
 source [file join [file dirname [info script]] settings.tcl]
 source [file join [file dirname [info script]] stage.tcl]
 
-read_stage_corners 3_repair 1
+define_corners slow fast
+foreach lib $::env(LIB_SLOW) {
+    read_liberty -corner slow $lib
+}
+foreach lib $::env(LIB_FAST) {
+    read_liberty -corner fast $lib
+}
+foreach lef [concat $::env(TECH_LEF) $::env(SC_LEF) $::env(MACRO_LEF)] {
+    read_lef $lef
+}
+read_def [file join $stage_dir 2_route.def]
+set clock_tree_built 1
+read_sdc $::env(SYNTH_SDC)
+source $::env(PLATFORM_DIR)/setRC.tcl
 
 set final_dir  $::env(FINAL_DIR)
 set report_dir [file join $stage_dir reports]
 file mkdir $final_dir $report_dir
 
 # ----------------------------------------------------------------------
-# Fill and supplies
-# ----------------------------------------------------------------------
-
-# Plain fillers carry only the rails, so they can go in after routing.
-# Rows of each threshold flavour take that flavour's fillers.
-set fillers {}
-foreach lib [[ord::get_db] getLibs] {
-    foreach master [$lib getMasters] {
-        if {[string match FILLER* [$master getName]]} {
-            lappend fillers [$master getName]
-        }
-    }
-}
-filler_placement $fillers
-global_connect
-check_placement -verbose
-
-# ----------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------
 
-# The kit has no antenna rules, so this count must come out zero.
+check_placement -verbose
+
 set antennas [check_antennas -report_file [file join $report_dir antenna.rpt]]
 puts "finish: $antennas antenna violations"
 
@@ -44,46 +40,10 @@ check_power_grid -net VDD
 check_power_grid -net VSS
 
 # ----------------------------------------------------------------------
-# Hand-off database
+# Finished database
 # ----------------------------------------------------------------------
 
-# Written ahead of extraction, which drops the router's patches. The
-# start database's flow is frozen, so this stage repeats its finish.
-write_stage 4_finish
+write_stage 3_finish
 write_db      [file join $final_dir ime.odb]
 write_def     [file join $final_dir ime.def]
 write_verilog [file join $final_dir ime.v]
-
-# ----------------------------------------------------------------------
-# Timing on extracted wires
-# ----------------------------------------------------------------------
-
-extract_routed_parasitics
-write_spef [file join $final_dir ime.spef]
-
-report_corners [file join $report_dir timing.txt]
-
-report_checks -path_delay max -corner slow -group_path_count 5 -digits 1 \
-    > [file join $report_dir worst_setup.txt]
-report_checks -path_delay min -corner fast -group_path_count 5 -digits 1 \
-    > [file join $report_dir worst_hold.txt]
-report_check_types -max_slew -max_capacitance -max_fanout -violators \
-    > [file join $report_dir electrical.txt]
-
-# ----------------------------------------------------------------------
-# Static IR drop
-# ----------------------------------------------------------------------
-
-set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
-set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
-
-set block [ord::get_db_block]
-foreach inst [$block getInsts] {
-    switch -- [[$inst getMaster] getName] \
-        $window_master  { set_pdnsim_inst_power -inst [$inst getName] -power $window_power } \
-        $current_master { set_pdnsim_inst_power -inst [$inst getName] -power $current_power } \
-        $stats_master   { set_pdnsim_inst_power -inst [$inst getName] -power $stats_power }
-}
-foreach net {VDD VSS} {
-    analyze_power_grid -net $net -corner slow -source_type STRAPS
-}
