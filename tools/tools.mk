@@ -108,7 +108,11 @@ $(eval $(call eq_rules,finished,FINAL_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out
 # and the rule's folders are fixed when it is read.
 ECO_NAME          ?= eco1
 ECO_FINAL_NETLIST ?= $(BUILD)/$(ECO_NAME)/final/$(DESIGN).v
-$(eval $(call eq_rules,$(ECO_NAME)_finished,ECO_FINAL_NETLIST,$(BUILD)/$(ECO_NAME)/synth/ref_noscan.v,scan_out,unbuilt,$(BUILD)/$(ECO_NAME)/synth))
+
+# A metal-only ECO keeps the start's synthesized registers, so the hints
+# come from the start's synthesis.
+ECO_HINTS_DIR     ?= $(SYNTH_DIR)
+$(eval $(call eq_rules,$(ECO_NAME)_finished,ECO_FINAL_NETLIST,$(BUILD)/$(ECO_NAME)/synth/ref_noscan.v,scan_out,unbuilt,$(ECO_HINTS_DIR)))
 
 .PHONY: eqcheck eqcheck-synth eqcheck-placed eqcheck-finished eqcheck-eco-finished equivalence
 eqcheck-synth:        $(BUILD)/eqcheck/synth/pass
