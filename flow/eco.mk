@@ -117,11 +117,12 @@ $(ECO_ROUTE_DIR)/1_edit.odb: $(ECO_ROUTE_DIR)/1_edit.stamp
 
 $(ECO_ROUTE_DIR)/2_route.stamp: $(ECO_ROUTE_DIR)/1_edit.odb FORCE
 	@$(STAMP) $@ flow/eco_route.tcl $(ECO_COMMON) scripts/eco_splice.py \
-	    $(ECO_ROUTE_DIR)/1_edit.odb $(ECO_ROUTE_DIR)/1_edit.nets
+	    $(ECO_ROUTE_DIR)/1_edit.odb $(ECO_ROUTE_DIR)/1_edit.nets $(ECO_ROUTE_DIR)/1_edit.taps
 
 # The changed nets are routed in a session of their own, in which every
 # other wire is held, and their routes are then spliced into the edited
-# DEF. A route left with a rule violation stops the ECO.
+# DEF. A route left with a rule violation stops the ECO, and the
+# finish stage checks the whole spliced layout again.
 $(ECO_ROUTE_DIR)/2_route.def: $(ECO_ROUTE_DIR)/2_route.stamp
 	@echo "$(ECO_NAME): route"
 	@$(ECO_ENV) $(PNR) flow/eco_route.tcl > $(ECO_ROUTE_DIR)/2_route.log 2>&1 || \
@@ -129,10 +130,9 @@ $(ECO_ROUTE_DIR)/2_route.def: $(ECO_ROUTE_DIR)/2_route.stamp
 	@grep '^eco route:' $(ECO_ROUTE_DIR)/2_route.log
 	@if grep -E 'GRT-(0232|1276|1288)' $(ECO_ROUTE_DIR)/2_route.log; then \
 	    echo "$(ECO_NAME): routed on guides with overflow"; exit 1; fi
-	@test ! -s $(ECO_ROUTE_DIR)/reports/route_drc.rpt || \
-	    { echo "$(ECO_NAME): the changed nets left rule violations"; head -n 20 $(ECO_ROUTE_DIR)/reports/route_drc.rpt; exit 1; }
 	python3 scripts/eco_splice.py --edited $(ECO_ROUTE_DIR)/1_edit.def \
-	    --routed $(ECO_ROUTE_DIR)/2_route_scratch.def --nets $(ECO_ROUTE_DIR)/1_edit.nets --out $@.part
+	    --routed $(ECO_ROUTE_DIR)/2_route_scratch.def --nets $(ECO_ROUTE_DIR)/1_edit.nets \
+	    --taps $(ECO_ROUTE_DIR)/1_edit.taps --drc $(ECO_ROUTE_DIR)/reports/route_drc.rpt --out $@.part
 	@mv $@.part $@
 
 # ----------------------------------------------------------------------
@@ -196,7 +196,10 @@ $(ECO_ROUTE_DIR)/3_finish.odb: $(ECO_ROUTE_DIR)/3_finish.stamp
 
 ECO_FINAL_FILES := $(addprefix $(ECO_FINAL_DIR)/$(DESIGN).,odb def v)
 
+# The recipe makes make read the files' times again after the finish
+# stage, so that the GDS and the picture follow a new layout.
 $(ECO_FINAL_FILES): $(ECO_ROUTE_DIR)/3_finish.odb
+	@test -f $@
 
 $(ECO_FINAL_DIR)/$(DESIGN).lyt: $(ECO_FINAL_DIR)/$(DESIGN).def
 	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py \

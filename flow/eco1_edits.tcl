@@ -50,6 +50,7 @@ set read_flop_3     {u_axi_regs/read_data[3]$_DFFE_PP_}
 set read_flop_4     {u_axi_regs/read_data[4]$_DFFE_PP_}
 
 set core_reset [pin_net {u_core_reset_sync/second_stage$_DFF_PN0_} QN]
+set axi_reset  [pin_net {u_axi_reset_sync/second_stage$_DFF_PN0_} QN]
 
 # ----------------------------------------------------------------------
 # STATUS bit 3, result stall in this frame
@@ -132,15 +133,22 @@ eco_gate previous_mux AO22x1_ASAP7_75t_L [list $previous_site] \
 # ----------------------------------------------------------------------
 
 # A read of region 0 has araddr[12] low, since the decode already asks
-# for equal region bits.
+# for equal region bits. The read data register clears while the AXI
+# domain is in reset, whatever the address, so an AXI reset blocks the
+# new terms too.
 set region_tap [eco_tree_tap {s_axi_araddr[12]} [list $read_flop_3]]
+set axi_reset_tap [eco_tree_tap $axi_reset [list $read_flop_3]]
+eco_gate read_open NOR2x1_ASAP7_75t_L [list $read_flop_3] \
+    [list A $region_tap B $axi_reset_tap Y eco1_read_open]
+eco_gate read_shut INVx1_ASAP7_75t_L [list $read_flop_3] \
+    {A eco1_read_open Y eco1_read_shut}
 
 # STATUS bits 3 and 4 are zero in the start's read data, so each flag
 # is joined to it by an OR with the STATUS read.
 eco_gate status_read_n NAND2x1_ASAP7_75t_L [list $read_plain $word_status] \
     [list A $read_plain B $word_status Y eco1_status_read_n]
 eco_gate status_read NOR2x1_ASAP7_75t_L [list $read_flop_3 $read_flop_4] \
-    [list A eco1_status_read_n B $region_tap Y eco1_status_read]
+    {A eco1_status_read_n B eco1_read_shut Y eco1_status_read}
 
 eco_cut $read_bit_3 $read_flop_3 D eco1_read_data_3
 eco_gate read_data_3 AO22x1_ASAP7_75t_L [list $read_flop_3] \
@@ -156,7 +164,7 @@ eco_gate id_read_n NAND2x1_ASAP7_75t_L [list $read_plain $word_id] \
 
 eco_cut $read_bit_0 $read_flop_0 D eco1_read_data_0
 eco_gate read_data_0_n OAI21x1_ASAP7_75t_L [list $read_flop_0] \
-    [list A1 eco1_id_read_n A2 $region_tap B $read_bit_0 Y eco1_read_data_0_n]
+    [list A1 eco1_id_read_n A2 eco1_read_shut B $read_bit_0 Y eco1_read_data_0_n]
 eco_gate read_data_0 INVx1_ASAP7_75t_L [list $read_flop_0] \
     {A eco1_read_data_0_n Y eco1_read_data_0}
 
@@ -164,4 +172,4 @@ eco_cut $read_bit_1 $read_flop_1 D eco1_read_data_1
 eco_gate read_bit_1_n INVx1_ASAP7_75t_L [list $read_flop_1] \
     [list A $read_bit_1 Y eco1_read_bit_1_n]
 eco_gate read_data_1 OAI21x1_ASAP7_75t_L [list $read_flop_1] \
-    [list A1 eco1_id_read_n A2 $region_tap B eco1_read_bit_1_n Y eco1_read_data_1]
+    [list A1 eco1_id_read_n A2 eco1_read_shut B eco1_read_bit_1_n Y eco1_read_data_1]

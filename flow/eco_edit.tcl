@@ -90,6 +90,16 @@ foreach link $::eco_chain_links {
 set file [open [file join $stage_dir 1_edit.nets] w]
 puts $file [join [lsort [dict keys $::eco_changed]] "\n"]
 close $file
+
+# A net that only gains loads keeps its wires, and only its new branches
+# are routed, so that its wires on the held layers stay as drawn.
+set file [open [file join $stage_dir 1_edit.taps] w]
+foreach name [lsort [dict keys $::eco_taps]] {
+    if {![dict exists $::eco_lost $name]} {
+        puts $file "$name [join [dict get $::eco_taps $name] { }]"
+    }
+}
+close $file
 puts "eco: [llength $::eco_gates] spares taken, [llength $::eco_cuts] nets cut, [dict size $::eco_changed] nets to route"
 
 write_stage 1_edit

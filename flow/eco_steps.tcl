@@ -9,6 +9,8 @@
 
 set eco_used    [dict create]
 set eco_changed [dict create]
+set eco_taps    [dict create]
+set eco_lost    [dict create]
 set eco_gates   {}
 set eco_cuts    {}
 
@@ -132,7 +134,11 @@ proc eco_gate {label master_name near connections} {
                 continue
             }
             eco_changed $old
+            dict set ::eco_lost [$old getName] 1
             $iterm disconnect
+        }
+        if {[$net getWire] ne "NULL"} {
+            dict lappend ::eco_taps $net_name "[$inst getName] $pin_name"
         }
         $iterm connect $net
         eco_changed $net
@@ -160,9 +166,13 @@ proc eco_cut {net_name inst_name pin_name new_name} {
     if {$new eq "NULL"} {
         set new [odb::dbNet_create $block $new_name]
     }
+    if {[$new getWire] ne "NULL"} {
+        dict lappend ::eco_taps $new_name "$inst_name $pin_name"
+    }
     $iterm connect $new
     eco_changed $net
     eco_changed $new
+    dict set ::eco_lost $net_name 1
     lappend ::eco_cuts [list $net_name $inst_name $pin_name $new_name]
 }
 

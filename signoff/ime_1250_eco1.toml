@@ -56,6 +56,14 @@ max    = 0
 figure = "cells_moved"
 max    = 0
 
+# The edit list (flow/eco1_edits.tcl) routes 59 nets: the 34 new nets of
+# the change, 16 start nets that gain a branch to a spare input, 6 nets
+# that lose the load moved by a cut (four read data bits and two scan
+# links), and the tie nets of the three islands used.
+[[goal]]
+figure = "nets_rerouted"
+max    = 59
+
 # ----------------------------------------------------------------------
 # Benches
 # ----------------------------------------------------------------------
@@ -66,7 +74,7 @@ max    = 0
 top       = "late_stop_tb"
 files     = ["$eco/tb/ime_tb.sv", "$eco/tests/late_stop_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=backpressure"]
+plusargs  = ["+test=backpressure", "+cases=$eco/tests/cases/"]
 
 # ----------------------------------------------------------------------
 # Macros
