@@ -171,3 +171,43 @@ S5      Spare flops with a tied clock are           medium    Each spare flop's 
         sign-off's constrained check from the                 (specification, section 6.5).                 whole sign-off of release 2.0
         first placement on.                                                                                 (runs/120-signoff.rst)
 ======  ==========================================  ========  ============================================  ==================================================
+
+5 Release 2.1 findings
+======================
+
+The plan of release 2.1, the result stall flags as a metal-only change
+on the layout of release 2.0, was read against the requirements with
+concrete cases. Each finding is listed below with its fix and the test
+or run that covers it.
+
+======  ==========================================  ========  ============================================  ==================================================
+Case    Failing case                                Severity  Fix                                           Covered by
+======  ==========================================  ========  ============================================  ==================================================
+F1      Firmware writes the next frame-start        medium    ``STATUS`` bit 4 takes bit 3 (or its set      bench ``vectors`` (frame-start command written
+        command while the last row of a frame                 term) at each frame-start take and holds it   ahead of a stalled row, bits 4 and 3 read 10
+        runs. A stall there sets the flag, the                through the next frame, while bit 3 clears.   during the next frame), ``backpressure`` and
+        waiting command is taken one cycle after              Both clear at a core reset and keep their     ``axi_reset`` (runs/129-eco1-bench.rst)
+        the row ends and clears it, so the flag               value at an AXI reset (interface, section
+        holds for one ``clk`` cycle, which no read            4.3). A second spare flop holds bit 4.
+        can target.
+F2      Judging the ECO only against its start      medium    The criterion against release 1.2 stays a     ``make check-drc-cells`` against release 1.2 and
+        passes the rises of release 2.0 against               pending row for both configurations, and      ``make eco-drc-start`` against release 2.0 on the
+        release 1.2 by construction, and new via              the README says that neither is signed off    ECO layout, the pending list
+        landings can add M4.S.5 markers even                  by the project's own checks. The criterion    (runs/130-eco1-layout.rst)
+        against the start.                                    against the start is the ECO's own goal.
+F3      The scan link through the flag flop fails   low       The ECO writes its own chain file, the        ``make eco-check-place``, seen failing on a
+        the chain tracer, which follows SI back               tracer accepts a plain flop behind an AO22    missing inverse leg and on a wrong data leg, and
+        only through buffers and inverters, and               with legs ``scan_en`` and its inverse and     ``make eco-scan-shift`` through every chain
+        the chain cover, and the shift simulation             checks that ``scan_en`` reaches it, and each  (runs/130-eco1-layout.rst)
+        reads the start's chain file. A flop on a             flag flop joins a chain of 686 flops.
+        chain of 687 breaks the balance.
+======  ==========================================  ========  ============================================  ==================================================
+
+Two risks were raised that needed the netlist. The set term taps nets
+near the worst setup path of release 2.0, and no start cell may be
+resized. Each tap's sign-off slack after the change is given in
+runs/130-eco1-layout.rst, and the worst setup slack stays +5.8 ps. A
+tapped net may carry M6 or M7 wires that the held layers forbid
+rerouting. One tapped net (``_013456_``) does, so a tapped net keeps its
+wires and gains only a routed branch from its driver, and the frozen
+check passes on M6 to M9 and V5 to V8.

@@ -16,9 +16,10 @@ prediction parameters (gain and offset) that it used.
 The block is one flat ASAP7 level named ``ime`` with the top module ``ime``.
 It comes in two grades with the same function, outline, signal pins and
 supply straps, both timed at the SS corner, 0.63 V and 100 C. The
-mainline builds the 1.25 GHz grade (800 ps), which is release 2.0. The
-1.125 GHz part (888.9 ps) is release 1.2, which is built from its own
-commit (99c6823). The encoder hands each engine whole macroblock rows and
+mainline builds the 1.25 GHz grade (800 ps), which is release 2.0, and
+release 2.1, a metal-only change on its layout that adds two result
+stall flags to ``STATUS`` (section 6.6). The 1.125 GHz part (888.9 ps)
+is release 1.2, which is built from its own commit (99c6823). The encoder hands each engine whole macroblock rows and
 carries its engines side by side, each passing its neighbour's result
 bus from west to east. Seven engines carry 4Kp60 at 1.25 GHz, and eight
 at 1.125 GHz (section 4.4).
@@ -692,9 +693,9 @@ A core reset alone:
   the crossing slices (up to 8 result beats and 6 crossing beats are lost);
 - drops ``ref_ready``, ``cur_ready``, ``nbr_in_ready``, ``res_valid`` and
   ``nbr_out_valid``;
-- clears ``MB_COUNT``, the sequence bit and the command buffer, and sets
-  the running gain and offset of both references to 64 and 0 and both
-  predictors to (0, 0);
+- clears ``MB_COUNT``, the sequence bit, the command buffer and, in
+  release 2.1, both result stall flags, and sets the running gain and
+  offset of both references to 64 and 0 and both predictors to (0, 0);
 - leaves the register file, the statistics memories and ``axi_clk``
   running. While the core is in reset, a read of the statistics or a
   write of ``ROW_CMD`` is answered with SLVERR.
@@ -711,7 +712,8 @@ An AXI reset alone:
   has started finishes on its shadowed parameters and sends its four
   result beats. Partly loaded stripes and current blocks are discarded,
   and ``ref_ready`` and ``cur_ready`` stay low until the next row command;
-- leaves the crossing bus, the result queue and the core clock running.
+- leaves the crossing bus, the result queue and the core clock running,
+  and the result stall flags of release 2.1 as they are.
 
 5.3 Parameter shadows
 ---------------------
@@ -1049,6 +1051,69 @@ spare_r5_c2         70.09     143.64      20
 spare_r5_c8        215.89     143.64      20
 spare_r5_c9        240.19     143.64      20
 ==============  =========  =========  ======
+
+6.6 Release 2.1 change
+----------------------
+
+Release 2.1 adds the result stall flags of ``STATUS`` bits 3 and 4 and
+the revision 0x02 of ``ID`` (interface, section 4.3) to release 2.0 as
+a metal-only change. Every cell keeps its place, size and threshold,
+and the function reaches the spares of section 6.5 through their pins
+alone. The RTL change is ``eco/eco1_stall_flags_rtl.patch``, which
+``make eco`` applies to a copy, and the layout change is the edit list
+``flow/eco1_edits.tcl`` on the database that ``make final`` rebuilds.
+The stage stops unless the start DEF is that of release 2.0.
+
+In the RTL, bit 3 is the start condition of search control with the
+result queue's reservation term inverted. The layout builds it from
+start nets that were matched by function against the release 2.0
+netlist, as given below. Each edit takes the free spare of its type
+nearest the cells it joins.
+
+=====================  ==========================================  ==============
+Start net              Function                                    Island
+=====================  ==========================================  ==============
+``_013457_``           row active and not aborting                 spare_r2_c8
+``_024303_``           ``next_row[5]`` of the current buffer       spare_r2_c8
+``_013456_``           no compensation stage valid                 spare_r2_c8
+``_010493_``           ``committed[3]`` low (QN)                   spare_r2_c8
+``_013126_``           ``committed[2:0]`` at most 4                spare_r2_c8
+``_013453_``           fewer stripes ready than needed             spare_r2_c8
+``_013138_``           row command taken                           r2_c8, r1_c8
+``_013041_``           frame-start bit of the command              r2_c8, r1_c8
+``_013190_``           plain read accepted, equal region bits      spare_r0_c7
+``_013207_``           read word 2 (``STATUS``)                    spare_r0_c7
+``_013204_``           read word 0 (``ID``)                        spare_r0_c7
+=====================  ==========================================  ==============
+
+The product of the take and the frame-start bit exists in the start
+netlist, but it is driven by an INVx1, and two taps on it took its path
+to the estimator's gain registers below zero at sign-off. Each flag
+therefore forms it again from the two nets. The core reset, ``scan_en``
+and ``s_axi_araddr[12]`` are tapped on the leaf of their buffer trees
+nearest the island.
+
+Each flag flop is the island's DFFHQNx1. Its D input comes from a spare
+AO22 whose legs are ``scan_en`` with the previous chain flop's output
+and the inverse of ``scan_en`` (a spare inverter) with the flag's next
+value, so full scan holds. Each joins the nearest link of a chain of
+686 flops, behind a spare buffer on its output, which makes that chain
+687 long. The ECO writes its own chain file. Bit 3 is flop
+``spare_r2_c8_dffhqn_18`` on chain 13, and bit 4 is
+``spare_r1_c8_dffhqn_18`` on chain 11.
+
+The read data of ``STATUS`` bits 3 and 4 is zero in release 2.0, so an
+AO22 ahead of each of the two read data flops adds the flag when
+``STATUS`` is read. For ``ID``, an OAI21 and an inverter clear bit 0,
+and an inverter and an OAI21 set bit 1, when ``ID`` is read.
+
+Only the nets of the change are routed, on M2 to M5 with vias up to
+V4, in a session in which every other wire is held as fixed shapes. A
+start net that only gains a load keeps its wires, and a branch is
+routed from its driver to each new pin, so its wires on M6 and above
+stay as drawn. The change takes 32 spares of three islands and routes
+56 nets. It is timed on sign-off's extraction and timer before the
+layout is finished.
 
 7 Verification figures
 ======================
