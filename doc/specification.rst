@@ -1089,9 +1089,9 @@ Start net              Function                                    Island
 The product of the take and the frame-start bit exists in the start
 netlist, but it is driven by an INVx1, and two taps on it took its path
 to the estimator's gain registers below zero at sign-off. Each flag
-therefore forms it again from the two nets. The core reset, ``scan_en``
-and ``s_axi_araddr[12]`` are tapped on the leaf of their buffer trees
-nearest the island.
+therefore forms it again from the two nets. The core reset, the AXI
+reset, ``scan_en`` and ``s_axi_araddr[12]`` are tapped on the leaf of
+their buffer trees nearest the island.
 
 Each flag flop is the island's DFFHQNx1. Its D input comes from a spare
 AO22 whose legs are ``scan_en`` with the previous chain flop's output
@@ -1105,14 +1105,16 @@ value, so full scan holds. Each joins the nearest link of a chain of
 The read data of ``STATUS`` bits 3 and 4 is zero in release 2.0, so an
 AO22 ahead of each of the two read data flops adds the flag when
 ``STATUS`` is read. For ``ID``, an OAI21 and an inverter clear bit 0,
-and an inverter and an OAI21 set bit 1, when ``ID`` is read.
+and an inverter and an OAI21 set bit 1, when ``ID`` is read. The read
+data register clears during an AXI reset whatever the address, so each
+new read term is blocked while the AXI domain is in reset.
 
 Only the nets of the change are routed, on M2 to M5 with vias up to
 V4, in a session in which every other wire is held as fixed shapes. A
 start net that only gains a load keeps its wires, and a branch is
 routed from its driver to each new pin, so its wires on M6 and above
-stay as drawn. The change takes 32 spares of three islands and routes
-56 nets. It is timed on sign-off's extraction and timer before the
+stay as drawn. The change takes 34 spares of three islands and routes
+59 nets. It is timed on sign-off's extraction and timer before the
 layout is finished.
 
 7 Verification figures
