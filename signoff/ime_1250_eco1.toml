@@ -74,7 +74,7 @@ max    = 59
 top       = "late_stop_tb"
 files     = ["$eco/tb/ime_tb.sv", "$eco/tests/late_stop_tb.sv"]
 timescale = "1ns/1ps"
-plusargs  = ["+test=backpressure", "+cases=$eco/tests/cases/"]
+plusargs  = ["+test=backpressure"]
 
 # ----------------------------------------------------------------------
 # Macros
