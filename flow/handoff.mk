@@ -30,6 +30,12 @@ handoff_sdc_shift  = $(HANDOFF_SHIFT_SDC)
 
 handoff_upper      = $(shell echo $(1) | tr a-z A-Z)
 
+# The hand-off is read back by the open timer that sign-off uses, in a
+# session of its own for each corner and check.
+STA               ?= sta
+HANDOFF_STA        = $(STA) -no_splash -no_init -threads $(PNR_THREADS) -exit
+HANDOFF_LEFS       = $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
+
 HANDOFF_COPIES     = $(DESIGN).gds $(DESIGN).v
 HANDOFF_DOCS       = bus_plan.rst integration.rst
 HANDOFF_LIB_FILES  = $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/$(DESIGN)_$(corner).lib)
@@ -89,11 +95,11 @@ HANDOFF_RULES = $(PLATFORM_DIR)/rcx_patterns.rules
 
 $(HANDOFF_LOG_DIR)/extract.sha: FORCE
 	@mkdir -p $(HANDOFF_LOG_DIR)
-	@$(STAMP) $@ -v "$(HANDOFF_READ_LEFS)" $(HANDOFF_DEF) $(HANDOFF_RULES) scripts/handoff_extract.tcl
+	@$(STAMP) $@ -v "$(HANDOFF_LEFS)" $(HANDOFF_DEF) $(HANDOFF_RULES) scripts/handoff_extract.tcl
 
 $(HANDOFF_SPEF): $(HANDOFF_LOG_DIR)/extract.sha
 	@echo "handoff: parasitics $@"
-	@EXTRACT_LEFS="$(HANDOFF_READ_LEFS)" EXTRACT_DEF=$(HANDOFF_DEF) EXTRACT_RULES=$(HANDOFF_RULES) \
+	@EXTRACT_LEFS="$(HANDOFF_LEFS)" EXTRACT_DEF=$(HANDOFF_DEF) EXTRACT_RULES=$(HANDOFF_RULES) \
 	EXTRACT_SPEF=$@.part \
 	    $(OPENROAD) -no_splash -no_init -threads $(PNR_THREADS) -exit scripts/handoff_extract.tcl \
 	    > $(HANDOFF_LOG_DIR)/extract.log 2>&1 || { tail -n 20 $(HANDOFF_LOG_DIR)/extract.log; exit 1; }
@@ -182,22 +188,20 @@ $(foreach corner,$(HANDOFF_CORNERS),$(eval $(call handoff_view,$(corner))))
 HANDOFF_SLACK_PS  = 5
 HANDOFF_VIEW_PS   = 2
 HANDOFF_PIN_NM    = 1
-HANDOFF_READ_LEFS = $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
 
 # handoff_read KIND MODE CORNER LIBS SDC REPORT
 define handoff_read
 	READ_KIND=$(1) READ_MODE=$(2) READ_CORNER=$(3) READ_LIBS="$(strip $(4))" READ_SDC=$(strip $(5)) \
-	READ_REPORT=$(HANDOFF_READ_DIR)/$(6).txt READ_TOP=$(DESIGN) \
-	READ_LEFS="$(HANDOFF_READ_LEFS)" READ_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
+	READ_REPORT=$(HANDOFF_READ_DIR)/$(6).txt READ_TOP=$(DESIGN) READ_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v \
 	READ_SPEF=$(HANDOFF_DIR)/$(DESIGN).spef READ_WRAPPER=$(HANDOFF_READ_DIR)/wrapper.v \
 	READ_FLAT=$(HANDOFF_READ_DIR)/ports_$(3).txt READ_TOLERANCE_PS=$(HANDOFF_VIEW_PS) \
-	    $(PNR) scripts/handoff_read.tcl > $(HANDOFF_READ_DIR)/$(6).log 2>&1 || \
+	    $(HANDOFF_STA) scripts/handoff_read.tcl > $(HANDOFF_READ_DIR)/$(6).log 2>&1 || \
 	    { echo "handoff read: $(6) failed"; grep -E '^(over|missing|unmatched|Error)' $(HANDOFF_READ_DIR)/$(6).log | head -5 || true; status=1; }
 endef
 
 $(HANDOFF_LOG_DIR)/read.sha: $(HANDOFF_FILES) FORCE
 	@$(STAMP) $@ -v "$(foreach corner,$(HANDOFF_CORNERS),$(handoff_libs_$(corner)))" \
-	    -v "$(HANDOFF_READ_LEFS)" -v "pins $(HANDOFF_PIN_NM) nm, views $(HANDOFF_VIEW_PS) ps" \
+	    -v "pins $(HANDOFF_PIN_NM) nm, views $(HANDOFF_VIEW_PS) ps" \
 	    $(addprefix $(HANDOFF_DIR)/,$(DESIGN).lef $(DESIGN).gds $(DESIGN).v $(DESIGN).spef) \
 	    $(HANDOFF_LIB_FILES) $(HANDOFF_VIEW_SDC) $(HANDOFF_DEF) scripts/handoff_pins.py scripts/handoff_read.tcl
 

@@ -126,28 +126,28 @@ proc read_model_constraints {file_name sources} {
     foreach words $kept {
         uplevel #0 $words
     }
+    # The timer reads each exception command's own text as a list, so the
+    # hold count is worked out ahead of the call.
     dict for {port count} $divided {
         set object [get_ports $port]
+        set hold_count [expr {$count - 1}]
         if {[get_property [lindex $object 0] direction] eq "input"} {
             set_multicycle_path $count -setup -from $object
-            set_multicycle_path [expr {$count - 1}] -hold -from $object
+            set_multicycle_path $hold_count -hold -from $object
         } else {
             set_multicycle_path $count -setup -to $object
-            set_multicycle_path [expr {$count - 1}] -hold -to $object
+            set_multicycle_path $hold_count -hold -to $object
         }
     }
 }
 
 switch -- $kind {
     slack - ports {
-        foreach name {READ_LEFS READ_NETLIST READ_SPEF READ_TOP} {
+        foreach name {READ_NETLIST READ_SPEF READ_TOP} {
             if {![info exists ::env($name)] || $::env($name) eq ""} {
                 puts "handoff read: $name is not set"
                 exit 2
             }
-        }
-        foreach lef $::env(READ_LEFS) {
-            read_lef $lef
         }
         read_verilog $::env(READ_NETLIST)
         link_design $::env(READ_TOP)
@@ -230,6 +230,8 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
+# The timer gives an input that drives nothing its own input delay as a
+# slack, so unconnected ports are left out.
 proc port_figures {} {
     set figures {}
     foreach port [concat [all_inputs] [all_outputs]] {
@@ -237,13 +239,24 @@ proc port_figures {} {
         if {$name in $::skipped_ports} {
             continue
         }
+        set pins [[sta::get_port_pin $port] connected_pin_iterator]
+        set connections 0
+        while {[$pins has_next]} {
+            $pins next
+            incr connections
+        }
+        $pins finish
+        if {$connections < 2} {
+            continue
+        }
         if {[get_property $port direction] eq "input"} {
             set late  [get_property $port slack_max]
             set early [get_property $port slack_min]
             set kind  slack
         } else {
-            set late  [tcl::mathfunc::max [get_property $port arrival_max_rise] [get_property $port arrival_max_fall]]
-            set early [tcl::mathfunc::min [get_property $port arrival_min_rise] [get_property $port arrival_min_fall]]
+            set pin   [sta::get_port_pin $port]
+            set late  [tcl::mathfunc::max [get_property $pin arrival_max_rise] [get_property $pin arrival_max_fall]]
+            set early [tcl::mathfunc::min [get_property $pin arrival_min_rise] [get_property $pin arrival_min_fall]]
             set kind  arrival
         }
         set values {}
