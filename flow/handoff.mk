@@ -30,8 +30,8 @@ handoff_sdc_shift  = $(HANDOFF_SHIFT_SDC)
 
 handoff_upper      = $(shell echo $(1) | tr a-z A-Z)
 
-# The hand-off is read back by the open timer that sign-off uses, in a
-# session of its own for each corner and check.
+# The timing views are written and read back by the open timer that
+# sign-off uses, in a session of its own for each corner and check.
 STA               ?= sta
 HANDOFF_STA        = $(STA) -no_splash -no_init -threads $(PNR_THREADS) -exit
 HANDOFF_LEFS       = $(TECH_LEF) $(SC_LEF) $(MACRO_LEF)
@@ -115,7 +115,7 @@ $(HANDOFF_LOG_DIR)/abstract.sha: $(HANDOFF_LOG_DIR)/database.sha FORCE
 $(HANDOFF_DIR)/$(DESIGN).lef: $(HANDOFF_LOG_DIR)/abstract.sha
 	@mkdir -p $(HANDOFF_LOG_DIR)
 	@echo "handoff: abstract $@"
-	@HANDOFF_VIEW=abstract HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LIBS="$(LIB_SLOW)" HANDOFF_FILE=$@ \
+	@HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LIBS="$(LIB_SLOW)" HANDOFF_FILE=$@ \
 	    $(PNR) flow/handoff.tcl > $(HANDOFF_LOG_DIR)/abstract.log 2>&1 || \
 	    { tail -n 20 $(HANDOFF_LOG_DIR)/abstract.log; exit 1; }
 
@@ -151,25 +151,27 @@ $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),\
 # Timing views
 # ----------------------------------------------------------------------
 
-# One session for each corner, because with several corners loaded a
-# view takes the slow corner's clock to output. The output arcs come from
-# a second model of the same session (flow/handoff.tcl).
+# Each view is written from the netlist and parasitics that the
+# read-back times, one corner in each session, because with several
+# corners loaded the fast view takes the slow corner's delays. The
+# session also measures the ports, and scripts/handoff_view_adjust.py
+# derates the check arcs and adds the earliest clock-to-output arcs.
 define handoff_view
-$(HANDOFF_LOG_DIR)/timing_$(1).sha: $(HANDOFF_LAYOUT_SHA) $(HANDOFF_LOG_DIR)/views_func_$(1).sdc FORCE
-	@$$(STAMP) $$@ -v "$(handoff_libs_$(1))" $(HANDOFF_LAYOUT_SHA) $(HANDOFF_LOG_DIR)/views_func_$(1).sdc \
-	    flow/handoff.tcl scripts/handoff_view_arcs.py
+$(HANDOFF_LOG_DIR)/timing_$(1).sha: $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_LOG_DIR)/spef.sha \
+                                    $(HANDOFF_LOG_DIR)/views_func_$(1).sdc FORCE
+	@$$(STAMP) $$@ -v "$(handoff_libs_$(1))" $(HANDOFF_DIR)/$(DESIGN).v $(HANDOFF_LOG_DIR)/spef.sha \
+	    $(HANDOFF_LOG_DIR)/views_func_$(1).sdc scripts/handoff_view.tcl scripts/handoff_view_adjust.py
 
 $(HANDOFF_DIR)/$(DESIGN)_$(1).lib: $(HANDOFF_LOG_DIR)/timing_$(1).sha
 	@echo "handoff: timing view $$@"
 	@rm -f $$@
-	@HANDOFF_VIEW=timing HANDOFF_DB=$(HANDOFF_DB) HANDOFF_LIBS="$(handoff_libs_$(1))" \
-	HANDOFF_FILE=$(HANDOFF_LOG_DIR)/timing_$(1).lib HANDOFF_OUTPUT_FILE=$(HANDOFF_LOG_DIR)/outputs_$(1).lib \
-	HANDOFF_SDC=$(HANDOFF_LOG_DIR)/views_func_$(1).sdc HANDOFF_SPEF=$(HANDOFF_SPEF) \
-	HANDOFF_LIBRARY=$(DESIGN)_$(1) \
-	    $(PNR) flow/handoff.tcl > $(HANDOFF_LOG_DIR)/timing_$(1).log 2>&1 || \
+	@VIEW_LIBS="$(handoff_libs_$(1))" VIEW_NETLIST=$(HANDOFF_DIR)/$(DESIGN).v VIEW_TOP=$(DESIGN) \
+	VIEW_SPEF=$(HANDOFF_SPEF) VIEW_SDC=$(HANDOFF_LOG_DIR)/views_func_$(1).sdc VIEW_LIBRARY=$(DESIGN)_$(1) \
+	VIEW_FILE=$(HANDOFF_LOG_DIR)/timing_$(1).lib VIEW_ADJUST_FILE=$(HANDOFF_LOG_DIR)/adjust_$(1).txt \
+	    $(HANDOFF_STA) scripts/handoff_view.tcl > $(HANDOFF_LOG_DIR)/timing_$(1).log 2>&1 || \
 	    { tail -n 20 $(HANDOFF_LOG_DIR)/timing_$(1).log; exit 1; }
-	@python3 scripts/handoff_view_arcs.py --view $(HANDOFF_LOG_DIR)/timing_$(1).lib \
-	    --arcs $(HANDOFF_LOG_DIR)/outputs_$(1).lib --out $$@ >> $(HANDOFF_LOG_DIR)/timing_$(1).log 2>&1 || \
+	@python3 scripts/handoff_view_adjust.py --view $(HANDOFF_LOG_DIR)/timing_$(1).lib \
+	    --adjust $(HANDOFF_LOG_DIR)/adjust_$(1).txt --out $$@ >> $(HANDOFF_LOG_DIR)/timing_$(1).log 2>&1 || \
 	    { rm -f $$@; tail -n 5 $(HANDOFF_LOG_DIR)/timing_$(1).log; exit 1; }
 	@tail -n 1 $(HANDOFF_LOG_DIR)/timing_$(1).log
 endef
