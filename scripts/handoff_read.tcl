@@ -230,13 +230,13 @@ foreach line [split [read $file] \n] {
 }
 close $file
 
-# The timer gives an input that drives nothing its own input delay as a
-# slack, so unconnected ports are left out.
+# The timer gives an input that drives nothing, or one held by case
+# analysis, its own input delay as a slack, so such ports are left out.
 proc port_figures {} {
     set figures {}
     foreach port [concat [all_inputs] [all_outputs]] {
         set name [get_full_name $port]
-        if {$name in $::skipped_ports} {
+        if {$name in $::skipped_ports || [sta::pin_case_logic_value [sta::get_port_pin $port]] ne "X"} {
             continue
         }
         set pins [[sta::get_port_pin $port] connected_pin_iterator]
