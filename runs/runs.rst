@@ -62,7 +62,9 @@ run. Records 122 (hand-off parasitics and the views' read-back), 123
 (the DRC markers against release 1.2), 124 (the late sink stops) and
 125 (the scan link tracer) are no layout runs and have no row. Run 126
 repeats the whole sign-off of release 2.0 from a clean checkout, with
-the layout of run 120, and record 127 is its release run.
+the layout of run 120, and record 127 is its release run. Record 128
+writes and reads back the timing views with the open timer and has no
+row.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
