@@ -62,8 +62,9 @@ run. Records 122 (hand-off parasitics and the views' read-back), 123
 (the DRC markers against release 1.2), 124 (the late sink stops) and
 125 (the scan link tracer) are no layout runs and have no row. Run 126
 repeats the whole sign-off of release 2.0 from a clean checkout, with
-the layout of run 120, and record 127 is its release run. Record 129
-(the bench of the result stall flags ECO) is no layout run and has no
+the layout of run 120, and record 127 is its release run. Records 128
+(the timing views written and read back with the open timer) and 129
+(the bench of the result stall flags ECO) are no layout runs and have no
 row.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
