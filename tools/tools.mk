@@ -67,7 +67,7 @@ define eq_rules
 $(BUILD)/eqcheck/$(1)/inputs.sha: FORCE $(if $(5),,$$$$($(2))) $(3)
 	@test -f $$($(2)) || { echo "equivalence of $(1): no $$($(2))"; exit 1; }
 	@$$(STAMP) $$@ -v "$$(TOOL_VERSIONS)" -v "dropped $(4)" \
-	    tools/eqcheck.yaml scripts/drop_port.tcl $$($(2)) $(3) $(3).boxes $(3:.v=.findings)
+	    $(or $(7),tools/eqcheck.yaml) scripts/drop_port.tcl $$($(2)) $(3) $(3).boxes $(3:.v=.findings)
 
 $(BUILD)/eqcheck/$(1)/pass: $(BUILD)/eqcheck/$(1)/inputs.sha
 	rm -rf $(BUILD)/eqcheck/$(1)/in $$@
@@ -87,7 +87,7 @@ $(BUILD)/eqcheck/$(1)/pass: $(BUILD)/eqcheck/$(1)/inputs.sha
 	    -e 's|@THREADS@|$$(SYNTH_THREADS)|' \
 	    -e "s|@GOLDEN_X@|$$$$(grep -q -E '^(x|undriven|full_case|parallel_case) ' $(3:.v=.findings) \
 	                          && echo dont_care || echo free)|" \
-	    tools/eqcheck.yaml > $(BUILD)/eqcheck/$(1)/job.yaml
+	    $(or $(7),tools/eqcheck.yaml) > $(BUILD)/eqcheck/$(1)/job.yaml
 	status=0; cd $$$$(realpath $(BUILD)/eqcheck/$(1)) \
 	    && $$(EQCHECK) --config job.yaml > eqcheck.log 2>&1 || status=$$$$?; \
 	    grep -h Verdict eqcheck.log | cut -c1-400 || true; \
@@ -110,9 +110,10 @@ ECO_NAME          ?= eco1
 ECO_FINAL_NETLIST ?= $(BUILD)/$(ECO_NAME)/final/$(DESIGN).v
 
 # A metal-only ECO keeps the start's synthesized registers, so the hints
-# come from the start's synthesis.
+# come from the start's synthesis. Its flag flops are spares with no
+# reset of their own, so the job names both resets (eqcheck_eco.yaml).
 ECO_HINTS_DIR     ?= $(SYNTH_DIR)
-$(eval $(call eq_rules,$(ECO_NAME)_finished,ECO_FINAL_NETLIST,$(BUILD)/$(ECO_NAME)/synth/ref_noscan.v,scan_out,unbuilt,$(ECO_HINTS_DIR)))
+$(eval $(call eq_rules,$(ECO_NAME)_finished,ECO_FINAL_NETLIST,$(BUILD)/$(ECO_NAME)/synth/ref_noscan.v,scan_out,unbuilt,$(ECO_HINTS_DIR),tools/eqcheck_eco.yaml))
 
 .PHONY: eqcheck eqcheck-synth eqcheck-placed eqcheck-finished eqcheck-eco-finished equivalence
 eqcheck-synth:        $(BUILD)/eqcheck/synth/pass
