@@ -263,6 +263,7 @@ signoff: final
 	$(MAKE) check-drc-cells                           || status=1; \
 	$(MAKE) check-handoff                             || status=1; \
 	$(MAKE) -j 3 eco                                  || status=1; \
+	$(MAKE) eco-masks                                 || status=1; \
 	$(MAKE) eco-check-place                           || status=1; \
 	$(MAKE) eco-check-outline                         || status=1; \
 	$(MAKE) eco-check-clock                           || status=1; \

@@ -677,3 +677,45 @@ Row    y (um)    Grid points, x (um)                            Islands
 4      119.34    70.09, 215.89 and 240.19                       3
 5      143.64    70.09, 215.89 and 240.19                       3
 =====  ========  =============================================  =======
+
+13 Release 2.1
+==============
+
+Release 2.1 is release 2.0 with the result stall flags in ``STATUS``
+bits 3 and 4 and the revision 0x02 in ``ID`` (interface, section 4.3),
+made as a metal-only change on the layout of release 2.0 (specification,
+section 6.6). Everything that sections 1 to 12 give for release 2.0
+holds for it, except the items below.
+
+==============================  ==============================  ==============================
+Item                            Release 2.0                     Release 2.1
+==============================  ==============================  ==============================
+``ID``                          0x494D4501                      0x494D4502
+``STATUS`` bits 4 and 3         read as zero                    result stall flags
+Cells, places, thresholds       release 2.0                     the same, none added or moved
+Changed masks                   .                               M2 to M5 and V1 to V4
+Scan chains 11 and 13           686 flops                       687 flops, with a flag flop
+Timing views, SPEF, netlist     release 2.0                     written anew, ``build/eco1``
+==============================  ==============================  ==============================
+
+The 1.125 GHz part, release 1.2, keeps ``ID`` 0x494D4501 and reads
+``STATUS`` bits 4 and 3 as zero. Firmware tells the parts apart by the
+revision in ``ID`` bits 7:0.
+
+The change takes 34 of the 720 spare cells, from the three islands
+below, and leaves 650 free.
+
+===============  =====================================================  ====
+Island           Cells taken                                            Left
+===============  =====================================================  ====
+spare_r2_c8      DFFHQNx1, 3 NAND2x1, 2 NOR2x1, 2 AOI21x1, AO22x1,      5
+                 BUFx2, 3 INVx1, INVx2
+spare_r1_c8      DFFHQNx1, NAND2x1, NOR2x1, 2 AO22x1, BUFx2, 3 INVx1    10
+spare_r0_c7      2 NAND2x1, 2 NOR2x1, 2 OAI21x1, 2 AO22x1, 3 INVx1      8
+every other      none                                                   19
+===============  =====================================================  ====
+
+The views of release 2.1 are built by ``make handoff
+HANDOFF_FINAL_DIR=build/eco1/final HANDOFF_DIR=build/eco1/handoff
+HANDOFF_RECORD=ime_1250_eco1``, which ``make signoff`` runs, and are read
+back as those of release 2.0 are (section 10).

@@ -196,6 +196,12 @@ $(ECO_ROUTE_DIR)/3_finish.odb: $(ECO_ROUTE_DIR)/3_finish.stamp
 
 ECO_FINAL_FILES := $(addprefix $(ECO_FINAL_DIR)/$(DESIGN).,odb def v)
 
+# The finished layout's parasitics are those that timed it, extracted as
+# sign-off extracts from the spliced DEF, whose wires the finish stage
+# keeps.
+$(ECO_FINAL_DIR)/$(DESIGN).spef: $(ECO_TIMING_DIR)/$(DESIGN).spef $(ECO_ROUTE_DIR)/3_finish.odb
+	cp $< $@
+
 # The recipe makes make read the files' times again after the finish
 # stage, so that the GDS and the picture follow a new layout.
 $(ECO_FINAL_FILES): $(ECO_ROUTE_DIR)/3_finish.odb
@@ -219,7 +225,7 @@ $(ECO_FINAL_DIR)/$(DESIGN)_routed.png: $(ECO_FINAL_DIR)/$(DESIGN).def flow/pictu
 	    { tail -n 30 $(ECO_FINAL_DIR)/picture.log; exit 1; }
 
 .PHONY: eco
-eco: $(ECO_FINAL_FILES) $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN)_routed.png
+eco: $(ECO_FINAL_FILES) $(ECO_FINAL_DIR)/$(DESIGN).spef $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN)_routed.png
 
 # ----------------------------------------------------------------------
 # Own checks on the ECO layout
@@ -295,6 +301,14 @@ eco-drc:
 eco-drc-start:
 	$(MAKE) --no-print-directory check-drc-cells $(ECO_DRC_START) \
 	    DRC_BASE=$(BUILD)/signoff/$(DESIGN)_1250 DRC_NEW=$(BUILD)/signoff/$(DESIGN)_1250_$(ECO_NAME)
+
+# Masks that the ECO changes against its start, from the two GDS files
+.PHONY: eco-masks
+eco-masks:
+	@mkdir -p $(ECO_DIR)/reports
+	$(PYTHON_EXE) scripts/mask_diff.py --start $(FINAL_DIR)/$(DESIGN).gds --new $(ECO_FINAL_DIR)/$(DESIGN).gds \
+	    --names $(PLATFORM_DIR)/KLayout/asap7.lyp > $(ECO_DIR)/reports/masks.txt
+	@grep '^changed layers' $(ECO_DIR)/reports/masks.txt
 
 # Worst slack of each interface under the standalone constraints, on
 # the start layout's hand-off and on the ECO's, at SS and FF
