@@ -236,15 +236,31 @@ drc-base-table:
 # The 1.25 GHz grade from a clean checkout to GDS, the project's own
 # checks on its layout, its hand-off and the sign-off command, then the
 # same for the result stall flags ECO drawn on that layout (release
-# 2.1). Each part runs even when an earlier one fails, and the target
-# fails if any did. The M8 and M9 rules over the whole die run inside
-# the sign-off command as its own deck.
+# 2.1). The own checks of both layouts run side by side, and the two
+# sign-off runs one after the other. Each part runs even when an earlier
+# one fails, and the target fails if any did. The M8 and M9 rules over
+# the whole die run inside the sign-off command as its own deck.
 ECO_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_1250_$(ECO_NAME)
 ECO_HANDOFF     = HANDOFF_FINAL_DIR=$(BUILD)/$(ECO_NAME)/final HANDOFF_DIR=$(BUILD)/$(ECO_NAME)/handoff \
                   HANDOFF_RECORD=$(DESIGN)_1250_$(ECO_NAME)
 
-.PHONY: signoff
+.PHONY: signoff signoff-own signoff-eco-own
 signoff: final
+	status=0; \
+	$(MAKE) -j 2 signoff-own signoff-eco-own          || status=1; \
+	$(MAKE) eco-port-slacks                           || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-drc-cells                           || status=1; \
+	$(MAKE) check-handoff                             || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) check-drc-cells DRC_NEW=$(ECO_SIGNOFF_DIR) DRC_NEW_DEF=$(BUILD)/$(ECO_NAME)/final/$(DESIGN).def \
+	    DRC_REPORT=$(BUILD)/$(ECO_NAME)/reports/drc_cells_1.2.txt || status=1; \
+	$(MAKE) eco-drc-start                             || status=1; \
+	$(MAKE) check-handoff $(ECO_HANDOFF)              || status=1; \
+	exit $$status
+
+# Own checks of release 2.0
+signoff-own:
 	status=0; \
 	$(MAKE) check-place                               || status=1; \
 	$(MAKE) check-outline                             || status=1; \
@@ -259,9 +275,11 @@ signoff: final
 	$(MAKE) check-bus                                 || status=1; \
 	$(MAKE) handoff                                   || status=1; \
 	$(MAKE) port-slacks                               || status=1; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-drc-cells                           || status=1; \
-	$(MAKE) check-handoff                             || status=1; \
+	exit $$status
+
+# The ECO layout of release 2.1 and its own checks
+signoff-eco-own:
+	status=0; \
 	$(MAKE) -j 3 eco                                  || status=1; \
 	$(MAKE) eco-masks                                 || status=1; \
 	$(MAKE) eco-check-place                           || status=1; \
@@ -274,10 +292,4 @@ signoff: final
 	$(MAKE) equivalence-eco-finished                  || status=1; \
 	$(MAKE) eco-check-bus                             || status=1; \
 	$(MAKE) handoff $(ECO_HANDOFF)                    || status=1; \
-	$(MAKE) eco-port-slacks                           || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-drc-cells DRC_NEW=$(ECO_SIGNOFF_DIR) DRC_NEW_DEF=$(BUILD)/$(ECO_NAME)/final/$(DESIGN).def \
-	    DRC_REPORT=$(BUILD)/$(ECO_NAME)/reports/drc_cells_1.2.txt || status=1; \
-	$(MAKE) eco-drc-start                             || status=1; \
-	$(MAKE) check-handoff $(ECO_HANDOFF)              || status=1; \
 	exit $$status
