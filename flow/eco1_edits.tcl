@@ -6,8 +6,10 @@
 # Each eco_gate takes the free spare of its master nearest the listed
 # instances or net drivers, and joins its pins to the nets given. Names
 # that start with eco1_ are the new nets of the change. The start nets
-# below were matched by function against the release 2.0 netlist, and
-# their sign-off slacks at SS stand in runs/130-eco1-layout.rst.
+# below were matched by function against the release 2.0 netlist. The
+# comment beside each gives its worst setup slack at SS on sign-off's
+# extraction and timer, in release 2.0 and then with the change
+# (runs/130-eco1-layout.rst).
 
 set block [ord::get_db_block]
 
@@ -21,29 +23,29 @@ proc pin_net {inst_name pin_name} {
 # ----------------------------------------------------------------------
 
 # Search control, at the macroblock start
-set row_running     _013457_
-set block_ready     _024303_
-set stages_empty    _013456_
-set queue_top_clear _010493_
-set queue_low_room  _013126_
-set stripes_short   _013453_
+set row_running     _013457_    ;# +76.9 ps, +58.3 ps
+set block_ready     _024303_    ;# +232.0 ps, +183.3 ps
+set stages_empty    _013456_    ;# +36.7 ps, +10.5 ps
+set queue_top_clear _010493_    ;# +268.8 ps, +251.1 ps
+set queue_low_room  _013126_    ;# +232.8 ps, +216.5 ps
+set stripes_short   _013453_    ;# +48.7 ps, +42.8 ps
 set swap_gate       _120338_
 
 # Row command take and its frame-start bit. The take and frame-start
 # product itself (seed_start) is driven by an INVx1 with 70 ps of slack,
 # which two taps took below zero at sign-off (run 130), so each flag
 # builds it again from these two nets.
-set row_take        _013138_
-set frame_start     _013041_
+set row_take        _013138_    ;# +293.7 ps, +215.3 ps
+set frame_start     _013041_    ;# +1,351 ps, +1,265 ps
 
 # Register read decode and the data inputs of the changed read bits
-set read_plain      _013190_
-set word_status     _013207_
-set word_id         _013204_
-set read_bit_0      _013214_
-set read_bit_1      _051361_
-set read_bit_3      _013233_
-set read_bit_4      _013240_
+set read_plain      _013190_    ;# +390.5 ps, +282.1 ps
+set word_status     _013207_    ;# +325.0 ps, +215.6 ps
+set word_id         _013204_    ;# +313.9 ps, +208.5 ps
+set read_bit_0      _013214_    ;# +133.1 ps, +22.6 ps
+set read_bit_1      _051361_    ;# +132.9 ps, +32.8 ps
+set read_bit_3      _013233_    ;# +120.1 ps, +12.5 ps
+set read_bit_4      _013240_    ;# +132.9 ps, +25.8 ps
 set read_flop_0     {u_axi_regs/read_data[0]$_DFFE_PP_}
 set read_flop_1     {u_axi_regs/read_data[1]$_DFFE_PP_}
 set read_flop_3     {u_axi_regs/read_data[3]$_DFFE_PP_}

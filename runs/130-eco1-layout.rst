@@ -62,6 +62,14 @@ AXI reset whatever the address, while the new STATUS and ID terms did
 not look at the reset. An AXI reset tap now blocks them, with one spare
 NOR2 and one inverter.
 
+Chain check. The placement check on the finished ECO layout passes with
+``2 of 2 plain flops behind a scan multiplexer``. Two copies of its DEF
+were checked as bad inputs: with the inverse ``scan_en`` leg taken off
+the multiplexer of bit 3 the check failed on chain cover, chain wiring
+and scan enable, and with the multiplexer's data leg moved to the flag's
+own output it failed on chain wiring (``1 breaks, first
+['spare_r2_c8_dffhqn_18']``).
+
 3. Result
 =========
 
