@@ -225,7 +225,10 @@ $(ECO_FINAL_DIR)/$(DESIGN)_routed.png: $(ECO_FINAL_DIR)/$(DESIGN).def flow/pictu
 	    { tail -n 30 $(ECO_FINAL_DIR)/picture.log; exit 1; }
 
 .PHONY: eco
-eco: $(ECO_FINAL_FILES) $(ECO_FINAL_DIR)/$(DESIGN).spef $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN)_routed.png
+# The patched copy's synthesis is the reference of the equivalence
+# checks and sign-off's synthesized netlist of the ECO.
+eco: $(ECO_FINAL_FILES) $(ECO_FINAL_DIR)/$(DESIGN).spef $(ECO_FINAL_DIR)/$(DESIGN).gds $(ECO_FINAL_DIR)/$(DESIGN)_routed.png \
+     $(ECO_SYNTH_DIR)/$(DESIGN).v
 
 # ----------------------------------------------------------------------
 # Own checks on the ECO layout
