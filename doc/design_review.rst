@@ -192,9 +192,9 @@ F1      Firmware writes the next frame-start        medium    ``STATUS`` bit 4 t
         can target.
 F2      Judging the ECO only against its start      medium    The criterion against release 1.2 stays a     ``make check-drc-cells`` against release 1.2 and
         passes the rises of release 2.0 against               pending row for both configurations, and      ``make eco-drc-start`` against release 2.0 on the
-        release 1.2 by construction, and new via              the README says that neither is signed off    ECO layout, the pending list
-        landings can add M4.S.5 markers even                  by the project's own checks. The criterion    (runs/130-eco1-layout.rst)
-        against the start.                                    against the start is the ECO's own goal.
+        release 1.2 by construction, and new via              the README says that neither is signed off    ECO layout, which fails by one M4.S.5 marker on a
+        landings can add M4.S.5 markers even                  by the project's own checks. The criterion    tapped net's branch, the pending list
+        against the start.                                    against the start is the ECO's own goal.      (runs/131-signoff.rst)
 F3      The scan link through the flag flop fails   low       The ECO writes its own chain file, the        ``make eco-check-place``, seen failing on a
         the chain tracer, which follows SI back               tracer accepts a plain flop behind an AO22    missing inverse leg and on a wrong data leg, and
         only through buffers and inverters, and               with legs ``scan_en`` and its inverse and     ``make eco-scan-shift`` through every chain

@@ -31,6 +31,22 @@ ime_1250,setup_slack_ns,0.005823
 ime_1250,synth_cells,79062
 ime_1250,timed_endpoints,47426
 ime_1250,wire_length_um,705978
+ime_1250_eco1,bench_crossing_latency_cycles,3
+ime_1250_eco1,bench_mb_cycles,4182
+ime_1250_eco1,bench_search_latency_cycles,11
+ime_1250_eco1,cell_area_um2,12844.8
+ime_1250_eco1,core_area_um2,41554
+ime_1250_eco1,die_area_um2,43382
+ime_1250_eco1,excepted_endpoints,56
+ime_1250_eco1,exceptions,8
+ime_1250_eco1,hold_slack_ns,0.007366
+ime_1250_eco1,max_delays_ns,0.8
+ime_1250_eco1,period_ns,0.8
+ime_1250_eco1,power_mw,133.573
+ime_1250_eco1,setup_slack_ns,0.005823
+ime_1250_eco1,synth_cells,80490
+ime_1250_eco1,timed_endpoints,47430
+ime_1250_eco1,wire_length_um,706927
 ime_eco1,bench_crossing_latency_cycles,3
 ime_eco1,bench_mb_cycles,4182
 ime_eco1,bench_search_latency_cycles,10
