@@ -116,6 +116,13 @@ changed net.
 4. Not checked
 ==============
 
+The shift-mode hold above is the open timer's on the registers that it
+clocks. With ``test_mode`` holding the clock gates open, it passes no
+clock edge through them, so the gated registers are left out of that
+figure. Sign-off times every register in both modes and gives +7.4 ps
+at FF for the ECO layout.
+
+
 The start nets were matched on 16,384 random patterns and checked by
 hand, and the equivalence check of the finished netlist is what proves
 them. The ECO's DRC criterion against its start and the criterion

@@ -65,7 +65,10 @@ repeats the whole sign-off of release 2.0 from a clean checkout, with
 the layout of run 120, and record 127 is its release run. Records 128
 (the timing views written and read back with the open timer) and 129
 (the bench of the result stall flags ECO) are no layout runs and have no
-row.
+row. The row of run 130 is the metal-only ECO of release 2.1 timed on
+sign-off's extraction and timer. Run 131 signs off release 2.0 (first
+row) and release 2.1 (second row) from a clean checkout, and record 132
+is the release run of release 2.1.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
@@ -116,4 +119,7 @@ Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC 
 120  2026-12-22  1d1deec  sign-off      +5.8     0.0       +7.4   0         0     21,695
 126  2026-12-23  7ced63f  final         +20.0    0.0       +7.9   0         0     n/a
 126  2026-12-23  7ced63f  sign-off      +5.8     0.0       +7.4   0         0     21,695
+130  2026-12-23  ec18d55  timing        +5.8     0.0       +7.4   0         0     n/a
+131  2026-12-23  ec18d55  sign-off      +5.8     0.0       +7.4   0         0     21,695
+131  2026-12-23  ec18d55  sign-off      +5.8     0.0       +7.4   0         0     21,695
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
