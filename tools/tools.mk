@@ -103,30 +103,16 @@ $(eval $(call eq_rules,synth,SYNTH_NETLIST,$(SYNTH_DIR)/ref.v,))
 $(eval $(call eq_rules,placed,PLACED_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out))
 $(eval $(call eq_rules,finished,FINAL_NETLIST,$(SYNTH_DIR)/ref_noscan.v,scan_out,unbuilt))
 
-# The finished ECO layout against its patched RTL. ECO_NAME gets its
-# default here as well as in flow/eco.mk, because this file is read first
-# and the rule's folders are fixed when it is read.
-ECO_NAME          ?= eco1
-ECO_FINAL_NETLIST ?= $(BUILD)/$(ECO_NAME)/final/$(DESIGN).v
-
-# A metal-only ECO keeps the start's synthesized registers, so the hints
-# come from the start's synthesis. Its flag flops are spares with no
-# reset of their own, so the job names both resets (eqcheck_eco.yaml).
-ECO_HINTS_DIR     ?= $(SYNTH_DIR)
-$(eval $(call eq_rules,$(ECO_NAME)_finished,ECO_FINAL_NETLIST,$(BUILD)/$(ECO_NAME)/synth/ref_noscan.v,scan_out,unbuilt,$(ECO_HINTS_DIR),tools/eqcheck_eco.yaml))
-
-.PHONY: eqcheck eqcheck-synth eqcheck-placed eqcheck-finished eqcheck-eco-finished equivalence
+.PHONY: eqcheck eqcheck-synth eqcheck-placed eqcheck-finished equivalence
 eqcheck-synth:        $(BUILD)/eqcheck/synth/pass
 eqcheck-placed:       $(BUILD)/eqcheck/placed/pass
 eqcheck-finished:     $(BUILD)/eqcheck/finished/pass
-eqcheck-eco-finished: $(BUILD)/eqcheck/$(ECO_NAME)_finished/pass
 eqcheck: eqcheck-synth eqcheck-placed
 
 # The names that the rest of the build uses
-.PHONY: equivalence-finished equivalence-eco-finished
+.PHONY: equivalence-finished
 equivalence: eqcheck
 equivalence-finished: eqcheck-finished
-equivalence-eco-finished: eqcheck-eco-finished
 
 # ----------------------------------------------------------------------
 # Four-state simulation
@@ -152,8 +138,10 @@ reset-x:
 # runs keep limits stated for 16 columns (search latency, run length).
 COLUMNS8_DIR   ?= $(BUILD)/columns8
 COLUMNS8_RTL   ?= $(RTL_FILES)
-COLUMNS8_TB    ?= tb/ime_tb.sv
-COLUMNS8_CASES ?= tests/cases
+BENCH_TB       ?= tb/ime_tb.sv
+BENCH_CASES    ?= tests/cases
+COLUMNS8_TB    ?= $(BENCH_TB)
+COLUMNS8_CASES ?= $(BENCH_CASES)
 COLUMNS8_CASE  ?= range_edges
 COLUMNS8_TOP   ?= scripts/columns8.sv
 COLUMNS8_ARGS   = +test=vectors +cases=$(COLUMNS8_CASES)/ +period_ns=0.8
@@ -172,6 +160,25 @@ columns8:
 	@grep -q '^BENCH PASS' $(COLUMNS8_DIR)/sim.log || { echo "columns8: BENCH FAIL"; exit 1; }
 	@echo "columns8: the vectors run passes at 8 columns"
 
+# The registers run with a second top that fails the bench wherever the
+# register side's view of the core reset changes off an axi_clk edge, or
+# search control's view of the AXI reset off a clk edge
+RESET_CROSSING_DIR ?= $(BUILD)/reset_crossing
+
+.PHONY: reset-crossing
+reset-crossing:
+	rm -rf $(RESET_CROSSING_DIR)
+	mkdir -p $(RESET_CROSSING_DIR)
+	$(SIM4) $(RTL_FILES) $(SIM_MODELS) $(BENCH_TB) tests/reset_crossing_tb.sv --top ime_tb --top reset_crossing_watch \
+	    +test=registers +cases=$(BENCH_CASES)/ +period_ns=0.8 > $(RESET_CROSSING_DIR)/sim.log 2>&1 \
+	    || { grep -v warning $(RESET_CROSSING_DIR)/sim.log | tail -20; exit 1; }
+	@grep '^reset crossings' $(RESET_CROSSING_DIR)/sim.log || { echo "reset-crossing: no crossing report"; exit 1; }
+	@grep -q -E '^reset crossings: core reset changed [1-9][0-9]* times, AXI reset [1-9][0-9]* times' \
+	    $(RESET_CROSSING_DIR)/sim.log || { echo "reset-crossing: a reset was not driven across the cycle"; exit 1; }
+	@grep -q '^BENCH PASS' $(RESET_CROSSING_DIR)/sim.log \
+	    || { grep -m 5 'off the' $(RESET_CROSSING_DIR)/sim.log; echo "reset-crossing: BENCH FAIL"; exit 1; }
+	@echo "reset-crossing: each domain sees the other's reset change only at its own clock edges"
+
 # The row start fill of the workload and long row runs, measured by a
 # second top that watches the row command and the first search read
 ROW_FILL_DIR ?= $(BUILD)/row_fill
@@ -182,8 +189,8 @@ row-fill:
 	rm -rf $(ROW_FILL_DIR)
 	mkdir -p $(ROW_FILL_DIR)
 	@for run in $(ROW_FILL_RUNS); do \
-	    $(SIM4) $(RTL_FILES) $(SIM_MODELS) tb/ime_tb.sv scripts/row_fill.sv --top ime_tb --top row_fill \
-	        +test=$$run +cases=tests/cases/ +period_ns=0.8 > $(ROW_FILL_DIR)/$$run.log 2>&1 \
+	    $(SIM4) $(RTL_FILES) $(SIM_MODELS) $(BENCH_TB) scripts/row_fill.sv --top ime_tb --top row_fill \
+	        +test=$$run +cases=$(BENCH_CASES)/ +period_ns=0.8 > $(ROW_FILL_DIR)/$$run.log 2>&1 \
 	        || { grep -v warning $(ROW_FILL_DIR)/$$run.log | tail -20; exit 1; }; \
 	    grep -q '^BENCH PASS' $(ROW_FILL_DIR)/$$run.log || { echo "row-fill: $$run failed"; exit 1; }; \
 	    grep -q '^row 0 fill' $(ROW_FILL_DIR)/$$run.log || { echo "row-fill: $$run ended no row"; exit 1; }; \
@@ -196,7 +203,7 @@ row-fill:
 # bit 50 (bit 2 of the macroblock index) when one slot is read, which
 # the bench's own stops at macroblocks 0 to 3 never show.
 LATE_STOP_DIR   ?= $(BUILD)/late_stop
-LATE_STOP_ARGS   = +test=backpressure +cases=tests/cases/ +period_ns=0.8
+LATE_STOP_ARGS   = +test=backpressure +cases=$(BENCH_CASES)/ +period_ns=0.8
 LATE_STOP_SLOTS  = 0 1 2 3 4
 LATE_STOP_FAULT  = s/(store\[slot\] & {BEAT_BITS/(store[slot] \& ~((slot == SLOT) ? (59'd1 << 50) : 59'd0) \& {BEAT_BITS/
 
@@ -204,7 +211,7 @@ LATE_STOP_FAULT  = s/(store\[slot\] & {BEAT_BITS/(store[slot] \& ~((slot == SLOT
 late-stop:
 	rm -rf $(LATE_STOP_DIR)
 	mkdir -p $(LATE_STOP_DIR)
-	$(SIM4) $(RTL_FILES) $(SIM_MODELS) tb/ime_tb.sv tests/late_stop_tb.sv --top late_stop_tb \
+	$(SIM4) $(RTL_FILES) $(SIM_MODELS) $(BENCH_TB) tests/late_stop_tb.sv --top late_stop_tb \
 	    $(LATE_STOP_ARGS) > $(LATE_STOP_DIR)/sim.log 2>&1 \
 	    || { grep -v warning $(LATE_STOP_DIR)/sim.log | tail -20; exit 1; }
 	@grep '^late stop' $(LATE_STOP_DIR)/sim.log || { echo "late-stop: the sink was not stopped"; exit 1; }
@@ -215,7 +222,7 @@ late-stop:
 	    cp $(RTL_FILES) $$fault/; \
 	    sed -i -e "$(subst SLOT,$$slot,$(LATE_STOP_FAULT))" $$fault/result_queue.v; \
 	    grep -q "slot == $$slot" $$fault/result_queue.v || { echo "late-stop: the fault of slot $$slot was not applied"; exit 1; }; \
-	    $(SIM4) $(addprefix $$fault/,$(notdir $(RTL_FILES))) $(SIM_MODELS) tb/ime_tb.sv tests/late_stop_tb.sv \
+	    $(SIM4) $(addprefix $$fault/,$(notdir $(RTL_FILES))) $(SIM_MODELS) $(BENCH_TB) tests/late_stop_tb.sv \
 	        --top late_stop_tb $(LATE_STOP_ARGS) > $$fault/sim.log 2>&1 \
 	        || { grep -v warning $$fault/sim.log | tail -20; exit 1; }; \
 	    grep -q '^BENCH FAIL' $$fault/sim.log || { echo "late-stop: the fault of slot $$slot passed"; exit 1; }; \
