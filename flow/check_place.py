@@ -9,6 +9,7 @@ import fnmatch
 import os
 import re
 import sys
+import tomllib
 
 
 def read_settings(path):
@@ -149,9 +150,12 @@ def main():
     parser.add_argument("--floorplan-def", required=True)
     parser.add_argument("--settings", required=True)
     parser.add_argument("--chains", required=True)
+    parser.add_argument("--limits", required=True)
+    parser.add_argument("--drop-power", required=True, nargs="+")
     arguments = parser.parse_args()
 
-    for path in (arguments.placed_def, arguments.floorplan_def, arguments.settings, arguments.chains):
+    for path in (arguments.placed_def, arguments.floorplan_def, arguments.settings, arguments.chains,
+                 arguments.limits, *arguments.drop_power):
         if not os.path.isfile(path):
             print("MISS  input                    %s is missing" % path)
             return 1
@@ -386,6 +390,25 @@ def main():
     unreached += len(plain - muxed)
     checker.check("scan enable", enable_net is not None and unreached == 0,
                   "%d SE pins or plain flop multiplexers not reached from scan_en through buffers" % unreached)
+
+    # SRAM power of each drop analysis against the grade's limits
+    macro_mw = tomllib.load(open(arguments.limits, "rb"))["power"]["macro_mw"]
+    for report in arguments.drop_power:
+        counted = {}
+        for line in open(report).read().splitlines()[1:]:
+            fields = line.split()
+            if len(fields) != 3:
+                print("MISS  input                    unread line in %s: %s" % (report, line))
+                return 1
+            counted[fields[0]] = (int(fields[1]), float(fields[2]))
+        wrong = ["%s %s mW" % (master, counted[master][1] if master in counted else "none")
+                 for master, milliwatts in sorted(macro_mw.items())
+                 if master not in counted or counted[master][0] == 0
+                 or abs(counted[master][1] - milliwatts) > 1e-6]
+        checker.check("drop power", not wrong,
+                      "%s against the limits: %s" % (report, ", ".join(wrong) if wrong else
+                      ", ".join("%s %d at %.6f mW" % (master, counted[master][0], counted[master][1])
+                                for master in sorted(macro_mw))))
 
     print("%d passed, %d failed" % (checker.passes, checker.misses))
     return 1 if checker.misses else 0

@@ -77,12 +77,22 @@ set_layer_rc -layer M8 -resistance $m8_resistance -capacitance 1e-10
 set_layer_rc -layer M9 -resistance $m9_resistance -capacitance 1e-10
 
 set block [ord::get_db_block]
+set macro_count [dict create]
 foreach inst [$block getInsts] {
-    switch -- [[$inst getMaster] getName] \
-        $window_master  { set_pdnsim_inst_power -inst [$inst getName] -power $window_power } \
-        $current_master { set_pdnsim_inst_power -inst [$inst getName] -power $current_power } \
-        $stats_master   { set_pdnsim_inst_power -inst [$inst getName] -power $stats_power }
+    set master [[$inst getMaster] getName]
+    if {[dict exists $macro_power $master]} {
+        set_pdnsim_inst_power -inst [$inst getName] -power [dict get $macro_power $master]
+        dict incr macro_count $master
+    }
 }
+
+set power_file [open [file join $report_dir drop_power.txt] w]
+puts $power_file [format "%-18s %9s %10s" master instances power_mw]
+dict for {master power} $macro_power {
+    set count [expr {[dict exists $macro_count $master] ? [dict get $macro_count $master] : 0}]
+    puts $power_file [format "%-18s %9d %10.6f" $master $count [expr {$power * 1e3}]]
+}
+close $power_file
 foreach net {VDD VSS} {
     analyze_power_grid -net $net -corner slow -source_type STRAPS
 }

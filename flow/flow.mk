@@ -31,7 +31,11 @@ script_6_global_place := flow/global_place.tcl
 script_7_scan_stitch  := flow/scan_stitch.tcl
 script_8_detail_place := flow/detail_place.tcl
 
-FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_STEPS)
+# The grade's limits give the SRAM power of the drop analysis.
+LIMITS_FILE ?= signoff/$(DESIGN)_1250.limits.toml
+export LIMITS_FILE
+
+FLOW_COMMON := flow/settings.tcl flow/stage.tcl $(LAYOUT_STEPS) $(LIMITS_FILE)
 
 # A stage reruns when the content of its inputs changes, never on dates.
 $(PLACE_DIR)/1_floorplan.stamp: $(SYNTH_NETLIST) FORCE
@@ -78,10 +82,15 @@ floorplan: $(PLACE_DIR)/4_power.odb
 
 place: $(PLACE_DIR)/8_detail_place.odb $(PLACE_DIR)/ime_placed.png
 
+# The drop reports whose SRAM power is judged, the finished layout's too
+# once it stands
+CHECK_DROP_REPORTS ?= $(PLACE_DIR)/reports/drop_power.txt
+
 check-place: $(PLACE_DIR)/8_detail_place.odb
 	$(PYTHON) flow/check_place.py --def $(PLACE_DIR)/8_detail_place.def \
 	    --floorplan-def $(PLACE_DIR)/1_floorplan.def \
-	    --settings flow/settings.tcl --chains $(PLACE_DIR)/scan_chains.txt
+	    --settings flow/settings.tcl --chains $(PLACE_DIR)/scan_chains.txt \
+	    --limits $(LIMITS_FILE) --drop-power $(CHECK_DROP_REPORTS)
 
 # ----------------------------------------------------------------------
 # Clock tree and routing

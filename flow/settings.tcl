@@ -68,7 +68,8 @@ set scan_chains         16
 set scan_master_from    DFFHQN
 set scan_master_to      SDFH
 set scan_excluded       {u_core_reset_sync u_axi_reset_sync u_west_reset_sync u_west_axi_reset_sync
-                         u_north_reset_sync u_north_axi_reset_sync u_east_reset_sync}
+                         u_north_reset_sync u_north_axi_reset_sync u_east_reset_sync
+                         u_core_reset_crossing u_axi_reset_crossing}
 
 # ----------------------------------------------------------------------
 # Spare cells
@@ -132,9 +133,25 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQ*}
 # Static IR drop
 # ----------------------------------------------------------------------
 
-set window_power        1.5e-3
-set current_power       3.0e-3
-set stats_power         2.0e-3
+# The drop analysis counts each SRAM at the grade's figure in its limits
+# file, since the SRAM views carry no power of their own.
+set limits_file         $::env(LIMITS_FILE)
+set macro_power         [dict create]
+set limits_section      ""
+foreach line [split [read [open $limits_file]] \n] {
+    if {[regexp {^\s*\[([^]]+)\]} $line -> limits_section]} {
+        continue
+    }
+    if {$limits_section eq "power.macro_mw"
+        && [regexp {^\s*(\w+)\s*=\s*([0-9.eE+-]+)} $line -> master milliwatts]} {
+        dict set macro_power $master [expr {$milliwatts * 1e-3}]
+    }
+}
+foreach master [list $window_master $current_master $stats_master] {
+    if {![dict exists $macro_power $master]} {
+        error "no power of $master in $limits_file"
+    }
+}
 
 # ----------------------------------------------------------------------
 # Clock tree
