@@ -14,7 +14,14 @@ SHELL        := /bin/bash
 
 DESIGN        = ime
 BUILD         = build
-RTL_FILES     = $(sort $(wildcard rtl/*.v))
+
+# The RTL of the release, patched in a copy (flow/sources.mk)
+SOURCES_DIR   = $(BUILD)/sources
+RTL_FILES     = $(addprefix $(SOURCES_DIR)/,$(sort $(wildcard rtl/*.v)))
+BENCH_TB      = $(SOURCES_DIR)/tb/ime_tb.sv
+BENCH_CASES   = $(SOURCES_DIR)/tests/cases
+COLUMNS8_TB   = $(BENCH_TB)
+COLUMNS8_CASES = $(BENCH_CASES)
 
 # A plain assignment, because terminals export COLUMNS as their width
 COLUMNS       = 16
@@ -88,10 +95,10 @@ HANDOFF_RECORD    ?= $(DESIGN)_1250
 FORCE:
 
 include tools/tools.mk
+-include flow/sources.mk
 -include flow/flow.mk
 -include flow/bus.mk
 -include flow/handoff.mk
--include flow/eco.mk
 
 .PHONY: synth
 synth: $(SYNTH_NETLIST)
@@ -135,8 +142,8 @@ early-place: $(PLACE_DIR)/8_detail_place.odb
 
 # The test command of the project
 .PHONY: ci
-ci: function columns8 late-stop reset-x place check-place check-outline-placed early-place equivalence
-	@echo "ci: 9 passed, 0 failed"
+ci: function columns8 late-stop reset-x reset-crossing place check-place check-outline-placed early-place equivalence
+	@echo "ci: 10 passed, 0 failed"
 
 # ----------------------------------------------------------------------
 # Sign-off
@@ -234,40 +241,30 @@ drc-base-table:
 	    --lef $(SC_LEF) $(MACRO_LEF) --cell-gds $(CELL_GDS)
 
 # The 1.25 GHz grade from a clean checkout to GDS, the project's own
-# checks on its layout, its hand-off and the sign-off command, then the
-# same for the result stall flags ECO drawn on that layout (release
-# 2.1). The own checks of both layouts run side by side, and the two
-# sign-off runs one after the other. Each part runs even when an earlier
-# one fails, and the target fails if any did. The M8 and M9 rules over
-# the whole die run inside the sign-off command as its own deck.
-ECO_SIGNOFF_DIR = $(BUILD)/signoff/$(DESIGN)_1250_$(ECO_NAME)
-ECO_HANDOFF     = HANDOFF_FINAL_DIR=$(BUILD)/$(ECO_NAME)/final HANDOFF_DIR=$(BUILD)/$(ECO_NAME)/handoff \
-                  HANDOFF_RECORD=$(DESIGN)_1250_$(ECO_NAME)
-
-.PHONY: signoff signoff-own signoff-eco-own
+# checks on its layout, its hand-off and the sign-off command. Each part
+# runs even when an earlier one fails, and the target fails if any did.
+# The M8 and M9 rules over the whole die run inside the sign-off command
+# as its own deck.
+.PHONY: signoff signoff-own
 signoff: final
 	status=0; \
-	$(MAKE) -j 2 signoff-own signoff-eco-own          || status=1; \
-	$(MAKE) eco-port-slacks                           || status=1; \
+	$(MAKE) signoff-own                               || status=1; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) check-drc-cells                           || status=1; \
 	$(MAKE) check-handoff                             || status=1; \
-	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_THREADS) $(SIGNOFF_FLAGS) || status=1; \
-	$(MAKE) check-drc-cells DRC_NEW=$(ECO_SIGNOFF_DIR) DRC_NEW_DEF=$(BUILD)/$(ECO_NAME)/final/$(DESIGN).def \
-	    DRC_REPORT=$(BUILD)/$(ECO_NAME)/reports/drc_cells_1.2.txt || status=1; \
-	$(MAKE) eco-drc-start                             || status=1; \
-	$(MAKE) check-handoff $(ECO_HANDOFF)              || status=1; \
 	exit $$status
 
-# Own checks of release 2.0
+# Own checks of the finished layout
 signoff-own:
 	status=0; \
-	$(MAKE) check-place                               || status=1; \
+	$(MAKE) check-place CHECK_DROP_REPORTS="$(PLACE_DIR)/reports/drop_power.txt $(ROUTE_DIR)/reports/drop_power.txt" \
+	                                                  || status=1; \
 	$(MAKE) check-outline                             || status=1; \
 	$(MAKE) check-clock                               || status=1; \
 	$(MAKE) check-vt                                  || status=1; \
 	$(MAKE) hold-buffers                              || status=1; \
 	$(MAKE) reset-x                                   || status=1; \
+	$(MAKE) reset-crossing                            || status=1; \
 	$(MAKE) columns8                                  || status=1; \
 	$(MAKE) late-stop                                 || status=1; \
 	$(MAKE) scan-shift                                || status=1; \
@@ -275,21 +272,4 @@ signoff-own:
 	$(MAKE) check-bus                                 || status=1; \
 	$(MAKE) handoff                                   || status=1; \
 	$(MAKE) port-slacks                               || status=1; \
-	exit $$status
-
-# The ECO layout of release 2.1 and its own checks
-signoff-eco-own:
-	status=0; \
-	$(MAKE) -j 3 eco                                  || status=1; \
-	$(MAKE) eco-masks                                 || status=1; \
-	$(MAKE) eco-check-place                           || status=1; \
-	$(MAKE) eco-check-outline                         || status=1; \
-	$(MAKE) eco-check-clock                           || status=1; \
-	$(MAKE) eco-check-vt                              || status=1; \
-	$(MAKE) eco-reset-x                               || status=1; \
-	$(MAKE) eco-columns8                              || status=1; \
-	$(MAKE) eco-scan-shift                            || status=1; \
-	$(MAKE) equivalence-eco-finished                  || status=1; \
-	$(MAKE) eco-check-bus                             || status=1; \
-	$(MAKE) handoff $(ECO_HANDOFF)                    || status=1; \
 	exit $$status

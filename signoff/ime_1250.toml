@@ -4,7 +4,8 @@
 # ----------------------------------------------------------------------
 
 include = "signoff/ime_1250.limits.toml"
-design  = "design.json"
+# The release's sources are a patched copy (flow/sources.mk)
+design  = "build/sources/design.json"
 
 # The finished layout; a trial layout elsewhere is judged with -D final=DIR
 [vars]
@@ -32,7 +33,7 @@ own = ["scripts/supply_rules.drc"]
 # beat 14, so that beats of macroblocks 4 and 5 wait in the result store
 [[extra_bench]]
 top       = "late_stop_tb"
-files     = ["tb/ime_tb.sv", "tests/late_stop_tb.sv"]
+files     = ["build/sources/tb/ime_tb.sv", "build/sources/tests/late_stop_tb.sv"]
 timescale = "1ns/1ps"
 plusargs  = ["+test=backpressure"]
 
@@ -80,7 +81,7 @@ sdc  = ["constraints/shift.sdc"]
 scheme = "reset"
 from   = ["rst_n", "s_axi_aresetn"]
 modes  = ["func"]
-reason = "Both resets assert asynchronously and release through a two-stage synchronizer on their own clock"
+reason = "Both resets assert asynchronously and release through a two-stage synchronizer on their own clock. Each domain takes the other's synchronized reset through two more stages of its own clock (reset_crossing), which this search does not see because axi_clk is gated from clk"
 
 # ----------------------------------------------------------------------
 # Scan
