@@ -212,6 +212,18 @@ Write to ``ROW_CMD`` while the core is in reset            SLVERR, dropped
 Read of a statistics memory while the core is in reset     SLVERR, data 0
 =========================================================  ==========================
 
+The command buffer is full from the ``axi_clk`` edge after a ``ROW_CMD``
+is accepted up to and including the first ``axi_clk`` edge after search
+control takes the command, as ``STATUS`` bit 1 shows. The core is in
+reset, for these responses and for ``STATUS`` bit 2, as the register side
+sees it through its synchronizer: from the second ``axi_clk`` edge after
+``rst_n`` falls to the second ``axi_clk`` edge after the core's release
+(block specification, section 5.2). A write or read whose handshake falls
+at the first or second edge after ``rst_n`` falls is taken as usual. The
+command that such a write leaves in the buffer is dropped when the
+register side sees the reset, and such a statistics read is then
+answered with SLVERR.
+
 4.2 Handshakes
 --------------
 
@@ -223,7 +235,9 @@ until ``s_axi_bready``. ``s_axi_arready`` is high while no read is in
 progress. A register read gives ``s_axi_rvalid`` in the next ``axi_clk``
 cycle. A statistics read waits for a free cycle of its memory and gives
 ``s_axi_rvalid`` after at most 8 ``axi_clk`` cycles. While the AXI domain
-is in reset every AXI ready and valid output is low.
+is in reset every AXI ready and valid output is low. A statistics read
+that waits when the register side sees a core reset is answered at once
+with SLVERR.
 
 4.3 Revision and result stall flags
 ------------------------------------
@@ -312,7 +326,12 @@ Write of ``LAMBDA`` during a search                    acts from the next macrob
 Write of a seed during a row                           acts from the next frame-start row
 Write of ``ROW_CMD`` while a row runs                  waits in the command buffer, then starts the
                                                        next row
-Statistics read during a core reset                    SLVERR, data 0, never a hang
+Write of ``ROW_CMD`` handshaken at the first           SLVERR, dropped, since the buffer is still
+``axi_clk`` edge after search control takes the        full; ``STATUS`` bit 1 is still set before
+buffered command                                       that edge
+Statistics read during a core reset                    SLVERR, data 0, never a hang, also where the
+                                                       read was taken before the register side saw
+                                                       the reset
 ``STATUS`` read taken at the edge of a flag's set,     returns the flags before that edge
 clear or frame-start take (release 2.1)
 ``ref`` or ``cur`` beat offered during a core reset    not taken (ready low), and after the reset
@@ -320,6 +339,9 @@ clear or frame-start take (release 2.1)
 ``ref`` or ``cur`` beat offered during an AXI reset    not taken from the first ``clk`` edge that
                                                        sees the synchronized AXI reset, and not
                                                        until the next row command
+Buffered command during an AXI reset                   taken only at the first or second ``clk``
+                                                       edge after ``s_axi_aresetn`` falls, and its
+                                                       row then ends at once
 ``nbr_in`` beat offered during a core reset            not taken; taken again from the edge after
                                                        the release
 ``nbr_in`` beat offered during an AXI reset            taken as usual

@@ -75,7 +75,10 @@ The row proceeds as follows.
 The row ends when the last macroblock's four result beats have entered
 the result queue. A row command that arrives while a row runs waits in a
 one-entry command buffer and starts the next row's fill after the row
-ends.
+ends. Search control takes the buffered command at the ``clk`` edge at
+which the next row starts, and the register side sees the take at the
+next ``axi_clk`` edge. Until that edge the buffer counts as full, so a
+``ROW_CMD`` write handshaken at it is refused (interface, section 4.1).
 
 2.2 Search order
 ----------------
@@ -683,8 +686,19 @@ Each is asserted asynchronously and released through a ``reset_sync`` on
 its own clock, two edges after the input rises. Every other register
 resets synchronously, because no ASAP7 scan flop has an asynchronous
 reset. Every ready and valid output is gated by port copies of the reset
-synchronizers (section 4.6), so it falls as soon as a reset input falls and no port accepts a transfer while the logic behind
-it is in reset.
+synchronizers (section 4.6), so it falls as soon as a reset input falls
+and no port accepts a transfer while the logic behind it is in reset.
+
+Each domain takes the other's reset through a two-stage synchronizer on
+its own clock (``reset_crossing``), so that every register that samples
+it sees it change at the same edge. The register side sees the core
+reset from the second ``axi_clk`` edge after ``rst_n`` falls to the
+second ``axi_clk`` edge after the core's release, and search control
+sees the AXI reset from the second ``clk`` edge after ``s_axi_aresetn``
+falls to the second ``clk`` edge after the AXI domain's release. Where
+the assertion meets the setup window of an edge, the first stage may take
+it one edge later. ``STATUS`` bit 2 shows the core reset as the register
+side sees it.
 
 A core reset alone:
 
@@ -697,8 +711,12 @@ A core reset alone:
   release 2.1, both result stall flags, and sets the running gain and
   offset of both references to 64 and 0 and both predictors to (0, 0);
 - leaves the register file, the statistics memories and ``axi_clk``
-  running. While the core is in reset, a read of the statistics or a
-  write of ``ROW_CMD`` is answered with SLVERR.
+  running. While the register side sees the core reset, a read of the
+  statistics or a write of ``ROW_CMD`` is answered with SLVERR. A
+  ``ROW_CMD`` accepted at the first or second ``axi_clk`` edge after
+  ``rst_n`` falls is dropped with the command buffer, and a statistics
+  read taken there is answered with SLVERR, when the register side sees
+  the reset.
 
 After the release, ``nbr_in_ready`` rises at the next edge and
 ``ref_ready`` and ``cur_ready`` stay low until the next row command, from
@@ -714,6 +732,14 @@ An AXI reset alone:
   and ``ref_ready`` and ``cur_ready`` stay low until the next row command;
 - leaves the crossing bus, the result queue and the core clock running,
   and the result stall flags of release 2.1 as they are.
+
+The AXI domain clears the command buffer at the first ``axi_clk`` edge
+after ``s_axi_aresetn`` falls, and search control refuses a take from the
+edge after it sees the AXI reset. A buffered command taken at the first
+or second ``clk`` edge after ``s_axi_aresetn`` falls therefore starts its
+row, with its seeds where it starts a frame, and the AXI reset then ends
+that row at once. After the AXI domain's release a row command waits in
+the buffer until search control no longer sees the AXI reset.
 
 5.3 Parameter shadows
 ---------------------
