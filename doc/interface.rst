@@ -9,9 +9,12 @@ This document gives what is seen at the ports and registers of the
 ``ime`` block, completely enough to verify the block from. The function
 behind it (search order, costs, estimation and result beats) is in the
 block specification, section 2. It describes the 1.25 GHz grade,
-releases 2.0 and 2.1. Release 2.1 adds two result stall flags to
-``STATUS`` and reads 0x02 in the revision field of ``ID`` (section 4.3),
-and is otherwise release 2.0. The 1.125 GHz part, release 1.2, has the
+release 2.2. Release 2.1 added two result stall flags to ``STATUS`` and
+reads 0x02 in the revision field of ``ID`` (section 4.3). Release 2.2
+keeps that function and revision, refuses a ``ROW_CMD`` at the edge where
+the register side sees a take (section 4.1) and passes each reset to the
+other domain through a synchronizer (section 5). Release 2.0 has no
+flags and reads 0x01. The 1.125 GHz part, release 1.2, has the
 same ports, budgets, registers and protocol as release 2.0 at its own
 clocks.
 
@@ -70,8 +73,10 @@ Port                Dir.   Width   Clock      Budget (ps)   Function
 
 All streaming ports use valid/ready. A transfer happens at a rising edge
 of ``clk`` where both are high. A source keeps its valid high and its data
-stable until the transfer. Ready outputs never depend combinationally on
-the valid inputs.
+stable until the transfer. The one exception is a row that a reset ends,
+after which the ``ref`` and ``cur`` sources withdraw any beat that they
+offer (section 5). Ready outputs never depend combinationally on the
+valid inputs.
 
 Every streaming input enters a register at its pins, and every streaming
 output, the ready outputs included, comes from a register at its pins
@@ -160,8 +165,9 @@ leave its flag at 0.
 ----------------
 
 ``nbr_in`` to ``nbr_out`` is a pipeline of three register slices. Beats
-keep their order and content, and a beat accepted at edge ``t`` leaves
-from edge ``t + 3`` when ``nbr_out_ready`` is high. The slices take a beat
+keep their order and content. A beat accepted at edge ``t`` raises
+``nbr_out_valid`` at edge ``t + 2`` and leaves at edge ``t + 3`` when
+``nbr_out_ready`` is high. The slices take a beat
 in every cycle while their output is taken, and hold up to six beats.
 
 4 Registers
@@ -185,12 +191,16 @@ Address   Name              Access  Reset       Fields
 0x018     ``OFFSET_SEED0``  RW      0           bits 8:0 offset seed of reference 0, two's complement
 0x01C     ``GAIN_SEED1``    RW      64          bits 7:0 gain seed of reference 1
 0x020     ``OFFSET_SEED1``  RW      0           bits 8:0 offset seed of reference 1, two's complement
-0x024     ``MB_COUNT``      RO      0           macroblocks completed since the core reset
+0x024     ``MB_COUNT``      RO      0           macroblocks completed since the core reset, which
+                                                alone clears it
 0x800     ``REF_STATS``     RO      .           256 entries of 8 bytes, reference statistics
 0x1000    ``MATCH_STATS``   RO      .           256 entries of 8 bytes, match statistics
 ========  ================  ======  ==========  ========================================================
 
-Unused bits read as zero. Entry ``e`` of a statistics memory is read as
+Address bits 1:0 are ignored. Unused bits read as zero. Bytes of
+``ROW_CMD`` written without their strobe count as zero. A macroblock
+counts as completed when its search of reference 1 ends and its beats
+enter the result queue. Entry ``e`` of a statistics memory is read as
 two words: address ``base + 8e`` returns bits 31:0 and ``base + 8e + 4``
 bits 63:32 of the word whose fields are given in the block specification,
 section 4.2. ``ROW_CMD`` reads as zero.
@@ -251,12 +261,13 @@ Release    Clock      ``ID``      ``STATUS`` bits 4 and 3
 1.2        1.125 GHz  0x494D4501  read as zero
 2.0        1.25 GHz   0x494D4501  read as zero
 2.1        1.25 GHz   0x494D4502  result stall flags
+2.2        1.25 GHz   0x494D4502  result stall flags
 =========  =========  ==========  ===================================
 
 Firmware tells from the revision (``ID`` bits 7:0) whether the flags
-exist. A stall at the east port, where mode decision holds ``res_ready``
+exist. Releases 2.1 and 2.2 read the same revision. A stall at the east port, where mode decision holds ``res_ready``
 low, is the one loss of engine cycles that firmware cannot otherwise see.
-In release 2.1 the two flags report it, as given below. Both are
+In releases 2.1 and 2.2 the two flags report it, as given below. Both are
 registers of the core domain, clocked by ``clk``.
 
 =====  =========================  ==================================================  =========================
@@ -333,16 +344,24 @@ Statistics read during a core reset                    SLVERR, data 0, never a h
                                                        read was taken before the register side saw
                                                        the reset
 ``STATUS`` read taken at the edge of a flag's set,     returns the flags before that edge
-clear or frame-start take (release 2.1)
+clear or frame-start take (releases 2.1 and 2.2)
 ``ref`` or ``cur`` beat offered during a core reset    not taken (ready low), and after the reset
-                                                       not taken until the next row command
+                                                       not taken until the next row command; the
+                                                       source withdraws the beat and starts the
+                                                       next row at beat 0, and firmware has both
+                                                       sources flushed before the next ``ROW_CMD``
 ``ref`` or ``cur`` beat offered during an AXI reset    not taken from the first ``clk`` edge that
                                                        sees the synchronized AXI reset, and not
-                                                       until the next row command
-Buffered command during an AXI reset                   taken only at the first or second ``clk``
+                                                       until the next row command; the source
+                                                       withdraws the beat and starts the next row
+                                                       at beat 0, and firmware has both sources
+                                                       flushed before the next ``ROW_CMD``
+Buffered command during an AXI reset                   taken only where its take falls at a
+                                                       ``clk`` edge up to the first ``axi_clk``
                                                        edge after ``s_axi_aresetn`` falls, and its
                                                        row then ends at once
-``nbr_in`` beat offered during a core reset            not taken; taken again from the edge after
-                                                       the release
+``nbr_in`` beat offered during a core reset            not taken; ``nbr_in_ready`` rises at the
+                                                       third ``clk`` edge after ``rst_n`` rises,
+                                                       so a beat is first taken at the fourth
 ``nbr_in`` beat offered during an AXI reset            taken as usual
 =====================================================  ============================================

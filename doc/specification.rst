@@ -16,10 +16,13 @@ prediction parameters (gain and offset) that it used.
 The block is one flat ASAP7 level named ``ime`` with the top module ``ime``.
 It comes in two grades with the same function, outline, signal pins and
 supply straps, both timed at the SS corner, 0.63 V and 100 C. The
-mainline builds the 1.25 GHz grade (800 ps), which is release 2.0, and
-release 2.1, a metal-only change on its layout that adds two result
-stall flags to ``STATUS`` (section 6.6). The 1.125 GHz part (888.9 ps)
-is release 1.2, which is built from its own commit (99c6823). The encoder hands each engine whole macroblock rows and
+mainline builds the 1.25 GHz grade (800 ps) as release 2.2, a new
+layout of the sources of release 2.0 with the patches of releases 2.1
+and 2.2 (section 6.6). Release 2.1 added two result stall flags to
+``STATUS``, and release 2.2 mends the command buffer at a take and the
+reset crossings between the domains (section 5.2). The 1.125 GHz part
+(888.9 ps) is release 1.2, which is built from its own commit
+(99c6823). The encoder hands each engine whole macroblock rows and
 carries its engines side by side, each passing its neighbour's result
 bus from west to east. Seven engines carry 4Kp60 at 1.25 GHz, and eight
 at 1.125 GHz (section 4.4).
@@ -72,8 +75,10 @@ The row proceeds as follows.
 3. At each macroblock boundary the spare slot becomes live and the slot of
    stripe ``n - 2`` becomes the spare.
 
-The row ends when the last macroblock's four result beats have entered
-the result queue. A row command that arrives while a row runs waits in a
+The row ends once the estimator has refined reference 1 on the last
+macroblock and written its match statistics. ``STATUS`` bit 0 then
+clears, and a buffered command is taken, 35 cycles after the last result
+beat is taken at the east port with ``res_ready`` held high. A row command that arrives while a row runs waits in a
 one-entry command buffer and starts the next row's fill after the row
 ends. Search control takes the buffered command at the ``clk`` edge at
 which the next row starts, and the register side sees the take at the
@@ -135,9 +140,9 @@ the vector difference to the predictor ``(px, py)``:
 gain that compensated the current block for reference ``r``. Both costs
 are 20-bit unsigned values and never saturate (the largest is 266,220).
 
-The predictor of reference ``r`` for macroblock ``n`` is the chosen vector
-(section 2.7) of macroblock ``n - 1`` of the same row for reference ``r``,
-and (0, 0) for ``n = 0``.
+The predictor of reference ``r`` for macroblock ``n`` is the best vector
+of the chosen kind of macroblock ``n - 1`` of the same row for reference
+``r``, and (0, 0) for ``n = 0``.
 
 The engine keeps, for each reference, the candidate of lowest
 ``cost_plain`` and the candidate of lowest ``cost_comp``. Between equal
@@ -276,7 +281,9 @@ this macroblock.
 
 The sequence bit is bit 0 of the number of macroblocks that the engine
 has completed since the last core reset, so the first macroblock after a
-core reset carries 0. Mode decision drops a group whose beat indices are
+core reset carries 0. A macroblock counts as completed, for ``MB_COUNT``
+and for the sequence bit, when its search of reference 1 ends and its
+beats enter the result queue. Mode decision drops a group whose beat indices are
 not 0 to 3 under one sequence bit.
 
 2.8 Crossing bus
@@ -285,8 +292,8 @@ not 0 to 3 under one sequence bit.
 The neighbour's result bus enters at ``nbr_in`` and leaves at ``nbr_out``
 unchanged and in order. It passes three register slices, each of which
 holds up to two beats and accepts a beat in every cycle while its output
-is taken. A beat accepted at edge ``t`` is valid at ``nbr_out`` from edge
-``t + 3`` when the bus is not stalled.
+is taken. A beat accepted at edge ``t`` raises ``nbr_out_valid`` at edge
+``t + 2`` and leaves at edge ``t + 3`` when the bus is not stalled.
 
 3 Ports
 =======
@@ -438,10 +445,15 @@ Grade      Engines  Busiest rows  Cycles at the limit  Frame cycles  Left per fi
 1.25 GHz   7        20            20,620,800           20,833,333    10,626
 =========  =======  ============  ===================  ============  ==============
 
-``make row-fill`` measures the row start fill in the bench at 518
-cycles on a frame-start row and 481 cycles on the rows after it
-(runs/118-throughput.rst), and the README gives the busiest engine's frame time from the measured figures
-and from the limits.
+The row start fill counts from the ``clk`` edge that takes a row's first
+reference beat, which is the edge that takes its command, to the first
+search read address of macroblock 0. It depends on the row length and
+not on the frame-start bit. ``make row-fill`` measures it in the bench at
+519 cycles for rows of three or more macroblocks and at 482 cycles for
+rows of one or two, whose fill reads back no statistics for stripe 2
+(run 133). The frame budget takes 519, since every row of a 4Kp60 frame
+holds 240 macroblocks, and the README gives the busiest engine's frame
+time from the measured figures and from the limits.
 
 4.5 Port timing constants
 -------------------------
@@ -707,8 +719,8 @@ A core reset alone:
   the crossing slices (up to 8 result beats and 6 crossing beats are lost);
 - drops ``ref_ready``, ``cur_ready``, ``nbr_in_ready``, ``res_valid`` and
   ``nbr_out_valid``;
-- clears ``MB_COUNT``, the sequence bit, the command buffer and, in
-  release 2.1, both result stall flags, and sets the running gain and
+- clears ``MB_COUNT``, the sequence bit, the command buffer and both
+  result stall flags, and sets the running gain and
   offset of both references to 64 and 0 and both predictors to (0, 0);
 - leaves the register file, the statistics memories and ``axi_clk``
   running. While the register side sees the core reset, a read of the
@@ -718,28 +730,37 @@ A core reset alone:
   read taken there is answered with SLVERR, when the register side sees
   the reset.
 
-After the release, ``nbr_in_ready`` rises at the next edge and
-``ref_ready`` and ``cur_ready`` stay low until the next row command, from
-which both sources start at beat 0 of the row start fill.
+After the release, ``nbr_in_ready`` rises at the third ``clk`` edge after
+``rst_n`` rises, so an ``nbr_in`` beat is first taken at the fourth.
+``ref_ready`` and ``cur_ready`` stay low until the next row command.
 
 An AXI reset alone:
 
 - returns the registers to their defaults, clears the command buffer and
-  holds the AXI ready outputs low;
+  holds the AXI ready outputs low. ``MB_COUNT`` keeps its value, since
+  only a core reset clears it;
 - ends the row at the next macroblock boundary. A macroblock whose search
   has started finishes on its shadowed parameters and sends its four
   result beats. Partly loaded stripes and current blocks are discarded,
   and ``ref_ready`` and ``cur_ready`` stay low until the next row command;
 - leaves the crossing bus, the result queue and the core clock running,
-  and the result stall flags of release 2.1 as they are.
+  and the result stall flags as they are.
 
 The AXI domain clears the command buffer at the first ``axi_clk`` edge
 after ``s_axi_aresetn`` falls, and search control refuses a take from the
-edge after it sees the AXI reset. A buffered command taken at the first
-or second ``clk`` edge after ``s_axi_aresetn`` falls therefore starts its
-row, with its seeds where it starts a frame, and the AXI reset then ends
-that row at once. After the AXI domain's release a row command waits in
-the buffer until search control no longer sees the AXI reset.
+edge after it sees the AXI reset. A buffered command whose take falls at
+a ``clk`` edge up to that first ``axi_clk`` edge therefore starts its row,
+with its seeds where it starts a frame, and the AXI reset then ends that
+row at once. After the AXI domain's release a row command waits in the
+buffer until search control no longer sees the AXI reset.
+
+When either reset ends a row, the fetch unit and the current block
+source must withdraw any beat that they offer, although a source
+otherwise keeps a beat on offer until it is taken (interface, section
+2), and start the next row at beat 0 of the row start fill. The block
+cannot tell a stale beat from a new one, so firmware has both sources
+flushed before it writes the next ``ROW_CMD``. Each statistics entry of
+a row that a reset ends holds its old or its new word.
 
 5.3 Parameter shadows
 ---------------------
@@ -1078,17 +1099,24 @@ spare_r5_c8        215.89     143.64      20
 spare_r5_c9        240.19     143.64      20
 ==============  =========  =========  ======
 
-6.6 Release 2.1 change
-----------------------
+6.6 Releases 2.1 and 2.2
+------------------------
 
-Release 2.1 adds the result stall flags of ``STATUS`` bits 3 and 4 and
+The sources of release 2.0 stay as they are, and each later change of
+function is a pair of patches in ``eco/``, which ``make`` applies in
+order to a copy in ``build/sources`` (``eco/README.rst``). Release 2.2 is
+a new layout of that copy with the same floorplan, pins, supply grid and
+spare islands, made by the flow of ``make final``. It needs no spare
+cell, so all 720 stay free.
+
+Release 2.1 added the result stall flags of ``STATUS`` bits 3 and 4 and
 the revision 0x02 of ``ID`` (interface, section 4.3) to release 2.0 as
-a metal-only change. Every cell keeps its place, size and threshold,
-and the function reaches the spares of section 6.5 through their pins
-alone. The RTL change is ``eco/eco1_stall_flags_rtl.patch``, which
-``make eco`` applies to a copy, and the layout change is the edit list
-``flow/eco1_edits.tcl`` on the database that ``make final`` rebuilds.
-The stage stops unless the start DEF is that of release 2.0.
+a metal-only change, which the rest of this section describes. Every
+cell kept its place, size and threshold, and the function reached the
+spares of section 6.5 through their pins alone. The RTL change is
+``eco/eco1_stall_flags_rtl.patch``, and the layout change is the edit
+list ``flow/eco1_edits.tcl`` on the database of release 2.0, which
+``make eco`` builds at commit 4cab03f.
 
 In the RTL, bit 3 is the start condition of search control with the
 result queue's reservation term inverted. The layout builds it from
@@ -1147,17 +1175,17 @@ layout is finished.
 ======================
 
 The testbench prints the figures below, which the sign-off limits bound.
-The RTL of release 2.0 gives the figures in the last column.
+The RTL of release 2.2 gives the figures in the last column.
 
 =============================  =======================================================  =======  ===========
-Figure                         Measured as                                              Limit    Release 2.0
+Figure                         Measured as                                              Limit    Release 2.2
 =============================  =======================================================  =======  ===========
 ``mb_cycles``                  cycles between the first result beats of consecutive     4,296    4,182
                                macroblocks in a sustained row, sources and sink
                                always ready
 ``search_latency_cycles``      section 4.5                                              13       11
-``crossing_latency_cycles``    edges from an ``nbr_in`` handshake to ``nbr_out_valid``    3        3
-                               of that beat, sink ready
+``crossing_latency_cycles``    edges from an ``nbr_in`` handshake to the ``nbr_out``    3        3
+                               handshake of that beat, sink ready
 =============================  =======================================================  =======  ===========
 
 7.1 Range edge case
