@@ -211,3 +211,29 @@ tapped net may carry M6 or M7 wires that the held layers forbid
 rerouting. One tapped net (``_013456_``) does, so a tapped net keeps its
 wires and gains only a routed branch from its driver, and the frozen
 check passes on M6 to M9 and V5 to V8.
+
+6 Release 2.2 findings
+======================
+
+Three faults of release 2.1 were found after its release. Each is listed
+below with its fix and the test or run that covers it. Each test fails
+on release 2.1.
+
+======  ==========================================  ========  ============================================  ==================================================
+Case    Failing case                                Severity  Fix                                           Covered by
+======  ==========================================  ========  ============================================  ==================================================
+G1      A ``ROW_CMD`` handshaken at the first       high      Only a held command counts as a full          bench ``registers`` (a write and a ``STATUS``
+        ``axi_clk`` edge after the take of the                buffer, so that write is refused while        read at each edge from -4 to +9 cycles around
+        buffered command is answered OKAY and                 ``STATUS`` bit 1 still shows the buffer       eight takes), runs/133-r22-layout.rst
+        lost, ``cmd_valid`` never falls, and the              full (interface, section 4.1).
+        engine hangs until a reset.
+G2      Each reset asserts asynchronously and is    high      Each domain takes the other's reset through   ``make reset-crossing``, bench ``core_reset`` and
+        sampled as data by the other domain's                 a two-stage synchronizer of its own clock,    ``registers`` (resets at eight points of a cycle,
+        registers, which can decide differently at            and the documents state the added edges       reads aimed at each edge), runs/133-r22-layout.rst
+        one edge: a statistics read is answered               (specification, section 5.2). The readies
+        never or twice, or a frame-start take                 and valids at the pins keep their
+        loads only some seeds.                                asynchronous gates.
+G3      The flow's drop analysis counts the SRAMs   medium    The flow reads the SRAM power from the        ``make check-place`` on the drop reports of
+        at the power of the 1.125 GHz part, 10%               grade's limits file and writes what it        placement and the finished layout, seen failing
+        below the grade's figures.                            counted.                                      on a report of the old figures
+======  ==========================================  ========  ============================================  ==================================================

@@ -7,36 +7,58 @@
 ECO changes
 =======================================
 
-1. Change
-=========
+1. Changes
+==========
 
-An ECO changes the function of a finished ``ime`` layout. Release 2.1
-is a metal-only change: every cell keeps its place, size and threshold,
-and the change reaches the function through the spare cells of the
-start layout alone (block specification, sections 6.5 and 6.6). Every
-change consists of four files:
+The sources in ``rtl``, ``tb``, ``model`` and ``tests`` are those of
+release 2.0, which the locked bench and cases test. Every later change of
+function is a pair of patches, one on the RTL and one on the bench,
+model, cases and ``design.json``, written by an author other than the RTL
+patch's. ``flow/sources.mk`` copies the sources to ``build/sources`` and
+applies the patches of ``RELEASE_PATCHES`` in order. A patch that needs
+fuzz or leaves a reject stops the build, and the patched model writes the
+cases of the copy again. The whole build, its checks and the sign-off
+configuration ``signoff/ime_1250.toml`` then read the copy. The series of
+release 2.2 is listed below.
 
-* an RTL patch on ``rtl/``,
-* a bench patch on ``tb/``, ``model/``, ``tests/`` and ``design.json``,
-  written by an author other than the RTL patch's, whose ``design.json``
-  names the patched copy in ``build/ECO_NAME``,
-* the edit list ``flow/ECO_NAME_edits.tcl``, which says which spare of
-  which island takes which nets and which net is cut where,
-* the ECO's sign-off configuration, ``signoff/ime_1250_ECO_NAME.toml``.
+=====================================  =======  ====================================================
+Patch                                  Release  Change
+=====================================  =======  ====================================================
+``eco1_stall_flags_rtl.patch``         2.1      result stall flags in ``STATUS``, ``ID`` 0x494D4502
+``eco1_stall_flags_bench.patch``       2.1      their checks, ``design.json`` of the copy
+``r22_reset_command_rtl.patch``        2.2      command buffer full until the take is seen, reset
+                                                synchronizers between the domains
+``r22_reset_command_bench.patch``      2.2      their checks, ``design.json`` of ``build/sources``
+=====================================  =======  ====================================================
 
-The configuration includes the limits file of the start release's
-configuration unchanged, so the ECO is judged with the same limits. It
-names the patched copy's ``design.json`` and takes the resynthesized
-netlist, DEF and GDS from ``build/ECO_NAME``. Its ``[frozen]`` table holds
-the start DEF's ports, pins, pin order, outline, clock tree and base
-layers, and the layers M6 to M9 with V5 to V8. Its goals hold the cells
-added, removed, resized and moved at 0 and bound the nets routed again
-by the count that the edit list gives.
+Release 2.2 is a new layout of this copy (runs/133-r22-layout.rst). The
+function of the copy is checked with::
 
-2. Build
-========
+    make function
 
-The ECO is built from the layout of ``make final`` with::
+2. Release 2.1 metal-only change
+================================
+
+Release 2.1 was made as a metal-only change on the finished layout of
+release 2.0, reached through the spare cells of that layout alone (block
+specification, sections 6.5 and 6.6). Release 2.2 no longer needs its
+layout scripts, which stay in the tree outside the build and CI:
+``flow/eco.mk``, ``flow/eco_steps.tcl``, ``flow/eco_edit.tcl``,
+``flow/eco_route.tcl``, ``flow/eco_finish.tcl``, the edit list
+``flow/eco1_edits.tcl``, ``scripts/eco_splice.py``,
+``scripts/eco_timing.tcl``, ``scripts/mask_diff.py``, the equivalence job
+``tools/eqcheck_eco.yaml`` and the configuration
+``signoff/ime_1250_eco1.toml``. They run at commit 4cab03f, whose
+``make signoff`` builds releases 2.0 and 2.1.
+
+The configuration includes the limits file of ``ime_1250`` unchanged, so
+the ECO is judged with the same limits. Its ``[frozen]`` table holds the
+start DEF's ports, pins, pin order, outline, clock tree and base layers,
+and the layers M6 to M9 with V5 to V8. Its goals hold the cells added,
+removed, resized and moved at 0 and bound the nets routed again by the
+count that the edit list gives.
+
+At commit 4cab03f the ECO is built from the layout of ``make final`` with::
 
     make eco
 
@@ -76,7 +98,7 @@ Variable                Default                                     Use
 ``ECO_SIGNOFF_CONFIG``  ``signoff/ime_1250_$(ECO_NAME).toml``       Sign-off configuration of the ECO
 ======================  ==========================================  ================================================
 
-The checks of the main flow are run on the ECO by ``make
+At that commit the checks of the main flow are run on the ECO by ``make
 eco-check-place``, ``eco-check-outline``, ``eco-check-clock``,
 ``eco-check-vt``, ``eco-reset-x``, ``eco-columns8``, ``eco-scan-shift``,
 ``eco-check-bus``, ``eco-port-slacks``, ``eco-function``,
@@ -94,18 +116,12 @@ copied the changed cones into the layout as new cells. Its case check
 from the locked ones only in the two range edge flag bits, and its
 8-column run had to reach the case ``range_edges``.
 
-4. Release 2.1
-==============
+4. Release 2.1 patches
+======================
 
-Release 2.1 is the result stall flags ECO on release 2.0. Its patches
-(``eco1_stall_flags_rtl.patch`` and ``eco1_stall_flags_bench.patch``)
-apply in that order, and its configuration is
-``signoff/ime_1250_eco1.toml``. Both are the build's defaults, so the
-function of the patched copy is checked with::
-
-    make eco-function
-
-The bench patch changes ``tb/ime_tb.sv`` and ``model/make_cases.py``,
+The patches of release 2.1 (``eco1_stall_flags_rtl.patch`` and
+``eco1_stall_flags_bench.patch``) are the first two of the series. The
+bench patch changes ``tb/ime_tb.sv`` and ``model/make_cases.py``,
 and its ``design.json`` names the copy in ``build/eco1``. The range edge
 case has a core reset before its second row, so its regenerated files
 differ from the locked ones in that row's sequence bits, its core reset
@@ -134,3 +150,46 @@ every run         flags at the end of the case, 00 where the sink was never
                   after an AXI reset, 11 from a read taken at the edge that
                   sees the core reset, and 00 during and after that reset
 ================  ============================================================
+
+5. Release 2.2 patches
+======================
+
+The RTL patch of release 2.2 counts only a held command as a full
+buffer, so a ``ROW_CMD`` handshaken at the edge where the register side
+sees the take is refused, and it adds ``reset_crossing``, a two-stage
+synchronizer of the receiving clock, between each reset and the other
+domain's logic (block specification, section 5.2). Its bench patch
+changes ``tb/ime_tb.sv`` alone and points ``design.json`` at
+``build/sources``. The cases are those of release 2.1. The checks that it
+adds or changes are listed below.
+
+================  ============================================================
+Run               Checks
+================  ============================================================
+every run         exactly one R beat for each read address taken
+``core_reset``    after the core's release, a statistics read at the first
+                  ``axi_clk`` edge and a ``ROW_CMD`` at the second are
+                  refused, and a read at the third returns the entry
+``registers``     eight rows of one macroblock, each with the next command
+                  waiting, and around each take a ``ROW_CMD`` and a
+                  ``STATUS`` read at the same edge, one ``axi_clk`` edge
+                  later each row (-4 to +9 cycles from the take): SLVERR
+                  exactly where ``STATUS`` bit 1 was set, every row's
+                  results and ``MB_COUNT`` 10; both resets asserted and
+                  released at eight points of an ``axi_clk`` cycle, with
+                  statistics reads aimed at each edge around them; an AXI
+                  reset around the take of a buffered frame-start command,
+                  with the next row's results from the seeds that the take
+                  gives
+================  ============================================================
+
+The appended rows of the ``registers`` run reuse row 1 of its case with
+the seeds of row 0, and expect the beats of row 0's macroblock 0 with
+the sequence bit of their count. The model was not run on these rows.
+``tests/reset_crossing_tb.sv`` is a second top for the ``registers``
+run (``make reset-crossing``). It fails the run wherever the register
+side's view of the core reset changes off an ``axi_clk`` edge, or search
+control's view of the AXI reset off a ``clk`` edge. A bench may not name
+signals inside the design, so this check stays outside the bench that
+sign-off runs. Release 2.1's RTL fails the ``core_reset`` and
+``registers`` runs and ``make reset-crossing`` (runs/133-r22-layout.rst).
