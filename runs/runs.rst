@@ -68,7 +68,10 @@ the layout of run 120, and record 127 is its release run. Records 128
 row. The row of run 130 is the metal-only ECO of release 2.1 timed on
 sign-off's extraction and timer. Run 131 signs off release 2.0 (first
 row) and release 2.1 (second row) from a clean checkout, and record 132
-is the release run of release 2.1.
+is the release run of release 2.1. Run 133 is the first layout of
+release 2.2, a new layout of the patched sources, with the flow's own
+figures of the finished block, and run 134 its whole sign-off from a
+clean checkout.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
@@ -122,4 +125,6 @@ Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC 
 130  2026-12-23  ec18d55  timing        +5.8     0.0       +7.4   0         0     n/a
 131  2026-12-23  ec18d55  sign-off      +5.8     0.0       +7.4   0         0     21,695
 131  2026-12-23  ec18d55  sign-off      +5.8     0.0       +7.4   0         0     21,695
+133  2026-12-23  2c22c2b  final         +12.4    0.0       +8.1   0         0     n/a
+134  2026-12-23  2c22c2b  sign-off      +10.8    0.0       +7.3   0         0     21,873
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======

@@ -18,19 +18,19 @@ ime,wire_length_um,675749
 ime_1250,bench_crossing_latency_cycles,3
 ime_1250,bench_mb_cycles,4182
 ime_1250,bench_search_latency_cycles,11
-ime_1250,cell_area_um2,12844.8
+ime_1250,cell_area_um2,13022.4
 ime_1250,core_area_um2,41554
 ime_1250,die_area_um2,43382
 ime_1250,excepted_endpoints,56
 ime_1250,exceptions,8
-ime_1250,hold_slack_ns,0.007366
+ime_1250,hold_slack_ns,0.00731
 ime_1250,max_delays_ns,0.8
 ime_1250,period_ns,0.8
-ime_1250,power_mw,133.572
-ime_1250,setup_slack_ns,0.005823
-ime_1250,synth_cells,79062
-ime_1250,timed_endpoints,47426
-ime_1250,wire_length_um,705978
+ime_1250,power_mw,134.761
+ime_1250,setup_slack_ns,0.010802
+ime_1250,synth_cells,79498
+ime_1250,timed_endpoints,47442
+ime_1250,wire_length_um,763241
 ime_1250_eco1,bench_crossing_latency_cycles,3
 ime_1250_eco1,bench_mb_cycles,4182
 ime_1250_eco1,bench_search_latency_cycles,11
