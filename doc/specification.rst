@@ -76,9 +76,10 @@ The row proceeds as follows.
    stripe ``n - 2`` becomes the spare.
 
 The row ends once the estimator has refined reference 1 on the last
-macroblock and written its match statistics. ``STATUS`` bit 0 then
-clears, and a buffered command is taken, 35 cycles after the last result
-beat is taken at the east port with ``res_ready`` held high. A row command that arrives while a row runs waits in a
+macroblock and written its match statistics. Row active (``STATUS`` bit
+0) then clears at the 34th ``clk`` edge after the edge that takes the last
+result beat at the east port, with ``res_ready`` held high, and a
+buffered command is taken at the next edge. A row command that arrives while a row runs waits in a
 one-entry command buffer and starts the next row's fill after the row
 ends. Search control takes the buffered command at the ``clk`` edge at
 which the next row starts, and the register side sees the take at the
