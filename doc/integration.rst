@@ -6,7 +6,7 @@ Bandoneon-IME integration notes
 =======
 
 The ``ime`` block is one flat ASAP7 hard macro of 261.684 x 165.780 um
-with its core 2.16 um inside the die. Release 2.0 is the 1.25 GHz grade.
+with its core 2.16 um inside the die. Release 2.2 is the 1.25 GHz grade.
 It runs on ``clk`` at 800 ps at SS and makes its own register interface
 clock ``axi_clk`` (1,600 ps) from it. The encoder stands its engines side
 by side, and each passes its west neighbour's result bus to its east
@@ -19,13 +19,18 @@ check-handoff`` then times them in fresh sessions and holds the slacks to
 a sign-off of the same layout. The 1.125 GHz part is release 1.2, which
 is built from its own commit 99c6823 by ``make signoff`` there.
 
-Release 2.0 has the function of release 1.2, with registers at the
-streaming pins (section 3.4) and spare cells for later changes (section
-12). Its layout was built anew at 800 ps. The layout, its views, its own
-checks and its whole sign-off are run 120 (runs/120-signoff.rst), and
-every figure of release 2.0 below comes from that run. Figures of
-release 1.2 come from its layout and views of run 111
-(runs/111-eco1-layout.rst) and its sign-off of run 112
+Release 2.2 has the function of release 1.2 with registers at the
+streaming pins (section 3.4), spare cells for later changes (section
+12), the result stall flags of release 2.1 and three mends (section 13).
+It is a new layout at 800 ps of the sources of release 2.0 with the
+patches of releases 2.1 and 2.2, which make applies to a copy in
+``build/sources``, and it keeps the floorplan, outline, pins, supply
+grid and spare islands of release 2.0. The layout is run 133
+(runs/133-r22-layout.rst). Run 134 (runs/134-signoff.rst) built it again
+from a clean checkout with the same DEF, with its views, its own checks
+and its whole sign-off, and every figure of release 2.2 below comes from
+that run. Figures of release 1.2 come from its layout and views of run
+111 (runs/111-eco1-layout.rst) and its sign-off of run 112
 (runs/112-signoff.rst).
 
 1.1 Changes against release 1.2
@@ -34,23 +39,27 @@ release 1.2 come from its layout and views of run 111
 The changes that the top sees are listed below.
 
 ===============================  ==========================  ==========================  =======
-Item                             Release 1.2                 Release 2.0                 Section
+Item                             Release 1.2                 Release 2.2                 Section
 ===============================  ==========================  ==========================  =======
 ``clk``, ``axi_clk``             888.9 ps, 1,777.8 ps        800 ps, 1,600 ps            4
 Timing views                     Liberty and constraints of  new Liberty at SS, TT and   2, 10
                                  run 111                     FF, new constraints
-Worst port setup slack, SS       28.4 ps (``nbr_in_*``)      27.2 ps (``nbr_in_*``)      5
-Worst port hold slack, FF        14.9 ps (``nbr_in_*``)      11.5 ps (``nbr_in_*``)      5
-Sign-off setup slack, SS         +17.8 ps                    +5.8 ps                     10
-Sign-off hold slack, FF          +7.4 ps                     +7.4 ps                     10
-Workload power at SS             120.2 mW                    133.6 mW                    8
-Standard cells of that power     41.2 mW                     46.2 mW                     8
-Static drop at SS, ``VDD``       2.19%, top keeps 0.81%      1.08%, top keeps 1.92%      8
-Static drop at SS, ``VSS``       1.02%, top keeps 1.98%      0.96%, top keeps 2.04%      8
+Worst port setup slack, SS       28.4 ps (``nbr_in_*``)      10.8 ps (``nbr_in_*``)      5
+Worst port hold slack, FF        14.9 ps (``nbr_in_*``)      14.3 ps (``nbr_in_*``)      5
+Sign-off setup slack, SS         +17.8 ps                    +10.8 ps                    10
+Sign-off hold slack, FF          +7.4 ps                     +7.3 ps                     10
+Workload power at SS             120.2 mW                    134.8 mW                    8
+Standard cells of that power     41.2 mW                     47.3 mW                     8
+Static drop at SS, ``VDD``       2.19%, top keeps 0.81%      0.99%, top keeps 2.01%      8
+Static drop at SS, ``VSS``       1.02%, top keeps 1.98%      1.28%, top keeps 1.72%      8
 Registers at the streaming pins  none placed at the pins     every input and output      3.4
 Search latency at the ports      10 cycles                   11 cycles                   3.4
+``ID``                           0x494D4501                  0x494D4502                  13
+``STATUS`` bits 4 and 3          read as zero                result stall flags          13
+Other domain's reset             taken directly              through a two-stage         6
+                                                             synchronizer
 Spare cells                      none                        36 islands of 20 cells      12
-Standard cells of the layout     82,353                      85,723                      .
+Standard cells of the layout     82,353                      87,202                      .
 ===============================  ==========================  ==========================  =======
 
 The standard cells are counted in the finished netlist without fill and
@@ -63,13 +72,14 @@ run at SS in sign-off, split by ``scripts/power_split.py``.
 The outline, every signal pin with its layer, direction and box, and
 the M9 supply straps are those of release 1.2. ``make check-outline``
 compares them with ``flow/outline_1.2.txt`` (the die, 604 pins and 95
-straps), and the finished layout of run 120 has none missing and none
+straps), and the finished layout of run 134 has none missing and none
 extra. The beat format, with the range edge flags in bits 20 and 19
 (section 3.3), the protocol of every interface, the port budgets in
 picoseconds, the effect of each reset and the 16 scan chains are also
 the same. A top
-can therefore hold either grade in the same slot with the same wiring,
-and only the clocks and the timing views differ.
+can therefore hold either grade in the same slot with the same wiring.
+Only the clocks, the timing views, the reset edges of section 6 and the
+register changes of section 13 differ.
 
 2 Views
 =======
@@ -99,8 +109,9 @@ The kit's extraction rules exist for one corner, so one SPEF serves all
 three. It is extracted from the finished DEF by the open extractor with
 the platform's rules and cut resistances, as sign-off extracts, and the
 timing views are written from it and the flat netlist. The layout tool's own extraction,
-which the flow repairs on, read the worst setup path 14.2 ps better than
-sign-off (runs/122-handoff.rst). The constraints are generated by ``scripts/handoff_sdc.tcl`` from
+which the flow repairs on, read the worst setup slack 1.6 ps higher than
+sign-off (run 133), and 14.2 ps higher in release 2.0
+(runs/122-handoff.rst). The constraints are generated by ``scripts/handoff_sdc.tcl`` from
 the finished database and ``constraints/func.sdc`` or
 ``constraints/shift.sdc``. They source no file and test no flow variable.
 
@@ -113,8 +124,8 @@ the finished database and ``constraints/func.sdc`` or
 The pins sit on the die edge on M6 (west and east) and M5 (north and
 south), and every interface keeps to one side. The sides are given below
 with the pin counts of the abstract and the span of the pin centres
-(abstract of run 120). Every signal pin has the same layer, direction
-and box as in releases 1.0 to 1.2.
+(abstract of run 134). Every signal pin has the same layer, direction
+and box as in releases 1.0 to 2.1.
 
 =====  ====  =====  ============================================  ====================
 Side   Pins  Layer  Ports                                         Along the edge (um)
@@ -138,8 +149,11 @@ An engine's ``nbr_out`` pins face the ``nbr_in`` pins of its east
 neighbour over the same band of the edge (149.1 to 157.4 um), so the
 engines can stand in one row at the same height. The bits are not in the
 same order on both edges (1 of 64 data bits lines up), so the channel
-between two engines must reorder them. A beat leaves ``nbr_out`` three
-cycles after it entered at ``nbr_in``. The path from the last slice of
+between two engines must reorder them. A beat taken at ``nbr_in`` at
+edge ``t`` raises ``nbr_out_valid`` at edge ``t + 2`` and leaves
+``nbr_out`` at edge ``t + 3``, so ``crossing_latency_cycles`` (the edges
+from the ``nbr_in`` handshake to the ``nbr_out`` handshake of the beat)
+is 3. The path from the last slice of
 one engine to the first slice of the next is held by the 445 ps budgets
 of both ports (section 5).
 
@@ -148,7 +162,7 @@ of both ports (section 5).
 
 Each macroblock leaves the east port as four 64-bit beats on
 ``res_data``, two for each reference (specification, section 2.7).
-Releases 1.2 and 2.0 set two range edge flags in the first beat of each
+Releases 1.2 to 2.2 set two range edge flags in the first beat of each
 reference (beats 0 and 2), which tell mode decision that a best vector
 lies on the edge of the search range. The flags are given below.
 
@@ -162,7 +176,7 @@ Bit    Flag              Set when
 =====  ================  ====================================================
 
 Release 1.1 sends zeros in bits 20 and 19. Every other bit, the beat
-order and the port budgets are the same in all three releases, so a beat
+order and the port budgets are the same in every release, so a beat
 whose flags are zero reads the same in each. The crossing bus passes the
 west neighbour's beats unchanged, flags included.
 
@@ -196,10 +210,10 @@ The registers lengthen only the current block's path into the search,
 by one cycle. The result queue counts a pop one edge late, which is
 felt only while the sink holds the queue full. The figures that the
 testbench measures at the ports are given below (sign-off bench of run
-120, release 1.2 from the specification, section 4.6).
+134, release 1.2 from the specification, section 4.6).
 
 ==============================================  ===========  ===========
-Figure                                          Release 1.2  Release 2.0
+Figure                                          Release 1.2  Release 2.2
 ==============================================  ===========  ===========
 Search latency (``search_latency_cycles``)      10           11
 Cycles a macroblock (``mb_cycles``)             4,182        4,182
@@ -231,7 +245,7 @@ reference of every port budget.
 
 The figures below come from the clock reports of the finished layout,
 which are handed off in ``build/handoff/clock`` (``make check-clock``,
-run 120). They are read on the extracted wires with the functional
+run 134). They are read on the extracted wires with the functional
 constraints, and they will change when the layout is rebuilt. The clock
 check holds the skew of each clock to 70 ps at SS, TT and FF, and the
 registers on port paths to 40 ps of their own mean.
@@ -239,12 +253,12 @@ registers on port paths to 40 ps of their own mean.
 ======  =======  ======  ==========  =========  =============  =========  ==============  ===========
 Corner  Clock    Sinks   Least (ps)  Mean (ps)  Greatest (ps)  Skew (ps)  Port mean (ps)  Ports (ps)
 ======  =======  ======  ==========  =========  =============  =========  ==============  ===========
-SS      clk      10,940  214.1       257.8      272.1          57.9       260.3           6.1
-SS      axi_clk  111     248.1       250.1      258.1          10.0       250.1           8.0
-TT      clk      10,940  157.4       190.4      205.5          48.1       196.9           8.4
-TT      axi_clk  111     183.0       184.8      193.4          10.4       184.7           8.7
-FF      clk      10,940  125.8       152.5      167.2          41.5       160.7           9.9
-FF      axi_clk  111     146.1       147.7      156.2          10.1       147.6           8.6
+SS      clk      10,944  215.2       251.5      271.1          55.9       258.1           13.1
+SS      axi_clk  113     244.3       252.4      255.5          11.2       252.4           8.1
+TT      clk      10,944  162.0       186.7      200.8          38.8       194.4           12.3
+TT      axi_clk  113     180.6       187.9      189.7          9.2        187.9           7.4
+FF      clk      10,944  132.0       150.0      164.5          32.4       158.2           12.1
+FF      axi_clk  113     144.6       151.6      153.8          9.2        151.6           7.0
 ======  =======  ======  ==========  =========  =============  =========  ==============  ===========
 
 The sinks are the clock pins of the flops and SRAM macros. On ``clk``
@@ -255,13 +269,14 @@ that of every sink of the clock, taken from the per-pin reports. The
 port mean is that of the registers on port paths (485 on ``clk`` and
 107 on ``axi_clk``), and the last column gives how far the farthest of
 them lies from it. The earliest sink of ``clk`` at every corner is an
-SRAM of the statistics bank, and the latest is a flop of the west
-crossing slice's hold register.
+SRAM of the current buffer. The latest is a slot address flop of the
+window buffer at SS and a data register of the reference port at TT and
+FF.
 
 The timing views hold the tree as the ``min_clock_tree_path`` and
-``max_clock_tree_path`` arcs of ``clk``, which give 203.3 to 270.2 ps at
-SS, 150.4 to 205.9 ps at TT and 120.8 to 169.0 ps at FF for a sharp
-rising clock edge (views of run 128).
+``max_clock_tree_path`` arcs of ``clk``, which give 202.3 to 268.0 ps at
+SS, 153.3 to 199.9 ps at TT and 125.6 to 164.6 ps at FF for a sharp
+rising clock edge (views of run 134).
 
 4.2 Register interface clock
 ----------------------------
@@ -314,18 +329,18 @@ ideal clock edge. An input delay is the budget plus the late arrival of
 the reference register for -max and its early arrival for -min, and an
 output delay is the budget less the early arrival for -max and less the
 late arrival for -min. The reference register is the one nearest the
-mean arrival. Its arrivals are given below (constraints of run 126),
+mean arrival. Its arrivals are given below (constraints of run 134),
 and ``make handoff`` writes them anew for every layout.
 
 ======  =======  ==========  =========
 Corner  Clock    Early (ps)  Late (ps)
 ======  =======  ==========  =========
-SS      clk      239.2       282.3
-SS      axi_clk  72.0        135.9
-TT      clk      177.6       208.3
-TT      axi_clk  53.4        99.4
-FF      clk      142.8       166.7
-FF      axi_clk  42.6        78.9
+SS      clk      231.7       273.6
+SS      axi_clk  80.9        145.6
+TT      clk      173.0       202.5
+TT      axi_clk  60.7        107.5
+FF      clk      139.5       162.6
+FF      axi_clk  49.9        85.9
 ======  =======  ==========  =========
 
 For ``axi_clk`` the numbers leave out the latency up to the clock gate,
@@ -335,23 +350,23 @@ The numbers of the functional mode that result are listed below.
 ===============================================  =======  ========  ========  ========
 Ports                                            Delay    SS (ps)   TT (ps)   FF (ps)
 ===============================================  =======  ========  ========  ========
-``ref_data``, ``ref_valid``                      in max   762.3     688.3     646.7
-``nbr_in_data``, ``nbr_in_valid``,               in max   727.3     653.3     611.7
+``ref_data``, ``ref_valid``                      in max   753.6     682.5     642.6
+``nbr_in_data``, ``nbr_in_valid``,               in max   718.6     647.5     607.6
 ``nbr_out_ready``
-``cur_data``, ``cur_valid``                      in max   637.3     563.3     521.7
-``res_ready``, ``axi_phase``, ``scan_in``,       in max   682.3     608.3     566.7
+``cur_data``, ``cur_valid``                      in max   628.6     557.5     517.6
+``res_ready``, ``axi_phase``, ``scan_in``,       in max   673.6     602.5     562.6
 ``scan_en``, ``test_mode``
-Inputs on ``clk``                                in min   239.2     177.6     142.8
-``s_axi_*`` inputs                               in max   845.9     809.4     788.9
-``s_axi_*`` inputs                               in min   72.0      53.4      42.6
-``ref_ready``                                    out max  240.8     302.4     337.2
-``nbr_in_ready``, ``nbr_out_data``,              out max  205.8     267.4     302.2
+Inputs on ``clk``                                in min   231.7     173.0     139.5
+``s_axi_*`` inputs                               in max   855.6     817.5     795.9
+``s_axi_*`` inputs                               in min   80.9      60.7      49.9
+``ref_ready``                                    out max  248.3     307.0     340.5
+``nbr_in_ready``, ``nbr_out_data``,              out max  213.3     272.0     305.5
 ``nbr_out_valid``
-``cur_ready``                                    out max  115.8     177.4     212.2
-``res_data``, ``res_valid``, ``scan_out``        out max  160.8     222.4     257.2
-Outputs on ``clk``                               out min  -282.3    -208.3    -166.7
-``s_axi_*`` outputs                              out max  638.0     656.6     667.4
-``s_axi_*`` outputs                              out min  -135.9    -99.4     -78.9
+``cur_ready``                                    out max  123.3     182.0     215.5
+``res_data``, ``res_valid``, ``scan_out``        out max  168.3     227.0     260.5
+Outputs on ``clk``                               out min  -273.6    -202.5    -162.6
+``s_axi_*`` outputs                              out max  629.1     649.3     660.1
+``s_axi_*`` outputs                              out min  -145.6    -107.5    -85.9
 ===============================================  =======  ========  ========  ========
 
 The shift-mode files are built in the same way from the 4,000 ps budget.
@@ -364,7 +379,7 @@ without that credit, as these constraints time it.
 The spare time on each interface beyond its budget is given below as
 the worst port slack of the hand-off netlist and SPEF under the
 standalone constraints (``scripts/port_slacks.tcl`` through ``make
-port-slacks``, run 126). Setup counts at SS and hold at FF, with the
+port-slacks``, run 134). Setup counts at SS and hold at FF, with the
 other corner beside each. Release 1.2 is given at 888.9 ps (``make
 eco1-port-slacks``, run 111). A top that misses a budget by less than
 this still meets timing at the block's registers.
@@ -373,20 +388,20 @@ this still meets timing at the block's registers.
 Ports                                 Setup SS  Setup FF  Hold FF   Hold SS   Release 1.2  Release 1.2
                                       (ps)      (ps)      (ps)      (ps)      setup SS     hold FF
 ====================================  ========  ========  ========  ========  ===========  ===========
-``ref_*``                             37.0      152.3     16.2      68.4      35.8         22.0
-``nbr_in_*``                          27.2      161.8     11.5      48.0      28.4         14.9
-``cur_*``                             30.2      213.2     27.6      85.7      31.8         17.5
-``res_*``                             40.8      205.7     25.3      62.6      40.3         26.3
-``nbr_out_*``                         40.0      176.5     26.1      47.3      29.1         20.9
-``s_axi_*`` except ``s_axi_aresetn``  144.5     515.9     14.8      30.1      142.4        16.4
-``axi_phase``                         124.0     230.4     73.9      138.8     263.1        52.0
-``scan_in``, ``scan_out``             84.0      208.3     15.2      44.8      175.9        18.5
+``ref_*``                             20.3      140.1     22.0      77.6      35.8         22.0
+``nbr_in_*``                          10.8      161.9     14.3      54.0      28.4         14.9
+``cur_*``                             22.7      217.1     24.7      73.8      31.8         17.5
+``res_*``                             48.9      206.8     26.2      67.3      40.3         26.3
+``nbr_out_*``                         26.4      163.9     22.5      50.4      29.1         20.9
+``s_axi_*`` except ``s_axi_aresetn``  107.3     496.4     20.8      50.0      142.4        16.4
+``axi_phase``                         116.8     223.6     83.8      150.3     263.1        52.0
+``scan_in``, ``scan_out``             67.6      219.9     14.6      38.9      175.9        18.5
 ====================================  ========  ========  ========  ========  ===========  ===========
 
 The hold slacks count beyond the 10 ps hold uncertainty of the
-constraints, so every port keeps at least 11.5 ps of hold at FF on top
+constraints, so every port keeps at least 14.3 ps of hold at FF on top
 of it. The worst setup port of the streaming interfaces is a data input
-on ``ref_*`` and ``nbr_in_*`` and the ready on ``cur_*``, ``res_*`` and
+on ``nbr_in_*`` and the ready on ``ref_*``, ``cur_*``, ``res_*`` and
 ``nbr_out_*``. A top that needs more time on these ports must take it
 from its own part of the budget.
 
@@ -396,7 +411,8 @@ from its own part of the budget.
 Both resets are active low, asserted asynchronously and released through
 a two-stage synchronizer on their own clock, two edges after the input
 rises. Each ready and valid output is gated by a copy of these
-synchronizers on its own side of the block (section 3.4). Their
+synchronizers on its own side of the block (section 3.4), so it falls as
+soon as a reset input falls. Their
 assertion is bounded to one core period from the port
 (``set_max_delay -ignore_clock_latency``), and their release needs no hold
 check. What each reset does alone is listed below.
@@ -408,28 +424,53 @@ Reset                Effect
                      queue and the crossing slices (up to 8 result and 6 crossing
                      beats are lost). Drops ``ref_ready``, ``cur_ready``,
                      ``nbr_in_ready``, ``res_valid`` and ``nbr_out_valid``.
-                     Clears ``MB_COUNT``, the sequence bit and the command buffer.
-                     The registers, the statistics memories and ``axi_clk`` keep
-                     running, and a statistics read or a ``ROW_CMD`` write gets
-                     SLVERR.
+                     Clears ``MB_COUNT``, the sequence bit, the command buffer
+                     and both result stall flags. The registers, the statistics
+                     memories and ``axi_clk`` keep running, and while the
+                     register side sees the reset a statistics read or a
+                     ``ROW_CMD`` write gets SLVERR.
 ``s_axi_aresetn``    Returns the registers to their defaults, clears the command
                      buffer and holds the AXI ready outputs low. The row ends at
                      the next macroblock boundary, after the running macroblock
                      has sent its four result beats. The crossing bus, the result
-                     queue and the core clock keep running.
+                     queue and the core clock keep running, and the result stall
+                     flags keep their values.
 ===================  ============================================================
 
-After ``rst_n`` is released, ``nbr_in_ready`` rises at the next edge,
-while ``ref_ready`` and ``cur_ready`` wait for the next row command.
+Each domain takes the other's reset through a two-stage synchronizer on
+its own clock (``reset_crossing``), so the other domain sees it two
+edges late (block specification, section 5.2). Where a reset falls in
+the setup window of an edge, it may be seen one edge later. The register
+side sees a core reset from the second ``axi_clk`` edge after ``rst_n``
+falls to the second ``axi_clk`` edge after the core's release, and
+``STATUS`` bit 2 shows it. A ``ROW_CMD`` write or a statistics read
+whose handshake falls at the first or second ``axi_clk`` edge after
+``rst_n`` falls is taken, and the command is then dropped and the read
+answered with SLVERR (interface, section 4.1). Search control sees an
+AXI reset from the second ``clk`` edge after ``s_axi_aresetn`` falls to
+the second ``clk`` edge after the AXI domain's release, and a row
+command written after the release waits in the buffer until then. The
+readies and valids at the pins keep their own gates (section 3.4) and do
+not wait for these synchronizers.
+
+After ``rst_n`` is released, ``nbr_in_ready`` rises at the third ``clk``
+edge after ``rst_n`` rises, so an ``nbr_in`` beat is first taken at the
+fourth (interface, section 5). ``ref_ready`` and ``cur_ready`` wait for
+the next row command. When either reset ends a row, the fetch unit and
+the current block source must withdraw any beat that they offer and
+start the next row at beat 0 of the row start fill. The block cannot
+tell a stale beat from a new one, so firmware must have both sources
+flushed before it writes the next ``ROW_CMD`` (block specification,
+section 5.2).
 
 The timing views hold each reset as a setup arc to ``clk``, which
 includes the block's clock latency, and not as the one-period bound. A
 top that times against the views must keep the bound with a
 ``set_max_delay`` of its own to the block's reset pins. Of the 800 ps
-the block takes 400.1 ps from ``rst_n`` and 243.7 ps from
+the block takes 379.1 ps from ``rst_n`` and 228.0 ps from
 ``s_axi_aresetn`` at SS, in both cases to the west copy of the
-synchronizer, which leaves recovery slacks of 423.6 and 584.7 ps
-(sign-off timing of run 120). In release 1.2, which had no port copies,
+synchronizer, which leaves recovery slacks of 451.0 and 600.9 ps
+(sign-off timing of run 134). In release 1.2, which had no port copies,
 the same paths took 83.7 and 82.2 ps (run 111).
 
 7 Scan and test mode
@@ -439,17 +480,18 @@ Full scan uses 16 chains from ``scan_in[k]`` to ``scan_out[k]``, stitched
 by location after global placement. The shift mode runs ``clk`` at 100
 MHz with ``scan_en`` and ``test_mode`` high, and ``test_mode`` holds every
 clock gate open, so the AXI registers shift on ``clk`` too. The reset
-synchronizers, their port copies and the spare flops are off the chains.
-The chains of the finished layout are listed below
-(``build/place/scan_chains.txt``, which ``make scan-shift`` shifted
-through the netlist of run 120 with 0 of 362,505 flop states wrong).
+synchronizers, their port copies, the reset crossings and the spare
+flops are off the chains. The chains of the finished layout are listed
+below (``build/place/scan_chains.txt``, which ``make scan-shift``
+shifted through the netlist of run 134 with 0 of 362,571 flop states
+wrong).
 
-=================================  =========  =====================
-Chains                             Flops      Output
-=================================  =========  =====================
-1, 3, 5, 7, 8, 10, 12, 14 and 15   687 each   inverted
-0, 2, 4, 6, 9, 11 and 13           686 each   as shifted in
-=================================  =========  =====================
+=======================================  =========  =====================
+Chains                                   Flops      Output
+=======================================  =========  =====================
+1, 2, 4, 5, 7, 8, 10, 11, 13, 14 and 15  687 each   inverted
+0, 3, 6, 9 and 12                        686 each   as shifted in
+=======================================  =========  =====================
 
 Every scan flop drives QN, so a bit inverts once at each flop of its
 chain. The chains are stitched anew when the layout is rebuilt, and
@@ -464,7 +506,7 @@ south from y = 2.15 um to 163.63 um. ``VSS`` has 47 straps at a 5.4 um
 pitch, the first starting at x = 6.215 um. ``VDD`` has 48 straps, 47 of
 them 2.7 um east of the ``VSS`` straps with the first starting at x =
 8.915 um, and one more on the west core edge from x = 2.16 um to 3.36
-um. They are those of release 1.2 (``make check-outline``, run 120).
+um. They are those of release 1.2 (``make check-outline``, run 134).
 The top feeds them by M9 straps that continue them at the same places,
 or by bumps on them.
 
@@ -474,30 +516,32 @@ strap of its net that crosses it, so a rail is fed every 5.4 um.
 
 The static drop limit is 3% of the supply per rail at SS (0.63 V, 100
 C), that is 18.9 mV. Sign-off fed the block over its own M9 pins with
-the workload's activity, which draws 133.6 mW at SS (46.2 mW of it in
+the workload's activity, which draws 134.8 mW at SS (47.3 mW of it in
 the standard cells and 87.4 mW in the SRAMs), and measured the drops
-below (run 120). What remains of the 3% is the share of the top's grid
+below (run 134). What remains of the 3% is the share of the top's grid
 up to the block's pins, the straps above the block included.
 
-=====  ===================  ====================================  ===================
-Rail   Block, at SS         Worst point                           Top's share, at SS
-=====  ===================  ====================================  ===================
-VDD    1.08% (6.80 mV)      ``clkbuf_sram_10`` at (29.268,        1.92% (12.1 mV)
-                            125.01)
-VSS    0.96% (6.06 mV)      ``clkbuf_sram_7`` at (25.974, 99.36)  2.04% (12.8 mV)
-=====  ===================  ====================================  ===================
+=====  ===================  ======================================  ===================
+Rail   Block, at SS         Worst point                             Top's share, at SS
+=====  ===================  ======================================  ===================
+VDD    0.99% (6.22 mV)      ``clkbuf_4_2__f_clk`` at (29.376,       2.01% (12.7 mV)
+                            139.59)
+VSS    1.28% (8.06 mV)      ``input5909`` at (2.43, 138.78)         1.72% (10.8 mV)
+=====  ===================  ======================================  ===================
 
-Both points are SRAM clock buffers in the window logic column. Release
+The ``VDD`` point is a buffer of the ``clk`` tree one level above the
+leaves, in the region of the west crossing slice, and the ``VSS`` point
+is the input buffer of ``nbr_in_data[63]`` at the west core edge. Release
 1.2 gave 2.19% on ``VDD`` and 1.02% on ``VSS`` at 120.2 mW (run 111),
 which left the top 0.81% and 1.98%.
 
 The straps over the window bank carry the most current at SS. Summed
 over the M9 to M8 vias of each strap in the sign-off current maps of
-run 120, the most on each net is 24.0 mA on the ``VDD`` strap at x =
-8.915 um (149 uA per um of strap) and 26.9 mA on the ``VSS`` strap at
-x = 38.615 um (166 uA per um), of 212.0 mA in all. With M8 under M9 a
+run 134, the most on each net is 24.1 mA on the ``VDD`` strap at x =
+8.915 um (149 uA per um of strap) and 26.7 mA on the ``VSS`` strap at
+x = 38.615 um (166 uA per um), of 213.9 mA in all. With M8 under M9 a
 strap has 0.167 ohm/um. A strap fed by the top every 20 um therefore
-drops up to 1.24 mV on ``VDD`` and 1.39 mV on ``VSS`` at SS between its
+drops up to 1.25 mV on ``VDD`` and 1.38 mV on ``VSS`` at SS between its
 feeds.
 
 9 Keep-outs and layers
@@ -510,25 +554,24 @@ around the block, and the top must place a routing blockage of its own
 over the die on M1 to M9. The abstract alone does not keep them out,
 because it obstructs each layer only where the block has metal, with
 gaps between the shapes. Its obstructions cover the share of the die
-given below (abstract of run 120).
+given below (abstract of run 134).
 
 ======  ======  ========
 Layer   Shapes  Coverage
 ======  ======  ========
 M1      38      92%
-M2      371     94%
-M3      5,893   75%
-M4      2,199   82%
-M5      6,851   61%
-M6      2,929   65%
-M7      5,235   48%
+M2      361     94%
+M3      5,380   76%
+M4      2,063   82%
+M5      6,692   62%
+M6      3,021   65%
+M7      5,426   50%
 M8      84      94%
 M9      65      94%
 ======  ======  ========
 
 The coverage is the area of the union of each layer's obstruction
-shapes over the die area. The same count on the abstract of run 111
-gives the figures of release 1.2 on every layer.
+shapes over the die area.
 
 The block has no halo of its own, and the 2.16 um between its core and
 its die edge holds no cells.
@@ -565,17 +608,16 @@ hold, and the flow puts them in (``scripts/handoff_view.tcl`` and
   carries ``sdf_cond : "1'b1"``, because the timer otherwise joins two
   arcs of one type between the same pins.
 
-The largest moves of release 2.0 are listed below (run 128). At every
-corner the largest check move is on the setup arc of
-``s_axi_wdata[5]`` and the largest output move on an ``s_axi_rdata``
-bit.
+The largest moves of release 2.2 are listed below (run 134). At every
+corner the largest check move is on the setup arc of an
+``s_axi_araddr`` bit and the largest output move on a ``scan_out`` bit.
 
 ======  ==================  ====================
 Corner  Check arc (ps)      Output arc (ps)
 ======  ==================  ====================
-SS      42.05               6.98
-TT      28.84               4.76
-FF      21.45               3.57
+SS      43.53               7.09
+TT      29.98               4.78
+FF      22.36               3.55
 ======  ==================  ====================
 
 Away from the 4 fF of the constraints, the output arcs follow the
@@ -588,31 +630,32 @@ that are timed against a clock, within 2 ps. Ports that drive nothing
 or are held by case analysis are left out. Every figure agrees within 0.05 ps at every corner. Note that the
 derate and output moves are taken from the same netlist, so the
 read-back confirms them at the input delays and loads of the
-constraints only. ``s_axi_arvalid`` has 96.9 ps of hold at SS on the
-views and on the netlist, as in sign-off. The layout tool's timer had
-given it 79.1 ps and its views 76.1 ps (runs 122 and 128).
+constraints only. ``s_axi_arvalid`` has 130.7 ps of hold at SS on the
+views and on the netlist. In release 2.0 the layout tool's timer had
+given it 79.1 ps and its views 76.1 ps, where the netlist had 96.9 ps
+(runs 122 and 128).
 
 ``make check-handoff`` then times the netlist with the SPEF under the
 standalone constraints of each mode and corner in the same timer and
 compares the worst slacks with the sign-off record, within 5 ps. Its
-figures are listed below (run 128). The worst setup and hold slacks
-equal sign-off's.
+figures are listed below (run 134). The worst hold slack equals
+sign-off's, and the worst setup slack lies 0.1 ps above it.
 
 ======  ======  ==========  =========
 Mode    Corner  Setup (ps)  Hold (ps)
 ======  ======  ==========  =========
-func    SS      +5.8        +18.6
-func    TT      +112.3      +13.5
-func    FF      +152.4      +7.4
-shift   SS      +423.6      +18.6
-shift   TT      +550.1      +13.5
-shift   FF      +619.9      +8.2
+func    SS      +10.9       +26.0
+func    TT      +98.5       +14.7
+func    FF      +140.1      +7.3
+shift   SS      +451.0      +29.3
+shift   TT      +563.8      +15.0
+shift   FF      +627.2      +8.1
 ======  ======  ==========  =========
 
-The worst functional setup path at SS lies inside the block, from search
-control to the ready register of the reference port, and every port
-keeps more (section 5). The shift-mode setup figures are the recovery
-of ``rst_n``.
+The worst functional setup path at SS in sign-off is a port path, from
+``nbr_in_data[42]`` to its entry register in the west crossing slice,
+and its slack is that of ``nbr_in_*`` in section 5. The shift-mode setup
+figures are the recovery of ``rst_n``.
 
 11 Estimates
 ============
@@ -627,12 +670,13 @@ the static drop.
 12 Later changes and spare cells
 ================================
 
-A functional change to release 2.0 is made as an ECO on its finished
-layout (``make eco``, specification section 9). An ECO keeps the
-floorplan, placement, clock tree, pins and supply grid, so sections 3
-and 8 hold for it unchanged, while its views, constraints and figures
-are handed off anew. Release 1.2 was the first ECO, the range edge flags
-on the layout of release 1.1.
+A later change of function is a pair of patches on the sources of
+release 2.0 (specification, section 6.6). It is laid out anew in the
+same floorplan, pins, supply grid and spare islands, as release 2.2 is,
+or made as an ECO on a finished layout (specification, section 9).
+Either way sections 3 and 8 hold for it unchanged, while its views,
+constraints and figures are handed off anew. Release 1.2 was the first
+ECO, the range edge flags on the layout of release 1.1.
 
 A metal-only change keeps every cell and connects the pins of spare
 cells to the nets of the change on the metal and via layers alone. The
@@ -661,8 +705,9 @@ All         20
 Every input is tied low through the island's TIELO cell and every output
 is open. The flop's clock pin is on ``clk`` and its data input is tied.
 The islands are fixed before global placement and no repair touches
-them. The 36 islands (720 cells) of run 120 are listed below by grid row
-(``build/place/reports/spares.txt``), and within a row their grid
+them. The 36 islands (720 cells) of run 134, all free in release 2.2,
+are listed below by grid row (``build/place/reports/spares.txt``), and
+within a row their grid
 points lie 24.3 um apart. No island stands where it would
 meet a macro, the window logic column, the current channel, the
 multiplier strip or the statistics channel.
@@ -678,44 +723,41 @@ Row    y (um)    Grid points, x (um)                            Islands
 5      143.64    70.09, 215.89 and 240.19                       3
 =====  ========  =============================================  =======
 
-13 Release 2.1
-==============
+13 Releases 2.1 and 2.2
+=======================
 
-Release 2.1 is release 2.0 with the result stall flags in ``STATUS``
-bits 3 and 4 and the revision 0x02 in ``ID`` (interface, section 4.3),
-made as a metal-only change on the layout of release 2.0 (specification,
-section 6.6). Everything that sections 1 to 12 give for release 2.0
-holds for it, except the items below.
+Release 2.1 added the result stall flags in ``STATUS`` bits 3 and 4 and
+the revision 0x02 in ``ID`` (interface, section 4.3) to release 2.0 as a
+metal-only change on its layout. Release 2.2 is a new layout with the
+function of release 2.1, and it mends the three faults of release 2.1
+listed below (specification, sections 5.2 and 6.6).
 
-==============================  ==============================  ==============================
-Item                            Release 2.0                     Release 2.1
-==============================  ==============================  ==============================
-``ID``                          0x494D4501                      0x494D4502
-``STATUS`` bits 4 and 3         read as zero                    result stall flags
-Cells, places, thresholds       release 2.0                     the same, none added or moved
-Changed masks                   .                               M2 to M5 and V1 to V4
-Scan chains 11 and 13           686 flops                       687 flops, with a flag flop
-Timing views, SPEF, netlist     release 2.0                     written anew, ``build/eco1``
-==============================  ==============================  ==============================
+========================  ============================  ==============================  =======
+Fault                     Release 2.1                   Release 2.2                     Section
+========================  ============================  ==============================  =======
+``ROW_CMD`` at the take   answered OKAY, then lost,     refused with SLVERR, since the  .
+                          and the engine hangs          buffer is still full
+Other domain's reset      taken directly                through a two-stage             6
+                                                        synchronizer of its own clock
+SRAMs in the flow's drop  counted at the 1.125 GHz      counted at the grade's power,   .
+                          power                         from the limits file
+========================  ============================  ==============================  =======
+
+The first fault is a ``ROW_CMD`` handshaken at the ``axi_clk`` edge
+where the register side sees the take of the buffered command, and
+``STATUS`` bit 1 shows the buffer full up to that edge (interface,
+sections 4.1 and 5). The flow's drop analysis is an estimate that no
+check judges, and the drop of section 8 is that of sign-off.
 
 The 1.125 GHz part, release 1.2, keeps ``ID`` 0x494D4501 and reads
 ``STATUS`` bits 4 and 3 as zero. Firmware tells the parts apart by the
-revision in ``ID`` bits 7:0.
+revision in ``ID`` bits 7:0, which is 0x02 in releases 2.1 and 2.2.
 
-The change takes 34 of the 720 spare cells, from the three islands
-below, and leaves 650 free.
+The metal-only change of release 2.1 does not apply to the mainline.
+Its changed masks, the 34 spare cells that it took, the flag flops that
+it added to scan chains 11 and 13 and its views in ``build/eco1``
+belong to release 2.1 alone. Release 2.2 takes no spare cell, so all
+720 stay free (section 12).
 
-===============  =====================================================  ====
-Island           Cells taken                                            Left
-===============  =====================================================  ====
-spare_r2_c8      DFFHQNx1, 3 NAND2x1, 2 NOR2x1, 2 AOI21x1, AO22x1,      5
-                 BUFx2, 3 INVx1, INVx2
-spare_r1_c8      DFFHQNx1, NAND2x1, NOR2x1, 2 AO22x1, BUFx2, 3 INVx1    10
-spare_r0_c7      2 NAND2x1, 2 NOR2x1, 2 OAI21x1, 2 AO22x1, 3 INVx1      8
-every other      none                                                   19
-===============  =====================================================  ====
-
-The views of release 2.1 are built by ``make handoff
-HANDOFF_FINAL_DIR=build/eco1/final HANDOFF_DIR=build/eco1/handoff
-HANDOFF_RECORD=ime_1250_eco1``, which ``make signoff`` runs, and are read
-back as those of release 2.0 are (section 10).
+Release 2.1 is rebuilt, with its metal-only change on the layout of
+release 2.0, by ``make signoff`` at commit 4cab03f.

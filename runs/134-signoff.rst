@@ -51,8 +51,9 @@ Search latency                    11 cycles             11 cycles             13
 Crossing bus latency              3 cycles              3 cycles              3 cycles
 ================================  ====================  ====================  =============
 
-The worst ``VDD`` point is the SRAM clock buffer ``clkbuf_4_2__f_clk``
-at (29.376, 139.59) um in the window column, and the worst ``VSS`` point
+The worst ``VDD`` point is the clock buffer ``clkbuf_4_2__f_clk`` at
+(29.376, 139.59) um, which drives seven leaf buffers beside the west
+crossing slice, and the worst ``VSS`` point
 the port buffer ``input5909`` at (2.43, 138.78) um on the west core
 edge. The crossings check found the 14 crossings of the raw resets into
 their synchronizers, and the fault of the late sink stops was caught.
