@@ -814,7 +814,8 @@ Margin      2.16 um on each side
 
 The starting utilization is reported by the floorplan stage, not set.
 The 79,656-cell synthesized netlist of the first trial gives 48.5%,
-and the 79,062-cell netlist of release 2.0 gives 48.7% (run 120).
+the 79,062-cell netlist of release 2.0 gives 48.7% (run 120), and the
+79,498-cell netlist of release 2.2 gives 49.0% (run 134).
 
 Every signal pin and every M9 strap is taken from the table
 ``flow/outline_1.2.txt``, which ``scripts/outline_table.py`` wrote from
@@ -985,9 +986,9 @@ fakeram_256x64       2       2.2222 mW
 
 The faster grade draws more through the same feed. Where the drop needs it, power is held back
 (fewer SLVT cells, the power recovery) rather than the grid made denser.
-Release 2.0 gives 1.08% (6.80 mV) on ``VDD`` and 0.96% (6.06 mV) on
-``VSS`` at SS (run 120), and
-the integration notes restate the share that this leaves the top.
+Release 2.2 gives 0.99% (6.22 mV) on ``VDD`` and 1.28% (8.06 mV) on
+``VSS`` at SS (run 134), and the integration notes restate the share
+that this leaves the top.
 
 6.5 Spare cells
 ---------------
