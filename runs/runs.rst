@@ -71,7 +71,7 @@ row) and release 2.1 (second row) from a clean checkout, and record 132
 is the release run of release 2.1. Run 133 is the first layout of
 release 2.2, a new layout of the patched sources, with the flow's own
 figures of the finished block, and run 134 its whole sign-off from a
-clean checkout.
+clean checkout. Record 135 is the release run of release 2.2.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
