@@ -46,9 +46,9 @@ layout scripts, which stay in the tree outside the build and CI:
 ``flow/eco.mk``, ``flow/eco_steps.tcl``, ``flow/eco_edit.tcl``,
 ``flow/eco_route.tcl``, ``flow/eco_finish.tcl``, the edit list
 ``flow/eco1_edits.tcl``, ``scripts/eco_splice.py``,
-``scripts/eco_timing.tcl``, ``scripts/mask_diff.py``, the equivalence job
-``tools/eqcheck_eco.yaml`` and the configuration
-``signoff/ime_1250_eco1.toml``. They run at commit 4cab03f, whose
+``scripts/eco_timing.tcl``, ``scripts/mask_diff.py``, the ECO's
+equivalence job in ``tools/`` (tools/README.rst, section 8) and the
+configuration ``signoff/ime_1250_eco1.toml``. They run at commit 4cab03f, whose
 ``make signoff`` builds releases 2.0 and 2.1.
 
 The configuration includes the limits file of ``ime_1250`` unchanged, so
