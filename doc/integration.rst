@@ -415,7 +415,9 @@ synchronizers on its own side of the block (section 3.4), so it falls as
 soon as a reset input falls. Their
 assertion is bounded to one core period from the port
 (``set_max_delay -ignore_clock_latency``), and their release needs no hold
-check. What each reset does alone is listed below.
+check. ``rst_n`` must stay low for at least four ``clk`` cycles, or a
+``ROW_CMD`` written as it falls may start its row (block specification,
+section 5.2). What each reset does alone is listed below.
 
 ===================  ============================================================
 Reset                Effect

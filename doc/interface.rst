@@ -42,7 +42,7 @@ ports are listed below.
 Port                Dir.   Width   Clock      Budget (ps)   Function
 ==================  =====  ======  =========  ============  ==================================
 ``clk``             in     1       .          .             core clock
-``rst_n``           in     1       async      .             core reset, active low
+``rst_n``           in     1       async      .             core reset, active low, low for at least four ``clk`` cycles
 ``axi_phase``       in     1       clk        400           high in every second ``clk`` cycle
 ``ref_data``        in     128     clk        480           reference stripe beat
 ``ref_valid``       in     1       clk        480

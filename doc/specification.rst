@@ -446,15 +446,16 @@ Grade      Engines  Busiest rows  Cycles at the limit  Frame cycles  Left per fi
 1.25 GHz   7        20            20,620,800           20,833,333    10,626
 =========  =======  ============  ===================  ============  ==============
 
-The row start fill counts from the ``clk`` edge that takes a row's first
-reference beat, which is the edge that takes its command, to the first
-search read address of macroblock 0. It depends on the row length and
-not on the frame-start bit. ``make row-fill`` measures it in the bench at
-519 cycles for rows of three or more macroblocks and at 482 cycles for
-rows of one or two, whose fill reads back no statistics for stripe 2
-(run 133). The frame budget takes 519, since every row of a 4Kp60 frame
-holds 240 macroblocks, and the README gives the busiest engine's frame
-time from the measured figures and from the limits.
+The row start fill counts from the ``clk`` edge that takes a row's
+command to the first search read address of macroblock 0. The row's
+first reference beat is taken at the next edge at the earliest, since
+``ref_ready`` rises at the take (section 4.6). The fill depends on the
+row length and not on the frame-start bit. ``make row-fill`` measures it
+in the bench at 519 cycles for rows of three or more macroblocks and at
+482 cycles for rows of one or two, whose fill reads back no statistics
+for stripe 2 (run 133). The frame budget takes 519, since every row of a
+4Kp60 frame holds 240 macroblocks, and the README gives the busiest
+engine's frame time from the measured figures and from the limits.
 
 4.5 Port timing constants
 -------------------------
@@ -727,9 +728,13 @@ A core reset alone:
   running. While the register side sees the core reset, a read of the
   statistics or a write of ``ROW_CMD`` is answered with SLVERR. A
   ``ROW_CMD`` accepted at the first or second ``axi_clk`` edge after
-  ``rst_n`` falls is dropped with the command buffer, and a statistics
+  ``rst_n`` falls, or at the third where the first stage takes the fall
+  one edge late, is dropped with the command buffer, and a statistics
   read taken there is answered with SLVERR, when the register side sees
-  the reset.
+  the reset. The drop needs ``rst_n`` low for at least four ``clk``
+  cycles, so that search control resumes only with such a command in the
+  buffer and arms after the buffer is cleared. After a shorter pulse the
+  command may start its row.
 
 After the release, ``nbr_in_ready`` rises at the third ``clk`` edge after
 ``rst_n`` rises, so an ``nbr_in`` beat is first taken at the fourth.
