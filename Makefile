@@ -15,9 +15,10 @@ SHELL        := /bin/bash
 DESIGN        = ime
 BUILD         = build
 
-# The RTL of the release, patched in a copy (flow/sources.mk)
+# The RTL of the release, patched in a copy (flow/sources.mk), with the
+# files that its patches add
 SOURCES_DIR   = $(BUILD)/sources
-RTL_FILES     = $(addprefix $(SOURCES_DIR)/,$(sort $(wildcard rtl/*.v)))
+RTL_FILES     = $(addprefix $(SOURCES_DIR)/,$(sort $(wildcard rtl/*.v) $(RELEASE_RTL)))
 BENCH_TB      = $(SOURCES_DIR)/tb/ime_tb.sv
 BENCH_CASES   = $(SOURCES_DIR)/tests/cases
 COLUMNS8_TB   = $(BENCH_TB)

@@ -345,6 +345,8 @@ Module                 Macros                  Function
                                                register is the pin register.
 ``crossing_slice``     none                    One 64-bit register slice, for the centre and east.
 ``axi_regs``           none                    AXI4-Lite slave, registers, statistics read-back.
+``reset_crossing``     none                    The other domain's reset, taken through two stages of
+                                               this domain's clock (section 5.2).
 ``sram_128x64``,       one each                Wrappers of the macros, the clock gate and the reset
 ``sram_64x256``,                               synchronizer. Every macro, clock gate and
 ``sram_256x64``,                               synchronizer is instantiated through them.

@@ -1,6 +1,7 @@
+diff -ruN a/design.json b/design.json
 --- a/design.json
 +++ b/design.json
-@@ -1,25 +1,25 @@
+@@ -1,26 +1,26 @@
  {
    "top": "ime",
    "files": [
@@ -9,6 +10,7 @@
 -    "build/eco1/rtl/sram_256x64.v",
 -    "build/eco1/rtl/clock_gate.v",
 -    "build/eco1/rtl/reset_sync.v",
+-    "build/eco1/rtl/reset_crossing.v",
 -    "build/eco1/rtl/cost_column.v",
 -    "build/eco1/rtl/cost_array.v",
 -    "build/eco1/rtl/cost_select.v",
@@ -28,6 +30,7 @@
 +    "build/sources/rtl/sram_256x64.v",
 +    "build/sources/rtl/clock_gate.v",
 +    "build/sources/rtl/reset_sync.v",
++    "build/sources/rtl/reset_crossing.v",
 +    "build/sources/rtl/cost_column.v",
 +    "build/sources/rtl/cost_array.v",
 +    "build/sources/rtl/cost_select.v",
@@ -45,7 +48,7 @@
    ],
    "inc": [],
    "clocks": [
-@@ -44,31 +44,31 @@
+@@ -45,31 +45,31 @@
    "bench": {
      "top": "ime_tb",
      "files": [

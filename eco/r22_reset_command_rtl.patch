@@ -1,3 +1,14 @@
+diff -ruN a/design.json b/design.json
+--- a/design.json
++++ b/design.json
+@@ -6,6 +6,7 @@
+     "build/eco1/rtl/sram_256x64.v",
+     "build/eco1/rtl/clock_gate.v",
+     "build/eco1/rtl/reset_sync.v",
++    "build/eco1/rtl/reset_crossing.v",
+     "build/eco1/rtl/cost_column.v",
+     "build/eco1/rtl/cost_array.v",
+     "build/eco1/rtl/cost_select.v",
 diff -ruN a/rtl/axi_regs.v b/rtl/axi_regs.v
 --- a/rtl/axi_regs.v
 +++ b/rtl/axi_regs.v
@@ -58,15 +69,14 @@ diff -ruN a/rtl/ime.v b/rtl/ime.v
          .cmd_valid          (cmd_valid),
          .cmd_length         (cmd_length),
          .cmd_frame_start    (cmd_frame_start),
-diff -ruN a/rtl/reset_sync.v b/rtl/reset_sync.v
---- a/rtl/reset_sync.v
-+++ b/rtl/reset_sync.v
-@@ -25,3 +25,23 @@
-     assign sync_reset_n = second_stage;
- 
- endmodule
-+
+diff -ruN a/rtl/reset_crossing.v b/rtl/reset_crossing.v
+--- a/rtl/reset_crossing.v
++++ b/rtl/reset_crossing.v
+@@ -0,0 +1,22 @@
++// ----------------------------------------------------------------------
++// reset_crossing.v
 +// Other domain's reset, taken at this domain's edges
++// ----------------------------------------------------------------------
 +
 +module reset_crossing (
 +    input  wire clk,

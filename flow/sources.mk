@@ -9,6 +9,9 @@
 # which the whole build runs.
 RELEASE_PATCHES ?= eco/eco1_stall_flags_rtl.patch eco/eco1_stall_flags_bench.patch \
                    eco/r22_reset_command_rtl.patch eco/r22_reset_command_bench.patch
+# RTL files that the patches touch, those they add among them
+RELEASE_RTL     := $(shell sed -n 's|^+++ b/\(rtl/[^[:space:]]*\.v\)$$|\1|p' $(RELEASE_PATCHES))
+
 SOURCES_COPIED   = rtl tb model tests design.json
 SOURCES_INPUTS   = $(sort $(shell find $(filter-out design.json,$(SOURCES_COPIED)) -type f)) design.json
 
