@@ -158,10 +158,13 @@ The RTL patch of release 2.2 counts only a held command as a full
 buffer, so a ``ROW_CMD`` handshaken at the edge where the register side
 sees the take is refused, and it adds ``reset_crossing``, a two-stage
 synchronizer of the receiving clock, between each reset and the other
-domain's logic (block specification, section 5.2). Its bench patch
-changes ``tb/ime_tb.sv`` alone and points ``design.json`` at
-``build/sources``. The cases are those of release 2.1. The checks that it
-adds or changes are listed below.
+domain's logic (block specification, section 5.2). The module has its
+own file, ``rtl/reset_crossing.v``, which the patch creates and lists in
+``design.json``, and ``RTL_FILES`` of the ``Makefile`` takes every RTL
+file that the patches add. The bench patch of release 2.2 changes
+``tb/ime_tb.sv`` alone and points ``design.json`` at ``build/sources``.
+The cases are those of release 2.1. The checks that the bench patch adds
+or changes are listed below.
 
 ================  ============================================================
 Run               Checks

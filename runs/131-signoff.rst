@@ -69,7 +69,7 @@ Check                     Release 2.0                          Release 2.1
                           the five faults
 ``scan-shift``            every chain shifts in order          every chain, with the flag flops,
                                                                shifts in order
-equivalence               equivalent                           INCONCLUSIVE after 2,982 s, 60
+equivalence               equivalent                           inconclusive after 2,982 s, 60
                                                                registers of the reference without
                                                                a partner
 ``check-bus``             pass                                 pass

@@ -71,7 +71,9 @@ row) and release 2.1 (second row) from a clean checkout, and record 132
 is the release run of release 2.1. Run 133 is the first layout of
 release 2.2, a new layout of the patched sources, with the flow's own
 figures of the finished block, and run 134 its whole sign-off from a
-clean checkout. Record 135 is the release run of release 2.2.
+clean checkout. Record 135 is the release run of release 2.2. Run 136
+repeats that sign-off from a clean checkout with ``reset_crossing`` in
+its own file, on the same layout, and record 137 is its release run.
 
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
 Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC   Area
@@ -127,4 +129,5 @@ Run  Date        Commit   Stage         WNS      TNS       Hold   Overflow  DRC 
 131  2026-12-23  ec18d55  sign-off      +5.8     0.0       +7.4   0         0     21,695
 133  2026-12-23  2c22c2b  final         +12.4    0.0       +8.1   0         0     n/a
 134  2026-12-23  2c22c2b  sign-off      +10.8    0.0       +7.3   0         0     21,873
+136  2026-12-23  853d3de  sign-off      +10.8    0.0       +7.3   0         0     21,873
 ===  ==========  =======  ============  =======  ========  =====  ========  ====  ======
